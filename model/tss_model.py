@@ -98,6 +98,7 @@ class FrameRecord:
     payload: bytearray = field(default_factory=bytearray)
     accepted_ps: int = None
     finished_ps: int = None
+    rrdy_ps: int = None
     aborted: bool = False
     lost: bool = False
     beats_seen: int = 0
@@ -569,7 +570,8 @@ class TssModel:
         frame = FrameDescriptor(context.oxid(xid), context.seq_id, context.seq_cnt, context.ro, length, 0)
         context.deficit = max(context.deficit - units(length), 0)
         context.remaining -= length
-        context.ro = (context.ro + length) % MAX_LENGTH
+        next_ro = context.ro + length
+        context.ro = next_ro % MAX_LENGTH
         context.seq_cnt += 1
         following = min(registers.max_frame, context.remaining)
         last = (context.remaining == 0 or context.deficit < units(following)
@@ -584,7 +586,7 @@ class TssModel:
                 context.state = STATE_ACTIVE
                 context.deficit = min(context.deficit, registers.max_frame // BEAT_BYTES - 1)
                 members.rotate(-1)
-            self._release_from(xid, context.ro)
+            self._release_from(xid, next_ro)
         self.store.write(xid, context)
 
         record = FrameRecord(port, xid, frame, self.cycle)
@@ -823,8 +825,8 @@ class TssModel:
             return
 
         # R_RDY, one per mac cycle, in frame order
-        if mac.rrdy_due and mac.rrdy_due[0] <= self.mac_cycle:
-            mac.rrdy_due.popleft()
+        if mac.rrdy_due and mac.rrdy_due[0][0] <= self.mac_cycle:
+            mac.rrdy_due.popleft()[1].rrdy_ps = self.now
             mac.in_flight -= 1
             self.rrdy_events[port].append(self.now)
 
@@ -863,7 +865,7 @@ class TssModel:
             due = max(self.mac_cycle + self.timing.rrdy_mac_cycles(port, mac.accepted_count), mac.last_rrdy_cycle + 1)
             mac.last_rrdy_cycle = due
             mac.accepted_count += 1
-            mac.rrdy_due.append(due)
+            mac.rrdy_due.append((due, current))
             if not mac.waiting:
                 mac.cut = False
 

@@ -1,0 +1,485 @@
+# Tests of the Symi-TSS reference model
+import bisect
+import os
+import sys
+import unittest
+from collections import defaultdict
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from formats import (  # noqa: E402
+    CONTEXT_LAYOUT, DEFICIT_LIMIT, STATUS_DONE, STATUS_LINK_RESET, STATUS_READ_ERROR,
+    STATUS_REFUSED_BAD, STATUS_REFUSED_LIVE, Command, Completion, Context, FieldRangeError,
+    FrameDescriptor, axi_beat_locations, context_bank, context_row, naive_context_bank,
+    payload_location, ring_packet, ring_response,
+)
+from registers import PORT_BASES, RESET_VALUES, RegisterFile, RingNode  # noqa: E402
+from tss_model import CORE_PERIOD_PS, SYNC_STAGES, TssModel, build_model, load_case, number  # noqa: E402
+
+CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+RETURN_PS = SYNC_STAGES * CORE_PERIOD_PS
+
+
+def case_path(name):
+    return os.path.join(CASES, name)
+
+
+def run_case(name, until_cycle=None):
+    case = load_case(case_path(name))
+    model = build_model(case)
+    model.run(until_cycle=until_cycle)
+    return case, model
+
+
+def port_settings(case, port):
+    settings = dict(RESET_VALUES)
+    for name, value in case.get("registers", {}).get(str(port), {}).items():
+        settings[name] = number(value)
+    return settings
+
+
+def commands_of(case):
+    return [
+        Command(number(item["oxid"]), number(item["port"]), number(item["weight"]), number(item["address"]),
+                number(item["length"]), number(item.get("reserved_low", 0)), number(item.get("reserved_high", 0)))
+        for item in case["commands"]
+    ]
+
+
+def seen_ps(record):
+    return None if record.rrdy_ps is None else record.rrdy_ps + RETURN_PS
+
+
+class ModelChecks(unittest.TestCase):
+    """Every frame and completion of a run checked against the descriptors."""
+
+    def check_run(self, case, model, statuses=None):
+        statuses = statuses or {}
+        commands = commands_of(case)
+        completions = {}
+        for cycle, completion in model.completions:
+            self.assertNotIn(completion.oxid, completions, f"second completion for {completion.oxid:#x}")
+            self.assertEqual(Completion.unpack(completion.pack()), completion)
+            completions[completion.oxid] = (cycle, completion)
+
+        for command in commands:
+            self.assertIn(command.oxid, completions, f"no completion for {command.oxid:#x}")
+            cycle, completion = completions[command.oxid]
+            expected = statuses.get(command.oxid, command.check() or STATUS_DONE)
+            self.assertEqual(completion.status, expected, f"status of {command.oxid:#x}")
+            self.assertEqual(completion.port, command.port)
+            if completion.status in (STATUS_REFUSED_BAD, STATUS_REFUSED_LIVE):
+                self.assertEqual((completion.bytes, completion.seq_id), (0, 0))
+
+        for port in range(2):
+            self.check_port(case, model, port, commands, completions)
+        model.check_store()
+
+    def check_port(self, case, model, port, commands, completions):
+        settings = port_settings(case, port)
+        decided = model.decided[port]
+        accepted = model.frames[port]
+        self.assertEqual([id(record) for record in accepted], [id(record) for record in decided[:len(accepted)]],
+                         "frames leave in decision order")
+        by_command = {command.oxid: command for command in commands if command.port == port and not command.check()}
+        frames = defaultdict(list)
+        for record in decided:
+            frames[record.desc.oxid].append(record)
+
+        for oxid, records in frames.items():
+            command = by_command[oxid]
+            ro = 0
+            sequence = None
+            count = 0
+            for record in records:
+                desc = record.desc
+                self.assertEqual(FrameDescriptor.unpack(desc.pack()), desc)
+                self.assertEqual(desc.ro, ro, f"{oxid:#x}: frame out of place")
+                self.assertEqual(desc.length, min(settings["max_frame"], command.length - ro))
+                if sequence is None:
+                    self.assertEqual(desc.seq_cnt, 0)
+                    sequence = desc.seq_id
+                    count = 0
+                else:
+                    self.assertEqual(desc.seq_id, sequence)
+                    self.assertEqual(desc.seq_cnt, count)
+                count += 1
+                self.assertLessEqual(count, settings["seq_frame_limit"])
+                if desc.last:
+                    sequence = None
+                ro += desc.length
+                if record.finished_ps is not None and not record.aborted:
+                    self.assertEqual(bytes(record.payload), model.memory.read(command.address + desc.ro, desc.length),
+                                     f"{oxid:#x}: payload at RO {desc.ro:#x}")
+
+            cycle, completion = completions[oxid]
+            self.assertEqual(completion.bytes, ro, f"{oxid:#x}: bytes decided")
+            if completion.status == STATUS_DONE:
+                self.assertEqual(ro, command.length)
+                self.assertEqual(records[-1].desc.last, 1)
+                self.assertEqual(completion.seq_id, records[-1].desc.seq_id)
+            returned = [seen_ps(record) for record in records if seen_ps(record) is not None]
+            if returned:
+                self.assertGreaterEqual(cycle * CORE_PERIOD_PS, max(returned), f"{oxid:#x}: completed before its R_RDYs")
+
+        self.check_credit(port, settings, decided)
+        self.check_open_sequences(port, settings, decided)
+
+    def check_credit(self, port, settings, decided):
+        returns = sorted(seen_ps(record) for record in decided if seen_ps(record) is not None)
+        for index, record in enumerate(decided):
+            in_flight = index - bisect.bisect_right(returns, record.decided_cycle * CORE_PERIOD_PS)
+            self.assertLess(in_flight, settings["initial_credit"], f"port {port}: frame decided without credit")
+
+    def check_open_sequences(self, port, settings, decided):
+        closes = defaultdict(list)
+        for record in decided:
+            desc = record.desc
+            if desc.seq_cnt == 0:
+                now = record.decided_cycle * CORE_PERIOD_PS
+                still_open = [close for close in closes[desc.oxid] if close is None or close > now]
+                self.assertLess(len(still_open), settings["open_limit"], f"{desc.oxid:#x}: open-sequence limit")
+            if desc.last:
+                closes[desc.oxid].append(seen_ps(record))
+
+
+class FormatTests(unittest.TestCase):
+    def test_command_bits_and_checks(self):
+        command = Command(oxid=0xBEEF, port=1, weight=9, address=0xAB_CDEF_0140, length=0x100000)
+        word = command.pack()
+        self.assertEqual(word & 0xFFFF, 0xBEEF)
+        self.assertEqual((word >> 16) & 1, 1)
+        self.assertEqual((word >> 17) & 0xF, 9)
+        self.assertEqual((word >> 24) & ((1 << 40) - 1), 0xAB_CDEF_0140)
+        self.assertEqual((word >> 64) & ((1 << 21) - 1), 0x100000)
+        self.assertEqual(word >> 85, 0)
+        self.assertEqual(Command.unpack(word), command)
+        self.assertEqual(command.xid, 0xBEEF & 0x7FF)
+        self.assertEqual(command.check(), 0)
+        bad = [
+            dict(weight=0), dict(reserved_low=4), dict(reserved_high=1 << 42), dict(address=0x1020),
+            dict(length=0), dict(length=0x100001),
+        ]
+        for change in bad:
+            fields = dict(command.__dict__, **change)
+            self.assertEqual(Command(**fields).check(), STATUS_REFUSED_BAD, change)
+        self.assertEqual(Command.unpack(word | (1 << 127)).check(), STATUS_REFUSED_BAD)
+
+    def test_completion_and_frame_bits(self):
+        word = Completion(oxid=0x1234, port=1, status=3, bytes=0x100000, seq_id=0xA5).pack()
+        self.assertEqual(word, 0x1234 | (1 << 16) | (3 << 17) | (0x100000 << 24) | (0xA5 << 45))
+        frame = FrameDescriptor(oxid=0xCAFE, seq_id=0x12, seq_cnt=0x34, ro=0xFFFF0, length=2048, last=1)
+        self.assertEqual(frame.pack(), 0xCAFE | (0x12 << 16) | (0x34 << 24) | (0xFFFF0 << 32) | (2047 << 52) | (1 << 63))
+        self.assertEqual(FrameDescriptor.unpack(frame.pack()), frame)
+        self.assertEqual(FrameDescriptor(1, 1, 0, 0, 17, 0).beats, 2)
+        with self.assertRaises(FieldRangeError):
+            FrameDescriptor(1, 1, 0, 0, 2049, 0).pack()
+
+    def test_context_layout(self):
+        positions = {
+            "state": (0, 2), "port": (2, 1), "error": (3, 1), "oxid_high": (4, 5), "weight": (9, 4),
+            "base": (13, 34), "remaining": (47, 21), "ro": (68, 20), "seq_id": (88, 8), "seq_cnt": (96, 8),
+            "open": (104, 2), "deficit": (106, 11), "link": (117, 11),
+        }
+        for name, (lsb, bits) in positions.items():
+            context = Context(**{name: (1 << bits) - 1})
+            self.assertEqual(context.pack(), ((1 << bits) - 1) << lsb, name)
+            with self.assertRaises(FieldRangeError):
+                Context(**{name: 1 << bits}).pack()
+        full = Context(3, 1, 1, 31, 15, (1 << 34) - 1, 1 << 20, (1 << 20) - 1, 255, 255, 3, DEFICIT_LIMIT, 2047)
+        self.assertEqual(full.pack() >> 127, 1)
+        self.assertEqual(Context.unpack(full.pack()), full)
+        self.assertEqual(DEFICIT_LIMIT, 2047)
+        self.assertEqual(CONTEXT_LAYOUT.width, 128)
+
+    def test_context_banks(self):
+        places = {(context_bank(xid), context_row(xid)) for xid in range(2048)}
+        self.assertEqual(len(places), 2048)
+        for stride in (8, 16, 64):
+            xids = [n * stride % 2048 for n in range(32)]
+            self.assertEqual(len({naive_context_bank(xid) for xid in xids}), 1)
+            banks = [context_bank(xid) for xid in xids]
+            self.assertEqual(max(banks.count(bank) for bank in range(8)), 4, f"stride {stride}")
+
+    def test_payload_buffer_map(self):
+        places = set()
+        for chunk in range(32):
+            for word in range(32):
+                places.add(payload_location(chunk, 0x7_0000_0000 + word * 16))
+            for slot in range(16):
+                low, high = axi_beat_locations(chunk, slot)
+                self.assertEqual(low, payload_location(chunk, slot * 32))
+                self.assertEqual(high, payload_location(chunk, slot * 32 + 16))
+        self.assertEqual(len(places), 32 * 32)
+        self.assertEqual({bank for bank, _ in places}, {0, 1, 2, 3})
+        self.assertEqual(max(row for _, row in places), 255)
+
+    def test_ring_packet(self):
+        words = ring_packet(0x2A, 1, 0x13, 0xBEEF)
+        self.assertEqual(len(words), 10)
+        self.assertEqual(words[0], (1, (0x2A << 10) | (1 << 9) | 0x13))
+        self.assertEqual(words[1], (0, 0xBEEF))
+        self.assertTrue(all(word == (0, 0) for word in words[2:]))
+        self.assertEqual(ring_response(words), (0, 0))
+        self.assertEqual(ring_packet(3, 0, 0x01, 0x55)[1], (0, 0))
+
+
+class RegisterTests(unittest.TestCase):
+    def test_reset_values_and_checks(self):
+        registers = RegisterFile()
+        self.assertEqual(registers.read(0x00), (0x7551, 1))
+        for port, base in enumerate(PORT_BASES):
+            self.assertEqual([registers.read(base + n)[0] for n in range(5)], [2048, 2048, 3, 256, 8])
+            self.assertEqual(registers.write(base + 0, 256), (2048, 3))
+            self.assertEqual(registers.write(base + 0, 520), (2048, 3))
+            self.assertEqual(registers.write(base + 0, 1024), (2048, 3))
+            self.assertEqual(registers.write(base + 1, 1024), (1024, 1))
+            self.assertEqual(registers.write(base + 0, 1024), (1024, 1))
+            self.assertEqual(registers.write(base + 0, 512), (1024, 3))
+            self.assertEqual(registers.write(base + 1, 2048), (1024, 3))
+            self.assertEqual(registers.write(base + 1, 0), (1024, 3))
+            self.assertEqual(registers.write(base + 1, 8), (1024, 3))
+            self.assertEqual(registers.write(base + 2, 0), (3, 3))
+            self.assertEqual(registers.write(base + 2, 4), (3, 3))
+            self.assertEqual(registers.write(base + 2, 1), (1, 1))
+            self.assertEqual(registers.write(base + 3, 257), (256, 3))
+            self.assertEqual(registers.write(base + 3, 1), (1, 1))
+            self.assertEqual(registers.write(base + 4, 33), (8, 3))
+            self.assertEqual(registers.write(base + 4, 32), (32, 1))
+            self.assertEqual(registers.write(base + 5, 1)[1], 3)
+            self.assertEqual(registers.write(base + 8, 1)[1], 3)
+        self.assertEqual(registers.read(0x1A), (0, 3))
+        self.assertEqual(registers.write(0x00, 1), (0x7551, 3))
+        registers.reset()
+        self.assertEqual(registers.read(0x14), (8, 1))
+
+    def test_ring_node(self):
+        registers = RegisterFile()
+        in_reset = [False]
+        node = RingNode(7, registers, lambda: in_reset[0])
+        passing = node.transfer(ring_packet(8, 1, 0x12, 2))
+        self.assertEqual(passing, ring_packet(8, 1, 0x12, 2))
+        self.assertEqual(registers.ports[0].open_limit, 3)
+        self.assertEqual(ring_response(node.transfer(ring_packet(7, 1, 0x12, 2))), (2, 1))
+        self.assertEqual(ring_response(node.transfer(ring_packet(7, 0, 0x12))), (2, 1))
+        self.assertEqual(ring_response(node.transfer(ring_packet(7, 0, 0x40))), (0, 3))
+
+        # a packet cut by a new header gets no response
+        cut = ring_packet(7, 0, 0x00)[:5] + ring_packet(7, 0, 0x00)
+        words = node.transfer(cut)
+        self.assertEqual(words[:5], cut[:5])
+        self.assertEqual(ring_response(words[5:]), (0x7551, 1))
+
+        in_reset[0] = True
+        self.assertEqual(ring_response(node.transfer(ring_packet(7, 0, 0x00))), (0, 2))
+        in_reset[0] = False
+
+        # ring reset in mid-packet: the open packet is dropped, the registers are kept
+        first = ring_packet(7, 0, 0x12)
+        for word in first[:4]:
+            node.clock(word)
+        node.reset()
+        tail = [node.clock(word) for word in first[4:] + [(0, 0)]]
+        self.assertEqual(tail[-2:], [(0, 0), (0, 0)])
+        self.assertEqual(ring_response(node.transfer(ring_packet(7, 0, 0x12))), (2, 1))
+
+
+class ListTests(ModelChecks):
+    def test_list_of_two_by_hand(self):
+        case, model = run_case("model_list_of_two_hand.json")
+        frames = [(record.desc.oxid, record.desc.seq_id, record.desc.seq_cnt, record.desc.ro, record.desc.length,
+                   record.desc.last) for record in model.frames[0]]
+        self.assertEqual(frames, [
+            (1, 1, 0, 0, 256, 0), (1, 1, 1, 256, 256, 1),
+            (2, 1, 0, 0, 256, 0), (2, 1, 1, 256, 256, 1),
+            (1, 2, 0, 512, 256, 0), (1, 2, 1, 768, 232, 1),
+            (2, 2, 0, 512, 88, 1),
+        ])
+        self.check_run(case, model)
+
+    def test_lists_of_one_to_three(self):
+        for name in ("one", "two", "three"):
+            with self.subTest(list=name):
+                case, model = run_case(f"model_list_of_{name}.json")
+                self.check_run(case, model)
+                self.assertGreaterEqual(len(model.frames[0]), 4)
+
+    def test_refusals(self):
+        model = TssModel()
+        live = Command(0x0042, 0, 1, 0x1000, 64)
+        model.submit(live)
+        model.submit(Command(0x8042, 1, 1, 0x2000, 64))
+        model.submit(Command(0x8042, 1, 0, 0x2000, 64))
+        model.submit(Command(0x0043, 0, 1, 0x2010, 64))
+        model.run()
+        statuses = [(completion.oxid, completion.status) for _, completion in model.completions]
+        self.assertEqual(sorted(statuses), [(0x42, 0), (0x43, STATUS_REFUSED_BAD), (0x8042, STATUS_REFUSED_LIVE),
+                                            (0x8042, STATUS_REFUSED_BAD)])
+        self.assertEqual(model.registers.ports[1].errors, 2)
+        self.assertEqual(model.registers.ports[0].completions, 1)
+
+
+class ReviewCaseTests(ModelChecks):
+    def test_r10_one_mebibyte(self):
+        case, model = run_case("model_r10_one_mebibyte.json")
+        self.check_run(case, model)
+        last = model.frames[1][-1].desc
+        self.assertEqual((last.ro, last.length, last.last), (0x100000 - 2048, 2048, 1))
+        completion = model.completions[-1][1]
+        self.assertEqual((completion.status, completion.bytes), (STATUS_DONE, 1 << 20))
+
+    def test_r5_page_offsets(self):
+        case, model = run_case("model_r5_page_offsets.json")
+        self.check_run(case, model)
+        self.assertEqual(model.completions[0][1].status, STATUS_REFUSED_BAD)
+        self.check_reads(case, model)
+
+    def check_reads(self, case, model):
+        ranges = {command.xid: (command.address, command.address + command.length) for command in commands_of(case)}
+        for request in model.read_log:
+            start, end = ranges[request.xid]
+            first = request.address
+            after = request.address + (request.arlen + 1) * 32
+            self.assertEqual(first % 32, 0)
+            self.assertLessEqual(request.arlen, 15)
+            self.assertEqual(first // 4096, (after - 1) // 4096, f"burst at {first:#x} crosses 4 KB")
+            self.assertEqual(first // 512, (after - 1) // 512, f"burst at {first:#x} crosses 512 bytes")
+            self.assertLess(first, end)
+            self.assertGreater(first + 32, start)
+            self.assertLessEqual(after - 32, end - 1, f"burst at {first:#x} reads past the exchange")
+
+    def test_r5_read_error(self):
+        case, model = run_case("model_r5_read_error.json")
+        self.check_run(case, model, {0x600: STATUS_READ_ERROR})
+        completion = dict((item.oxid, item) for _, item in model.completions)[0x600]
+        self.assertLess(completion.bytes, 0x1100)
+        self.check_reads(case, model)
+        self.assertFalse(any(chunk.busy for chunk in model.chunks))
+
+    def test_part_used_chunks(self):
+        case, model = run_case("model_chunks_part_used.json")
+        self.check_run(case, model)
+        visits = [record for record in model.frames[0] if record.desc.last]
+        self.assertTrue(all((record.desc.ro + record.desc.length) % 512 for record in visits[:20]))
+
+    def test_passes_keep_deficit(self):
+        case, model = run_case("model_passes_deficit.json")
+        self.check_run(case, model)
+        self.assertGreater(sum(model.passes), 20)
+        self.assertLessEqual(model.store.max_deficit, DEFICIT_LIMIT)
+        for port in range(2):
+            for record in model.decided[port]:
+                if record.desc.last:
+                    self.assertIsNotNone(record.rrdy_ps)
+
+    def test_naive_bank(self):
+        case, model = run_case("model_naive_bank.json")
+        self.check_run(case, model)
+        cycles = model.cycle
+        loads = model.store.bank_loads()
+        naive = model.store.bank_loads(naive_context_bank)
+        self.assertEqual(len(naive), 1)
+        self.assertGreater(max(naive.values()) / cycles, 1.0)
+        self.assertLess(max(loads.values()) / cycles, 0.5)
+        self.assertLess(max(loads.values()), 1.5 * sum(loads.values()) / 8)
+
+    def test_read_error_with_frames_in_flight(self):
+        case, model = run_case("model_read_error_in_flight.json")
+        self.check_run(case, model, {0xA00: STATUS_READ_ERROR, 0xA01: STATUS_READ_ERROR})
+        completions = dict((item.oxid, (cycle, item)) for cycle, item in model.completions)
+        for port, oxid in ((0, 0xA00), (1, 0xA01)):
+            cycle, completion = completions[oxid]
+            records = model.decided[port]
+            self.assertEqual(completion.bytes, sum(record.desc.length for record in records))
+            self.assertEqual(completion.seq_id, records[-1].desc.seq_id)
+            waited = max(seen_ps(record) for record in records)
+            self.assertGreaterEqual(cycle * CORE_PERIOD_PS, waited)
+            self.assertLess(cycle * CORE_PERIOD_PS, waited + 8 * CORE_PERIOD_PS)
+        self.assertEqual(model.decided[0][-1].desc.last, 1)
+        self.assertEqual(model.decided[1][-1].desc.last, 0)
+        self.assertFalse(any(chunk.busy for chunk in model.chunks))
+
+
+class RateTests(unittest.TestCase):
+    def test_decision_rate_workload(self):
+        case = load_case(case_path("model_decision_rate.json"))
+        window = case["window"]
+        first, cycles = window["first_cycle"], window["cycles"]
+        self.assertGreaterEqual(cycles, 2000)
+        model = build_model(case)
+        model.run(until_cycle=first + cycles + 10)
+        decisions = sum(1 for port in range(2) for cycle in model.decision_cycles[port] if first <= cycle < first + cycles)
+        self.assertGreaterEqual(decisions / cycles, 1.0)
+
+
+class ResetTests(unittest.TestCase):
+    def test_mac_reset_in_mid_traffic(self):
+        case, model = run_case("model_reset_mac.json")
+        statuses = defaultdict(int)
+        for _, completion in model.completions:
+            statuses[completion.status] += 1
+        commands = commands_of(case)
+        self.assertEqual(len(model.completions), len(commands))
+        self.assertGreater(statuses[STATUS_LINK_RESET], 0)
+        self.assertGreater(statuses[STATUS_DONE], 0)
+        self.assertEqual(set(statuses), {STATUS_DONE, STATUS_LINK_RESET})
+        for port in range(2):
+            credit = port_settings(case, port)["initial_credit"]
+            after = [record for record in model.decided[port] if record.decided_cycle > 1500]
+            self.assertTrue(after)
+            self.assertEqual(model.credit[port], credit)
+            self.assertTrue(any(record.lost for record in model.decided[port]))
+        model.check_store()
+
+    def test_core_reset_in_mid_traffic(self):
+        case, model = run_case("model_reset_core.json")
+        commands = commands_of(case)
+        first = commands[:8]
+        before = [(cycle, completion) for cycle, completion in model.completions if cycle < 1500]
+        after = [(cycle, completion) for cycle, completion in model.completions if cycle >= 1500]
+        self.assertEqual(len(after), 8)
+        self.assertTrue(all(completion.status == STATUS_DONE for _, completion in after))
+        self.assertEqual(sorted(completion.oxid for _, completion in after), sorted(command.oxid for command in first))
+        self.assertLess(len(before), 8)
+        aborted = [record for port in range(2) for record in model.frames[port] if record.aborted]
+        self.assertTrue(aborted)
+        for record in aborted:
+            self.assertEqual(record.beats_seen, record.desc.beats)
+        first_after = min(cycle for port in range(2) for cycle in model.decision_cycles[port] if cycle > 1500)
+        self.assertGreater(first_after, 1500 + 64 + 256)
+        for port in range(2):
+            frames = [record for record in model.decided[port] if record.decided_cycle > 1500]
+            self.assertTrue(all(record.desc.length <= RESET_VALUES["max_frame"] for record in frames))
+            self.assertTrue(any(record.desc.length > port_settings(case, port)["max_frame"] for record in frames)
+                            or port == 1)
+        self.assertEqual(model.registers.ports[0].initial_credit, RESET_VALUES["initial_credit"])
+        model.check_store()
+
+    def test_core_reset_refuses_nothing_after_sweep(self):
+        model = TssModel()
+        model.schedule_reset("core", 10)
+        command = Command(0x31, 0, 1, 0x4000, 100)
+        model.submit(command, 10)
+        model.run()
+        cycle, completion = model.completions[0]
+        self.assertEqual(completion.status, STATUS_DONE)
+        self.assertGreater(model.decided[0][0].decided_cycle, 10 + 64 + 256)
+
+    def test_ring_reset_keeps_registers(self):
+        model = TssModel()
+        model.write_register(0x12, 1)
+        model.schedule_reset("ring", 5)
+        model.run(until_cycle=20)
+        self.assertEqual(model.read_register(0x12), (1, 1))
+        model.schedule_reset("core", 30)
+        model.run(until_cycle=40)
+        self.assertEqual(model.read_register(0x12), (0, 2))
+        model.run(until_cycle=200)
+        self.assertEqual(model.read_register(0x12), (3, 1))
+        self.assertEqual(model.read_register(0x01)[0] & 1, 0)
+        model.run(until_cycle=500)
+        self.assertEqual(model.read_register(0x01), (7, 1))
+
+
+if __name__ == "__main__":
+    unittest.main()
