@@ -297,6 +297,15 @@ class ListTests(ModelChecks):
         ])
         self.check_run(case, model)
 
+    def test_worked_example_of_the_specification(self):
+        model = TssModel()
+        model.configure(0, max_frame=400, quantum_unit=512)
+        model.submit(Command(0x77, 0, 2, 0x10_0000, 3000))
+        model.run()
+        self.assertEqual([record.desc.length for record in model.frames[0]], [400] * 7 + [200])
+        self.assertEqual([(seq_id, frames, deficit) for _, _, seq_id, frames, deficit in model.visits],
+                         [(1, 2, 14), (2, 3, 3), (3, 3, 4)])
+
     def test_lists_of_one_to_three(self):
         for name in ("one", "two", "three"):
             with self.subTest(list=name):
@@ -347,6 +356,15 @@ class ReviewCaseTests(ModelChecks):
             self.assertLess(first, end)
             self.assertGreater(first + 32, start)
             self.assertLessEqual(after - 32, end - 1, f"burst at {first:#x} reads past the exchange")
+
+    def test_fetch_example_of_the_specification(self):
+        model = TssModel()
+        model.submit(Command(0x78, 1, 3, 0x1_2345_6F40, 4097))
+        model.run()
+        fetches = [(request.address, request.arlen) for request in model.read_log]
+        expected = [(0x1_2345_6F40, 5)] + [(0x1_2345_7000 + 0x200 * k, 15) for k in range(7)] + [(0x1_2345_7E00, 10)]
+        self.assertEqual(fetches, expected)
+        self.assertEqual([request.chunk for request in model.read_log][:2], [16, 17])
 
     def test_r5_read_error(self):
         case, model = run_case("model_r5_read_error.json")
@@ -464,6 +482,18 @@ class ResetTests(unittest.TestCase):
         cycle, completion = model.completions[0]
         self.assertEqual(completion.status, STATUS_DONE)
         self.assertGreater(model.decided[0][0].decided_cycle, 10 + 64 + 256)
+
+    def test_axi_reset_ends_outstanding_reads(self):
+        model = TssModel()
+        model.submit(Command(0x51, 0, 1, 0x8_0000_0000, 6000))
+        model.submit(Command(0x52, 1, 1, 0x8_0010_0000, 6000))
+        model.submit(Command(0x53, 1, 1, 0x8_0020_0000, 100), 400)
+        model.schedule_reset("axi", 60)
+        model.run()
+        statuses = {completion.oxid: completion.status for _, completion in model.completions}
+        self.assertEqual(statuses, {0x51: STATUS_READ_ERROR, 0x52: STATUS_READ_ERROR, 0x53: STATUS_DONE})
+        self.assertEqual([record.desc.oxid for record in model.frames[1]], [0x53])
+        self.assertFalse(any(chunk.busy for chunk in model.chunks))
 
     def test_ring_reset_keeps_registers(self):
         model = TssModel()

@@ -208,7 +208,6 @@ class MacSide:
         self.waiting = deque()
         self.in_flight = 0
         self.rrdy_due = deque()
-        self.cut = False
         self.accepted_count = 0
         self.last_rrdy_cycle = -1
 
@@ -236,6 +235,7 @@ class TssModel:
         self.decisions = [0] * PORTS
         self.decision_cycles = [[] for _ in range(PORTS)]
         self.passes = [0] * PORTS
+        self.visits = []
         self.removals = [0] * PORTS
         self.mac = [MacSide(port) for port in range(PORTS)]
         self.desc_fifo = [CrossingFifo(fifo_depth, self._to_mac(), self._to_core()) for _ in range(PORTS)]
@@ -409,7 +409,8 @@ class TssModel:
         if self.mac_in_reset and self.now >= self.pending_mac_release:
             self._mac_reset_end()
         for port in range(PORTS):
-            if self.old_frames_wait[port] and not self.core_in_reset and self.mac[port].in_flight == 0 and not self.mac_in_reset:
+            if (self.old_frames_wait[port] and not self.core_in_reset and not self.mac_in_reset
+                    and self.mac[port].in_flight == 0 and not self.mac[port].waiting and not self.desc_fifo[port].entries):
                 self._enable_port(port)
 
     # credit return and sequence close
@@ -426,14 +427,14 @@ class TssModel:
             self.credit[port] += returned
             for _ in range(returned):
                 self._close_one(port)
-            self._retire_markers(port)
 
     def _close_one(self, port, lost=False):
         queue = self.close_queues[port]
-        self._retire_markers(port)
         if not queue:
             raise AssertionError(f"port {port}: R_RDY without a frame in flight")
-        xid, last, _ = queue.popleft()
+        xid, last = queue.popleft()
+        if not last and not lost:
+            return
         context = self.store.read(xid)
         if lost and not context.error:
             context.error = 1
@@ -441,17 +442,8 @@ class TssModel:
         if last:
             context.open -= 1
             self._after_close(xid, context)
-        elif lost:
+        else:
             self.store.write(xid, context)
-        self._retire_markers(port)
-
-    def _retire_markers(self, port):
-        queue = self.close_queues[port]
-        while queue and queue[0][2]:
-            xid, _, _ = queue.popleft()
-            context = self.store.read(xid)
-            context.open -= 1
-            self._after_close(xid, context)
 
     def _after_close(self, xid, context):
         if context.open < 0:
@@ -534,15 +526,13 @@ class TssModel:
         # error: leave the list
         if context.error:
             self._remove_head(port)
-            suspended = context.state == STATE_IN_VISIT
+            self._note_head_change(port, xid)
+            if context.state == STATE_IN_VISIT:
+                self._close_suspended(port, xid, context)
             context.state = STATE_DRAINING
             self._release_from(xid, context.ro)
             self.removals[port] += 1
-            if suspended:
-                self.store.write(xid, context)
-                self.close_queues[port].append((xid, True, True))
-                self._retire_markers(port)
-            elif context.open == 0:
+            if context.open == 0:
                 self._complete(xid, context)
             else:
                 self.store.write(xid, context)
@@ -557,7 +547,8 @@ class TssModel:
         if not eligible:
             self.passes[port] += 1
             members.rotate(-1)
-            self.store.write(xid, context)
+            self._note_head_change(port, xid)
+            self.store.write(xid, context, count=False)
             return
 
         # frame decision
@@ -586,8 +577,10 @@ class TssModel:
                 context.state = STATE_ACTIVE
                 context.deficit = min(context.deficit, registers.max_frame // BEAT_BYTES - 1)
                 members.rotate(-1)
+            self._note_head_change(port, xid)
             self._release_from(xid, next_ro)
-        self.store.write(xid, context)
+            self.visits.append((port, context.oxid(xid), context.seq_id, context.seq_cnt, context.deficit))
+        self.store.write(xid, context, count=False)
 
         record = FrameRecord(port, xid, frame, self.cycle)
         self.decided[port].append(record)
@@ -595,8 +588,24 @@ class TssModel:
         self.decisions[port] += 1
         self.decision_cycles[port].append(self.cycle)
         registers.frames = (registers.frames + 1) & 0xFFFFFFFF
-        self.close_queues[port].append((xid, bool(last), False))
+        self.close_queues[port].append([xid, bool(last)])
         self.issue_queues[port].append([record, 0, False])
+
+    def _close_suspended(self, port, xid, context):
+        # The suspended sequence has no frame marked last. Its youngest frame still in
+        # the close queue takes the mark, so the sequence closes when that R_RDY returns.
+        for entry in reversed(self.close_queues[port]):
+            if entry[0] == xid:
+                if entry[1]:
+                    raise AssertionError(f"xid {xid}: suspended sequence behind a closed one")
+                entry[1] = True
+                return
+        context.open -= 1
+
+    def _note_head_change(self, port, retiring):
+        self.store.accesses[retiring] += 1
+        if self.lists[port]:
+            self.store.accesses[self.lists[port][0]] += 1
 
     def _remove_head(self, port):
         members = self.lists[port]
@@ -721,11 +730,13 @@ class TssModel:
                 self.axi_draining.discard(request.chunk)
             return
         chunk = self.chunks[request.chunk]
+        slot = (address % CHUNK_BYTES) // AXI_BEAT_BYTES
+        low, high = axi_beat_locations(chunk.index, slot)
+        self.buffer[low[0]][low[1]] = data[:BEAT_BYTES]
+        self.buffer[high[0]][high[1]] = data[BEAT_BYTES:]
+        # A freed chunk no longer belongs to its exchange, whose xid may already be
+        # reused, so an error on it marks nothing.
         if not chunk.doomed:
-            slot = (address % CHUNK_BYTES) // AXI_BEAT_BYTES
-            low, high = axi_beat_locations(chunk.index, slot)
-            self.buffer[low[0]][low[1]] = data[:BEAT_BYTES]
-            self.buffer[high[0]][high[1]] = data[BEAT_BYTES:]
             if response != AXI_OKAY and not chunk.error:
                 chunk.error = True
                 context = self.store.read(chunk.xid)
@@ -832,7 +843,7 @@ class TssModel:
 
         # descriptors
         fifo = self.desc_fifo[port]
-        record = None if self.core_in_reset else fifo.peek(self.now)
+        record = fifo.peek(self.now)
         if record is not None and self.timing.mac_desc_ready(port, self.mac_cycle):
             fifo.pop(self.now)
             record.accepted_ps = self.now
@@ -844,8 +855,7 @@ class TssModel:
         if not mac.waiting or not self.timing.mac_data_ready(port, self.mac_cycle):
             return
         current = mac.waiting[0]
-        if mac.cut:
-            current.aborted = True
+        if current.aborted:
             current.payload += bytes(BEAT_BYTES)
             last = current.beats_seen + 1 == current.desc.beats
         else:
@@ -866,8 +876,6 @@ class TssModel:
             mac.last_rrdy_cycle = due
             mac.accepted_count += 1
             mac.rrdy_due.append((due, current))
-            if not mac.waiting:
-                mac.cut = False
 
     # resets
 
@@ -880,11 +888,15 @@ class TssModel:
         if self.ar_pending is not None:
             self.axi_draining.add(self.ar_pending.chunk)
         for port in range(PORTS):
+            offered = self.desc_fifo[port].peek(self.now)
             self.desc_fifo[port].flush()
             self.data_fifo[port].flush()
+            if offered is not None:
+                self.desc_fifo[port].entries.append((self.now, offered))
+                offered.aborted = True
+            for record in self.mac[port].waiting:
+                record.aborted = True
             self.registers.port_enabled[port] = False
-            if self.mac[port].waiting:
-                self.mac[port].cut = True
         self._core_state_reset()
         self.store.sweep()
         self.live.clear()
