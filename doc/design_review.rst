@@ -1,0 +1,220 @@
+=======================
+Symi-TSS design review
+=======================
+
+The plan was reviewed against the requirements before design work started, by
+reviewers who had no part in it. They worked concrete cases through the plan
+and recomputed its budgets, and reported only faults they could show. The first
+review found R1 to R13. A second review of the corrected plan found S1 to S6.
+Every fix below is part of Symi-TSS specification and Symi-TSS interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - serious
+     - Port 0 holds only A and B with one-frame visits. The read of B's link
+       returns the stored copy of A, older than the one in the head register,
+       so A repeats RO 0x100 with SEQ_ID 7 and its open count underflows. A
+       list of one fails the same way.
+     - A read of an exchange that another register holds takes the register
+       copy, and an exchange held twice gets every update in both copies.
+     - Testbench runs with 1, 2 and 3 exchanges on one port, each frame
+       checked against the reference model; Murphi pipeline model at list
+       lengths 1 to 3.
+   * - R2
+     - serious
+     - Open limit 1. The read of C is issued at t, an R_RDY closes C's
+       sequence at t+1, and its write is queued only at t+2. The picker
+       captures C with one sequence open and writes it back over the close, so
+       C passes for ever.
+     - An exchange is held from the cycle its read is issued, and updates
+       aimed at it are parked and merged when the data is captured.
+     - Murphi pipeline model with a close in every cycle of the read; a run
+       that sweeps the R_RDY delay across one list rotation.
+   * - R3
+     - serious
+     - With two-frame visits the walker adds staged bytes to a host address
+       that the picker has already advanced, so 4 KB of a 16 KB exchange is
+       never fetched or fetched twice. A reused xid leads port 0's walker into
+       port 1's list.
+     - Chunks keep their relative offset. The next fetch starts at the end of
+       the last staged chunk or at RO, taken from the picker's registers for a
+       held exchange, as are links. The host address field never changes. A
+       context not active on the walker's port sends it back to the head.
+     - Reference-model payload check of every frame with multi-frame visits;
+       a run that reuses an xid on the other port during a long visit.
+   * - R4
+     - serious
+     - 32 exchanges a port with a 16-byte quantum and 16-byte frames: each
+       staged exchange ties up a 512-byte chunk for 32 rounds, so half the
+       exchanges are staged and the picker makes 0.5 decisions per cycle.
+     - quantum_unit is at least 512 bytes and at least max_frame, so a visit
+       uses a whole chunk. The rate is defined for the stated workload.
+       Sub-chunk exchanges and exchanges at their open limit are known limits.
+       A payload pool managed in beats was not taken, because the requirements
+       fix 512-byte chunks.
+     - Sustained workload printing ``decisions_per_cycle`` (at least 1.0);
+       runs printing the rate with sub-chunk exchanges and with half the
+       exchanges at their limit.
+   * - R5
+     - serious
+     - An exchange at 0x1_2345_6F00 is fetched as a 16-beat burst across
+       0x1_2345_7000, which AXI4 forbids. A 1-byte exchange at 0x...FFE0 reads
+       480 bytes of the next page, which may return DECERR, and there was no
+       rule for an AXI error.
+     - Chunks follow 512-byte host boundaries, ``axi_arlen`` is trimmed, no
+       burst reads a beat past the one that holds the exchange's last byte, and
+       an error response ends the exchange with status 3.
+     - AXI slave model asserting no 4 KB crossing and no read past the last
+       byte; exchanges at page offsets 0xF00, 0xFE0 and 0xFFE0 with lengths
+       1, 4,097 and 1,048,576; SLVERR on one chunk.
+   * - R6
+     - serious
+     - The context SRAMs keep their contents through reset. Simulated from
+       all ones every state reads 3, so the first descriptor is refused, and a
+       core reset in mid-traffic leaves contexts active on no list.
+     - After a core reset a sweep writes idle into every row of the eight
+       banks (256 cycles), with ``cmd_ready`` low until it ends.
+     - Gate simulation from all ones with a descriptor in the first cycle of
+       ``cmd_ready``; a core reset in mid-traffic followed by the same OX_IDs.
+   * - R7
+     - serious
+     - Initial credit 8, eight frames decided, R_RDY count 37. A MAC reset
+       flushes the frames, whose R_RDYs never come, so the credit stays 0.
+       Reading the counter's reset as a count (0x37 to 0) gives up to 219
+       false credits.
+     - R_RDY counters are flushed on both sides with the FIFOs; the core
+       ignores them until the flush ends and reloads the initial credit;
+       exchanges with unreturned frames complete with status 4.
+     - Runs asserting ``mac_rst_n``, and separately ``core_rst_n``, with 8
+       descriptors queued; the MAC model flags a frame sent without credit;
+       every exchange completes and the port resumes with its initial credit.
+   * - R8
+     - serious
+     - The MAC has taken 40 beats of a 128-beat frame when a core reset
+       flushes the payload FIFO. The next frame's beats are taken as the rest
+       of the first, and every later frame carries its successor's payload.
+     - The MAC side counts beats against each descriptor and ends a cut frame
+       with filler beats, ``macN_data_last`` and ``macN_data_abort``. The
+       core writes nothing into the FIFOs until the cut frame is closed.
+     - Core reset at the first, a middle and the last beat, and between a
+       descriptor and its first beat; the MAC model checks beat counts and the
+       abort marking.
+   * - R9
+     - serious
+     - With the registers in ``ring_clk`` and copies in ``core_clk``, a core
+       reset returns the copy of initial credit to its reset value while the
+       ring still reads 16. With a reset value of 0 the port never decides.
+     - Registers and counters live only in ``core_clk``; the ring node
+       carries each access over a handshake and answers busy while the core
+       is in reset.
+     - Write the registers, apply each reset alone (also in each cycle of the
+       handshake), read back and check the credit and limits in use.
+   * - R10
+     - minor
+     - A 1,048,576-byte exchange stores 0 in a 20-bit remaining-bytes field
+       and completes with no data.
+     - Remaining bytes has 21 bits; the host address is 64-byte aligned to
+       make room.
+     - A 1,048,576-byte exchange, checking the last frame's length and the
+       completion.
+   * - R11
+     - serious
+     - With 4,000 to 5,000 um2 of cells the 54% outline is 160 to 164 um wide,
+       while six macros with 20 um channels need 160.3 um.
+     - The channel width comes from the pin escape and the first global
+       route, other halos stay small, and a tight fit changes the macro
+       arrangement, not the utilization.
+     - The floorplan check in CI (keep-outs, gaps, pin sides) and a global
+       route without overflow at the channel mouths.
+   * - R12
+     - serious
+     - The 3% IR limit applies to the block, while the chip's grid adds 1.3
+       to 2.7% of its own, so SRAM pins inside the chip could see more
+       than 3%.
+     - No change to the limit: 3% per rail is the block's requirement,
+       measured from its M9 pins. Symi-TSS integration states the block's own
+       drop, to which the chip adds its grid's.
+     - The sign-off IR check at 3%; the figure in Symi-TSS integration.
+   * - R13
+     - minor
+     - A cell ceiling of 100,000 lets the size check pass up to 150,000
+       synthesized cells, about five times what the units need.
+     - No change: the ceiling is twice the estimate because synthesis
+       settings alone move the count by half. Size is held by the outline
+       goal from RTL freeze and the cell count recorded at each synthesis.
+     - Size check at the first synthesis; cell count in runs/.
+   * - S1
+     - serious
+     - Visits that end in the middle of a chunk leave part-used chunks
+       waiting for the exchange's next turn. Sixteen of them fill the port's
+       share of the buffer, the walker stops, and the port hangs.
+     - A visit end frees the exchange's chunks that start at or beyond the
+       new RO and cuts the chunk holding it to end there; the next fetch
+       starts at RO.
+     - A run with ``seq_frame_limit`` well below the quantum and 32 exchanges
+       a port, checking that every exchange completes.
+   * - S2
+     - serious
+     - Reads outstanding at a core reset return into chunks that new
+       exchanges have taken, and an AR that was offered is withdrawn against
+       the AXI rules.
+     - The AR register and a per-ID tracker of outstanding reads are in the
+       ``axi_rst_n`` domain. Stale beats are discarded, and an ID is not
+       reused until its read has drained.
+     - Core reset with reads outstanding and an AR waiting for
+       ``axi_arready``, followed by new exchanges whose payload is checked.
+   * - S3
+     - serious
+     - A core reset forgets the credit already used, the port restarts with
+       its full initial credit, and it overruns the link partner.
+     - The MAC side counts frames in flight and only ``mac_rst_n`` clears the
+       count. R_RDYs for old frames are discarded, and the port decides
+       nothing until the old frames have all returned, then loads its initial
+       credit.
+     - Core reset with frames in flight and slow R_RDYs; the MAC model flags
+       any frame beyond the partner's buffers.
+   * - S4
+     - serious
+     - An AXI error frees the exchange's chunks and context while its
+       decided frames are still in flight, so they send freed payload and the
+       OX_ID can be reused under them.
+     - An error stops new frames only. Decided frames drain with their
+       payload, and the completion follows the close of the last sequence,
+       with the OX_ID live until then.
+     - SLVERR on a late chunk of an exchange with frames decided and a new
+       descriptor for the same OX_ID; payload and completion order checked.
+   * - S5
+     - serious
+     - A pass in the middle of a visit leaves a sequence that never closes,
+       and repeated passes pile up deficit until it overflows.
+     - A pass suspends the visit with its deficit and sequence. The quantum
+       is added and a sequence opened only when a new visit sends its first
+       frame.
+     - A run in which payload arrives late in mid-visit, checking sequence
+       rules and the deficit range; Murphi message model.
+   * - S6
+     - serious
+     - Exchanges that share a context bank need two accesses in one cycle,
+       and with strided OX_IDs all of them share one bank.
+     - The bank hashes every index bit. The picker keeps its state when
+       refused, the write queue takes priority when nearly full, and sequence
+       closes cannot starve.
+     - The decision-rate workload with OX_IDs in strides of 8; a run with
+       every exchange in one bank, checking that all exchanges complete.
+
+Budgets recomputed without a fault
+==================================
+
+The reviewers also recomputed the decide path at SS, the credit-to-descriptor
+bound, the load on the context and payload banks, the pin counts of the west
+and east edges, the FIFO round trip at the smallest ``FIFO_DEPTH``, the
+insertion delay and the cell estimate, and found each within its budget.
+Symi-TSS specification, Sizes and margins, gives the figures.

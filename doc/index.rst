@@ -1,0 +1,23 @@
+========
+Symi-TSS
+========
+
+Symi-TSS is the FCP read-data transmit sequence scheduler for two 64GFC target
+ports, built as one hard macro in ASAP7 at 800 MHz. Its documents are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Document
+     - Content
+   * - Symi-TSS specification
+     - the design, its rules and units, resets and modes, sizes and margins,
+       floorplan, clocking and the verification plan
+   * - Symi-TSS interface
+     - every port, format and register, and the outcome where requests meet
+   * - Symi-TSS integration
+     - views, port budgets, clocks, resets, IR drop and estimates for the chip
+   * - Symi-TSS design review
+     - the findings of the plan reviews, their fixes and the runs that cover
+       them
