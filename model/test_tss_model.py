@@ -90,6 +90,7 @@ class ModelChecks(unittest.TestCase):
             command = by_command[oxid]
             ro = 0
             sequence = None
+            next_sequence = 1
             count = 0
             for record in records:
                 desc = record.desc
@@ -98,7 +99,9 @@ class ModelChecks(unittest.TestCase):
                 self.assertEqual(desc.length, min(settings["max_frame"], command.length - ro))
                 if sequence is None:
                     self.assertEqual(desc.seq_cnt, 0)
+                    self.assertEqual(desc.seq_id, next_sequence, f"{oxid:#x}: SEQ_ID out of order")
                     sequence = desc.seq_id
+                    next_sequence = (sequence + 1) & 0xFF
                     count = 0
                 else:
                     self.assertEqual(desc.seq_id, sequence)
@@ -231,6 +234,11 @@ class RegisterTests(unittest.TestCase):
         for port, base in enumerate(PORT_BASES):
             self.assertEqual([registers.read(base + n)[0] for n in range(5)], [2048, 2048, 3, 256, 8])
             self.assertEqual(registers.write(base + 0, 256), (2048, 3))
+            self.assertEqual(registers.write(base + 1, 256), (256, 1))
+            self.assertEqual(registers.write(base + 0, 256), (2048, 3))
+            self.assertEqual(registers.write(base + 0, 496), (2048, 3))
+            self.assertEqual(registers.write(base + 0, 2064), (2048, 3))
+            self.assertEqual(registers.write(base + 1, 2048), (2048, 1))
             self.assertEqual(registers.write(base + 0, 520), (2048, 3))
             self.assertEqual(registers.write(base + 0, 1024), (2048, 3))
             self.assertEqual(registers.write(base + 1, 1024), (1024, 1))

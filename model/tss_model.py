@@ -25,6 +25,7 @@ SYNC_STAGES = 2
 RESET_MIN_PS = 8 * RING_PERIOD_PS
 SWEEP_CYCLES = 256
 FRAME_ISSUE_QUEUE = 4
+STALL_CYCLES = 50_000
 AXI_OKAY = 0
 
 
@@ -323,10 +324,19 @@ class TssModel:
 
     # main loop
 
+    def progress(self):
+        return (sum(self.decisions), sum(self.removals), len(self.completions), len(self.commands),
+                len(self.read_log), sum(len(frames) for frames in self.frames))
+
     def run(self, max_cycles=2_000_000, until_cycle=None):
         stop = until_cycle if until_cycle is not None else max_cycles
         quiet = 0
+        last_progress = (self.cycle, self.progress())
         while self.cycle < stop:
+            if self.cycle - last_progress[0] >= STALL_CYCLES:
+                if self.progress() == last_progress[1] and not self.idle():
+                    raise RuntimeError(f"no progress for {STALL_CYCLES} cycles at cycle {self.cycle}: {self.busy_reason()}")
+                last_progress = (self.cycle, self.progress())
             if self.next_mac_ps < self.next_core_ps:
                 self.now = self.next_mac_ps
                 self._mac_edge()
