@@ -391,7 +391,8 @@ class ReviewCaseTests(ModelChecks):
     def test_passes_keep_deficit(self):
         case, model = run_case("model_passes_deficit.json")
         self.check_run(case, model)
-        self.assertGreater(sum(model.passes), 20)
+        self.assertGreater(model.pass_reasons["suspended"], 20)
+        self.assertGreater(model.pass_reasons["open_limit"], 20)
         self.assertLessEqual(model.store.max_deficit, DEFICIT_LIMIT)
         for port in range(2):
             for record in model.decided[port]:
@@ -438,6 +439,20 @@ class RateTests(unittest.TestCase):
         self.assertGreaterEqual(decisions / cycles, 1.0)
 
 
+    def test_payload_rate_workload(self):
+        case = load_case(case_path("model_payload_rate.json"))
+        window = case["window"]
+        self.assertGreaterEqual(window["mac_cycles"], 2000)
+        model = build_model(case)
+        while model.mac_cycle < window["first_mac_cycle"]:
+            model.run(until_cycle=model.cycle + 1)
+        start = [mac.beats for mac in model.mac]
+        while model.mac_cycle < window["first_mac_cycle"] + window["mac_cycles"]:
+            model.run(until_cycle=model.cycle + 1)
+        rates = [(mac.beats - first) * 16 / window["mac_cycles"] for mac, first in zip(model.mac, start)]
+        self.assertGreaterEqual(min(rates), 16.0)
+
+
 class ResetTests(unittest.TestCase):
     def test_mac_reset_in_mid_traffic(self):
         case, model = run_case("model_reset_mac.json")
@@ -480,6 +495,53 @@ class ResetTests(unittest.TestCase):
                             or port == 1)
         self.assertEqual(model.registers.ports[0].initial_credit, RESET_VALUES["initial_credit"])
         model.check_store()
+
+    def reset_run(self, kind):
+        model = TssModel()
+        model.write_register(0x12, 2)
+        model.write_register(0x14, 5)
+        model.reload_credit()
+        for n in range(4):
+            model.submit(Command(0x60 + n, n % 2, 1 + n, 0xA_0000_0000 + n * 0x40000, 30000))
+        if kind:
+            model.schedule_reset(kind, 900)
+        model.run(until_cycle=900)
+        in_flight = [mac.in_flight for mac in model.mac]
+        model.run(until_cycle=901)
+        return model, in_flight
+
+    def test_each_reset_alone(self):
+        plain, _ = self.reset_run(None)
+        plain.run()
+        plain_frames = [[record.desc for record in plain.frames[port]] for port in range(2)]
+
+        # ring: nothing outside the ring node changes
+        model, _ = self.reset_run("ring")
+        model.run()
+        self.assertEqual([[record.desc for record in model.frames[port]] for port in range(2)], plain_frames)
+        self.assertEqual(model.read_register(0x12), (2, 1))
+
+        # mac: registers and contexts kept, frames in flight lost, credit reloaded
+        model, in_flight = self.reset_run("mac")
+        self.assertTrue(any(in_flight))
+        self.assertEqual([mac.in_flight for mac in model.mac], [0, 0])
+        self.assertEqual(model.enabled, [False, False])
+        self.assertEqual(len(model.live), 4)
+        model.run()
+        self.assertEqual(model.read_register(0x12), (2, 1))
+        self.assertEqual(model.credit[0], 5)
+        self.assertEqual(len(model.completions), 4)
+        self.assertIn(STATUS_LINK_RESET, {completion.status for _, completion in model.completions})
+
+        # core: exchanges discarded without completion, registers reset, MAC in-flight count kept
+        model, in_flight = self.reset_run("core")
+        self.assertEqual([mac.in_flight for mac in model.mac], in_flight)
+        self.assertEqual(len(model.live), 0)
+        self.assertEqual(model.read_register(0x12), (0, 2))
+        model.run()
+        self.assertEqual(model.completions, [])
+        self.assertEqual(model.read_register(0x12), (3, 1))
+        self.assertEqual(model.credit, [8, 8])
 
     def test_core_reset_refuses_nothing_after_sweep(self):
         model = TssModel()

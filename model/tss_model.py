@@ -209,6 +209,7 @@ class MacSide:
         self.waiting = deque()
         self.in_flight = 0
         self.rrdy_due = deque()
+        self.beats = 0
         self.accepted_count = 0
         self.last_rrdy_cycle = -1
 
@@ -237,6 +238,7 @@ class TssModel:
         self.decision_cycles = [[] for _ in range(PORTS)]
         self.passes = [0] * PORTS
         self.visits = []
+        self.pass_reasons = Counter()
         self.removals = [0] * PORTS
         self.mac = [MacSide(port) for port in range(PORTS)]
         self.desc_fifo = [CrossingFifo(fifo_depth, self._to_mac(), self._to_core()) for _ in range(PORTS)]
@@ -550,12 +552,15 @@ class TssModel:
 
         # eligibility
         length = min(registers.max_frame, context.remaining)
-        if context.state == STATE_ACTIVE:
-            eligible = context.open < registers.open_limit and self._staged(xid, context, length)
+        if context.state == STATE_ACTIVE and context.open >= registers.open_limit:
+            reason = "open_limit"
+        elif not self._staged(xid, context, length):
+            reason = "suspended" if context.state == STATE_IN_VISIT else "not_staged"
         else:
-            eligible = self._staged(xid, context, length)
-        if not eligible:
+            reason = None
+        if reason:
             self.passes[port] += 1
+            self.pass_reasons[reason] += 1
             members.rotate(-1)
             self._note_head_change(port, xid)
             self.store.write(xid, context, count=False)
@@ -873,6 +878,7 @@ class TssModel:
             if beat is None:
                 return
             self.data_fifo[port].pop(self.now)
+            mac.beats += 1
             data, last = beat
             if last != (current.beats_seen + 1 == current.desc.beats):
                 raise AssertionError(f"port {port}: data_last out of step with the descriptor")
