@@ -14,7 +14,7 @@ from formats import (  # noqa: E402
     payload_location, ring_packet, ring_response,
 )
 from registers import PORT_BASES, RESET_VALUES, RegisterFile, RingNode  # noqa: E402
-from tss_model import CORE_PERIOD_PS, SYNC_STAGES, TssModel, build_model, load_case, number  # noqa: E402
+from tss_model import CORE_PERIOD_PS, SYNC_STAGES, Timing, TssModel, build_model, load_case, number  # noqa: E402
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 RETURN_PS = SYNC_STAGES * CORE_PERIOD_PS
@@ -542,6 +542,21 @@ class ResetTests(unittest.TestCase):
         self.assertEqual(model.completions, [])
         self.assertEqual(model.read_register(0x12), (3, 1))
         self.assertEqual(model.credit, [8, 8])
+
+    def test_core_reset_with_a_descriptor_offered(self):
+        timing = Timing(desc_ready=lambda port, mac_cycle: not 500 <= mac_cycle < 1200)
+        model = TssModel(timing=timing)
+        model.configure(0, max_frame=256)
+        model.submit(Command(0x71, 0, 1, 0xB_0000_0000, 40000))
+        model.schedule_reset("core", 1000)
+        model.run()
+        reset_ps = 1000 * CORE_PERIOD_PS
+        late = [record for record in model.frames[0] if record.accepted_ps > reset_ps]
+        self.assertEqual(len(late), 1)
+        self.assertTrue(late[0].aborted)
+        self.assertEqual(late[0].beats_seen, late[0].desc.beats)
+        self.assertEqual(model.completions, [])
+        self.assertEqual(model.credit[0], 8)
 
     def test_core_reset_refuses_nothing_after_sweep(self):
         model = TssModel()

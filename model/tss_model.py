@@ -370,7 +370,8 @@ class TssModel:
         if any(chunk.busy for chunk in self.chunks) or self.axi_bursts or self.ar_pending:
             return "reads in progress"
         for port in range(PORTS):
-            if self.mac[port].waiting or self.mac[port].rrdy_due or self.rrdy_events[port] or not self.enabled[port]:
+            if (self.mac[port].waiting or self.mac[port].rrdy_due or self.rrdy_events[port] or not self.enabled[port]
+                    or self.desc_fifo[port].entries or self.data_fifo[port].entries):
                 return f"port {port} busy"
         return ""
 
