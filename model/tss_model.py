@@ -10,13 +10,12 @@ from dataclasses import dataclass, field
 
 from formats import (
     ADDRESS_MASK, AXI_BEAT_BYTES, BEAT_BYTES, CHUNK_BYTES, CHUNKS, CHUNKS_PER_PORT, CONTEXTS,
-    DEFICIT_LIMIT, ERROR_KIND_LINK, ERROR_KIND_READ, MAX_LENGTH, PORTS, STATE_ACTIVE,
-    STATE_DRAINING, STATE_IDLE, STATE_IN_VISIT, STATUS_DONE, STATUS_LINK_RESET,
-    STATUS_READ_ERROR, STATUS_REFUSED_LIVE, Command, Completion, Context, FrameDescriptor,
-    axi_beat_locations, context_bank, payload_location,
+    ERROR_KIND_LINK, ERROR_KIND_READ, MAX_LENGTH, PORTS, STATE_ACTIVE, STATE_DRAINING, STATE_IDLE,
+    STATE_IN_VISIT, STATUS_DONE, STATUS_LINK_RESET, STATUS_READ_ERROR, STATUS_REFUSED_LIVE,
+    Command, Completion, Context, FrameDescriptor, axi_beat_locations, context_bank,
+    payload_location, ring_packet, ring_response,
 )
-from registers import RegisterFile, RingNode
-from formats import ring_packet, ring_response
+from registers import PORT_BASES, PORT_REGISTER_NAMES, RegisterFile, RingNode
 
 CORE_PERIOD_PS = 1250
 MAC_PERIOD_PS = 2222
@@ -62,6 +61,7 @@ class HostMemory:
 class Timing:
     core_period_ps: int = CORE_PERIOD_PS
     mac_period_ps: int = MAC_PERIOD_PS
+    # mac_clk edges start off the core_clk grid, as two unrelated clocks would
     mac_phase_ps: int = 317
     axi_latency_cycles: int = 80
     ar_ready: object = None
@@ -114,7 +114,7 @@ class Chunk:
     filled: bool = False
     error: bool = False
     filling: bool = False
-    doomed: bool = False
+    release_on_fill: bool = False
     xid: int = 0
     off: int = 0
     length: int = 0
@@ -127,8 +127,6 @@ class ReadRequest:
     address: int
     arlen: int
     xid: int
-    exchange_start: int
-    exchange_end: int
     issued_cycle: int
     accepted_cycle: int = None
     beat: int = 0
@@ -278,7 +276,6 @@ class TssModel:
         self.chunks = [Chunk(index // CHUNKS_PER_PORT, index) for index in range(CHUNKS)]
         self.buffer = [[bytes(BEAT_BYTES)] * 256 for _ in range(4)]
         self.completion_queue = deque()
-        self.lengths = {}
         self.registers.reset()
 
     def _enable_port(self, port):
@@ -295,17 +292,17 @@ class TssModel:
         self.commands.append((cycle, command))
 
     def write_register(self, address, value):
-        data, status = ring_response(self.ring.transfer(ring_packet(self.node_id, 1, address, value)))
-        return data, status
+        return ring_response(self.ring.transfer(ring_packet(self.node_id, 1, address, value)))
 
     def read_register(self, address):
-        data, status = ring_response(self.ring.transfer(ring_packet(self.node_id, 0, address)))
-        return data, status
+        return ring_response(self.ring.transfer(ring_packet(self.node_id, 0, address)))
 
     def configure(self, port, **settings):
-        from registers import PORT_BASES, PORT_REGISTER_NAMES
-        order = ["max_frame", "quantum_unit"] if settings.get("max_frame", 0) <= self.registers.ports[port].quantum_unit else ["quantum_unit", "max_frame"]
-        names = order + [name for name in settings if name not in order]
+        # max_frame may not exceed quantum_unit, so the pair is written in the order that keeps it legal
+        names = ["quantum_unit", "max_frame"]
+        if settings.get("max_frame", 0) <= self.registers.ports[port].quantum_unit:
+            names.reverse()
+        names += [name for name in settings if name not in names]
         for name in names:
             if name in settings:
                 _, status = self.write_register(PORT_BASES[port] + PORT_REGISTER_NAMES.index(name), settings[name])
@@ -412,7 +409,7 @@ class TssModel:
                 self.pending_core_release = end_cycle + SYNC_STAGES
             elif kind == "mac":
                 self._mac_reset_begin()
-                self.pending_mac_release = self.now + length_ps + SYNC_STAGES * self.timing.mac_period_ps + SYNC_STAGES * self.timing.core_period_ps
+                self.pending_mac_release = self.now + length_ps + self._to_mac() + self._to_core()
             elif kind == "ring":
                 self.ring.reset()
             elif kind == "axi":
@@ -510,7 +507,6 @@ class TssModel:
             state=STATE_ACTIVE, port=command.port, oxid_high=command.oxid >> 11,
             weight=command.weight, base=command.address >> 6, remaining=command.length,
         )
-        self.lengths[xid] = command.length
         members = self.lists[command.port]
         if members:
             tail = members[-1]
@@ -638,7 +634,7 @@ class TssModel:
     def _chunks_of(self, xid, port):
         first = port * CHUNKS_PER_PORT
         return [chunk for chunk in self.chunks[first:first + CHUNKS_PER_PORT]
-                if chunk.valid and not chunk.doomed and chunk.xid == xid]
+                if chunk.valid and not chunk.release_on_fill and chunk.xid == xid]
 
     def _staged(self, xid, context, length):
         start, end = context.ro, context.ro + length
@@ -656,7 +652,7 @@ class TssModel:
         return covered >= end
 
     def _free(self, chunk):
-        chunk.valid = chunk.filled = chunk.error = chunk.doomed = False
+        chunk.valid = chunk.filled = chunk.error = chunk.release_on_fill = False
         chunk.busy = chunk.filling
 
     def _release_from(self, xid, ro):
@@ -664,7 +660,7 @@ class TssModel:
         for chunk in self._chunks_of(xid, port):
             if chunk.off >= ro:
                 if chunk.filling:
-                    chunk.doomed = True
+                    chunk.release_on_fill = True
                 else:
                     self._free(chunk)
             elif chunk.off + chunk.length > ro:
@@ -707,15 +703,12 @@ class TssModel:
         host = (base + start) & ADDRESS_MASK
         length = min(CHUNK_BYTES - host % CHUNK_BYTES, end - start)
         chunk.busy = chunk.valid = chunk.filling = True
-        chunk.filled = chunk.error = chunk.doomed = False
+        chunk.filled = chunk.error = chunk.release_on_fill = False
         chunk.xid, chunk.off, chunk.length = xid, start, length
         chunk.read_end = start
         first_beat = host - host % AXI_BEAT_BYTES
         last_beat = (host + length - 1) - (host + length - 1) % AXI_BEAT_BYTES
-        self.ar_pending = ReadRequest(
-            chunk.index, first_beat, (last_beat - first_beat) // AXI_BEAT_BYTES, xid,
-            base & ADDRESS_MASK, (base + self.lengths[xid]) & ADDRESS_MASK, self.cycle,
-        )
+        self.ar_pending = ReadRequest(chunk.index, first_beat, (last_beat - first_beat) // AXI_BEAT_BYTES, xid, self.cycle)
 
     # AXI
 
@@ -752,7 +745,7 @@ class TssModel:
         self.buffer[high[0]][high[1]] = data[BEAT_BYTES:]
         # A freed chunk no longer belongs to its exchange, whose xid may already be
         # reused, so an error on it marks nothing.
-        if not chunk.doomed:
+        if not chunk.release_on_fill:
             if response != AXI_OKAY and not chunk.error:
                 chunk.error = True
                 context = self.store.read(chunk.xid)
@@ -762,7 +755,7 @@ class TssModel:
                     self.store.write(chunk.xid, context)
         if final:
             chunk.filling = False
-            if chunk.doomed:
+            if chunk.release_on_fill:
                 self._free(chunk)
             else:
                 chunk.filled = True
@@ -777,7 +770,7 @@ class TssModel:
         for chunk in self.chunks:
             if chunk.filling:
                 chunk.filling = False
-                if chunk.doomed or not chunk.valid:
+                if chunk.release_on_fill or not chunk.valid:
                     self._free(chunk)
                     continue
                 chunk.filled = chunk.error = True
