@@ -14,7 +14,7 @@ from formats import (  # noqa: E402
     payload_location, ring_packet, ring_response,
 )
 from registers import PORT_BASES, RESET_VALUES, RegisterFile, RingNode  # noqa: E402
-from tss_model import CORE_PERIOD_PS, SYNC_STAGES, Timing, TssModel, build_model, load_case, number  # noqa: E402
+from tss_model import CORE_PERIOD_PS, SYNC_STAGES, Timing, TssModel, build_model, load_case, number, report  # noqa: E402
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 RETURN_PS = SYNC_STAGES * CORE_PERIOD_PS
@@ -313,6 +313,20 @@ class ListTests(ModelChecks):
         self.assertEqual([record.desc.length for record in model.frames[0]], [400] * 7 + [200])
         self.assertEqual([(seq_id, frames, deficit) for _, _, seq_id, frames, deficit in model.visits],
                          [(1, 2, 14), (2, 3, 3), (3, 3, 4)])
+
+    def test_case_runner_and_folded_memory(self):
+        case = load_case(case_path("model_list_of_two_hand.json"))
+        case["memory"] = "address_fold"
+        model = build_model(case)
+        model.run()
+        self.check_run(case, model)
+        first = model.frames[0][0]
+        self.assertEqual(first.payload[:4], bytes([0x10, 0x11, 0x12, 0x13]))
+        lines = report(model, payload=True)
+        self.assertEqual(len(lines), 9)
+        self.assertTrue(lines[0].startswith("frame port=0 oxid=0x0001 seq_id=1 seq_cnt=0 ro=0x00000 length=256 last=0"))
+        self.assertIn("payload=10111213", lines[0])
+        self.assertTrue(lines[-1].startswith("completion oxid=0x0002 port=0 status=0 bytes=600 seq_id=2"))
 
     def test_lists_of_one_to_three(self):
         for name in ("one", "two", "three"):

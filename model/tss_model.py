@@ -57,6 +57,17 @@ class HostMemory:
         return bytes(data)
 
 
+class FoldedAddressMemory:
+    """Host memory whose every byte is the xor of the five bytes of its own address."""
+
+    def read(self, address, length):
+        data = bytearray(length)
+        for index in range(length):
+            value = (address + index) & ADDRESS_MASK
+            data[index] = (value ^ (value >> 8) ^ (value >> 16) ^ (value >> 24) ^ (value >> 32)) & 0xFF
+        return bytes(data)
+
+
 @dataclass
 class Timing:
     core_period_ps: int = CORE_PERIOD_PS
@@ -965,6 +976,14 @@ def number(value):
 
 
 def build_model(case):
+    """A model set up from a case: registers per port, timing, memory, commands and resets.
+
+    Keys: "registers" {port: {name: value}}, "timing" {"axi_latency_cycles",
+    "rrdy_delay_mac_cycles", "read_errors": [{"address", "resp"}]}, "memory" ("random"
+    or "address_fold"), "fifo_depth", "commands" [{"oxid", "port", "weight", "address",
+    "length", "cycle"}] and "resets" [{"kind", "cycle"}]. Numbers may be strings such as
+    "0x1_0000". A read error applies to every beat that holds the address.
+    """
     timing = Timing()
     settings = case.get("timing", {})
     if "axi_latency_cycles" in settings:
@@ -980,7 +999,9 @@ def build_model(case):
                     return response
             return AXI_OKAY
         timing.read_response = read_response
-    model = TssModel(fifo_depth=number(case.get("fifo_depth", 8)), timing=timing)
+    memories = {"random": HostMemory, "address_fold": FoldedAddressMemory}
+    memory = memories[case.get("memory", "random")]()
+    model = TssModel(fifo_depth=number(case.get("fifo_depth", 8)), timing=timing, memory=memory)
     for port, values in case.get("registers", {}).items():
         model.configure(int(port), **{name: number(value) for name, value in values.items()})
     model.reload_credit()
@@ -996,7 +1017,7 @@ def build_model(case):
     return model
 
 
-def report(model):
+def report(model, payload=False):
     lines = []
     for port in range(PORTS):
         for record in model.frames[port]:
@@ -1006,6 +1027,7 @@ def report(model):
                 f"ro={desc.ro:#07x} length={desc.length} last={desc.last} "
                 f"word={desc.pack():#018x} payload_crc={zlib.crc32(record.payload):#010x}"
                 + (" aborted" if record.aborted else "") + (" lost" if record.lost else "")
+                + (f" payload={record.payload.hex()}" if payload else "")
             )
     for _, completion in model.completions:
         lines.append(
@@ -1019,10 +1041,11 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="Run a Symi-TSS case through the reference model.")
     parser.add_argument("case")
     parser.add_argument("--output", "-o")
+    parser.add_argument("--payload", action="store_true", help="print every frame's payload in hex")
     arguments = parser.parse_args(argv)
     model = build_model(load_case(arguments.case))
     model.run()
-    text = "\n".join(report(model)) + "\n"
+    text = "\n".join(report(model, arguments.payload)) + "\n"
     if arguments.output:
         with open(arguments.output, "w") as handle:
             handle.write(text)
