@@ -25,8 +25,8 @@ Every fix below is part of Symi-TSS specification and Symi-TSS interface.
        list of one fails the same way.
      - A read of an exchange that another register holds takes the register
        copy, and an exchange held twice gets every update in both copies.
-     - Testbench runs with 1, 2 and 3 exchanges on one port, each frame
-       checked against the reference model; Murphi pipeline model at list
+     - ``test=lists`` (lists of one, two and three exchanges, each frame
+       checked against the reference model); Murphi pipeline model at list
        lengths 1 to 3.
    * - R2
      - serious
@@ -36,8 +36,9 @@ Every fix below is part of Symi-TSS specification and Symi-TSS interface.
        C passes for ever.
      - An exchange is held from the cycle its read is issued, and updates
        aimed at it are parked and merged when the data is captured.
-     - Murphi pipeline model with a close in every cycle of the read; a run
-       that sweeps the R_RDY delay across one list rotation.
+     - ``test=lists`` (eight exchanges at open limit 1 with the R_RDY delay
+       swept over one list rotation); Murphi pipeline model with a close in
+       every cycle of the read.
    * - R3
      - serious
      - With two-frame visits the walker adds staged bytes to a host address
@@ -48,8 +49,8 @@ Every fix below is part of Symi-TSS specification and Symi-TSS interface.
        the last staged chunk or at RO, taken from the picker's registers for a
        held exchange, as are links. The host address field never changes. A
        context not active on the walker's port sends it back to the head.
-     - Reference-model payload check of every frame with multi-frame visits;
-       a run that reuses an xid on the other port during a long visit.
+     - ``test=lists`` (two-frame visits, and an xid reused on the other port
+       during a long visit), with the payload of every frame checked.
    * - R4
      - serious
      - 32 exchanges a port with a 16-byte quantum and 16-byte frames: each
@@ -60,9 +61,9 @@ Every fix below is part of Symi-TSS specification and Symi-TSS interface.
        Sub-chunk exchanges and exchanges at their open limit are known limits.
        A payload pool managed in beats was not taken, because the requirements
        fix 512-byte chunks.
-     - Sustained workload printing ``decisions_per_cycle`` (at least 1.0);
-       runs printing the rate with sub-chunk exchanges and with half the
-       exchanges at their limit.
+     - ``test=workload`` prints ``decisions_per_cycle`` (at least 1.0) and
+       the rates with sub-chunk exchanges and with exchanges at their open
+       limit.
    * - R5
      - serious
      - An exchange at 0x1_2345_6F00 is fetched as a 16-beat burst across
@@ -72,9 +73,10 @@ Every fix below is part of Symi-TSS specification and Symi-TSS interface.
      - Chunks follow 512-byte host boundaries, ``axi_arlen`` is trimmed, no
        burst reads a beat past the one that holds the exchange's last byte, and
        an error response ends the exchange with status 3.
-     - AXI slave model asserting no 4 KB crossing and no read past the last
-       byte; exchanges at page offsets 0xF00, 0xFE0 and 0xFFE0 with lengths
-       1, 4,097 and 1,048,576; SLVERR on one chunk.
+     - ``test=addresses`` (page offsets 0xF00, 0xFC0 and 0xFFC0 with lengths
+       1, 4,097 and 1,048,576, misaligned addresses refused), with the AXI
+       slave model asserting no 4 KB crossing and no read past the last beat;
+       ``test=axi_errors`` (SLVERR and DECERR).
    * - R6
      - serious
      - The context SRAMs keep their contents through reset. Simulated from
@@ -82,8 +84,10 @@ Every fix below is part of Symi-TSS specification and Symi-TSS interface.
        core reset in mid-traffic leaves contexts active on no list.
      - After a core reset a sweep writes idle into every row of the eight
        banks (256 cycles), with ``cmd_ready`` low until it ends.
-     - Gate simulation from all ones with a descriptor in the first cycle of
-       ``cmd_ready``; a core reset in mid-traffic followed by the same OX_IDs.
+     - ``test=reset_each`` (a descriptor waiting through a mid-traffic core
+       reset is taken in the first cycle of ``cmd_ready``, and the same
+       OX_IDs are posted again); the four-state simulation, in which the
+       SRAMs start unknown.
    * - R7
      - serious
      - Initial credit 8, eight frames decided, R_RDY count 37. A MAC reset
@@ -93,9 +97,9 @@ Every fix below is part of Symi-TSS specification and Symi-TSS interface.
      - R_RDY counters are flushed on both sides with the FIFOs; the core
        ignores them until the flush ends and reloads the initial credit;
        exchanges with unreturned frames complete with status 4.
-     - Runs asserting ``mac_rst_n``, and separately ``core_rst_n``, with 8
-       descriptors queued; the MAC model flags a frame sent without credit;
-       every exchange completes and the port resumes with its initial credit.
+     - ``test=reset_each`` (``mac_rst_n`` alone with every credit's frame
+       unreturned, ``core_rst_n`` alone with frames unreturned), with the MAC
+       model flagging a frame sent without credit.
    * - R8
      - serious
      - The MAC has taken 40 beats of a 128-beat frame when a core reset
@@ -104,9 +108,9 @@ Every fix below is part of Symi-TSS specification and Symi-TSS interface.
      - The MAC side counts beats against each descriptor and ends a cut frame
        with filler beats, ``macN_data_last`` and ``macN_data_abort``. The
        core writes nothing into the FIFOs until the cut frame is closed.
-     - Core reset at the first, a middle and the last beat, and between a
-       descriptor and its first beat; the MAC model checks beat counts and the
-       abort marking.
+     - ``test=cut_frames`` (core reset in a frame, then the same OX_ID
+       again); ``test=reset_sweep`` (core and MAC reset swept across a FIFO
+       transfer), with the MAC model checking beat counts and abort.
    * - R9
      - serious
      - With the registers in ``ring_clk`` and copies in ``core_clk``, a core
@@ -115,16 +119,16 @@ Every fix below is part of Symi-TSS specification and Symi-TSS interface.
      - Registers and counters live only in ``core_clk``; the ring node
        carries each access over a handshake and answers busy while the core
        is in reset.
-     - Write the registers, apply each reset alone (also in each cycle of the
-       handshake), read back and check the credit and limits in use.
+     - ``test=reset_sweep`` (ring or core reset swept across the ring
+       handshake, then a full access); ``test=reset_each`` (ring reset in a
+       ring write); ``test=random`` (register map read back).
    * - R10
      - minor
      - A 1,048,576-byte exchange stores 0 in a 20-bit remaining-bytes field
        and completes with no data.
      - Remaining bytes has 21 bits; the host address is 64-byte aligned to
        make room.
-     - A 1,048,576-byte exchange, checking the last frame's length and the
-       completion.
+     - ``test=addresses`` (a 1,048,576-byte exchange).
    * - R11
      - serious
      - With 4,000 to 5,000 um2 of cells the 54% outline is 160 to 164 um wide,
@@ -159,8 +163,8 @@ Every fix below is part of Symi-TSS specification and Symi-TSS interface.
      - A visit end frees the exchange's chunks that start at or beyond the
        new RO and cuts the chunk holding it to end there; the next fetch
        starts at RO.
-     - A run with ``seq_frame_limit`` well below the quantum and 32 exchanges
-       a port, checking that every exchange completes.
+     - ``test=chunks`` (32 exchanges on port 0 that start 64 bytes into a
+       block, with visits that leave part-used chunks).
    * - S2
      - serious
      - Reads outstanding at a core reset return into chunks that new
@@ -169,8 +173,8 @@ Every fix below is part of Symi-TSS specification and Symi-TSS interface.
      - The AR register and a per-ID tracker of outstanding reads are in the
        ``axi_rst_n`` domain. Stale beats are discarded, and an ID is not
        reused until its read has drained.
-     - Core reset with reads outstanding and an AR waiting for
-       ``axi_arready``, followed by new exchanges whose payload is checked.
+     - ``test=axi_errors`` (a slow slave still owes reads at a core reset,
+       and new exchanges follow); ``test=reset_min``.
    * - S3
      - serious
      - A core reset forgets the credit already used, the port restarts with
@@ -179,8 +183,9 @@ Every fix below is part of Symi-TSS specification and Symi-TSS interface.
        count. R_RDYs for old frames are discarded, and the port decides
        nothing until the old frames have all returned, then loads its initial
        credit.
-     - Core reset with frames in flight and slow R_RDYs; the MAC model flags
-       any frame beyond the partner's buffers.
+     - ``test=cut_frames`` (eight frames unreturned at a core reset, half
+       of their R_RDYs during the reset), with the MAC model flagging any
+       frame beyond the partner's buffers.
    * - S4
      - serious
      - An AXI error frees the exchange's chunks and context while its
@@ -189,8 +194,9 @@ Every fix below is part of Symi-TSS specification and Symi-TSS interface.
      - An error stops new frames only. Decided frames drain with their
        payload, and the completion follows the close of the last sequence,
        with the OX_ID live until then.
-     - SLVERR on a late chunk of an exchange with frames decided and a new
-       descriptor for the same OX_ID; payload and completion order checked.
+     - ``test=axi_errors`` (error on the ninth chunk while decided frames
+       wait behind a stalled MAC, and the OX_ID posted again once its
+       completion is taken).
    * - S5
      - serious
      - A pass in the middle of a visit leaves a sequence that never closes,
@@ -198,8 +204,9 @@ Every fix below is part of Symi-TSS specification and Symi-TSS interface.
      - A pass suspends the visit with its deficit and sequence. The quantum
        is added and a sequence opened only when a new visit sends its first
        frame.
-     - A run in which payload arrives late in mid-visit, checking sequence
-       rules and the deficit range; Murphi message model.
+     - ``test=chunks`` (port 1 visits that pass in mid-visit with chunks
+       scarce, sequence rules and deficit range checked); Murphi message
+       model.
    * - S6
      - serious
      - Exchanges that share a context bank need two accesses in one cycle,
@@ -207,8 +214,8 @@ Every fix below is part of Symi-TSS specification and Symi-TSS interface.
      - The bank hashes every index bit. The picker keeps its state when
        refused, the write queue takes priority when nearly full, and sequence
        closes cannot starve.
-     - The decision-rate workload with OX_IDs in strides of 8; a run with
-       every exchange in one bank, checking that all exchanges complete.
+     - ``test=chunks`` (OX_IDs that are multiples of 8, at their open limit,
+       all completing); ``test=workload``.
 
 Budgets recomputed without a fault
 ==================================

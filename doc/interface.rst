@@ -398,9 +398,10 @@ carries exchange bytes ``RO + 16i`` to ``RO + 16i + 15``, with the first in bits
 7:0, and bytes past the frame's length in its last beat are undefined.
 ``macN_data_last`` marks the last beat of each frame.
 
-The descriptor and data channels are independent valid/ready channels, and
-they carry frames in the same order. A frame counts as sent when the MAC takes
-its descriptor. The link partner returns one R_RDY per frame sent, in frame
+The descriptor and data channels are separate valid/ready channels that carry
+frames in the same order. The beats of a frame are offered only after the MAC
+has taken its descriptor, and a frame counts as sent when the MAC takes its
+descriptor. The link partner returns one R_RDY per frame sent, in frame
 order, as one cycle of ``macN_rrdy`` high for each credit. An R_RDY while no
 frame of the port is in flight is ignored.
 
@@ -422,12 +423,13 @@ exchange:
 Cut frames
 ----------
 
-A core reset flushes the MAC FIFOs. A frame of which the MAC has already taken
-the descriptor or a beat is completed by the MAC side: a descriptor still
-offered stays valid until it is taken, and the frame's remaining beats are
-filler with undefined data, up to the descriptor's beat count. The last beat
-carries ``macN_data_last`` and ``macN_data_abort`` together. No other frame
-carries ``macN_data_abort``.
+A core reset flushes the MAC FIFOs. A frame whose descriptor is offered or
+has been taken when the core reset arrives is completed by the MAC side. A
+descriptor still offered stays valid until it is taken, and the frame's beats
+that have not yet left are filler with undefined data, up to the descriptor's
+beat count. The last beat carries ``macN_data_last`` and ``macN_data_abort``
+together, and no other beat carries ``macN_data_abort``. Such a frame counts as
+sent and gets its R_RDY like any other.
 
 
 AXI read master
