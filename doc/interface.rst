@@ -405,6 +405,10 @@ descriptor. The link partner returns one R_RDY per frame sent, in frame
 order, as one cycle of ``macN_rrdy`` high for each credit. An R_RDY while no
 frame of the port is in flight is ignored.
 
+When a port has run out of credit and its head exchange is eligible, the
+next descriptor is offered at most 30.8 ns (14 ``core_clk`` plus 6 ``mac_clk``
+cycles) after the R_RDY that returns a credit.
+
 Frames on a port follow these rules, which the testbench checks for every
 exchange:
 
