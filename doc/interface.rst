@@ -356,8 +356,8 @@ Completion
    * - 4
      - link reset: frames of the exchange were lost to ``mac_rst_n``
 
-A completion with status 0, 3 or 4 is posted only after the R_RDY for the last
-frame decided for the exchange has returned. Completions of different
+A completion with status 0, 3 or 4 is posted only after every frame decided
+for the exchange has returned its R_RDY or been lost to ``mac_rst_n``. Completions of different
 exchanges, refusals included, come in any order.
 
 
@@ -418,11 +418,11 @@ exchange:
 * The sequences of an exchange have SEQ_IDs 1, 2, 3 and so on modulo 256, and
   each sequence's frames carry SEQ_CNT 0, 1, 2 and so on, the last one with
   last set. A sequence has at most ``seq_frame_limit`` frames.
-* An exchange never has more than ``open_limit`` sequences open, where a
-  sequence is open from its first frame until the R_RDY for its last frame
-  returns.
+* A sequence is open from its first frame until the R_RDY for its last frame
+  returns, and a new sequence starts only while the exchange has fewer than
+  ``open_limit`` sequences open.
 * The number of frames sent on a port and not yet returned never exceeds the
-  port's credit, which starts at ``initial_credit``.
+  ``initial_credit`` loaded at the port's last credit reload.
 
 Cut frames
 ----------
