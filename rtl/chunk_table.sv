@@ -1,0 +1,298 @@
+// Chunk table of the payload buffer
+// Each of the 32 chunks is free, valid or dropping, and a valid chunk names its exchange, the
+// relative offset and length of its bytes and the host word of its first byte. Beats of live
+// reads are steered to the payload buffer by their ID, a chunk is filled when its last beat has
+// been written, and frame issue frees it. A release (visit end or exchange error) drops the
+// exchange's chunks at or beyond a relative offset and truncates the chunk holding it.
+module chunk_table (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+
+  // allocation, written when the chunk's read enters the AR register
+  input  logic                alloc_valid,
+  input  logic [4:0]          alloc_chunk,
+  input  logic [10:0]         alloc_xid,
+  input  logic [19:0]         alloc_off,
+  input  logic [9:0]          alloc_len,
+  input  logic [20:0]         alloc_end,
+  input  logic [4:0]          alloc_word,
+  input  logic [3:0]          alloc_slot,
+  input  logic [31:0]         alloc_clear_tail,
+
+  // release per port
+  input  logic [1:0]          release_valid,
+  input  logic [1:0][10:0]    release_xid,
+  input  logic [1:0][20:0]    release_ro,
+
+  // frees from frame issue
+  input  logic [1:0]          free_valid,
+  input  logic [1:0][4:0]     free_chunk,
+
+  // beats of live reads
+  input  logic                beat_valid,
+  input  logic [4:0]          beat_id,
+  input  logic                beat_error,
+  input  logic                beat_last,
+  input  logic [255:0]        beat_data,
+
+  // payload buffer write port
+  output logic                pb_wr_valid,
+  output logic [4:0]          pb_wr_chunk,
+  output logic [3:0]          pb_wr_slot,
+  output logic [255:0]        pb_wr_data,
+  output logic                pb_wr_last,
+  input  logic                pb_wr_done,
+  input  logic [4:0]          pb_wr_done_chunk,
+
+  // read errors to context update
+  output logic                rd_error_valid,
+  output logic [10:0]         rd_error_xid,
+  input  logic                rd_error_ready,
+
+  // table
+  output logic [31:0]         chunk_valid,
+  output logic [31:0]         chunk_filled,
+  output logic [31:0]         chunk_error,
+  output logic [31:0][10:0]   chunk_xid,
+  output logic [31:0][19:0]   chunk_off,
+  output logic [31:0][9:0]    chunk_len,
+  output logic [31:0][4:0]    chunk_word,
+  output logic [31:0][20:0]   chunk_end,
+  output logic [31:0]         chunk_tail,
+  output logic [31:0]         chunk_free
+);
+
+  localparam logic [1:0] CHUNK_FREE = 2'd0;
+  localparam logic [1:0] CHUNK_VALID = 2'd1;
+  localparam logic [1:0] CHUNK_DROPPING = 2'd2;
+
+  logic [31:0][1:0] state_q;
+  logic [31:0]      busy_q;
+  logic [31:0]      filled_q;
+  logic [31:0]      error_q;
+  logic [31:0]      tail_q;
+  logic [31:0]      report_q;
+  logic [31:0][3:0] fill_slot_q;
+
+  // beat steering
+  logic       beat_chunk_valid;
+  logic       beat_chunk_error;
+  logic       beat_write;
+  logic       beat_error_new;
+
+  assign beat_chunk_valid = state_q[beat_id] == CHUNK_VALID;
+  assign beat_chunk_error = error_q[beat_id];
+  assign beat_write = beat_valid && beat_chunk_valid && !beat_chunk_error && !beat_error;
+  assign beat_error_new = beat_valid && beat_chunk_valid && !beat_chunk_error && beat_error;
+
+  assign pb_wr_valid = beat_write;
+  assign pb_wr_chunk = beat_id;
+  assign pb_wr_slot = fill_slot_q[beat_id];
+  assign pb_wr_data = beat_data;
+  assign pb_wr_last = beat_last;
+
+  // read error reports
+  logic        error_out_valid_q;
+  logic [10:0] error_out_xid_q;
+  logic        error_load;
+  logic [4:0]  report_index;
+  logic [31:0] report_take;
+
+  always_comb begin
+    report_index = 5'd0;
+    for (int i = 31; i >= 0; i--) begin
+      if (report_q[i]) begin
+        report_index = 5'(i);
+      end
+    end
+  end
+
+  assign error_load = (!error_out_valid_q || rd_error_ready) && |report_q;
+  assign report_take = error_load ? (32'd1 << report_index) : 32'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_out_valid_q <= 1'b0;
+    end else if (error_load) begin
+      error_out_valid_q <= 1'b1;
+    end else if (rd_error_ready) begin
+      error_out_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (error_load) begin
+      error_out_xid_q <= chunk_xid[report_index];
+    end
+  end
+
+  assign rd_error_valid = error_out_valid_q;
+  assign rd_error_xid = error_out_xid_q;
+
+  // per-chunk state
+  for (genvar i = 0; i < 32; i++) begin : g_chunk
+    localparam int PORT = i / 16;
+
+    logic        alloc;
+    logic        match;
+    logic        off_at_or_beyond;
+    logic        end_beyond;
+    logic        drop;
+    logic        trunc;
+    logic        freed;
+    logic        beat_here;
+    logic        land;
+    logic        busy_next;
+    logic [9:0]  trunc_len;
+    logic        fields_clk;
+    logic [10:0] xid_q;
+    logic [19:0] off_q;
+    logic [9:0]  len_q;
+    logic [20:0] end_q;
+    logic [4:0]  word_q;
+
+    assign alloc = alloc_valid && alloc_chunk == 5'(i);
+    assign match = release_valid[PORT] && state_q[i] == CHUNK_VALID && xid_q == release_xid[PORT];
+    assign off_at_or_beyond = {1'b0, off_q} >= release_ro[PORT];
+    assign end_beyond = end_q > release_ro[PORT];
+    assign drop = match && off_at_or_beyond;
+    assign trunc = match && !off_at_or_beyond && end_beyond;
+    assign trunc_len = release_ro[PORT][9:0] - off_q[9:0];
+    assign freed = (free_valid[0] && free_chunk[0] == 5'(i)) || (free_valid[1] && free_chunk[1] == 5'(i));
+    assign beat_here = beat_valid && beat_id == 5'(i);
+    assign land = (beat_here && beat_last && !beat_write) || (pb_wr_done && pb_wr_done_chunk == 5'(i));
+    assign busy_next = busy_q[i] && !land;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        state_q[i] <= CHUNK_FREE;
+        busy_q[i] <= 1'b0;
+        filled_q[i] <= 1'b0;
+        error_q[i] <= 1'b0;
+        tail_q[i] <= 1'b0;
+        report_q[i] <= 1'b0;
+      end else if (alloc) begin
+        state_q[i] <= CHUNK_VALID;
+        busy_q[i] <= 1'b1;
+        filled_q[i] <= 1'b0;
+        error_q[i] <= 1'b0;
+        tail_q[i] <= 1'b1;
+        report_q[i] <= 1'b0;
+      end else begin
+        busy_q[i] <= busy_next;
+
+        case (state_q[i])
+          CHUNK_VALID: begin
+            if (freed) begin
+              state_q[i] <= CHUNK_FREE;
+            end else if (drop) begin
+              state_q[i] <= busy_next ? CHUNK_DROPPING : CHUNK_FREE;
+            end
+          end
+          CHUNK_DROPPING: begin
+            if (!busy_next) begin
+              state_q[i] <= CHUNK_FREE;
+            end
+          end
+          default: begin
+          end
+        endcase
+
+        if (freed || drop) begin
+          filled_q[i] <= 1'b0;
+        end else if (land && state_q[i] == CHUNK_VALID) begin
+          filled_q[i] <= 1'b1;
+        end
+
+        if (beat_here && beat_error_new) begin
+          error_q[i] <= 1'b1;
+          report_q[i] <= 1'b1;
+        end else if (report_take[i]) begin
+          report_q[i] <= 1'b0;
+        end
+
+        if (trunc) begin
+          tail_q[i] <= 1'b1;
+        end else if (alloc_clear_tail[i] || freed || drop) begin
+          tail_q[i] <= 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (alloc) begin
+        fill_slot_q[i] <= alloc_slot;
+      end else if (beat_here) begin
+        fill_slot_q[i] <= fill_slot_q[i] + 4'd1;
+      end
+    end
+
+    // exchange, offset and length change only at allocation and truncation
+    clock_gate u_fields_gate (
+      .clk         (clk),
+      .enable      (alloc || trunc),
+      .test_enable (scan_en),
+      .gated_clk   (fields_clk)
+    );
+
+    always_ff @(posedge fields_clk) begin
+      if (alloc) begin
+        xid_q <= alloc_xid;
+        off_q <= alloc_off;
+        word_q <= alloc_word;
+        len_q <= alloc_len;
+        end_q <= alloc_end;
+      end else if (trunc) begin
+        len_q <= trunc_len;
+        end_q <= release_ro[PORT];
+      end
+    end
+
+    assign chunk_valid[i] = state_q[i] == CHUNK_VALID;
+    assign chunk_filled[i] = filled_q[i];
+    assign chunk_error[i] = error_q[i];
+    assign chunk_xid[i] = xid_q;
+    assign chunk_off[i] = off_q;
+    assign chunk_len[i] = len_q;
+    assign chunk_word[i] = word_q;
+    assign chunk_end[i] = end_q;
+    assign chunk_tail[i] = tail_q[i] && state_q[i] == CHUNK_VALID;
+    assign chunk_free[i] = state_q[i] == CHUNK_FREE && !report_q[i];
+
+    // checks
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        if (freed) begin
+          assert (state_q[i] == CHUNK_VALID)
+            else $error("chunk %0d freed twice or never allocated", i);
+          assert (!busy_q[i] && filled_q[i])
+            else $error("chunk %0d freed before its data landed", i);
+          assert (!drop)
+            else $error("chunk %0d freed and dropped in one cycle", i);
+        end
+        if (alloc) begin
+          assert (state_q[i] == CHUNK_FREE)
+            else $error("chunk %0d allocated while in use", i);
+        end
+        if (beat_here) begin
+          assert (busy_q[i])
+            else $error("beat for chunk %0d with no fill running", i);
+        end
+      end
+    end
+  end
+
+  // checks
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!free_valid[0] || !free_chunk[0][4])
+        else $error("port 0 freed a port 1 chunk");
+      assert (!free_valid[1] || free_chunk[1][4])
+        else $error("port 1 freed a port 0 chunk");
+      assert (!(free_valid[0] && free_valid[1] && free_chunk[0] == free_chunk[1]))
+        else $error("chunk freed by both ports");
+    end
+  end
+
+endmodule

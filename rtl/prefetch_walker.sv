@@ -1,0 +1,528 @@
+// List walker of one port
+// The walker follows its port's active list from the head and stages each exchange's next visit
+// in 512-byte host blocks, one AXI read per chunk, until the port holds 16 chunks. An exchange's
+// context is taken from the picker's registers when held, else read from the context store. The
+// walker also turns visit ends and errored exchanges into chunk releases for the chunk table.
+module prefetch_walker
+  import tss_pkg::*;
+#(
+  parameter int PORT = 0
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic [11:0]       cfg_quantum_unit,
+
+  // decisions of this port
+  input  logic              dec_valid,
+  input  frame_t            dec_frame,
+
+  // picker registers of this port: head, next, tail
+  input  logic [2:0]        held_valid,
+  input  logic              held_pending,
+  input  logic [2:0][10:0]  held_xid,
+  input  context_t [2:0]    held_ctx,
+
+  // context store read port
+  output logic              ws_rd_valid,
+  output logic [10:0]       ws_rd_xid,
+  input  logic              ws_rd_grant,
+  input  logic              ws_rd_data_valid,
+  input  context_t          ws_rd_data,
+
+  // this port's 16 chunks
+  input  logic [15:0]       part_tail,
+  input  logic [15:0][10:0] part_xid,
+  input  logic [15:0][20:0] part_end,
+  input  logic [15:0]       part_free,
+  input  logic [15:0]       part_outstanding,
+
+  // release to the chunk table
+  output logic              release_valid,
+  output logic [10:0]       release_xid,
+  output logic [20:0]       release_ro,
+
+  // read request, allocated when granted
+  output logic              ar_req_valid,
+  input  logic              ar_req_grant,
+  output logic [4:0]        ar_req_id,
+  output logic [39:0]       ar_req_addr,
+  output logic [3:0]        ar_req_len,
+  output logic [10:0]       alloc_xid,
+  output logic [19:0]       alloc_off,
+  output logic [9:0]        alloc_len,
+  output logic [20:0]       alloc_end,
+  output logic [4:0]        alloc_word,
+  output logic [3:0]        alloc_slot,
+  output logic [15:0]       alloc_clear_tail
+);
+
+  typedef enum logic [3:0] {
+    WALK_HEAD,
+    WALK_FETCH,
+    WALK_READ,
+    WALK_EVAL_CHECK,
+    WALK_EVAL_SUM,
+    WALK_EVAL_START,
+    WALK_EVAL_TARGET,
+    WALK_BLOCK,
+    WALK_LENGTH,
+    WALK_BURST,
+    WALK_REQUEST,
+    WALK_PAUSE
+  } walk_state_t;
+
+  walk_state_t state_q;
+  logic [10:0] xid_q;
+  // Only the staging fields of the captured context are read, synthesis drops the rest.
+  /* verilator lint_off UNUSEDSIGNAL */
+  context_t    ctx_q;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // decision bookkeeping
+  logic [20:0] dec_end;
+  logic [10:0] last_dec_xid_q;
+  logic [20:0] last_dec_end_q;
+  logic [1:0]  recent_valid_q;
+  logic [1:0][10:0] recent_xid_q;
+
+  assign dec_end = {1'b0, dec_frame.desc.ro} + {10'd0, dec_frame.desc.length_m1} + 21'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      recent_valid_q <= 2'b00;
+    end else begin
+      recent_valid_q <= {recent_valid_q[0], dec_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    recent_xid_q <= {recent_xid_q[0], dec_frame.xid};
+    if (dec_valid) begin
+      last_dec_xid_q <= dec_frame.xid;
+      last_dec_end_q <= dec_end;
+    end
+  end
+
+  // Releases. A visit end goes out at once. An exchange seen with the error bit in one of the
+  // picker's registers makes no more decisions, so its chunks from its final RO on are released
+  // too. That RO is the register's, or the end of the port's last decision when that frame was
+  // the exchange's and the register has not caught up yet. One error release waits in a
+  // pending register while visit ends go first.
+  logic        visit_end;
+  logic        release_valid_q;
+  logic [10:0] release_xid_q;
+  logic [20:0] release_ro_q;
+  logic [2:0]  error_seen;
+  logic [2:0][20:0] error_ro;
+  logic        error_found;
+  logic [10:0] error_xid;
+  logic [20:0] error_end;
+  logic        pending_error_q;
+  logic [10:0] pending_error_xid_q;
+  logic [20:0] pending_error_ro_q;
+  logic        sent_error_q;
+  logic [10:0] sent_error_xid_q;
+  logic [20:0] sent_error_ro_q;
+  logic        pending_error_issue;
+  logic        pending_error_load;
+
+  assign visit_end = dec_valid && dec_frame.desc.last;
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      error_seen[i] = held_valid[i] && held_ctx[i].error && held_ctx[i].port == PORT[0];
+      error_ro[i] = {1'b0, held_ctx[i].ro};
+      if (held_xid[i] == last_dec_xid_q && last_dec_end_q > error_ro[i]) begin
+        error_ro[i] = last_dec_end_q;
+      end
+      if (sent_error_q && held_xid[i] == sent_error_xid_q && error_ro[i] == sent_error_ro_q) begin
+        error_seen[i] = 1'b0;
+      end
+      if (pending_error_q && held_xid[i] == pending_error_xid_q && error_ro[i] == pending_error_ro_q) begin
+        error_seen[i] = 1'b0;
+      end
+    end
+    if (held_pending) begin
+      error_seen[1] = 1'b0;
+    end
+
+    error_found = |error_seen;
+    if (error_seen[0]) begin
+      error_xid = held_xid[0];
+      error_end = error_ro[0];
+    end else if (error_seen[1]) begin
+      error_xid = held_xid[1];
+      error_end = error_ro[1];
+    end else begin
+      error_xid = held_xid[2];
+      error_end = error_ro[2];
+    end
+  end
+
+  assign pending_error_issue = pending_error_q && !visit_end;
+  assign pending_error_load = error_found && (!pending_error_q || pending_error_issue);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_valid_q <= 1'b0;
+      pending_error_q <= 1'b0;
+      sent_error_q <= 1'b0;
+    end else begin
+      release_valid_q <= visit_end || pending_error_issue;
+      if (pending_error_load) begin
+        pending_error_q <= 1'b1;
+      end else if (pending_error_issue) begin
+        pending_error_q <= 1'b0;
+      end
+      if (pending_error_issue) begin
+        sent_error_q <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (visit_end) begin
+      release_xid_q <= dec_frame.xid;
+      release_ro_q <= dec_end;
+    end else begin
+      release_xid_q <= pending_error_xid_q;
+      release_ro_q <= pending_error_ro_q;
+    end
+    if (pending_error_load) begin
+      pending_error_xid_q <= error_xid;
+      pending_error_ro_q <= error_end;
+    end
+    if (pending_error_issue) begin
+      sent_error_xid_q <= pending_error_xid_q;
+      sent_error_ro_q <= pending_error_ro_q;
+    end
+  end
+
+  assign release_valid = release_valid_q;
+  assign release_xid = release_xid_q;
+  assign release_ro = release_ro_q;
+
+  // context source
+  logic [2:0] held_hit;
+  logic       pending_hit;
+  logic       is_head;
+  context_t   held_copy;
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      held_hit[i] = held_valid[i] && held_xid[i] == xid_q;
+    end
+    pending_hit = held_pending && held_xid[1] == xid_q;
+    if (held_pending) begin
+      held_hit[1] = 1'b0;
+    end
+    if (held_hit[0]) begin
+      held_copy = held_ctx[0];
+    end else if (held_hit[1]) begin
+      held_copy = held_ctx[1];
+    end else begin
+      held_copy = held_ctx[2];
+    end
+  end
+
+  assign is_head = held_valid[0] && held_xid[0] == xid_q;
+
+  // The walker restarts an exchange when a release for it is under way, because the chunks
+  // that gave its start may be dropped or truncated.
+  logic abort;
+  logic evaluating;
+
+  assign evaluating = state_q inside {WALK_EVAL_CHECK, WALK_EVAL_SUM, WALK_EVAL_START, WALK_EVAL_TARGET,
+                                      WALK_BLOCK, WALK_LENGTH, WALK_BURST, WALK_REQUEST};
+  assign abort = evaluating && release_valid_q && release_xid_q == xid_q;
+
+  logic dec_here;
+  logic dec_recent;
+
+  assign dec_here = dec_valid && dec_frame.xid == xid_q;
+  assign dec_recent = (recent_valid_q[0] && recent_xid_q[0] == xid_q) || (recent_valid_q[1] && recent_xid_q[1] == xid_q);
+
+  // lap and pause
+  logic       lap_started_q;
+  logic       lap_allocated_q;
+  logic [10:0] pause_head_q;
+  logic [5:0] pause_timer_q;
+  logic       pause_end;
+
+  assign pause_end = !held_valid[0] || held_xid[0] != pause_head_q || (dec_valid && dec_frame.desc.last) || pause_timer_q == 6'd63;
+
+  // staging arithmetic
+  logic [15:0] quantum_q;
+  logic [20:0] exchange_end_q;
+  logic [15:0] tail_hit_q;
+  logic [16:0] visit_bytes_q;
+  logic [20:0] tail_end_q;
+  logic        tail_found_q;
+  logic [20:0] visit_q;
+  logic [20:0] start_q;
+  logic [20:0] target_q;
+  logic        dec_seen_q;
+  logic        disturbed_q;
+  logic [8:0]  block_pos_q;
+  logic [20:0] left_q;
+  logic [20:5] addr_low_q;
+  logic [9:0]  length_q;
+  logic [19:0] addr_high_q;
+  logic [3:0]  burst_len_q;
+  logic [20:0] chunk_end_q;
+  logic [15:0] tail_hit;
+  logic [20:0] tail_end;
+  logic [9:0]  block_room;
+  logic [3:0]  last_slot;
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      tail_hit[j] = part_tail[j] && part_xid[j] == xid_q;
+    end
+    tail_end = 21'd0;
+    for (int j = 0; j < 16; j++) begin
+      if (tail_hit_q[j]) begin
+        tail_end = tail_end | part_end[j];
+      end
+    end
+  end
+
+  assign block_room = 10'd512 - {1'b0, block_pos_q};
+  assign last_slot = 4'(({1'b0, block_pos_q} + length_q - 10'd1) >> 5);
+
+  // free chunk pick, registered, with the chunk taken this cycle masked out
+  logic [15:0] available;
+  logic [3:0]  pick_q;
+  logic        pick_valid_q;
+  logic        commit;
+  logic [3:0]  pick;
+  logic        pick_valid;
+
+  assign available = part_free & ~part_outstanding & ~(commit ? (16'd1 << pick_q) : 16'd0);
+
+  always_comb begin
+    pick = 4'd0;
+    pick_valid = 1'b0;
+    for (int j = 15; j >= 0; j--) begin
+      if (available[j]) begin
+        pick = 4'(j);
+        pick_valid = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_valid_q <= 1'b0;
+    end else begin
+      pick_valid_q <= pick_valid;
+    end
+    pick_q <= pick;
+  end
+
+  // A chunk is requested only when its start is known to be current. With no staged chunk of
+  // the exchange the start is the context's RO, which a decision since the capture may have moved.
+  logic request_stale;
+
+  assign request_stale = !tail_found_q && dec_seen_q;
+  assign ar_req_valid = state_q == WALK_REQUEST && pick_valid_q && !abort && !request_stale;
+  assign commit = ar_req_valid && ar_req_grant;
+
+  assign ar_req_id = {PORT[0], pick_q};
+  assign ar_req_addr = {addr_high_q, addr_low_q[19:5], 5'd0};
+  assign ar_req_len = burst_len_q;
+  assign alloc_xid = xid_q;
+  assign alloc_off = start_q[19:0];
+  assign alloc_len = length_q;
+  assign alloc_end = chunk_end_q;
+  assign alloc_word = block_pos_q[8:4];
+  assign alloc_slot = block_pos_q[8:5];
+  assign alloc_clear_tail = tail_hit_q;
+
+  assign ws_rd_valid = state_q == WALK_FETCH && !pending_hit && !(|held_hit);
+  assign ws_rd_xid = xid_q;
+
+  // walker sequence
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state_q <= WALK_HEAD;
+      lap_started_q <= 1'b0;
+      lap_allocated_q <= 1'b0;
+      dec_seen_q <= 1'b0;
+      disturbed_q <= 1'b0;
+    end else begin
+      dec_seen_q <= dec_seen_q || dec_here;
+
+      case (state_q)
+        WALK_HEAD: begin
+          if (held_valid[0]) begin
+            xid_q <= held_xid[0];
+            state_q <= WALK_FETCH;
+          end
+        end
+
+        WALK_FETCH: begin
+          if (is_head && lap_started_q && !lap_allocated_q) begin
+            pause_head_q <= xid_q;
+            state_q <= WALK_PAUSE;
+          end else if (pending_hit) begin
+            state_q <= WALK_FETCH;
+          end else if (|held_hit) begin
+            ctx_q <= held_copy;
+            dec_seen_q <= dec_here || dec_recent;
+            state_q <= WALK_EVAL_CHECK;
+            if (is_head) begin
+              lap_started_q <= 1'b1;
+              lap_allocated_q <= 1'b0;
+            end
+          end else if (ws_rd_grant) begin
+            disturbed_q <= 1'b0;
+            state_q <= WALK_READ;
+          end
+        end
+
+        WALK_READ: begin
+          if (ws_rd_data_valid) begin
+            if (disturbed_q || pending_hit || |held_hit) begin
+              state_q <= WALK_FETCH;
+            end else begin
+              ctx_q <= ws_rd_data;
+              dec_seen_q <= dec_here || dec_recent;
+              state_q <= WALK_EVAL_CHECK;
+            end
+          end else begin
+            disturbed_q <= disturbed_q || pending_hit || |held_hit;
+          end
+        end
+
+        WALK_EVAL_CHECK: begin
+          if (abort) begin
+            state_q <= WALK_FETCH;
+          end else if (!(ctx_q.state inside {STATE_ACTIVE, STATE_IN_VISIT}) || ctx_q.port != PORT[0] || ctx_q.error) begin
+            if (is_head) begin
+              pause_head_q <= xid_q;
+              state_q <= WALK_PAUSE;
+            end else begin
+              state_q <= WALK_HEAD;
+            end
+          end else begin
+            quantum_q <= {12'd0, ctx_q.weight} * {4'd0, cfg_quantum_unit};
+            exchange_end_q <= {1'b0, ctx_q.ro} + ctx_q.remaining;
+            tail_hit_q <= tail_hit;
+            state_q <= WALK_EVAL_SUM;
+          end
+        end
+
+        WALK_EVAL_SUM: begin
+          if (abort) begin
+            state_q <= WALK_FETCH;
+          end else begin
+            visit_bytes_q <= {2'd0, ctx_q.deficit, 4'd0} + (ctx_q.state == STATE_ACTIVE ? {1'b0, quantum_q} : 17'd0);
+            tail_end_q <= tail_end;
+            tail_found_q <= |tail_hit_q;
+            state_q <= WALK_EVAL_START;
+          end
+        end
+
+        WALK_EVAL_START: begin
+          if (abort) begin
+            state_q <= WALK_FETCH;
+          end else begin
+            visit_q <= ctx_q.remaining < {4'd0, visit_bytes_q} ? ctx_q.remaining : {4'd0, visit_bytes_q};
+            start_q <= (tail_found_q && tail_end_q > {1'b0, ctx_q.ro}) ? tail_end_q : {1'b0, ctx_q.ro};
+            state_q <= WALK_EVAL_TARGET;
+          end
+        end
+
+        WALK_EVAL_TARGET: begin
+          if (abort) begin
+            state_q <= WALK_FETCH;
+          end else begin
+            target_q <= {1'b0, ctx_q.ro} + visit_q;
+            state_q <= WALK_BLOCK;
+          end
+        end
+
+        WALK_BLOCK: begin
+          if (abort) begin
+            state_q <= WALK_FETCH;
+          end else if (start_q >= target_q) begin
+            xid_q <= ctx_q.link;
+            state_q <= WALK_FETCH;
+          end else begin
+            block_pos_q <= {ctx_q.base[2:0], 6'd0} + start_q[8:0];
+            left_q <= exchange_end_q - start_q;
+            addr_low_q <= 16'(({1'b0, ctx_q.base[13:0], 6'd0} + {1'b0, start_q[19:0]}) >> 5);
+            state_q <= WALK_LENGTH;
+          end
+        end
+
+        WALK_LENGTH: begin
+          if (abort) begin
+            state_q <= WALK_FETCH;
+          end else begin
+            length_q <= left_q < {11'd0, block_room} ? left_q[9:0] : block_room;
+            addr_high_q <= ctx_q.base[33:14] + {19'd0, addr_low_q[20]};
+            state_q <= WALK_BURST;
+          end
+        end
+
+        WALK_BURST: begin
+          if (abort) begin
+            state_q <= WALK_FETCH;
+          end else begin
+            burst_len_q <= last_slot - block_pos_q[8:5];
+            chunk_end_q <= start_q + {11'd0, length_q};
+            state_q <= WALK_REQUEST;
+          end
+        end
+
+        WALK_REQUEST: begin
+          if (abort || request_stale) begin
+            state_q <= WALK_FETCH;
+          end else if (commit) begin
+            start_q <= chunk_end_q;
+            tail_hit_q <= 16'd1 << pick_q;
+            tail_found_q <= 1'b1;
+            lap_allocated_q <= 1'b1;
+            state_q <= WALK_BLOCK;
+          end
+        end
+
+        WALK_PAUSE: begin
+          if (pause_end) begin
+            lap_started_q <= 1'b0;
+            state_q <= WALK_HEAD;
+          end
+        end
+
+        default: begin
+          state_q <= WALK_HEAD;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state_q == WALK_PAUSE) begin
+      pause_timer_q <= pause_timer_q + 6'd1;
+    end else begin
+      pause_timer_q <= 6'd0;
+    end
+  end
+
+  // checks
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      if (commit) begin
+        assert (length_q != 10'd0 && length_q <= 10'd512)
+          else $error("port %0d chunk length %0d", PORT, length_q);
+        assert ({1'b0, block_pos_q} + length_q <= 10'd512)
+          else $error("port %0d chunk crosses a 512-byte host block", PORT);
+        assert (chunk_end_q <= exchange_end_q)
+          else $error("port %0d chunk passes the exchange's last byte", PORT);
+      end
+    end
+  end
+
+endmodule
