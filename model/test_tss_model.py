@@ -399,8 +399,8 @@ class ReviewCaseTests(ModelChecks):
     def test_part_used_chunks(self):
         case, model = run_case("model_chunks_part_used.json")
         self.check_run(case, model)
-        visits = [record for record in model.frames[0] if record.desc.last]
-        self.assertTrue(all((record.desc.ro + record.desc.length) % 512 for record in visits[:20]))
+        ends = [record.desc.ro + record.desc.length for port in range(2) for record in model.frames[port] if record.desc.last]
+        self.assertGreater(sum(1 for end in ends if end % 512), 200)
 
     def test_passes_keep_deficit(self):
         case, model = run_case("model_passes_deficit.json")
@@ -423,6 +423,14 @@ class ReviewCaseTests(ModelChecks):
         self.assertGreater(max(naive.values()) / cycles, 1.0)
         self.assertLess(max(loads.values()) / cycles, 0.5)
         self.assertLess(max(loads.values()), 1.5 * sum(loads.values()) / 8)
+        first, count = case["window"]["first_cycle"], case["window"]["cycles"]
+        decisions = sum(1 for port in range(2) for cycle in model.decision_cycles[port] if first <= cycle < first + count)
+        self.assertGreaterEqual(decisions / count, 1.0)
+
+    def test_one_bank(self):
+        case, model = run_case("model_one_bank.json")
+        self.check_run(case, model)
+        self.assertEqual(set(model.store.bank_loads()), {0})
 
     def test_read_error_with_frames_in_flight(self):
         case, model = run_case("model_read_error_in_flight.json")
@@ -439,6 +447,30 @@ class ReviewCaseTests(ModelChecks):
         self.assertEqual(model.decided[0][-1].desc.last, 1)
         self.assertEqual(model.decided[1][-1].desc.last, 0)
         self.assertFalse(any(chunk.busy for chunk in model.chunks))
+
+
+    def test_read_error_and_the_same_oxid_again(self):
+        timing = Timing(rrdy_delay=lambda port, number: 200, read_response=lambda address: 2 if address == 0xE_0000_0600 else 0)
+        model = TssModel(timing=timing)
+        model.configure(1, max_frame=256)
+        first = Command(0x4A01, 1, 1, 0xE_0000_0040, 8192)
+        model.submit(first)
+        model.submit(Command(0x0A01, 1, 1, 0xE_1000_0000, 500), 300)
+        while not any(completion.oxid == first.oxid for _, completion in model.completions):
+            model.run(until_cycle=model.cycle + 50)
+        statuses = [(completion.oxid, completion.status) for _, completion in model.completions]
+        self.assertEqual(statuses, [(0x0A01, STATUS_REFUSED_LIVE), (0x4A01, STATUS_READ_ERROR)])
+        again = Command(0x0A01, 1, 1, 0xE_2000_0000, 700)
+        model.submit(again, model.cycle)
+        model.run()
+        self.assertEqual(model.completions[-1][1].status, STATUS_DONE)
+        frames = [record for record in model.frames[1] if record.desc.oxid == 0x0A01]
+        self.assertEqual(sum(record.desc.length for record in frames), 700)
+        for record in frames:
+            self.assertEqual(bytes(record.payload), model.memory.read(again.address + record.desc.ro, record.desc.length))
+        for record in model.frames[1]:
+            if record.desc.oxid == first.oxid:
+                self.assertEqual(bytes(record.payload), model.memory.read(first.address + record.desc.ro, record.desc.length))
 
 
 class RateTests(unittest.TestCase):
@@ -510,6 +542,14 @@ class ResetTests(unittest.TestCase):
         self.assertEqual(model.registers.ports[0].initial_credit, RESET_VALUES["initial_credit"])
         model.check_store()
 
+        # the link partner never holds more frames than the larger initial credit
+        for port in range(2):
+            limit = max(port_settings(case, port)["initial_credit"], RESET_VALUES["initial_credit"])
+            returns = sorted(record.rrdy_ps for record in model.frames[port] if record.rrdy_ps is not None)
+            for index, record in enumerate(model.frames[port]):
+                held = index + 1 - bisect.bisect_right(returns, record.accepted_ps)
+                self.assertLessEqual(held, limit, f"port {port}: frame beyond the partner's buffers")
+
     def reset_run(self, kind):
         model = TssModel()
         model.write_register(0x12, 2)
@@ -571,6 +611,36 @@ class ResetTests(unittest.TestCase):
         self.assertEqual(late[0].beats_seen, late[0].desc.beats)
         self.assertEqual(model.completions, [])
         self.assertEqual(model.credit[0], 8)
+
+    def test_core_reset_with_reads_outstanding(self):
+        timing = Timing(axi_latency_cycles=500, ar_ready=lambda cycle: not 600 <= cycle < 1100)
+        model = TssModel(timing=timing)
+        old = [Command(0x90 + n, n % 2, 1, 0xC_0000_0000 + n * 0x100000, 60000) for n in range(4)]
+        new = [Command(0x90 + n, n % 2, 3, 0xD_0000_0000 + n * 0x100000, 5000) for n in range(4)]
+        for command in old:
+            model.submit(command)
+        for command in new:
+            model.submit(command, 800)
+        model.schedule_reset("core", 700)
+        model.run(until_cycle=700)
+        self.assertIsNotNone(model.ar_pending)
+        self.assertTrue(model.axi_bursts)
+        model.run(until_cycle=800)
+        for port in range(2):
+            model.configure(port, max_frame=256)
+        model.run()
+        self.assertEqual(sorted((completion.oxid, completion.status) for _, completion in model.completions),
+                         [(command.oxid, STATUS_DONE) for command in new])
+        addresses = {command.oxid: command.address for command in new}
+        checked = 0
+        for port in range(2):
+            for record in model.frames[port]:
+                if record.decided_cycle > 700:
+                    desc = record.desc
+                    self.assertEqual(bytes(record.payload), model.memory.read(addresses[desc.oxid] + desc.ro, desc.length))
+                    checked += 1
+        self.assertGreater(checked, 8)
+        self.assertGreater(max(request.accepted_cycle for request in model.read_log if request.issued_cycle < 700), 1000)
 
     def test_core_reset_refuses_nothing_after_sweep(self):
         model = TssModel()

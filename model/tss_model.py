@@ -727,6 +727,8 @@ class TssModel:
         request = self.ar_pending
         if request is None or not self.timing.arready(self.cycle):
             return
+        if any(burst.chunk == request.chunk for burst in self.axi_bursts):
+            raise AssertionError(f"second read outstanding on ID {request.chunk}")
         request.accepted_cycle = self.cycle
         self.read_log.append(request)
         self.axi_bursts.append(request)
