@@ -481,6 +481,16 @@ class RateTests(unittest.TestCase):
         self.assertGreaterEqual(cycles, 2000)
         model = build_model(case)
         model.run(until_cycle=first + cycles + 10)
+
+        # the walker stages exchanges in list order
+        order = []
+        for request in model.read_log:
+            if request.chunk < 16 and request.xid not in order:
+                order.append(request.xid)
+        listed = [command.xid for command in commands_of(case) if command.port == 0]
+        self.assertEqual(order, listed[:len(order)])
+        self.assertGreaterEqual(len(order), 16)
+
         decisions = sum(1 for port in range(2) for cycle in model.decision_cycles[port] if first <= cycle < first + cycles)
         self.assertGreaterEqual(decisions / cycles, 1.0)
 
