@@ -42,8 +42,7 @@ module chunk_table (
   output logic [3:0]          pb_wr_slot,
   output logic [255:0]        pb_wr_data,
   output logic                pb_wr_last,
-  input  logic                pb_wr_done,
-  input  logic [4:0]          pb_wr_done_chunk,
+  input  logic [31:0]         pb_wr_landed,
 
   // read errors to context update
   output logic                rd_error_valid,
@@ -99,16 +98,29 @@ module chunk_table (
   logic [4:0]  report_index;
   logic [31:0] report_take;
 
+  // Chunks of the exchange already waiting in the output register are not reported again, so
+  // an exchange gets one report per error and no late duplicate can reach a reused xid.
+  logic [31:0] report_same;
+  logic [31:0] report_ready;
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      report_same[i] = error_out_valid_q && chunk_xid[i] == error_out_xid_q;
+    end
+  end
+
+  assign report_ready = report_q & ~report_same;
+
   always_comb begin
     report_index = 5'd0;
     for (int i = 31; i >= 0; i--) begin
-      if (report_q[i]) begin
+      if (report_ready[i]) begin
         report_index = 5'(i);
       end
     end
   end
 
-  assign error_load = (!error_out_valid_q || rd_error_ready) && |report_q;
+  assign error_load = (!error_out_valid_q || rd_error_ready) && |report_ready;
   assign report_take = error_load ? (32'd1 << report_index) : 32'd0;
 
   always_ff @(posedge clk) begin
@@ -161,7 +173,7 @@ module chunk_table (
     assign trunc_len = release_ro[PORT][9:0] - off_q[9:0];
     assign freed = (free_valid[0] && free_chunk[0] == 5'(i)) || (free_valid[1] && free_chunk[1] == 5'(i));
     assign beat_here = beat_valid && beat_id == 5'(i);
-    assign land = (beat_here && beat_last && !beat_write) || (pb_wr_done && pb_wr_done_chunk == 5'(i));
+    assign land = (beat_here && beat_last && !beat_write) || pb_wr_landed[i];
     assign busy_next = busy_q[i] && !land;
 
     always_ff @(posedge clk) begin
@@ -207,8 +219,8 @@ module chunk_table (
 
         if (beat_here && beat_error_new) begin
           error_q[i] <= 1'b1;
-          report_q[i] <= 1'b1;
-        end else if (report_take[i]) begin
+          report_q[i] <= !report_same[i];
+        end else if (report_take[i] || report_same[i]) begin
           report_q[i] <= 1'b0;
         end
 

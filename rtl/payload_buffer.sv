@@ -2,7 +2,7 @@
 // Host word w of chunk c sits in bank {w[1], w[0]} at row {c, w[4:2]}, so an AXI beat (slot k)
 // writes the two banks {k[0], 0} and {k[0], 1} and consecutive words of a frame rotate over all
 // four banks. Each bank takes one access per cycle. Frame issue reads go first, and the two halves
-// of a beat are written as their banks come free, from a two-beat skid that lets rready be a
+// of a beat are written as their banks come free, from a three-beat skid that lets rready be a
 // register.
 module payload_buffer (
   input  logic                clk,
@@ -16,8 +16,7 @@ module payload_buffer (
   input  logic [255:0]        pb_wr_data,
   input  logic                pb_wr_last,
   output logic                pb_wr_ready,
-  output logic                pb_wr_done,
-  output logic [4:0]          pb_wr_done_chunk,
+  output logic [31:0]         pb_wr_landed,
 
   // frame issue read ports
   input  logic [1:0]          pb_rd_valid,
@@ -28,55 +27,88 @@ module payload_buffer (
   output logic [1:0]          pb_rd_data_valid
 );
 
-  // skid of two beats
-  logic [1:0]         entry_valid_q;
-  logic [1:0][4:0]    entry_chunk_q;
-  logic [1:0][3:0]    entry_slot_q;
-  logic [1:0]         entry_last_q;
-  logic [1:0][1:0]    entry_half_done_q;
-  logic [1:0][1:0]    entry_age_q;
-  logic [1:0][255:0]  entry_data_q;
-  logic               head_q;
-  logic               tail_q;
+  // Skid of three beats. Beats complete in order, so a chunk's last beat lands only after every
+  // older beat has been written. Any entry may write a half whose bank is free, oldest first.
+  localparam int SKID = 3;
 
-  // write candidate: the skid head, or the incoming beat when the skid is empty
-  logic         candidate_valid;
-  logic         candidate_from_skid;
-  logic [4:0]   candidate_chunk;
-  logic [3:0]   candidate_slot;
-  logic         candidate_last;
-  logic [1:0]   candidate_half_done;
-  logic [1:0]   candidate_age;
-  logic [255:0] candidate_data;
+  logic [SKID-1:0][4:0]    entry_chunk_q;
+  logic [SKID-1:0][3:0]    entry_slot_q;
+  logic [SKID-1:0]         entry_last_q;
+  logic [SKID-1:0][1:0]    entry_half_done_q;
+  logic [SKID-1:0][255:0]  entry_data_q;
+  logic [1:0]              head_q;
+  logic [1:0]              tail_q;
+  logic [1:0]              occupancy_q;
+  logic [1:0]              head_age_q;
 
-  assign candidate_from_skid = entry_valid_q[head_q];
-  assign candidate_valid = candidate_from_skid || pb_wr_valid;
-  assign candidate_chunk = candidate_from_skid ? entry_chunk_q[head_q] : pb_wr_chunk;
-  assign candidate_slot = candidate_from_skid ? entry_slot_q[head_q] : pb_wr_slot;
-  assign candidate_last = candidate_from_skid ? entry_last_q[head_q] : pb_wr_last;
-  assign candidate_half_done = candidate_from_skid ? entry_half_done_q[head_q] : 2'b00;
-  assign candidate_age = candidate_from_skid ? entry_age_q[head_q] : 2'd0;
-  assign candidate_data = candidate_from_skid ? entry_data_q[head_q] : pb_wr_data;
+  function automatic logic [1:0] skid_index(input logic [1:0] base, input logic [1:0] offset);
+    logic [2:0] sum;
+    sum = {1'b0, base} + {1'b0, offset};
+    return sum >= 3'(SKID) ? 2'(sum - 3'(SKID)) : sum[1:0];
+  endfunction
+
+  // write candidates in age order: the skid entries from the head, then the incoming beat
+  localparam int CANDIDATES = SKID + 1;
+
+  logic [CANDIDATES-1:0]         candidate_valid;
+  logic [CANDIDATES-1:0][4:0]    candidate_chunk;
+  logic [CANDIDATES-1:0][3:0]    candidate_slot;
+  logic [CANDIDATES-1:0]         candidate_last;
+  logic [CANDIDATES-1:0][1:0]    candidate_half_done;
+  logic [CANDIDATES-1:0][255:0]  candidate_data;
+
+  always_comb begin
+    for (int c = 0; c < CANDIDATES; c++) begin
+      candidate_valid[c] = 1'b0;
+      candidate_chunk[c] = pb_wr_chunk;
+      candidate_slot[c] = pb_wr_slot;
+      candidate_last[c] = pb_wr_last;
+      candidate_half_done[c] = 2'b00;
+      candidate_data[c] = pb_wr_data;
+      if (c < SKID && 2'(c) < occupancy_q) begin
+        candidate_valid[c] = 1'b1;
+        candidate_chunk[c] = entry_chunk_q[skid_index(head_q, 2'(c))];
+        candidate_slot[c] = entry_slot_q[skid_index(head_q, 2'(c))];
+        candidate_last[c] = entry_last_q[skid_index(head_q, 2'(c))];
+        candidate_half_done[c] = entry_half_done_q[skid_index(head_q, 2'(c))];
+        candidate_data[c] = entry_data_q[skid_index(head_q, 2'(c))];
+      end else if (3'(c) == {1'b0, occupancy_q}) begin
+        candidate_valid[c] = pb_wr_valid;
+      end
+    end
+  end
 
   // Bank arbitration. Full rate on both ports needs 2.25 of the 4 accesses per cycle: 32 bytes
   // of AXI data per core cycle at 14.4 GB/s is 0.5625 beats, two writes each, and each port
   // reads 0.5625 words per cycle. Reads win a bank, alternating between the ports when they
-  // meet, but a beat half refused for two cycles takes its bank in the third. A write half
-  // therefore waits at most three cycles at the skid head, a read loses at most one cycle to
-  // the other port and one in three cycles to a write, and neither side starves.
-  logic [3:0]       write_request;
-  logic             write_urgent;
-  logic [1:0][3:0]  read_request;
-  logic [3:0]       write_grant;
-  logic [1:0][3:0]  read_grant;
-  logic             read_turn_q;
-  logic             read_conflict;
+  // meet, but the head beat takes its banks once it has waited two cycles. A head beat therefore
+  // completes within three cycles, a read loses at most one cycle to the other port and one in
+  // three cycles to the head beat, and neither side starves.
+  logic [CANDIDATES-1:0][3:0] write_need;
+  logic [3:0]                 write_request;
+  logic [3:0][1:0]            write_owner;
+  logic                       write_urgent;
+  logic [1:0][3:0]            read_request;
+  logic [3:0]                 write_grant;
+  logic [1:0][3:0]            read_grant;
+  logic                       read_turn_q;
+  logic                       read_conflict;
 
-  assign write_urgent = candidate_age >= 2'd2;
+  assign write_urgent = occupancy_q != 2'd0 && head_age_q >= 2'd2;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      write_request[b] = candidate_valid && candidate_slot[0] == b[1] && !candidate_half_done[b[0]];
+      for (int c = 0; c < CANDIDATES; c++) begin
+        write_need[c][b] = candidate_valid[c] && candidate_slot[c][0] == b[1] && !candidate_half_done[c][b[0]];
+      end
+      write_request[b] = 1'b0;
+      write_owner[b] = 2'd0;
+      for (int c = CANDIDATES - 1; c >= 0; c--) begin
+        if (write_need[c][b]) begin
+          write_request[b] = 1'b1;
+          write_owner[b] = 2'(c);
+        end
+      end
       for (int p = 0; p < 2; p++) begin
         read_request[p][b] = pb_rd_valid[p] && pb_rd_word[p][1:0] == 2'(b);
       end
@@ -86,7 +118,7 @@ module payload_buffer (
       write_grant[b] = 1'b0;
       read_grant[0][b] = 1'b0;
       read_grant[1][b] = 1'b0;
-      if (write_request[b] && write_urgent) begin
+      if (write_urgent && write_need[0][b]) begin
         write_grant[b] = 1'b1;
       end else if (read_request[0][b] && read_request[1][b]) begin
         read_grant[read_turn_q][b] = 1'b1;
@@ -113,58 +145,90 @@ module payload_buffer (
   assign pb_rd_grant[0] = |read_grant[0];
   assign pb_rd_grant[1] = |read_grant[1];
 
-  // beat completion and skid update
-  logic [1:0] half_done_next;
-  logic       complete;
-  logic       push;
-  logic       pop;
-  logic [1:0] occupancy;
-  logic [1:0] occupancy_next;
+  // completion in age order
+  logic [CANDIDATES-1:0][1:0] half_done_next;
+  logic [CANDIDATES-1:0]      complete;
+  logic [1:0]                 pop_count;
+  logic                       push;
+  logic [1:0]                 occupancy_next;
+  logic [31:0]                landed;
 
-  assign half_done_next = candidate_half_done | (candidate_slot[0] ? write_grant[3:2] : write_grant[1:0]);
-  assign complete = candidate_valid && &half_done_next;
-  assign pop = candidate_from_skid && complete;
-  assign push = pb_wr_valid && (candidate_from_skid || !complete);
-  assign occupancy = {1'b0, entry_valid_q[0]} + {1'b0, entry_valid_q[1]};
-  assign occupancy_next = occupancy + {1'b0, push} - {1'b0, pop};
-
-  // rready for the next cycle may rise only when the skid will be empty, because two more
-  // beats can then reach it before a lowered rready takes effect.
-  assign pb_wr_ready = occupancy_next == 2'd0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      entry_valid_q <= 2'b00;
-      head_q <= 1'b0;
-      tail_q <= 1'b0;
-    end else begin
-      if (pop) begin
-        entry_valid_q[head_q] <= 1'b0;
-        head_q <= !head_q;
-      end else if (candidate_from_skid) begin
-        entry_half_done_q[head_q] <= half_done_next;
-        entry_age_q[head_q] <= candidate_age == 2'd3 ? 2'd3 : candidate_age + 2'd1;
+  always_comb begin
+    for (int c = 0; c < CANDIDATES; c++) begin
+      half_done_next[c] = candidate_half_done[c];
+      for (int h = 0; h < 2; h++) begin
+        if (write_grant[{candidate_slot[c][0], 1'(h)}] && write_owner[{candidate_slot[c][0], 1'(h)}] == 2'(c)) begin
+          half_done_next[c][h] = 1'b1;
+        end
       end
+      complete[c] = candidate_valid[c] && &half_done_next[c];
+    end
 
-      if (push) begin
-        entry_valid_q[tail_q] <= 1'b1;
-        entry_chunk_q[tail_q] <= pb_wr_chunk;
-        entry_slot_q[tail_q] <= pb_wr_slot;
-        entry_last_q[tail_q] <= pb_wr_last;
-        entry_half_done_q[tail_q] <= candidate_from_skid ? 2'b00 : half_done_next;
-        entry_age_q[tail_q] <= candidate_from_skid ? 2'd0 : 2'd1;
-        tail_q <= !tail_q;
+    pop_count = 2'd0;
+    landed = 32'd0;
+    for (int c = 0; c < SKID; c++) begin
+      if (2'(c) == pop_count && 2'(c) < occupancy_q && complete[c]) begin
+        pop_count = pop_count + 2'd1;
+        if (candidate_last[c]) begin
+          landed[candidate_chunk[c]] = 1'b1;
+        end
+      end
+    end
+
+    push = pb_wr_valid;
+    if (occupancy_q == 2'd0 && complete[0]) begin
+      push = 1'b0;
+      if (candidate_last[0]) begin
+        landed[candidate_chunk[0]] = 1'b1;
       end
     end
   end
 
-  for (genvar e = 0; e < 2; e++) begin : g_entry
+  assign occupancy_next = occupancy_q - pop_count + {1'b0, push};
+
+  // rready for the next cycle may rise only while at most one beat stays, because two more
+  // beats can reach the skid before a lowered rready takes effect.
+  assign pb_wr_ready = occupancy_next <= 2'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_q <= 2'd0;
+      tail_q <= 2'd0;
+      occupancy_q <= 2'd0;
+      head_age_q <= 2'd0;
+    end else begin
+      occupancy_q <= occupancy_next;
+      head_q <= skid_index(head_q, pop_count);
+
+      for (int c = 0; c < SKID; c++) begin
+        if (2'(c) < occupancy_q) begin
+          entry_half_done_q[skid_index(head_q, 2'(c))] <= half_done_next[c];
+        end
+      end
+
+      if (pop_count != 2'd0 || occupancy_q == 2'd0) begin
+        head_age_q <= 2'd0;
+      end else if (head_age_q != 2'd3) begin
+        head_age_q <= head_age_q + 2'd1;
+      end
+
+      if (push) begin
+        entry_chunk_q[tail_q] <= pb_wr_chunk;
+        entry_slot_q[tail_q] <= pb_wr_slot;
+        entry_last_q[tail_q] <= pb_wr_last;
+        entry_half_done_q[tail_q] <= half_done_next[occupancy_q];
+        tail_q <= skid_index(tail_q, 2'd1);
+      end
+    end
+  end
+
+  for (genvar e = 0; e < SKID; e++) begin : g_entry
     logic         entry_clk;
     logic [255:0] data_q;
 
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (push && tail_q == 1'(e)),
+      .enable      (push && tail_q == 2'(e)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -178,11 +242,10 @@ module payload_buffer (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pb_wr_done <= 1'b0;
+      pb_wr_landed <= 32'd0;
     end else begin
-      pb_wr_done <= complete && candidate_last;
+      pb_wr_landed <= landed;
     end
-    pb_wr_done_chunk <= candidate_chunk;
   end
 
   // bank input registers and banks
@@ -207,7 +270,7 @@ module payload_buffer (
 
     always_ff @(posedge clk) begin
       if (write_grant[b]) begin
-        bank_addr_q[b] <= {candidate_chunk, candidate_slot[3:1]};
+        bank_addr_q[b] <= {candidate_chunk[write_owner[b]], candidate_slot[write_owner[b]][3:1]};
       end else if (read_grant[0][b]) begin
         bank_addr_q[b] <= {pb_rd_chunk[0], pb_rd_word[0][4:2]};
       end else if (read_grant[1][b]) begin
@@ -223,7 +286,7 @@ module payload_buffer (
     );
 
     always_ff @(posedge wdata_clk) begin
-      bank_wdata_q[b] <= b[0] ? candidate_data[255:128] : candidate_data[127:0];
+      bank_wdata_q[b] <= b[0] ? candidate_data[write_owner[b]][255:128] : candidate_data[write_owner[b]][127:0];
     end
 
     sram_256x128 u_bank (
@@ -263,7 +326,7 @@ module payload_buffer (
   // checks
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(push && entry_valid_q[tail_q] && !pop))
+      assert ({1'b0, occupancy_q} - {1'b0, pop_count} + {2'd0, push} <= 3'(SKID))
         else $error("payload skid overflow");
     end
   end

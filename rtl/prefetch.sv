@@ -53,8 +53,7 @@ module prefetch
   output logic [255:0]        pb_wr_data,
   output logic                pb_wr_last,
   input  logic                pb_wr_ready,
-  input  logic                pb_wr_done,
-  input  logic [4:0]          pb_wr_done_chunk,
+  input  logic [31:0]         pb_wr_landed,
 
   // context store read ports
   output logic [1:0]          ws_rd_valid,
@@ -239,8 +238,7 @@ module prefetch
     .pb_wr_slot       (pb_wr_slot),
     .pb_wr_data       (pb_wr_data),
     .pb_wr_last       (pb_wr_last),
-    .pb_wr_done       (pb_wr_done),
-    .pb_wr_done_chunk (pb_wr_done_chunk),
+    .pb_wr_landed     (pb_wr_landed),
     .rd_error_valid   (rd_error_valid),
     .rd_error_xid     (rd_error_xid),
     .rd_error_ready   (rd_error_ready),

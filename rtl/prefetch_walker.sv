@@ -109,9 +109,6 @@ module prefetch_walker
   // the exchange's and the register has not caught up yet. One error release waits in a
   // pending register while visit ends go first.
   logic        visit_end;
-  logic        release_valid_q;
-  logic [10:0] release_xid_q;
-  logic [20:0] release_ro_q;
   logic [2:0]  error_seen;
   logic [2:0][20:0] error_ro;
   logic        error_found;
@@ -164,11 +161,9 @@ module prefetch_walker
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      release_valid_q <= 1'b0;
       pending_error_q <= 1'b0;
       sent_error_q <= 1'b0;
     end else begin
-      release_valid_q <= visit_end || pending_error_issue;
       if (pending_error_load) begin
         pending_error_q <= 1'b1;
       end else if (pending_error_issue) begin
@@ -181,13 +176,6 @@ module prefetch_walker
   end
 
   always_ff @(posedge clk) begin
-    if (visit_end) begin
-      release_xid_q <= dec_frame.xid;
-      release_ro_q <= dec_end;
-    end else begin
-      release_xid_q <= pending_error_xid_q;
-      release_ro_q <= pending_error_ro_q;
-    end
     if (pending_error_load) begin
       pending_error_xid_q <= error_xid;
       pending_error_ro_q <= error_end;
@@ -198,9 +186,11 @@ module prefetch_walker
     end
   end
 
-  assign release_valid = release_valid_q;
-  assign release_xid = release_xid_q;
-  assign release_ro = release_ro_q;
+  // The chunk table applies a visit end in the decision cycle itself, so that the picker sees
+  // the dropped chunks gone from the next cycle on.
+  assign release_valid = visit_end || pending_error_issue;
+  assign release_xid = visit_end ? dec_frame.xid : pending_error_xid_q;
+  assign release_ro = visit_end ? dec_end : pending_error_ro_q;
 
   // context source
   logic [2:0] held_hit;
@@ -234,7 +224,7 @@ module prefetch_walker
 
   assign evaluating = state_q inside {WALK_EVAL_CHECK, WALK_EVAL_SUM, WALK_EVAL_START, WALK_EVAL_TARGET,
                                       WALK_BLOCK, WALK_LENGTH, WALK_BURST, WALK_REQUEST};
-  assign abort = evaluating && release_valid_q && release_xid_q == xid_q;
+  assign abort = evaluating && release_valid && release_xid == xid_q;
 
   logic dec_here;
   logic dec_recent;
