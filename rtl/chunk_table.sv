@@ -15,7 +15,6 @@ module chunk_table (
   input  logic [10:0]         alloc_xid,
   input  logic [19:0]         alloc_off,
   input  logic [9:0]          alloc_len,
-  input  logic [20:0]         alloc_end,
   input  logic [4:0]          alloc_word,
   input  logic [3:0]          alloc_slot,
   input  logic [31:0]         alloc_clear_tail,
@@ -57,7 +56,6 @@ module chunk_table (
   output logic [31:0][19:0]   chunk_off,
   output logic [31:0][9:0]    chunk_len,
   output logic [31:0][4:0]    chunk_word,
-  output logic [31:0][20:0]   chunk_end,
   output logic [31:0]         chunk_tail,
   output logic [31:0]         chunk_free
 );
@@ -148,8 +146,9 @@ module chunk_table (
 
     logic        alloc;
     logic        match;
+    logic [21:0] distance;
     logic        off_at_or_beyond;
-    logic        end_beyond;
+    logic        holds_ro;
     logic        drop;
     logic        trunc;
     logic        freed;
@@ -157,20 +156,21 @@ module chunk_table (
     logic        land;
     logic        busy_next;
     logic [9:0]  trunc_len;
-    logic        fields_clk;
+    logic        place_clk;
+    logic        length_clk;
     logic [10:0] xid_q;
     logic [19:0] off_q;
     logic [9:0]  len_q;
-    logic [20:0] end_q;
     logic [4:0]  word_q;
 
     assign alloc = alloc_valid && alloc_chunk == 5'(i);
     assign match = release_valid[PORT] && state_q[i] == CHUNK_VALID && xid_q == release_xid[PORT];
-    assign off_at_or_beyond = {1'b0, off_q} >= release_ro[PORT];
-    assign end_beyond = end_q > release_ro[PORT];
+    assign distance = {1'b0, release_ro[PORT]} - {2'b00, off_q};
+    assign off_at_or_beyond = distance[21] || distance == 22'd0;
+    assign holds_ro = distance[20:10] == 11'd0 && distance[9:0] < len_q;
     assign drop = match && off_at_or_beyond;
-    assign trunc = match && !off_at_or_beyond && end_beyond;
-    assign trunc_len = release_ro[PORT][9:0] - off_q[9:0];
+    assign trunc = match && !off_at_or_beyond && holds_ro;
+    assign trunc_len = distance[9:0];
     assign freed = (free_valid[0] && free_chunk[0] == 5'(i)) || (free_valid[1] && free_chunk[1] == 5'(i));
     assign beat_here = beat_valid && beat_id == 5'(i);
     assign land = (beat_here && beat_last && !beat_write) || pb_wr_landed[i];
@@ -240,25 +240,29 @@ module chunk_table (
       end
     end
 
-    // exchange, offset and length change only at allocation and truncation
-    clock_gate u_fields_gate (
+    // exchange and offset change only at allocation, the length also at truncation
+    clock_gate u_place_gate (
+      .clk         (clk),
+      .enable      (alloc),
+      .test_enable (scan_en),
+      .gated_clk   (place_clk)
+    );
+
+    always_ff @(posedge place_clk) begin
+      xid_q <= alloc_xid;
+      off_q <= alloc_off;
+      word_q <= alloc_word;
+    end
+
+    clock_gate u_length_gate (
       .clk         (clk),
       .enable      (alloc || trunc),
       .test_enable (scan_en),
-      .gated_clk   (fields_clk)
+      .gated_clk   (length_clk)
     );
 
-    always_ff @(posedge fields_clk) begin
-      if (alloc) begin
-        xid_q <= alloc_xid;
-        off_q <= alloc_off;
-        word_q <= alloc_word;
-        len_q <= alloc_len;
-        end_q <= alloc_end;
-      end else if (trunc) begin
-        len_q <= trunc_len;
-        end_q <= release_ro[PORT];
-      end
+    always_ff @(posedge length_clk) begin
+      len_q <= alloc ? alloc_len : trunc_len;
     end
 
     assign chunk_valid[i] = state_q[i] == CHUNK_VALID;
@@ -268,7 +272,6 @@ module chunk_table (
     assign chunk_off[i] = off_q;
     assign chunk_len[i] = len_q;
     assign chunk_word[i] = word_q;
-    assign chunk_end[i] = end_q;
     assign chunk_tail[i] = tail_q[i] && state_q[i] == CHUNK_VALID;
     assign chunk_free[i] = state_q[i] == CHUNK_FREE && !report_q[i];
 

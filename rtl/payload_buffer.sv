@@ -27,8 +27,9 @@ module payload_buffer (
   output logic [1:0]          pb_rd_data_valid
 );
 
-  // Skid of three beats. Beats complete in order, so a chunk's last beat lands only after every
-  // older beat has been written. Any entry may write a half whose bank is free, oldest first.
+  // Skid of three beats. Every beat enters the skid, so the chunk table's steering logic ends at
+  // its registers. Beats complete in order, and a chunk's last beat lands only after every older
+  // beat has been written. Any entry may write a half whose bank is free, oldest first.
   localparam int SKID = 3;
 
   logic [SKID-1:0][4:0]    entry_chunk_q;
@@ -47,34 +48,22 @@ module payload_buffer (
     return sum >= 3'(SKID) ? 2'(sum - 3'(SKID)) : sum[1:0];
   endfunction
 
-  // write candidates in age order: the skid entries from the head, then the incoming beat
-  localparam int CANDIDATES = SKID + 1;
-
-  logic [CANDIDATES-1:0]         candidate_valid;
-  logic [CANDIDATES-1:0][4:0]    candidate_chunk;
-  logic [CANDIDATES-1:0][3:0]    candidate_slot;
-  logic [CANDIDATES-1:0]         candidate_last;
-  logic [CANDIDATES-1:0][1:0]    candidate_half_done;
-  logic [CANDIDATES-1:0][255:0]  candidate_data;
+  // write candidates in age order from the head
+  logic [SKID-1:0]         candidate_valid;
+  logic [SKID-1:0][4:0]    candidate_chunk;
+  logic [SKID-1:0][3:0]    candidate_slot;
+  logic [SKID-1:0]         candidate_last;
+  logic [SKID-1:0][1:0]    candidate_half_done;
+  logic [SKID-1:0][255:0]  candidate_data;
 
   always_comb begin
-    for (int c = 0; c < CANDIDATES; c++) begin
-      candidate_valid[c] = 1'b0;
-      candidate_chunk[c] = pb_wr_chunk;
-      candidate_slot[c] = pb_wr_slot;
-      candidate_last[c] = pb_wr_last;
-      candidate_half_done[c] = 2'b00;
-      candidate_data[c] = pb_wr_data;
-      if (c < SKID && 2'(c) < occupancy_q) begin
-        candidate_valid[c] = 1'b1;
-        candidate_chunk[c] = entry_chunk_q[skid_index(head_q, 2'(c))];
-        candidate_slot[c] = entry_slot_q[skid_index(head_q, 2'(c))];
-        candidate_last[c] = entry_last_q[skid_index(head_q, 2'(c))];
-        candidate_half_done[c] = entry_half_done_q[skid_index(head_q, 2'(c))];
-        candidate_data[c] = entry_data_q[skid_index(head_q, 2'(c))];
-      end else if (3'(c) == {1'b0, occupancy_q}) begin
-        candidate_valid[c] = pb_wr_valid;
-      end
+    for (int c = 0; c < SKID; c++) begin
+      candidate_valid[c] = 2'(c) < occupancy_q;
+      candidate_chunk[c] = entry_chunk_q[skid_index(head_q, 2'(c))];
+      candidate_slot[c] = entry_slot_q[skid_index(head_q, 2'(c))];
+      candidate_last[c] = entry_last_q[skid_index(head_q, 2'(c))];
+      candidate_half_done[c] = entry_half_done_q[skid_index(head_q, 2'(c))];
+      candidate_data[c] = entry_data_q[skid_index(head_q, 2'(c))];
     end
   end
 
@@ -84,26 +73,26 @@ module payload_buffer (
   // meet, but the head beat takes its banks once it has waited two cycles. A head beat therefore
   // completes within three cycles, a read loses at most one cycle to the other port and one in
   // three cycles to the head beat, and neither side starves.
-  logic [CANDIDATES-1:0][3:0] write_need;
-  logic [3:0]                 write_request;
-  logic [3:0][1:0]            write_owner;
-  logic                       write_urgent;
-  logic [1:0][3:0]            read_request;
-  logic [3:0]                 write_grant;
-  logic [1:0][3:0]            read_grant;
-  logic                       read_turn_q;
-  logic                       read_conflict;
+  logic [SKID-1:0][3:0] write_need;
+  logic [3:0]           write_request;
+  logic [3:0][1:0]      write_owner;
+  logic                 write_urgent;
+  logic [1:0][3:0]      read_request;
+  logic [3:0]           write_grant;
+  logic [1:0][3:0]      read_grant;
+  logic                 read_turn_q;
+  logic                 read_conflict;
 
-  assign write_urgent = occupancy_q != 2'd0 && head_age_q >= 2'd2;
+  assign write_urgent = head_age_q >= 2'd2;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      for (int c = 0; c < CANDIDATES; c++) begin
+      for (int c = 0; c < SKID; c++) begin
         write_need[c][b] = candidate_valid[c] && candidate_slot[c][0] == b[1] && !candidate_half_done[c][b[0]];
       end
       write_request[b] = 1'b0;
       write_owner[b] = 2'd0;
-      for (int c = CANDIDATES - 1; c >= 0; c--) begin
+      for (int c = SKID - 1; c >= 0; c--) begin
         if (write_need[c][b]) begin
           write_request[b] = 1'b1;
           write_owner[b] = 2'(c);
@@ -146,15 +135,14 @@ module payload_buffer (
   assign pb_rd_grant[1] = |read_grant[1];
 
   // completion in age order
-  logic [CANDIDATES-1:0][1:0] half_done_next;
-  logic [CANDIDATES-1:0]      complete;
-  logic [1:0]                 pop_count;
-  logic                       push;
-  logic [1:0]                 occupancy_next;
-  logic [31:0]                landed;
+  logic [SKID-1:0][1:0] half_done_next;
+  logic [SKID-1:0]      complete;
+  logic [1:0]           pop_count;
+  logic [1:0]           occupancy_next;
+  logic [31:0]          landed;
 
   always_comb begin
-    for (int c = 0; c < CANDIDATES; c++) begin
+    for (int c = 0; c < SKID; c++) begin
       half_done_next[c] = candidate_half_done[c];
       for (int h = 0; h < 2; h++) begin
         if (write_grant[{candidate_slot[c][0], 1'(h)}] && write_owner[{candidate_slot[c][0], 1'(h)}] == 2'(c)) begin
@@ -167,24 +155,16 @@ module payload_buffer (
     pop_count = 2'd0;
     landed = 32'd0;
     for (int c = 0; c < SKID; c++) begin
-      if (2'(c) == pop_count && 2'(c) < occupancy_q && complete[c]) begin
+      if (2'(c) == pop_count && complete[c]) begin
         pop_count = pop_count + 2'd1;
         if (candidate_last[c]) begin
           landed[candidate_chunk[c]] = 1'b1;
         end
       end
     end
-
-    push = pb_wr_valid;
-    if (occupancy_q == 2'd0 && complete[0]) begin
-      push = 1'b0;
-      if (candidate_last[0]) begin
-        landed[candidate_chunk[0]] = 1'b1;
-      end
-    end
   end
 
-  assign occupancy_next = occupancy_q - pop_count + {1'b0, push};
+  assign occupancy_next = occupancy_q - pop_count + {1'b0, pb_wr_valid};
 
   // rready for the next cycle may rise only while at most one beat stays, because two more
   // beats can reach the skid before a lowered rready takes effect.
@@ -200,23 +180,13 @@ module payload_buffer (
       occupancy_q <= occupancy_next;
       head_q <= skid_index(head_q, pop_count);
 
-      for (int c = 0; c < SKID; c++) begin
-        if (2'(c) < occupancy_q) begin
-          entry_half_done_q[skid_index(head_q, 2'(c))] <= half_done_next[c];
-        end
-      end
-
       if (pop_count != 2'd0 || occupancy_q == 2'd0) begin
         head_age_q <= 2'd0;
       end else if (head_age_q != 2'd3) begin
         head_age_q <= head_age_q + 2'd1;
       end
 
-      if (push) begin
-        entry_chunk_q[tail_q] <= pb_wr_chunk;
-        entry_slot_q[tail_q] <= pb_wr_slot;
-        entry_last_q[tail_q] <= pb_wr_last;
-        entry_half_done_q[tail_q] <= half_done_next[occupancy_q];
+      if (pb_wr_valid) begin
         tail_q <= skid_index(tail_q, 2'd1);
       end
     end
@@ -224,11 +194,29 @@ module payload_buffer (
 
   for (genvar e = 0; e < SKID; e++) begin : g_entry
     logic         entry_clk;
+    logic         entry_push;
     logic [255:0] data_q;
+
+    assign entry_push = pb_wr_valid && tail_q == 2'(e);
+
+    always_ff @(posedge clk) begin
+      if (entry_push) begin
+        entry_chunk_q[e] <= pb_wr_chunk;
+        entry_slot_q[e] <= pb_wr_slot;
+        entry_last_q[e] <= pb_wr_last;
+        entry_half_done_q[e] <= 2'b00;
+      end else begin
+        for (int c = 0; c < SKID; c++) begin
+          if (candidate_valid[c] && skid_index(head_q, 2'(c)) == 2'(e)) begin
+            entry_half_done_q[e] <= half_done_next[c];
+          end
+        end
+      end
+    end
 
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (push && tail_q == 2'(e)),
+      .enable      (entry_push),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -326,7 +314,7 @@ module payload_buffer (
   // checks
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert ({1'b0, occupancy_q} - {1'b0, pop_count} + {2'd0, push} <= 3'(SKID))
+      assert (!(pb_wr_valid && occupancy_q == 2'd3 && pop_count == 2'd0))
         else $error("payload skid overflow");
     end
   end

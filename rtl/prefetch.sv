@@ -128,7 +128,6 @@ module prefetch
   logic [1:0][10:0]     walk_alloc_xid;
   logic [1:0][19:0]     walk_alloc_off;
   logic [1:0][9:0]      walk_alloc_len;
-  logic [1:0][20:0]     walk_alloc_end;
   logic [1:0][4:0]      walk_alloc_word;
   logic [1:0][3:0]      walk_alloc_slot;
   logic [1:0][15:0]     walk_alloc_clear_tail;
@@ -137,7 +136,6 @@ module prefetch
   logic [1:0][20:0]     release_ro;
   logic [31:0]          chunk_tail;
   logic [31:0]          chunk_free;
-  logic [31:0][20:0]    chunk_end;
 
   for (genvar p = 0; p < 2; p++) begin : g_walker
     prefetch_walker #(
@@ -159,7 +157,8 @@ module prefetch
       .ws_rd_data       (ws_rd_data[p]),
       .part_tail        (chunk_tail[p*16 +: 16]),
       .part_xid         (chunk_xid[p*16 +: 16]),
-      .part_end         (chunk_end[p*16 +: 16]),
+      .part_off         (chunk_off[p*16 +: 16]),
+      .part_len         (chunk_len[p*16 +: 16]),
       .part_free        (chunk_free[p*16 +: 16]),
       .part_outstanding (read_outstanding[p*16 +: 16]),
       .release_valid    (release_valid[p]),
@@ -173,7 +172,6 @@ module prefetch
       .alloc_xid        (walk_alloc_xid[p]),
       .alloc_off        (walk_alloc_off[p]),
       .alloc_len        (walk_alloc_len[p]),
-      .alloc_end        (walk_alloc_end[p]),
       .alloc_word       (walk_alloc_word[p]),
       .alloc_slot       (walk_alloc_slot[p]),
       .alloc_clear_tail (walk_alloc_clear_tail[p])
@@ -219,7 +217,6 @@ module prefetch
     .alloc_xid        (walk_alloc_xid[ar_select]),
     .alloc_off        (walk_alloc_off[ar_select]),
     .alloc_len        (walk_alloc_len[ar_select]),
-    .alloc_end        (walk_alloc_end[ar_select]),
     .alloc_word       (walk_alloc_word[ar_select]),
     .alloc_slot       (walk_alloc_slot[ar_select]),
     .alloc_clear_tail (alloc_clear_tail),
@@ -249,7 +246,6 @@ module prefetch
     .chunk_off        (chunk_off),
     .chunk_len        (chunk_len),
     .chunk_word       (chunk_word),
-    .chunk_end        (chunk_end),
     .chunk_tail       (chunk_tail),
     .chunk_free       (chunk_free)
   );

@@ -32,7 +32,8 @@ module prefetch_walker
   // this port's 16 chunks
   input  logic [15:0]       part_tail,
   input  logic [15:0][10:0] part_xid,
-  input  logic [15:0][20:0] part_end,
+  input  logic [15:0][19:0] part_off,
+  input  logic [15:0][9:0]  part_len,
   input  logic [15:0]       part_free,
   input  logic [15:0]       part_outstanding,
 
@@ -50,7 +51,6 @@ module prefetch_walker
   output logic [10:0]       alloc_xid,
   output logic [19:0]       alloc_off,
   output logic [9:0]        alloc_len,
-  output logic [20:0]       alloc_end,
   output logic [4:0]        alloc_word,
   output logic [3:0]        alloc_slot,
   output logic [15:0]       alloc_clear_tail
@@ -261,7 +261,8 @@ module prefetch_walker
   logic [3:0]  burst_len_q;
   logic [20:0] chunk_end_q;
   logic [15:0] tail_hit;
-  logic [20:0] tail_end;
+  logic [19:0] tail_off;
+  logic [9:0]  tail_len;
   logic [9:0]  block_room;
   logic [3:0]  last_slot;
 
@@ -269,10 +270,12 @@ module prefetch_walker
     for (int j = 0; j < 16; j++) begin
       tail_hit[j] = part_tail[j] && part_xid[j] == xid_q;
     end
-    tail_end = 21'd0;
+    tail_off = 20'd0;
+    tail_len = 10'd0;
     for (int j = 0; j < 16; j++) begin
       if (tail_hit_q[j]) begin
-        tail_end = tail_end | part_end[j];
+        tail_off = tail_off | part_off[j];
+        tail_len = tail_len | part_len[j];
       end
     end
   end
@@ -324,7 +327,6 @@ module prefetch_walker
   assign alloc_xid = xid_q;
   assign alloc_off = start_q[19:0];
   assign alloc_len = length_q;
-  assign alloc_end = chunk_end_q;
   assign alloc_word = block_pos_q[8:4];
   assign alloc_slot = block_pos_q[8:5];
   assign alloc_clear_tail = tail_hit_q;
@@ -408,7 +410,7 @@ module prefetch_walker
             state_q <= WALK_FETCH;
           end else begin
             visit_bytes_q <= {2'd0, ctx_q.deficit, 4'd0} + (ctx_q.state == STATE_ACTIVE ? {1'b0, quantum_q} : 17'd0);
-            tail_end_q <= tail_end;
+            tail_end_q <= {1'b0, tail_off} + {11'd0, tail_len};
             tail_found_q <= |tail_hit_q;
             state_q <= WALK_EVAL_START;
           end
