@@ -1,0 +1,62 @@
+# Symi-TSS block tss on ASAP7, OpenROAD-flow-scripts design configuration
+TSS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FAKERAM := fakeram_256x128
+
+export PLATFORM = asap7
+export DESIGN_NAME = tss
+export DESIGN_NICKNAME = tss
+export WORK_HOME ?= $(TSS_ROOT)/build/flow
+export FLOW_VARIANT ?= base
+
+# Synthesis
+TSS_RTL ?= $(sort $(wildcard $(TSS_ROOT)/rtl/*.sv))
+export VERILOG_FILES = $(TSS_RTL)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(TSS_ROOT)/flow/constraints/tss.sdc
+export TSS_CONSTRAINTS = $(TSS_ROOT)/flow/constraints
+export TSS_FLOW_SDC = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 0
+export ADDITIONAL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/$(FAKERAM).lef
+export ADDITIONAL_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/$(FAKERAM).lib
+
+# The platform sets its own list after reading this file, so we override it. DFFHQx4 has
+# no scan twin; every flop must be a DFFHQN that the scan swap turns into an SDFH.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFHQx4*
+
+# Timing corners for repair; the SRAM has a typical view only, so it joins both lists
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export HOLD_SLACK_MARGIN = 20
+export TNS_END_PERCENT = 100
+
+# Floorplan
+export TSS_UTILIZATION = 54
+export TSS_ASPECT = 1.5
+export CORE_UTILIZATION = $(TSS_UTILIZATION)
+export CORE_ASPECT_RATIO = $(TSS_ASPECT)
+export CORE_MARGIN = 1.08
+export IO_CONSTRAINTS = $(TSS_ROOT)/flow/scripts/pins.tcl
+export MACRO_PLACEMENT_TCL = $(TSS_ROOT)/flow/scripts/macros.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export POST_FLOORPLAN_TCL = $(TSS_ROOT)/flow/scripts/scan_swap.tcl
+export TAPCELL_TCL = $(TSS_ROOT)/flow/scripts/tapcell.tcl
+export PDN_TCL = $(TSS_ROOT)/flow/scripts/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(TSS_ROOT)/flow/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(TSS_ROOT)/flow/scripts/supply_connect.tcl
+export TSS_SCAN_CHAINS = 16
+export TSS_SCAN_MAX_LENGTH = 800
+
+# Routing: signals on M2 to M7, M8 and M9 carry only the grid
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

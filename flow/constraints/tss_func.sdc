@@ -1,0 +1,134 @@
+# tss functional mode (ps, fF)
+source /opt/signoff/sdc.tcl
+
+proc ports_of {direction patterns {except {}}} {
+    set found {}
+    foreach port [get_ports $patterns] {
+        set name [get_full_name $port]
+        if {[get_property $port direction] ne $direction} continue
+        if {[lsearch -glob $except $name] >= 0} continue
+        lappend found $port
+    }
+    return $found
+}
+
+# clocks
+create_clock -name core_clk -period 1250 [get_ports core_clk]
+create_clock -name mac_clk -period 2222 [get_ports mac_clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 40 [get_clocks core_clk]
+set_clock_uncertainty -setup 60 [get_clocks mac_clk]
+set_clock_uncertainty -setup 300 [get_clocks ring_clk]
+set_clock_uncertainty -hold 10 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# scan held off
+# Functional mode: scan_en = 0 selects D at every scan flop and leaves the clock gates to their
+# enables; scan_mode = 0 is the functional setting of the test controls.
+if {![info exists ::tss_scan_free] || !$::tss_scan_free} {
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports scan_mode]
+}
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_inputs]
+set_load 5 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+# The SRAM has only a typical view, so its cell delays get 10% both ways.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+
+# west edge: commands and completions
+set core_edge [at_mean_arrival core_clk]
+set_input_delay {*}$core_edge -max 500 [ports_of input {cmd_* cpl_*}]
+set_input_delay {*}$core_edge -min 0 [ports_of input {cmd_* cpl_*}]
+set_output_delay {*}$core_edge -max 500 [ports_of output {cmd_* cpl_*}]
+set_output_delay {*}$core_edge -min 0 [ports_of output {cmd_* cpl_*}]
+
+# west edge: AXI read master
+set_input_delay {*}$core_edge -max 625 [ports_of input axi_* axi_rst_n]
+set_input_delay {*}$core_edge -min 0 [ports_of input axi_* axi_rst_n]
+set_output_delay {*}$core_edge -max 625 [ports_of output axi_*]
+set_output_delay {*}$core_edge -min 0 [ports_of output axi_*]
+
+# east edge: MAC ports and credit returns
+set mac_edge [at_mean_arrival mac_clk]
+set_input_delay {*}$mac_edge -max 900 [get_ports {mac0_rrdy mac1_rrdy}]
+set_input_delay {*}$mac_edge -min 0 [get_ports {mac0_rrdy mac1_rrdy}]
+set_input_delay {*}$mac_edge -max 1000 [ports_of input {mac0_* mac1_*} {mac0_rrdy mac1_rrdy}]
+set_input_delay {*}$mac_edge -min 0 [ports_of input {mac0_* mac1_*} {mac0_rrdy mac1_rrdy}]
+set_output_delay {*}$mac_edge -max 1000 [ports_of output {mac0_* mac1_*}]
+set_output_delay {*}$mac_edge -min 0 [ports_of output {mac0_* mac1_*}]
+
+# north edge: register ring
+# ring_node_id is a strap that never changes in operation; we time it as a ring input all the same.
+set ring_edge [at_mean_arrival ring_clk]
+set_input_delay {*}$ring_edge -max 5000 [ports_of input ring_* {ring_clk ring_rst_n}]
+set_input_delay {*}$ring_edge -min 0 [ports_of input ring_* {ring_clk ring_rst_n}]
+set_output_delay {*}$ring_edge -max 5000 [ports_of output ring_*]
+set_output_delay {*}$ring_edge -min 0 [ports_of output ring_*]
+
+# south edge: scan chains
+# Scan data moves only in shift, whose own constraints hold it to the 5 ns budget. Here each chain
+# gets half a period of its clock. Every chain stays in one clock domain: we find its clock from
+# the register that drives its scan_out. A chain that is not stitched yet (scan_out tied low) is
+# timed against core_clk at its input only.
+set register_clock {}
+foreach clock {core_clk mac_clk ring_clk} {
+    foreach cell [all_registers -clock $clock -cells] {
+        dict set register_clock [get_full_name $cell] $clock
+    }
+}
+set edge_of [dict create core_clk $core_edge mac_clk $mac_edge ring_clk $ring_edge]
+foreach port [get_ports scan_out*] {
+    set name [get_full_name $port]
+    set index [string range $name [expr {[string first "\[" $name] + 1}] end-1]
+    set chain_clock ""
+    foreach pin [get_fanin -to $port -startpoints_only -flat] {
+        set cell [get_full_name [get_cells -of_objects $pin]]
+        if {[dict exists $register_clock $cell]} { set chain_clock [dict get $register_clock $cell] }
+    }
+    set scan_input [get_ports "scan_in\[$index\]"]
+    if {$chain_clock eq ""} {
+        set_input_delay {*}$core_edge -max 625 $scan_input
+        set_input_delay {*}$core_edge -min 0 $scan_input
+        continue
+    }
+    set edge [dict get $edge_of $chain_clock]
+    set_input_delay {*}$edge -max [expr {[get_property [get_clocks $chain_clock] period] / 2}] $scan_input
+    set_input_delay {*}$edge -min 0 $scan_input
+    set_output_delay {*}$edge -max [expr {[get_property [get_clocks $chain_clock] period] / 2}] $port
+    set_output_delay {*}$edge -min 0 $port
+}
+
+# reset inputs
+# The resets are asynchronous to every clock. Each enters at zero delay on the clock of the
+# domain that synchronizes it, and the synchronizer bound below limits its path.
+set_input_delay 0 {*}$core_edge [get_ports {core_rst_n axi_rst_n}]
+set_input_delay 0 {*}$mac_edge [get_ports mac_rst_n]
+set_input_delay 0 {*}$ring_edge [get_ports ring_rst_n]
+
+# synchronizers
+# Each reset input and every signal from another clock ends on a synchronizer's first stage
+# (sync_first). The bound of one core_clk period keeps the Gray pointer bits within one
+# source cycle of each other; the second stage absorbs metastability, so hold is not checked.
+set sync_first [get_pins -hierarchical *sync_first*/D]
+set_max_delay 1250 -ignore_clock_latency -to $sync_first
+set_false_path -hold -to $sync_first
+
+# dual-clock FIFO storage
+# A FIFO row is written in one clock and read in the other only after the Gray write pointer has
+# passed two stages of the read clock, so the row is stable for at least one core_clk period
+# before it is read. Every path out of a row ends in the read domain; it is bounded to that
+# period and has no hold check.
+set fifo_storage [get_cells -hierarchical *storage*]
+set_max_delay 1250 -ignore_clock_latency -from $fifo_storage
+set_false_path -hold -from $fifo_storage

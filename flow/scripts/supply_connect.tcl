@@ -1,0 +1,2 @@
+# supply pins of cells added by repair and placement
+global_connect
