@@ -50,7 +50,7 @@ Units and data flow
    * - payload_buffer
      - core
      - four ``sram_256x128`` banks (16 KB), per-bank arbitration, R skid
-       buffer of two beats
+       buffer of three beats
    * - frame_issue (one per port)
      - core and mac
      - decision queue, descriptor build, payload reads, chunk release,
@@ -498,7 +498,7 @@ w[4:2]}``. An AXI beat in slot ``k = w / 2`` of the chunk writes banks
 ``{k[0], 0}`` and ``{k[0], 1}`` in row ``{c, k[3:1]}``. Consecutive words of a
 frame fall into consecutive banks, so the two frame issues and the AXI writes
 spread over the banks. Frame issue reads win a bank. An AXI beat writes each
-half as soon as its bank is free, and the R skid buffer of two beats absorbs
+half as soon as its bank is free, and the R skid buffer of three beats absorbs
 the delay, with ``axi_rready`` low while it is full.
 
 
