@@ -28,6 +28,11 @@ module chunk_table (
   input  logic [1:0]          free_valid,
   input  logic [1:0][4:0]     free_chunk,
 
+  // payload reads granted to frame issue
+  input  logic [1:0]          read_grant,
+  input  logic [1:0][4:0]     read_chunk,
+  input  logic [1:0][4:0]     read_word,
+
   // beats of live reads
   input  logic                beat_valid,
   input  logic [4:0]          beat_id,
@@ -156,6 +161,13 @@ module chunk_table (
     logic        land;
     logic        busy_next;
     logic [9:0]  trunc_len;
+    logic        read_here;
+    logic [4:0]  read_position;
+    logic        read_seen_q;
+    logic [4:0]  read_top_q;
+    logic [4:0]  end_position;
+    logic        read_past;
+    logic        trunc_free;
     logic        place_clk;
     logic        length_clk;
     logic [10:0] xid_q;
@@ -171,6 +183,16 @@ module chunk_table (
     assign drop = match && off_at_or_beyond;
     assign trunc = match && !off_at_or_beyond && holds_ro;
     assign trunc_len = distance[9:0];
+
+    // An error release can come long after the exchange's last decision, when frame issue has
+    // already read the beat that becomes the chunk's last. The chunk is then freed here
+    // instead of truncated. Frame issue reads a chunk's words in order, so the latest read
+    // word tells how far it got.
+    assign read_here = (read_grant[0] && read_chunk[0] == 5'(i)) || (read_grant[1] && read_chunk[1] == 5'(i));
+    assign read_position = (read_grant[0] && read_chunk[0] == 5'(i) ? read_word[0] : read_word[1]) - word_q;
+    assign end_position = 5'((trunc_len - 10'd1) >> 4);
+    assign read_past = (read_seen_q && read_top_q >= end_position) || (read_here && read_position >= end_position);
+    assign trunc_free = trunc && read_past;
     assign freed = (free_valid[0] && free_chunk[0] == 5'(i)) || (free_valid[1] && free_chunk[1] == 5'(i));
     assign beat_here = beat_valid && beat_id == 5'(i);
     assign land = (beat_here && beat_last && !beat_write) || pb_wr_landed[i];
@@ -196,7 +218,7 @@ module chunk_table (
 
         case (state_q[i])
           CHUNK_VALID: begin
-            if (freed) begin
+            if (freed || trunc_free) begin
               state_q[i] <= CHUNK_FREE;
             end else if (drop) begin
               state_q[i] <= busy_next ? CHUNK_DROPPING : CHUNK_FREE;
@@ -211,7 +233,7 @@ module chunk_table (
           end
         endcase
 
-        if (freed || drop) begin
+        if (freed || drop || trunc_free) begin
           filled_q[i] <= 1'b0;
         end else if (land && state_q[i] == CHUNK_VALID) begin
           filled_q[i] <= 1'b1;
@@ -224,11 +246,24 @@ module chunk_table (
           report_q[i] <= 1'b0;
         end
 
-        if (trunc) begin
+        if (trunc && !trunc_free) begin
           tail_q[i] <= 1'b1;
-        end else if (alloc_clear_tail[i] || freed || drop) begin
+        end else if (alloc_clear_tail[i] || freed || drop || trunc_free) begin
           tail_q[i] <= 1'b0;
         end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_seen_q <= 1'b0;
+      end else if (alloc) begin
+        read_seen_q <= 1'b0;
+      end else if (read_here) begin
+        read_seen_q <= 1'b1;
+      end
+      if (read_here) begin
+        read_top_q <= read_position;
       end
     end
 
@@ -283,8 +318,8 @@ module chunk_table (
             else $error("chunk %0d freed twice or never allocated", i);
           assert (!busy_q[i] && filled_q[i])
             else $error("chunk %0d freed before its data landed", i);
-          assert (!drop)
-            else $error("chunk %0d freed and dropped in one cycle", i);
+          assert (!drop && !trunc)
+            else $error("chunk %0d freed and released in one cycle", i);
         end
         if (alloc) begin
           assert (state_q[i] == CHUNK_FREE)

@@ -46,6 +46,11 @@ module prefetch
   input  logic [1:0]          free_valid,
   input  logic [1:0][4:0]     free_chunk,
 
+  // payload reads granted to frame issue
+  input  logic [1:0]          pb_rd_grant,
+  input  logic [1:0][4:0]     pb_rd_chunk,
+  input  logic [1:0][4:0]     pb_rd_word,
+
   // payload buffer write port
   output logic                pb_wr_valid,
   output logic [4:0]          pb_wr_chunk,
@@ -225,6 +230,9 @@ module prefetch
     .release_ro       (release_ro),
     .free_valid       (free_valid),
     .free_chunk       (free_chunk),
+    .read_grant       (pb_rd_grant),
+    .read_chunk       (pb_rd_chunk),
+    .read_word        (pb_rd_word),
     .beat_valid       (beat_valid),
     .beat_id          (beat_id),
     .beat_error       (beat_error),
