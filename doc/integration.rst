@@ -3,7 +3,7 @@ Symi-TSS integration
 ====================
 
 Symi-TSS is delivered as one hard macro, ``tss``, and the chip carries four
-copies. Each copy serves two 64GFC ports and has its own clocks, resets, AXI
+copies. Each copy serves two 64GFC ports and has separate clocks, resets, AXI
 read port and ring node. This document lists what the chip needs to know to
 place, connect, time and power the block. Ports and registers are specified in
 Symi-TSS interface.
@@ -44,8 +44,8 @@ Port budgets
 
 External delays are measured from the mean clock arrival at the block's
 registers. The block is timed with the budgets below at SS with 5% OCV, and
-the chip must meet the rest of each period outside. Every input is driven
-by ``BUFx4_ASAP7_75t_L`` and every output sees 5 fF.
+the chip must meet the rest of each period outside. All inputs are driven
+by ``BUFx4_ASAP7_75t_L`` and all outputs see 5 fF.
 
 .. list-table::
    :header-rows: 1
@@ -120,7 +120,7 @@ blocks, using the block's insertion delay from its Liberty view. ``mac_clk``
 comes from the SerDes quad and ``ring_clk`` from the ring, and both are
 asynchronous to ``core_clk`` and to each other. The scheduled offsets inside
 the block (early SRAM clocks) are internal and already included in the
-insertion delay. In ``shift`` all three clocks run at 100 MHz from their own
+insertion delay. In ``shift`` all three clocks run at 100 MHz from their
 ports.
 
 
@@ -133,7 +133,7 @@ be released in any order.
 
 * At power-up, assert all four together.
 * ``core_rst_n`` may be asserted alone at any time. Live exchanges are dropped
-  without completion, so the front-end processor must treat every OX_ID that
+  without completion, so the front-end processor must treat each OX_ID that
   had no completion as lost. The registers return to their reset values and
   must be written again. ``cmd_ready`` rises after the 256-cycle context
   sweep.
@@ -154,8 +154,8 @@ Register ring
 =============
 
 Each copy is one node of the register ring. ``ring_node_id`` must be strapped to
-a different value for every node on a ring, and a node adds one ``ring_clk``
-cycle of latency to every word. A packet is 10 words, and the response comes
+a different value for each node on a ring, and a node adds one ``ring_clk``
+cycle of latency to each word. A packet is 10 words, and the response comes
 back in words 8 and 9 of the same packet.
 
 
@@ -169,10 +169,10 @@ draws 5 mW at 800 MHz, and the cells draw what the testbench's sustained
 workload gives as activity.
 
 The block's limit is a static IR drop of 3% per rail, measured from its M9
-pins. That figure covers the block alone. The chip's grid adds its own drop
+pins. That figure covers the block alone. The chip's grid adds the drop
 from the bumps to those pins, so the drop seen at the block's cells inside the
-chip is the sum of the two, and the chip must budget its own grid for that sum.
-The block's own drop, as measured by the sign-off IR check on the routed
+chip is the sum of the two, and the chip must budget its grid for that sum.
+The drop of the block alone, as measured by the sign-off IR check on the routed
 layout, is recorded in runs/ with each sign-off run.
 
 
@@ -183,7 +183,7 @@ The following figures rest on abstract or typical-only models and are
 estimates:
 
 * SRAM timing. The kit gives a typical view only, so the SRAM's cell delays get
-  a 10% derate both ways at every corner, and every SRAM-dependent timing
+  a 10% derate both ways at all corners, and all SRAM-dependent timing
   figure is an estimate.
 * IR drop and power, which use 5 mW per SRAM at 800 MHz in place of a
   characterized power model.

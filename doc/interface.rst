@@ -5,8 +5,8 @@ Symi-TSS interface
 The block takes read-command descriptors from the front-end processor and
 answers each with one completion. It reads payload from host memory as an
 AXI4 read master, sends frames to two MACs and takes R_RDY returns from them,
-and exposes its registers on a register ring. Every port is sampled on the
-rising edge of its clock. On the valid/ready channels a transfer takes place in
+and exposes its registers on a register ring. All ports are sampled on the
+rising edge of their clock. On the valid/ready channels a transfer takes place in
 a cycle in which valid and ready are both high, and the block holds valid and
 data stable from the cycle valid rises until the transfer. The internal rules
 behind what is seen here are in Symi-TSS specification.
@@ -295,7 +295,7 @@ Read-command descriptor
      - reserved
      - 0
 
-Every descriptor that is taken is answered by exactly one completion. A
+Every descriptor that is taken is answered by one completion. A
 descriptor with weight 0, a reserved bit set, a host address that is not
 64-byte aligned or a length outside 1 to 1,048,576 is refused with status 2.
 A descriptor with good fields whose OX_ID[10:0] names a live exchange is
@@ -356,7 +356,7 @@ Completion
    * - 4
      - link reset: frames of the exchange were lost to ``mac_rst_n``
 
-A completion with status 0, 3 or 4 is posted only after every frame decided
+A completion with status 0, 3 or 4 is posted only after all frames decided
 for the exchange has returned its R_RDY or been lost to ``mac_rst_n``. Completions of different
 exchanges, refusals included, come in any order.
 
@@ -409,7 +409,7 @@ When a port has run out of credit and its head exchange is eligible, the
 next descriptor is offered at most 30.8 ns (14 ``core_clk`` plus 6 ``mac_clk``
 cycles) after the R_RDY that returns a credit.
 
-Frames on a port follow these rules, which the testbench checks for every
+Frames on a port follow these rules, which the testbench checks for each
 exchange:
 
 * Frames of one exchange go out in RO order, without gap or overlap, starting
@@ -421,7 +421,7 @@ exchange:
 * A sequence is open from its first frame until the R_RDY for its last frame
   returns, and a new sequence starts only while the exchange has fewer than
   ``open_limit`` sequences open.
-* The number of frames sent on a port and not yet returned never exceeds the
+* The number of frames sent on a port and not yet returned does not exceed the
   ``initial_credit`` loaded at the port's last credit reload.
 
 Cut frames
@@ -448,7 +448,7 @@ reads a beat that holds none of the exchange's bytes. The slave returns
 ``axi_arlen + 1`` beats with ``axi_rlast`` on the last. Beats of different IDs
 may interleave.
 
-``axi_rresp`` is taken from every beat. A value other than OKAY (0) ends the
+``axi_rresp`` is taken from each beat. A value other than OKAY (0) ends the
 exchange with status 3, after the frames already decided have been sent and
 their sequences have closed.
 
@@ -456,7 +456,7 @@ their sequences have closed.
 Register ring
 =============
 
-The ring carries 17-bit words (``ring_*_data`` and ``ring_*_frame``). Every
+The ring carries 17-bit words (``ring_*_data`` and ``ring_*_frame``). Each
 word leaves on ``ring_out`` one ``ring_clk`` cycle after it arrives on
 ``ring_in``, and the node changes only words 8 and 9 of a packet addressed to
 it. A packet is 10 words long, and word 0, its header, is the only one with
@@ -589,7 +589,7 @@ status 3.
 A write of a value outside a register's rule leaves the register unchanged and
 answers status 3. The quantum of an exchange is its weight times
 ``quantum_unit``. A port is enabled when its MAC side is out of reset and
-flushed, and, after a core reset, when every frame that the MAC took before the
+flushed, and, after a core reset, when all frames that the MAC took before the
 reset has returned its R_RDY. The credit is reloaded from ``initial_credit``
 when a port becomes enabled.
 
@@ -704,7 +704,7 @@ bank, chunk or register, or states that the order is free.
    * - ``initial_credit``
      - a ring write and a credit reload
      - the reload uses the old or the new value (order free); a write whose
-       response has returned is used by every later reload
+       response has returned is used by all later reloads
    * - limits and quantum
      - a ring write and a running visit
      - visits that start after the write's response has returned use the new

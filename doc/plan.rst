@@ -5,13 +5,13 @@ Symi-TSS specification
 Symi-TSS schedules FCP read data for two 64GFC target ports. The front-end
 processor posts one read-command descriptor for each exchange. The block keeps
 the exchange's state in a context store, fetches its payload from host memory
-over AXI4 ahead of need, and decides in every core cycle which exchange sends
+over AXI4 ahead of need, and decides in each core cycle which exchange sends
 the next frame on which port. Frame descriptors and payload leave for the two
 MACs through dual-clock FIFOs, and the R_RDY primitives that the link partner
 returns give back BB_Credit and close sequences.
 
-The chip carries four copies, so the block is built as one hard macro (top
-module ``tss``) with its own abstract and timing views. It holds 12 SRAMs of
+Because the chip carries four copies, the block is built as one hard macro
+(top module ``tss``) with an abstract and timing views. It holds 12 SRAMs of
 256 x 128 bits and about 50,000 placed cells (estimate), and it is placed and
 routed flat. Ports, formats and registers are given in Symi-TSS interface. This
 document gives the rules behind them and derives the main sizes and margins.
@@ -92,7 +92,7 @@ that names a live context is refused (Symi-TSS interface, Read commands and
 completions).
 
 The store holds 2,048 contexts of 128 bits in eight banks of 256 rows. The row
-is ``xid[10:3]`` and the bank hashes every index bit::
+is ``xid[10:3]`` and the bank hashes all index bits::
 
    bank = xid[2:0] ^ xid[5:3] ^ xid[8:6] ^ {1'b0, xid[10:9]}
 
@@ -163,13 +163,13 @@ Access rules
 ------------
 
 Each bank is a single-port SRAM that takes one access per cycle, and read data
-comes one cycle after the access. Reads come in two lanes, each with its own
+comes one cycle after the access. Reads come in two lanes, each with a
 bank mux and one read per cycle. The picker lane serves the two picker ports,
 which never read in the same cycle. The shared lane serves walker 0, walker 1,
 context_update and intake in turn. Writes go into a write queue of 8 entries
 that holds at most one entry per exchange, since a later write to a queued
 exchange replaces it. A read of an exchange with a queued write takes the
-queued value, so every read returns the newest context.
+queued value, and a read always returns the newest context.
 
 The picker holds three contexts of each port in registers: the head (the
 exchange now being served), the next (the head's successor, read ahead of
@@ -183,7 +183,7 @@ and the store consistent:
 * A read for an exchange that another register already holds takes the
   register copy. This happens in lists of one and two exchanges, where the
   next and the tail can be the head itself, and an exchange held twice gets
-  every update in both copies.
+  each update in both copies.
 
 context_update reads an exchange that no register holds and writes it back in
 the cycle after the read. A picker read of the same exchange in the read cycle
@@ -195,17 +195,17 @@ reset sweep, a queued write when the queue is nearly full, the picker lane
 unless the shared lane has been refused twice in a row on that bank, the
 shared lane, and one queued write in a bank that is otherwise free. The picker
 keeps its state while its read is refused and makes no decision until it is
-granted, so a refusal costs decision slots and loses nothing. The shared lane
-waits at most two cycles behind the picker and its four clients take turns, so
-a sequence close or a walker read is served within a bounded time even when
-every exchange on both ports falls into one bank. The queue forces its writes
+granted. A refusal costs decision slots and loses nothing. The shared lane
+waits at most two cycles behind the picker and its four clients take turns,
+which bounds the wait of a sequence close or a walker read even when all
+exchanges of both ports fall into one bank. The queue forces its writes
 in before it fills, and the retiring context of a decision is taken in the
 cycle after the decision, because the picker decides only while the queue
 reports room.
 
 After a core reset the store writes idle into row r of all eight banks in cycle
 r, for 256 cycles, and ``cmd_ready`` stays low until the sweep is done. The
-SRAMs are never assumed to power up idle.
+SRAMs are not assumed to power up idle.
 
 
 Scheduling
@@ -250,10 +250,10 @@ exchange becomes active again and keeps at most ``max_frame / 16 - 1`` units of
 deficit for its next visit.
 
 A pass suspends a running visit, and the exchange resumes it on its next turn
-without a new quantum or a new sequence. The quantum is added only when a visit
-sends its first frame, so passes do not pile up deficit. Every visit of an
+without a new quantum or a new sequence. Passes do not pile up deficit, because the
+quantum is added only when a visit sends its first frame. Each visit of an
 eligible exchange sends at least one frame, because quantum_unit is at least
-max_frame, and the picker never waits on one exchange.
+max_frame, and the picker does not wait on one exchange.
 
 A worked example, with quantum_unit 512, weight 2 (a quantum of 64 units),
 max_frame 400 and an exchange of 3,000 bytes:
@@ -283,7 +283,7 @@ max_frame 400 and an exchange of 3,000 bytes:
      - no bytes left
 
 The credit counter of each port loses one credit for each decision and gains
-the credits that ``rrdy_inc`` returns in the same cycle, so the loop closes in
+the credits that ``rrdy_inc`` returns in the same cycle, and the loop closes in
 one core cycle. A port without credit makes no decision.
 
 After a host read error or a link reset has set error on an exchange, it
@@ -301,8 +301,8 @@ Each port decides in every second cycle, and the cycle between two of its
 slots (its off cycle) prepares the next decision. The requirements name the
 risk that the context read feeds the bank mux and the deficit compare in one
 cycle. We avoid it by reading one exchange further ahead: in its slot the port
-reads the successor of its next exchange, whether or not the head moves on, so
-that a new head has already spent a whole cycle in the next register before
+reads the successor of its next exchange, whether or not the head moves on.
+A new head has then already spent a whole cycle in the next register before
 its first decision.
 
 .. list-table::
@@ -332,7 +332,7 @@ its first decision.
 
 When the read is refused, or when a removal in a list of two changes the
 exchange that should come next, the next register stays pending, the read is
-retried in every cycle until it is granted, and the port makes no decision
+retried each cycle until it is granted, and the port makes no decision
 while the next is pending. A register write that changes a limit or the quantum
 also holds decisions until the head's flags have been computed again.
 
@@ -377,10 +377,10 @@ eligible and the FIFO has a free entry. The path as built takes 4.
      - decision record registered in frame issue, descriptor written into the
        FIFO at the end of the cycle
 
-This leaves five cycles of the 9. Frame issue asserts its own share of one
-cycle, and neither the credit loop nor the context read may take another
-stage, so the credit loop closes in one cycle at 1.25 ns and the captured next
-context is used in the next slot.
+This leaves five cycles of the 9. Frame issue checks its share of one cycle
+with an assertion. Neither the credit loop nor the context read may take
+another stage: the credit loop closes in one cycle at 1.25 ns, and the captured
+next context is used in the next slot.
 
 Seen from the MAC port, the R_RDY is sampled and counted in ``mac_clk`` (2
 cycles), its Gray count crosses into ``core_clk`` (at most 3 cycles with phase)
@@ -414,15 +414,15 @@ exchange's last byte, and then moves on to X's link. It stops while its port
 holds 16 chunks. For an exchange that the picker holds, the walker takes RO,
 deficit, state, remaining bytes and link from the picker's registers, and it
 waits while the read of that exchange is pending there. A context that is not
-active or in visit on the walker's own port, or that has error set, sends the
-walker back to its port's head. The walker reads contexts and never writes
+active or in visit on the walker's port, or that has error set, sends the
+walker back to its port's head. The walker reads contexts and does not write
 them.
 
 AXI reads
 ---------
 
 Each chunk is fetched by one AXI burst with ``axi_arid`` equal to the chunk
-number, so each ID has at most one read outstanding. ``axi_araddr`` is the
+number, and each ID has at most one read outstanding. ``axi_araddr`` is the
 32-byte-aligned address of the chunk's first byte, ``axi_arsize`` is 5 (32
 bytes), ``axi_arburst`` is INCR and ``axi_arlen`` is the number of beats minus
 one, at most 15. No burst crosses a 512-byte boundary, and so none crosses a
@@ -462,7 +462,7 @@ staged frame is decided.
 A chunk is freed when frame issue reads the beat that holds its last byte. When
 a visit ends, the chunks of X that start at or beyond the new RO are freed (a
 chunk still being filled is freed when its last beat arrives), and the chunk
-that holds the new RO is cut short to end there, so it is freed once its
+that holds the new RO is cut short to end there and is freed once its
 decided bytes have been read. The next fetch for X then starts at RO. Without
 this rule a visit that ends in the middle of a chunk would keep the rest of the
 chunk for the exchange's next turn, and 16 such chunks fill the port's share of
@@ -487,7 +487,7 @@ The AR holding register and the per-ID tracker of outstanding reads are reset
 by ``axi_rst_n`` alone. A core reset therefore leaves a pending AR valid until
 the fabric accepts it, and reads outstanding at the core reset are drained with
 their beats discarded. No new read uses a chunk whose old read is still
-outstanding, so stale beats never land in a new exchange's chunk.
+outstanding, which keeps stale beats out of a new exchange's chunk.
 
 Payload buffer
 --------------
@@ -496,8 +496,8 @@ The buffer is four banks of 256 x 128 bits. The 16-byte host word ``w =
 (address mod 512) / 16`` of chunk c is stored in bank ``w[1:0]``, row ``{c,
 w[4:2]}``. An AXI beat in slot ``k = w / 2`` of the chunk writes banks
 ``{k[0], 0}`` and ``{k[0], 1}`` in row ``{c, k[3:1]}``. Consecutive words of a
-frame fall into consecutive banks, so the two frame issues and the AXI writes
-spread over the banks. Frame issue reads win a bank. An AXI beat writes each
+frame fall into consecutive banks, which spreads the two frame issues and the
+AXI writes over the banks. Frame issue reads win a bank. An AXI beat writes each
 half as soon as its bank is free, and the R skid buffer of three beats absorbs
 the delay, with ``axi_rready`` low while it is full.
 
@@ -511,8 +511,8 @@ after the grant. It frees a chunk when it reads the beat holding the chunk's
 last byte. Descriptors and beats go into two dual-clock FIFOs per port of
 ``FIFO_DEPTH`` entries each, held in flip-flops, and the MAC side presents
 them as independent valid/ready channels in frame order. Frame issue keeps
-payload reads running ahead of the payload FIFO, so the read latency does not
-add to the FIFO round trip (see Sizes and margins).
+payload reads up to five beats ahead of the payload FIFO, and the read latency
+does not add to the FIFO round trip (see Sizes and margins).
 
 On the MAC side, the credit return of each port counts R_RDY pulses in a Gray
 counter in ``mac_clk``, which the core synchronizes and turns into
@@ -522,8 +522,8 @@ no frame in flight is ignored. In ``core_clk`` a close queue of 32 entries
 keeps the xid of each decided frame and whether it was the last of its
 sequence. Each returned credit pops one entry in frame order, and an entry
 marked last closes its sequence through context_update. Since the initial
-credit is at most 32, no more than 32 frames of a port are ever decided and not
-returned, so the queue cannot overflow.
+credit is at most 32, no more than 32 frames of a port are decided and not
+returned at any time, and the queue cannot overflow.
 
 A sequence close lowers the exchange's open-sequence count. When the count
 reaches zero on a draining exchange, context_update writes the context idle and
@@ -555,9 +555,9 @@ Clocks, resets and modes
      - ring node
 
 Each raw reset input is active low and is synchronized in its own domain by a
-two-stage ``reset_sync`` and then used as a synchronous reset, so no flip-flop
+two-stage ``reset_sync`` and then used as a synchronous reset. No flip-flop
 has an asynchronous reset. A reset indication reaches another domain through
-``sync_bit``. Every dual-clock FIFO and counter that crosses domains is flushed
+``sync_bit``. Each dual-clock FIFO and counter that crosses domains is flushed
 on both sides while either side is in reset. While the logic behind a port is
 in reset, that port accepts no transfer (see Symi-TSS interface, Resets at the
 ports). A domain runs normally from the third rising edge of its clock that
@@ -573,8 +573,8 @@ Each reset alone
    * - Reset
      - Effect when asserted alone
    * - ``core_rst_n``
-     - Every exchange without a completion is discarded, and no completion is
-       posted for it. Registers and counters return to their reset values. The
+     - All exchanges without a completion are discarded, and none of them
+       is completed. Registers and counters return to their reset values. The
        MAC FIFOs are flushed on both sides. A frame whose descriptor the MAC
        side has offered or the MAC has taken is ended by the MAC side with
        filler beats up to the descriptor's beat count, the last of them with
@@ -582,14 +582,14 @@ Each reset alone
        until that frame is closed. The MAC-side count of frames in flight is kept.
        R_RDYs for those frames are discarded, and the port makes no decision
        until the count reaches zero, after which its credit is loaded from
-       ``initial_credit``. The AXI tracker is kept, so reads outstanding at the
+       ``initial_credit``. The AXI tracker is kept, and reads outstanding at the
        reset drain with their beats discarded. After the reset the context
        sweep runs, with ``cmd_ready`` low.
    * - ``mac_rst_n``
      - Both MAC FIFOs and both R_RDY counters are flushed on both sides, and
        the frame counts in flight are cleared. The core ignores R_RDY until the
        flush has ended and then loads each port's credit from
-       ``initial_credit``. Every exchange with a frame decided on that port and
+       ``initial_credit``. Each exchange with a frame decided on that port and
        not yet returned gets error (link reset). Its open sequences close, it
        decides nothing more, and it completes with status 4 after its last
        sequence closes.
@@ -600,18 +600,18 @@ Each reset alone
    * - ``axi_rst_n``
      - The AR holding register and the AXI tracker are reset, and an AR not
        yet taken is withdrawn. Reads that were outstanding end as host read
-       errors, so their exchanges complete with status 3. The integrator
+       errors, and their exchanges complete with status 3. The integrator
        asserts it with the fabric port's reset, because the fabric would
        otherwise still owe beats for reads that the tracker has forgotten.
 
 Minimum reset length
 --------------------
 
-Every raw reset (``core_rst_n``, ``mac_rst_n``, ``ring_rst_n`` and
+Each raw reset (``core_rst_n``, ``mac_rst_n``, ``ring_rst_n`` and
 ``axi_rst_n``) must stay asserted for at least 8 ``ring_clk`` cycles (80 ns),
 which is 64 ``core_clk`` and 36 ``mac_clk`` cycles. A reset has to be captured
-by its own synchronizer, and its indication has to be seen for at least one
-cycle in every domain that flushes on it. A ``sync_bit`` captures a level
+by the synchronizer of its domain, and its indication has to be seen for at
+least one cycle in each domain that flushes on it. A ``sync_bit`` captures a level
 reliably when it lasts two cycles of the receiving clock. The longest
 requirement comes from the core reset, which the ring node must see to answer
 busy, as the table shows.
@@ -620,7 +620,7 @@ busy, as the table shows.
    :header-rows: 1
 
    * - Reset
-     - Own capture
+     - Capture in its domain
      - Slowest domain that must see it
      - Needed
      - Margin to 80 ns
@@ -653,8 +653,8 @@ testbench applies the minimum length in its reset runs.
 Modes
 -----
 
-There are two modes, named ``func`` and ``shift`` in every constraint,
-configuration and limit. In ``func`` the clocks run at the frequencies above.
+There are two modes, named ``func`` and ``shift`` in all constraints,
+configurations and limits. In ``func`` the clocks run at the frequencies above.
 In ``shift``, ``scan_en`` is 1 and all three clocks run at 100 MHz from their
 own ports. Capture uses the functional constraints.
 
@@ -684,18 +684,19 @@ AXI bandwidth
 
 AXI brings 32 bytes per core cycle, 25.6 GB/s, against 2 x 16 bytes x 450 MHz
 = 14.4 GB/s for both ports at full rate, a margin of 1.78. Exchanges start on a
-64-byte boundary and frames are multiples of 16 bytes up to the last, so only
-the first beat after a cut chunk and the last beat of an exchange carry unused
+64-byte boundary and frames are multiples of 16 bytes up to the last. Only the
+first beat after a cut chunk and the last beat of an exchange carry unused
 bytes.
 
 Decision rate
 -------------
 
 Each port decides at 400 MHz. With 16-byte frames a port receives 6.4 GB/s,
-below the MAC's 16 bytes x 450 MHz = 7.2 GB/s, so with short frames the picker
-sets the rate and the bench must see one decision in every core cycle. With
-long frames the MAC sets the rate. A pass costs its port the slot, so the rate
-holds only while the exchanges in turn are eligible.
+below the MAC's 16 bytes x 450 MHz = 7.2 GB/s. With short frames the picker
+therefore sets the rate, and the bench must see one decision in each core
+cycle. With
+long frames the MAC sets the rate. A pass costs its port the slot, and the
+rate holds only while the exchanges in turn are eligible.
 
 Bytes in flight
 ---------------
@@ -704,7 +705,7 @@ To stream 7.2 GB/s into a port against 100 ns of AXI latency plus 20 ns for a
 chunk's 16 beats, a port needs 7.2 GB/s x 120 ns = 864 bytes, about 1.7 chunks,
 in flight. A port holds up to 16 chunks (8 KB), which covers 1.1 us at the MAC
 rate. In the decision-rate workload a visit of 512 bytes spans at most two
-chunks, so the walker runs at least 8 visits (512 cycles, 640 ns) ahead of the
+chunks, and the walker runs at least 8 visits (512 cycles, 640 ns) ahead of the
 picker, about five times the round trip.
 
 FIFO round trip
@@ -717,17 +718,17 @@ and seen by the MAC side after the write pointer's synchronizer (at most 3
 ``mac_clk`` cycles, and about 4.5 cycles on average. A ``FIFO_DEPTH`` of 6
 therefore keeps the MAC fed at one beat per cycle, and 8 leaves 2.8 entries of
 margin, as long as the core has the next beat ready, which is why frame issue
-reads payload ahead. The descriptor FIFO is written at most every second core
-cycle (400 MHz), which needs 0.4 x 11.7 = 4.7 entries. Neither throughput
+reads payload ahead. The descriptor FIFO is written in at most one core cycle
+of two (400 MHz), which needs 0.4 x 11.7 = 4.7 entries. Neither throughput
 figure depends on ``FIFO_DEPTH`` within 6 to 10. Each two entries add 2 x (64 +
-130) flip-flops per port, about 3% of the block.
+129) flip-flops per port, about 3% of the block.
 
 Deficit width
 -------------
 
 The largest quantum is 15 x 2,048 / 16 = 1,920 units. A visit carries less
-than one maximum frame into the next, at most 127 units, so the deficit never
-exceeds 2,047 units and 11 bits suffice. A visit that ends because the deficit
+than one maximum frame into the next, at most 127 units. The deficit therefore
+stays at or below 2,047 units, and 11 bits suffice. A visit that ends because the deficit
 no longer covers the next frame carries less than a frame by itself. One cut
 short by ``seq_frame_limit`` can hold far more, for example 1,664 units after
 256 frames of 16 bytes with a quantum of 1,920, and the limit on the carry is
@@ -741,13 +742,13 @@ A matching node starts the register access when word 1 (the write data) has
 arrived and must have the result by the time word 8 passes, 7 ``ring_clk``
 cycles (70 ns) later. The request crossing into ``core_clk`` takes at most 3
 core cycles, the access 2, and the response crossing back at most 3 ring
-cycles, about 36 ns in all, so the access completes with about 34 ns to spare.
+cycles, about 36 ns in all, which leaves about 34 ns to spare.
 
 Known limits
 ------------
 
-An exchange shorter than a chunk still takes a whole chunk, so with many of
-them a port is limited to 16 exchanges per AXI round trip. Exchanges at their
+An exchange shorter than a chunk still takes a whole chunk. With many of them
+a port is limited to 16 exchanges per AXI round trip. Exchanges at their
 open-sequence limit pass and cost decision slots. The bench prints both rates,
 with no bound.
 
@@ -774,7 +775,7 @@ Pins
      - ``scan_en``, ``scan_mode``, 16 ``scan_in``, 16 ``scan_out``
      - 34
 
-The west pins placed on M4 at every second track (96 nm) take 50.4 um and the
+The west pins placed on M4 at a two-track pitch (96 nm) take 50.4 um and the
 east pins 38.4 um, so both fit within the logic band's 78 um at the smallest
 outline. The larger half of each edge, the 326 AXI pins below the middle of the
 west edge, takes 31.3 um of the band's lower 39 um. The north and south pins
@@ -845,7 +846,7 @@ band next to the MAC pins, and intake and completions at the west end next to
 their pins. The ring node sits under the north row near the ring pins.
 
 A script places the pins, finding ports by prefix and keeping each bus in bit
-order, at every second track. On the west edge ``core_clk`` and its resets sit
+order, at a two-track pitch. On the west edge ``core_clk`` and its resets sit
 at the middle of the band, the command and completion pins above them and the
 AXI pins below. On the east edge ``mac_clk`` and ``mac_rst_n`` sit at the
 middle, port 0 above and port 1 below. The ring pins are centred on the north
@@ -860,8 +861,8 @@ rails, M5 and M6 straps (M5 also over the SRAMs to reach their M4 supply pins)
 and M8 and M9 straps, with vias stacked through M7 where straps cross. The
 block's supply pins are on M9, where the chip's mesh feeds it. Static IR drop
 is limited to 3% per rail, measured from those pins, with 5 mW per SRAM at
-800 MHz. Symi-TSS integration states the block's own drop, to which the
-chip's grid adds its own.
+800 MHz. Symi-TSS integration states the drop of the block alone, to
+which the chip's grid adds its part.
 
 
 Clock tree and skew schedule
@@ -901,7 +902,7 @@ under the 10% budget at FF.
 Scan
 ====
 
-Every flip-flop is a scan flip-flop (``SDFHx*``, which has only QN, so chains
+All flip-flops are scan flip-flops (``SDFHx*``, which has only QN, so chains
 invert). Clock gates are ICG cells behind the ``clock_gate`` wrapper, whose
 test enable is ``scan_en``. Each chain stays in one clock domain, so no lockup
 latches are needed, and no chain ends on a synchronizer's first stage. Chains
@@ -920,7 +921,7 @@ and one covers the context pipeline cycle by cycle, with its head, next and
 tail registers, write queue and forwarding. A Python reference model follows
 this specification and the interface. The self-checking SystemVerilog testbench
 is written from this specification by an engineer other than the RTL's author,
-and it checks every frame, completion and register access against the
+and it checks each frame, completion and register access against the
 reference model.
 
 The testbench runs include the sustained workload, which prints
@@ -936,7 +937,7 @@ gives the activity for power.
    * - ``decisions_per_cycle``
      - window of at least 2,000 core cycles, max_frame 16 bytes, a quantum
        of 512 bytes, 32 active exchanges of at least 4 KB on each port, AXI
-       read latency of at least 100 ns, credit and open sequences never
+       read latency of at least 100 ns, credit and open sequences not
        exhausted
      - at least 1.0
    * - ``payload_bytes_per_mac_cycle``
@@ -978,9 +979,9 @@ The testbench has these runs, each selected by ``+test=NAME``.
    * - ``random``
      - the register map, ring packets and random traffic
 
-Every finding of the design review has its run in Symi-TSS design review. Sign-off covers the
+Each finding of the design review has its run in Symi-TSS design review. Sign-off covers the
 testbench on RTL and netlists, coverage, mutants, equivalence, clock-domain
 crossings, timing in both modes at SS and FF, the layout checks and IR drop.
-The project's own scripts cover a scan shift simulation through every chain, a
+The project's scripts cover a scan shift simulation through every chain, a
 short four-state simulation with no unknown control output after reset, and
 the targets that sign-off does not measure.
