@@ -579,10 +579,11 @@ Each reset alone
        side has offered or the MAC has taken is ended by the MAC side with
        filler beats up to the descriptor's beat count, the last of them with
        ``macN_data_last`` and ``macN_data_abort``, and no new beat leaves
-       until that frame is closed. The MAC-side count of frames in flight is kept.
-       R_RDYs for those frames are discarded, and the port makes no decision
-       until the count reaches zero, after which its credit is loaded from
-       ``initial_credit``. The AXI tracker is kept, and reads outstanding at the
+       until that frame is closed. The MAC-side count of frames in flight is
+       kept. R_RDYs for those frames are discarded on the MAC side, before
+       they enter the count that crosses into the core, and the port makes no
+       decision until the count reaches zero, after which its credit is loaded
+       from ``initial_credit``. The AXI tracker is kept, and reads outstanding at the
        reset drain with their beats discarded. After the reset the context
        sweep runs, with ``cmd_ready`` low.
    * - ``mac_rst_n``
