@@ -23,6 +23,7 @@ module chunk_table (
   input  logic [1:0]          release_valid,
   input  logic [1:0][10:0]    release_xid,
   input  logic [1:0][20:0]    release_ro,
+  input  logic [1:0]          release_error,
 
   // frees from frame issue
   input  logic [1:0]          free_valid,
@@ -150,7 +151,9 @@ module chunk_table (
     localparam int PORT = i / 16;
 
     logic        alloc;
+    logic        xid_hit;
     logic        match;
+    logic        report_clear;
     logic [21:0] distance;
     logic        off_at_or_beyond;
     logic        holds_ro;
@@ -176,7 +179,12 @@ module chunk_table (
     logic [4:0]  word_q;
 
     assign alloc = alloc_valid && alloc_chunk == 5'(i);
-    assign match = release_valid[PORT] && state_q[i] == CHUNK_VALID && xid_q == release_xid[PORT];
+    assign xid_hit = xid_q == release_xid[PORT];
+    assign match = release_valid[PORT] && state_q[i] == CHUNK_VALID && xid_hit;
+
+    // An error release means the exchange's error is known, so its other reports still waiting
+    // are dropped. They could otherwise reach context update after the exchange has completed.
+    assign report_clear = release_valid[PORT] && release_error[PORT] && xid_hit;
     assign distance = {1'b0, release_ro[PORT]} - {2'b00, off_q};
     assign off_at_or_beyond = distance[21] || distance == 22'd0;
     assign holds_ro = distance[20:10] == 11'd0 && distance[9:0] < len_q;
@@ -242,7 +250,7 @@ module chunk_table (
         if (beat_here && beat_error_new) begin
           error_q[i] <= 1'b1;
           report_q[i] <= !report_same[i];
-        end else if (report_take[i] || report_same[i]) begin
+        end else if (report_take[i] || report_same[i] || report_clear) begin
           report_q[i] <= 1'b0;
         end
 

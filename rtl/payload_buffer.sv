@@ -67,9 +67,9 @@ module payload_buffer (
     end
   end
 
-  // Bank arbitration. Full rate on both ports needs 2.25 of the 4 accesses per cycle: 32 bytes
-  // of AXI data per core cycle at 14.4 GB/s is 0.5625 beats, two writes each, and each port
-  // reads 0.5625 words per cycle. Reads win a bank, alternating between the ports when they
+  // Bank arbitration. Both ports at full rate take 14.4 GB/s, which is 0.5625 AXI beats per
+  // core cycle (two bank writes each) and 0.5625 word reads per port, so 2.25 of the 4 bank
+  // accesses per cycle are used. Reads win a bank, alternating between the ports when they
   // meet, but the head beat takes its banks once it has waited two cycles. A head beat therefore
   // completes within three cycles, a read loses at most one cycle to the other port and one in
   // three cycles to the head beat, and neither side starves.

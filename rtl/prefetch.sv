@@ -139,6 +139,7 @@ module prefetch
   logic [1:0]           release_valid;
   logic [1:0][10:0]     release_xid;
   logic [1:0][20:0]     release_ro;
+  logic [1:0]           release_error;
   logic [31:0]          chunk_tail;
   logic [31:0]          chunk_free;
 
@@ -169,6 +170,7 @@ module prefetch
       .release_valid    (release_valid[p]),
       .release_xid      (release_xid[p]),
       .release_ro       (release_ro[p]),
+      .release_error    (release_error[p]),
       .ar_req_valid     (ar_req_valid[p]),
       .ar_req_grant     (ar_req_grant[p]),
       .ar_req_id        (ar_req_id[p]),
@@ -228,6 +230,7 @@ module prefetch
     .release_valid    (release_valid),
     .release_xid      (release_xid),
     .release_ro       (release_ro),
+    .release_error    (release_error),
     .free_valid       (free_valid),
     .free_chunk       (free_chunk),
     .read_grant       (pb_rd_grant),

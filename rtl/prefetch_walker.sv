@@ -41,6 +41,7 @@ module prefetch_walker
   output logic              release_valid,
   output logic [10:0]       release_xid,
   output logic [20:0]       release_ro,
+  output logic              release_error,
 
   // read request, allocated when granted
   output logic              ar_req_valid,
@@ -125,33 +126,49 @@ module prefetch_walker
 
   assign visit_end = dec_valid && dec_frame.desc.last;
 
-  always_comb begin
-    for (int i = 0; i < 3; i++) begin
-      error_seen[i] = held_valid[i] && held_ctx[i].error && held_ctx[i].port == PORT[0];
-      error_ro[i] = {1'b0, held_ctx[i].ro};
-      if (held_xid[i] == last_dec_xid_q && last_dec_end_q > error_ro[i]) begin
-        error_ro[i] = last_dec_end_q;
-      end
-      if (sent_error_q && held_xid[i] == sent_error_xid_q && error_ro[i] == sent_error_ro_q) begin
-        error_seen[i] = 1'b0;
-      end
-      if (pending_error_q && held_xid[i] == pending_error_xid_q && error_ro[i] == pending_error_ro_q) begin
-        error_seen[i] = 1'b0;
+  // The picker's registers are sampled first, so their late arrival stays out of the compares.
+  logic [2:0]       held_error_q;
+  logic [2:0][10:0] held_error_xid_q;
+  logic [2:0][20:0] held_error_ro_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_error_q <= 3'b000;
+    end else begin
+      for (int i = 0; i < 3; i++) begin
+        held_error_q[i] <= held_valid[i] && held_ctx[i].error && held_ctx[i].port == PORT[0] && !(i == 1 && held_pending);
       end
     end
-    if (held_pending) begin
-      error_seen[1] = 1'b0;
+    for (int i = 0; i < 3; i++) begin
+      held_error_xid_q[i] <= held_xid[i];
+      held_error_ro_q[i] <= {1'b0, held_ctx[i].ro};
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      error_seen[i] = held_error_q[i];
+      error_ro[i] = held_error_ro_q[i];
+      if (held_error_xid_q[i] == last_dec_xid_q && last_dec_end_q > error_ro[i]) begin
+        error_ro[i] = last_dec_end_q;
+      end
+      if (sent_error_q && held_error_xid_q[i] == sent_error_xid_q && error_ro[i] == sent_error_ro_q) begin
+        error_seen[i] = 1'b0;
+      end
+      if (pending_error_q && held_error_xid_q[i] == pending_error_xid_q && error_ro[i] == pending_error_ro_q) begin
+        error_seen[i] = 1'b0;
+      end
     end
 
     error_found = |error_seen;
     if (error_seen[0]) begin
-      error_xid = held_xid[0];
+      error_xid = held_error_xid_q[0];
       error_end = error_ro[0];
     end else if (error_seen[1]) begin
-      error_xid = held_xid[1];
+      error_xid = held_error_xid_q[1];
       error_end = error_ro[1];
     end else begin
-      error_xid = held_xid[2];
+      error_xid = held_error_xid_q[2];
       error_end = error_ro[2];
     end
   end
@@ -186,11 +203,29 @@ module prefetch_walker
     end
   end
 
-  // The chunk table applies a visit end in the decision cycle itself, so that the picker sees
-  // the dropped chunks gone from the next cycle on.
-  assign release_valid = visit_end || pending_error_issue;
-  assign release_xid = visit_end ? dec_frame.xid : pending_error_xid_q;
-  assign release_ro = visit_end ? dec_end : pending_error_ro_q;
+  // The release leaves here one cycle after its decision and reaches the chunk table state at
+  // the end of the next cycle, which keeps the RO addition and the per-chunk subtraction in
+  // separate cycles.
+  logic        release_valid_q;
+  logic [10:0] release_xid_q;
+  logic [20:0] release_ro_q;
+  logic        release_error_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_valid_q <= 1'b0;
+    end else begin
+      release_valid_q <= visit_end || pending_error_issue;
+    end
+    release_xid_q <= visit_end ? dec_frame.xid : pending_error_xid_q;
+    release_ro_q <= visit_end ? dec_end : pending_error_ro_q;
+    release_error_q <= !visit_end;
+  end
+
+  assign release_valid = release_valid_q;
+  assign release_xid = release_xid_q;
+  assign release_ro = release_ro_q;
+  assign release_error = release_error_q;
 
   // context source
   logic [2:0] held_hit;
