@@ -678,6 +678,11 @@ bank, chunk or register, or states that the order is free.
      - one completion, with the status of the error recorded first; 3 or 4
        (order free) when both arrive in one cycle
    * - exchange
+     - ``mac_rst_n`` within a few cycles after the R_RDY of the exchange's
+       last frame
+     - status 0 or 4 (order free); an R_RDY still crossing into the core is
+       lost with the reset
+   * - exchange
      - ``core_rst_n`` while frames of the exchange are in flight
      - the exchange is dropped without completion; its R_RDYs are discarded
    * - exchange

@@ -223,8 +223,8 @@ exchange H, and the outcome is one of the following.
    * - Condition in the port's slot
      - Outcome
    * - port not enabled, credit 0 with no credit returning in this cycle,
-       frame issue unable to take a decision (``fi_ready`` low), or the next
-       exchange's context still pending
+       frame issue or the close queue unable to take a decision (``fi_ready``
+       low), or the next exchange's context still pending
      - no decision; H stays head
    * - H has error set
      - H leaves the list and drains; the slot is used without a frame
@@ -518,12 +518,24 @@ On the MAC side, the credit return of each port counts R_RDY pulses in a Gray
 counter in ``mac_clk``, which the core synchronizes and turns into
 ``rrdy_inc``. The MAC side also counts frames in flight, which are frames whose
 descriptor the MAC has accepted minus the R_RDYs returned. An R_RDY that finds
-no frame in flight is ignored. In ``core_clk`` a close queue of 32 entries
-keeps the xid of each decided frame and whether it was the last of its
-sequence. Each returned credit pops one entry in frame order, and an entry
-marked last closes its sequence through context_update. Since the initial
-credit is at most 32, no more than 32 frames of a port are decided and not
-returned at any time, and the queue cannot overflow.
+no frame in flight is ignored. When the MAC side sees a core reset it latches
+the count in flight as old frames, and it drops their R_RDYs before the Gray
+counter. The core takes its Gray baseline from the first synchronized value
+after its reset and reloads the credit when the synchronized flag that the old
+count is zero arrives. Dropping old R_RDYs in the core instead would let one
+that was already in the crossing arrive after the reload and raise the credit
+above the initial credit.
+
+In ``core_clk`` a close queue of 32 entries keeps the xid of each decided frame
+and whether it was the last of its sequence. Each returned credit retires one
+entry in frame order, and an entry marked last closes its sequence through
+context_update. An entry can outlive its credit, since the credit comes back
+at once and context_update may be slow to retire the entry, so a decision
+needs a free close-queue entry as well as credit. When an exchange with error
+leaves the list in mid-visit, its suspended sequence has no last frame. It is
+closed only after the entries of all frames decided on that port before the
+removal have been retired, which has the effect of a marker queued behind the
+exchange's frames, and the completion cannot overtake them.
 
 A sequence close lowers the exchange's open-sequence count. When the count
 reaches zero on a draining exchange, context_update writes the context idle and
@@ -591,9 +603,12 @@ Each reset alone
        the frame counts in flight are cleared. The core ignores R_RDY until the
        flush has ended and then loads each port's credit from
        ``initial_credit``. Each exchange with a frame decided on that port and
-       not yet returned gets error (link reset). Its open sequences close, it
-       decides nothing more, and it completes with status 4 after its last
-       sequence closes.
+       not yet returned gets error (link reset). The close queue retires all
+       its entries without R_RDYs, and entries marked last still close their
+       sequences. The exchange decides nothing more and completes with status
+       4 after its last sequence closes. An R_RDY still in the crossing when
+       the reset arrives is lost, so its exchange also ends with status 4,
+       although its frames arrived.
    * - ``ring_rst_n``
      - Only the ring node is reset. The registers keep their values. An access
        in progress gets no response, and a write in progress either takes
@@ -916,14 +931,47 @@ Verification plan
 =================
 
 The credit, sequence and context-pipeline rules are model-checked in Murphi
-before the picker and context store RTL is written (``make model``). One model
-covers the messages (descriptors, frames, R_RDY, sequence close, completions)
+(``make model``). One model covers the messages (descriptors, frames, BB_Credit,
+R_RDY, sequence open and close, completions, AXI errors, core and MAC resets),
 and one covers the context pipeline cycle by cycle, with its head, next and
-tail registers, write queue and forwarding. A Python reference model follows
-this specification and the interface. The self-checking SystemVerilog testbench
-is written from this specification by an engineer other than the RTL's author,
-and it checks each frame, completion and register access against the
-reference model.
+tail registers, write queue and forwarding. Symi-TSS models describes both,
+their sizes and what they leave out. The message model settled the rules
+below, and ``make model-faults`` shows each one failing with its counterexample
+when the rule is reverted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Rule
+     - Failure without it
+   * - The deficit carried into a visit is less than one maximum frame. The
+       model uses frames of one deficit unit and adds the quantum only when
+       less than a frame is carried, which is the same rule there.
+     - With ``seq_frame_limit`` 1 each visit adds a quantum to a deficit that
+       is never spent, and the field overflows on the second visit.
+   * - The suspended sequence of an exchange that leaves with error closes
+       behind the exchange's decided frames.
+     - The error completion is posted, and the OX_ID can be reused, while
+       frames of the visit are still at the MAC.
+   * - A decision needs a free close-queue entry.
+     - Credits return before their entries are retired, and the queue
+       overflows while context_update is stalled.
+   * - Old R_RDYs after a core reset are dropped on the MAC side, before the
+       Gray counter.
+     - An R_RDY already in the crossing arrives after the reload, and the
+       credit ends one above the initial credit.
+   * - After a core reset a port waits for its old frames before it reloads
+       its credit.
+     - The first new frame exceeds the link partner's BB_Credit.
+   * - A MAC reset retires the port's close queue, marking exchanges with
+       unreturned frames as link reset.
+     - Exchanges with lost frames never complete.
+
+A Python reference model follows this specification and the interface. The
+self-checking SystemVerilog testbench is written from this specification by an
+engineer other than the RTL's author, and it checks each frame, completion and
+register access against the reference model.
 
 The testbench runs include the sustained workload, which prints
 ``FIGURE decisions_per_cycle`` and ``FIGURE payload_bytes_per_mac_cycle`` and
