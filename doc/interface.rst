@@ -718,6 +718,14 @@ bank, chunk or register, or states that the order is free.
    * - counters
      - a ring read and an increment in the same cycle
      - the value before or after the increment (order free)
+   * - register
+     - ``ring_rst_n`` during a ring access
+     - no response; a write takes effect or not (order free); the next
+       access is served in full
+   * - register
+     - ``core_rst_n`` during a ring access
+     - status 2 when the reset meets the access before its response; after
+       the reset the register holds its reset value
    * - register file
      - two ring packets
      - served one at a time in ring order; a header within an open packet
