@@ -3,7 +3,8 @@
 // relative offset and length of its bytes and the host word of its first byte. Beats of live
 // reads are steered to the payload buffer by their ID, a chunk is filled when its last beat has
 // been written, and frame issue frees it. A release (visit end or exchange error) drops the
-// exchange's chunks at or beyond a relative offset and truncates the chunk holding it.
+// exchange's chunks at or beyond a relative offset, and the chunk holding that offset is cut
+// there (visit end) or freed once its decided bytes have been read (exchange error).
 module chunk_table (
   input  logic                clk,
   input  logic                rst_n,
@@ -170,7 +171,13 @@ module chunk_table (
     logic [4:0]  read_top_q;
     logic [4:0]  end_position;
     logic        read_past;
-    logic        trunc_free;
+    logic        holds_final;
+    logic        cut;
+    logic        final_free;
+    logic        watch_q;
+    logic [4:0]  watch_position_q;
+    logic        watch_free;
+    logic        release_free;
     logic        place_clk;
     logic        length_clk;
     logic [10:0] xid_q;
@@ -192,15 +199,21 @@ module chunk_table (
     assign trunc = match && !off_at_or_beyond && holds_ro;
     assign trunc_len = distance[9:0];
 
-    // An error release can come long after the exchange's last decision, when frame issue has
-    // already read the beat that becomes the chunk's last. The chunk is then freed here
-    // instead of truncated. Frame issue reads a chunk's words in order, so the latest read
-    // word tells how far it got.
+    // A visit end cuts the chunk holding the new RO, so that the next visit's chunk starting
+    // there never overlaps it. An error release can come long after the exchange's last
+    // decision, when frame issue may already have looked up or read the beat that a cut would
+    // make the chunk's last, so that chunk keeps its length and is freed here when the beat
+    // holding the final RO's previous byte is read, or at once if it has been. Frame issue
+    // reads a chunk's words in order, so the latest read word tells how far it got.
     assign read_here = (read_grant[0] && read_chunk[0] == 5'(i)) || (read_grant[1] && read_chunk[1] == 5'(i));
     assign read_position = (read_grant[0] && read_chunk[0] == 5'(i) ? read_word[0] : read_word[1]) - word_q;
     assign end_position = 5'((trunc_len - 10'd1) >> 4);
     assign read_past = (read_seen_q && read_top_q >= end_position) || (read_here && read_position >= end_position);
-    assign trunc_free = trunc && read_past;
+    assign cut = trunc && !release_error[PORT];
+    assign holds_final = trunc && release_error[PORT];
+    assign final_free = holds_final && read_past;
+    assign watch_free = watch_q && read_here && read_position >= watch_position_q;
+    assign release_free = final_free || watch_free;
     assign freed = (free_valid[0] && free_chunk[0] == 5'(i)) || (free_valid[1] && free_chunk[1] == 5'(i));
     assign beat_here = beat_valid && beat_id == 5'(i);
     assign land = (beat_here && beat_last && !beat_write) || pb_wr_landed[i];
@@ -226,7 +239,7 @@ module chunk_table (
 
         case (state_q[i])
           CHUNK_VALID: begin
-            if (freed || trunc_free) begin
+            if (freed || release_free) begin
               state_q[i] <= CHUNK_FREE;
             end else if (drop) begin
               state_q[i] <= busy_next ? CHUNK_DROPPING : CHUNK_FREE;
@@ -241,7 +254,7 @@ module chunk_table (
           end
         endcase
 
-        if (freed || drop || trunc_free) begin
+        if (freed || drop || release_free) begin
           filled_q[i] <= 1'b0;
         end else if (land && state_q[i] == CHUNK_VALID) begin
           filled_q[i] <= 1'b1;
@@ -254,9 +267,9 @@ module chunk_table (
           report_q[i] <= 1'b0;
         end
 
-        if (trunc && !trunc_free) begin
+        if (cut) begin
           tail_q[i] <= 1'b1;
-        end else if (alloc_clear_tail[i] || freed || drop || trunc_free) begin
+        end else if (alloc_clear_tail[i] || freed || drop || holds_final || watch_free) begin
           tail_q[i] <= 1'b0;
         end
       end
@@ -265,13 +278,25 @@ module chunk_table (
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         read_seen_q <= 1'b0;
+        watch_q <= 1'b0;
       end else if (alloc) begin
         read_seen_q <= 1'b0;
-      end else if (read_here) begin
-        read_seen_q <= 1'b1;
+        watch_q <= 1'b0;
+      end else begin
+        if (read_here) begin
+          read_seen_q <= 1'b1;
+        end
+        if (holds_final && !read_past) begin
+          watch_q <= 1'b1;
+        end else if (watch_free || freed) begin
+          watch_q <= 1'b0;
+        end
       end
       if (read_here) begin
         read_top_q <= read_position;
+      end
+      if (holds_final) begin
+        watch_position_q <= end_position;
       end
     end
 
@@ -299,7 +324,7 @@ module chunk_table (
 
     clock_gate u_length_gate (
       .clk         (clk),
-      .enable      (alloc || trunc),
+      .enable      (alloc || cut),
       .test_enable (scan_en),
       .gated_clk   (length_clk)
     );
@@ -326,8 +351,8 @@ module chunk_table (
             else $error("chunk %0d freed twice or never allocated", i);
           assert (!busy_q[i] && filled_q[i])
             else $error("chunk %0d freed before its data landed", i);
-          assert (!drop && !trunc)
-            else $error("chunk %0d freed and released in one cycle", i);
+          assert (!drop && !trunc && !watch_q)
+            else $error("chunk %0d freed by frame issue while released", i);
         end
         if (alloc) begin
           assert (state_q[i] == CHUNK_FREE)
