@@ -176,7 +176,9 @@ module context_update
     end
   end
 
-  assign cu_rd_valid = request_valid & !request_held & cpl_push_ready;
+  // The read is asked for before the held check is known; a grant that meets a
+  // held exchange is not used, which keeps the check off the store's grant path.
+  assign cu_rd_valid = request_valid & cpl_push_ready;
   assign cu_rd_xid = request_xid;
   assign request_done = request_valid & (request_held | cu_rd_grant);
   assign request_load = !request_valid | request_done;
