@@ -78,14 +78,29 @@ set_output_delay {*}$ring_edge -min 0 [ports_of output ring_*]
 
 # south edge: scan chains
 # Scan data moves only in shift, whose own constraints hold it to the 5 ns budget. Here each chain
-# gets half a period of its clock. Every chain stays in one clock domain: we find its clock from
-# the register that drives its scan_out. A chain that is not stitched yet (scan_out tied low) is
-# timed against core_clk at its input only.
-set register_clock {}
-foreach clock {core_clk mac_clk ring_clk} {
-    foreach cell [all_registers -clock $clock -cells] {
-        dict set register_clock [get_full_name $cell] $clock
+# gets half a period of its clock. Every chain stays in one clock domain: we trace the clock pin
+# of the register that drives its scan_out back to a clock port, through the tree and any clock
+# gate. A chain that is not stitched yet (scan_out tied low) is timed against core_clk at its
+# input only.
+proc clock_source {pin} {
+    for {set depth 0} {$depth < 100} {incr depth} {
+        set net [get_nets -of_objects $pin]
+        set port [get_ports -quiet -of_objects $net]
+        if {[llength $port]} { return [get_full_name $port] }
+        set driver ""
+        foreach candidate [get_pins -of_objects $net] {
+            if {[get_property $candidate direction] eq "output"} { set driver $candidate }
+        }
+        if {$driver eq ""} { return "" }
+        set pin ""
+        foreach candidate [get_pins -of_objects [get_cells -of_objects $driver]] {
+            if {[get_property $candidate direction] eq "input" && [get_property $candidate name] in {CLK A}} {
+                set pin $candidate
+            }
+        }
+        if {$pin eq ""} { return "" }
     }
+    return ""
 }
 set edge_of [dict create core_clk $core_edge mac_clk $mac_edge ring_clk $ring_edge]
 foreach port [get_ports scan_out*] {
@@ -93,11 +108,10 @@ foreach port [get_ports scan_out*] {
     set index [string range $name [expr {[string first "\[" $name] + 1}] end-1]
     set chain_clock ""
     foreach pin [get_fanin -to $port -startpoints_only -flat] {
-        set cell [get_full_name [get_cells -of_objects $pin]]
-        if {[dict exists $register_clock $cell]} { set chain_clock [dict get $register_clock $cell] }
+        if {[get_property $pin name] eq "CLK"} { set chain_clock [clock_source $pin] }
     }
     set scan_input [get_ports "scan_in\[$index\]"]
-    if {$chain_clock eq ""} {
+    if {![dict exists $edge_of $chain_clock]} {
         set_input_delay {*}$core_edge -max 625 $scan_input
         set_input_delay {*}$core_edge -min 0 $scan_input
         continue

@@ -8,7 +8,7 @@ set max_length $::env(TSS_SCAN_MAX_LENGTH)
 set domain_of {}
 foreach clock {core_clk mac_clk ring_clk} {
     foreach cell [all_registers -clock $clock -cells] {
-        dict set domain_of [get_full_name $cell] $clock
+        dict set domain_of [[sta::sta_to_db_inst $cell] getName] $clock
     }
 }
 set members {core_clk {} mac_clk {} ring_clk {}}
@@ -73,7 +73,7 @@ proc settle_end {chain} {
 proc port_net {bterm} {
     set net [$bterm getNet]
     set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
-    if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
         foreach iterm [[[lindex $loads 0] getInst] getITerms] {
             if {[$iterm isOutputSignal]} { return [$iterm getNet] }
         }
@@ -89,7 +89,7 @@ proc drive_port {block bterm net} {
         if {[$iterm isOutputSignal]} { set driver $iterm }
     }
     set stale [list]
-    if {$driver ne "" && [string match BUF* [[$driver getInst] getMaster] getName]]} {
+    if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
         foreach iterm [[$driver getInst] getITerms] {
             if {[$iterm isInputSignal]} {
                 lappend stale [$iterm getNet]
