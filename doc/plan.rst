@@ -180,6 +180,9 @@ and the store consistent:
   update aimed at a held exchange (an open-sequence decrement, an error mark, a
   link change) is applied to the register, or parked and merged when the read
   data is captured.
+* The retiring context that a decision hands to the write queue counts as
+  held until it is queued, and an update aimed at it is merged into the
+  write.
 * A read for an exchange that another register already holds takes the
   register copy. This happens in lists of one and two exchanges, where the
   next and the tail can be the head itself, and an exchange held twice gets
@@ -967,6 +970,11 @@ when the rule is reverted.
    * - A MAC reset retires the port's close queue, marking exchanges with
        unreturned frames as link reset.
      - Exchanges with lost frames never complete.
+
+The pipeline model checks the rules of Access rules cycle by cycle. Its fault
+switches remove, one at a time, the parking of updates for a pending next, the
+update of the retiring write, the register copies, and the hold from the cycle
+in which the read is issued.
 
 A Python reference model follows this specification and the interface. The
 self-checking SystemVerilog testbench is written from this specification by an
