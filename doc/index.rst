@@ -18,6 +18,9 @@ ports, built as one hard macro in ASAP7 at 800 MHz. Its documents are:
      - every port, format and register, and the outcome where requests meet
    * - Symi-TSS integration
      - views, port budgets, clocks, resets, IR drop and estimates for the chip
+   * - Symi-TSS models
+     - the Murphi models of the messages and the context pipeline, and what
+       they leave out
    * - Symi-TSS design review
      - the findings of the plan reviews, their fixes and the runs that cover
        them
