@@ -173,7 +173,8 @@ pins. That figure covers the block alone. The chip's grid adds the drop
 from the bumps to those pins, so the drop seen at the block's cells inside the
 chip is the sum of the two, and the chip must budget its grid for that sum.
 The drop of the block alone, as measured by the sign-off IR check on the routed
-layout, is recorded in runs/ with each sign-off run.
+layout, is recorded in runs/ with each sign-off run. No routed layout has been
+checked yet, so no figure is given here.
 
 
 Estimates
