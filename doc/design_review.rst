@@ -43,7 +43,7 @@ Every fix below is part of Symi-TSS specification and Symi-TSS interface.
      - serious
      - With two-frame visits the walker adds staged bytes to a host address
        that the picker has already advanced, so 4 KB of a 16 KB exchange is
-       never fetched or fetched twice. A reused xid leads port 0's walker into
+       never fetched or fetched twice. A reused xid takes port 0's walker into
        port 1's list.
      - Chunks keep their relative offset. The next fetch starts at the end of
        the last staged chunk or at RO, taken from the picker's registers for a
