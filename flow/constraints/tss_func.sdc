@@ -12,6 +12,28 @@ proc ports_of {direction patterns {except {}}} {
     return $found
 }
 
+# Clock port behind a clock pin, through the tree, clock gates and any held gate
+proc clock_source {pin} {
+    for {set depth 0} {$depth < 100} {incr depth} {
+        set net [get_nets -of_objects $pin]
+        set port [get_ports -quiet -of_objects $net]
+        if {[llength $port]} { return [get_full_name $port] }
+        set driver ""
+        foreach candidate [get_pins -of_objects $net] {
+            if {[get_property $candidate direction] eq "output"} { set driver $candidate }
+        }
+        if {$driver eq ""} { return "" }
+        set pin ""
+        foreach candidate [get_pins -of_objects [get_cells -of_objects $driver]] {
+            if {[get_property $candidate direction] eq "input" && [get_property $candidate name] in {CLK A}} {
+                set pin $candidate
+            }
+        }
+        if {$pin eq ""} { return "" }
+    }
+    return ""
+}
+
 # clocks
 create_clock -name core_clk -period 1250 [get_ports core_clk]
 create_clock -name mac_clk -period 2222 [get_ports mac_clk]
@@ -76,52 +98,13 @@ set_input_delay {*}$ring_edge -min 0 [ports_of input ring_* {ring_clk ring_rst_n
 set_output_delay {*}$ring_edge -max 5000 [ports_of output ring_*]
 set_output_delay {*}$ring_edge -min 0 [ports_of output ring_*]
 
-# south edge: scan chains
-# Scan data moves only in shift, whose own constraints hold it to the 5 ns budget. Here each chain
-# gets half a period of its clock. Every chain stays in one clock domain: we trace the clock pin
-# of the register that drives its scan_out back to a clock port, through the tree and any clock
-# gate. A chain that is not stitched yet (scan_out tied low) is timed against core_clk at its
-# input only.
-proc clock_source {pin} {
-    for {set depth 0} {$depth < 100} {incr depth} {
-        set net [get_nets -of_objects $pin]
-        set port [get_ports -quiet -of_objects $net]
-        if {[llength $port]} { return [get_full_name $port] }
-        set driver ""
-        foreach candidate [get_pins -of_objects $net] {
-            if {[get_property $candidate direction] eq "output"} { set driver $candidate }
-        }
-        if {$driver eq ""} { return "" }
-        set pin ""
-        foreach candidate [get_pins -of_objects [get_cells -of_objects $driver]] {
-            if {[get_property $candidate direction] eq "input" && [get_property $candidate name] in {CLK A}} {
-                set pin $candidate
-            }
-        }
-        if {$pin eq ""} { return "" }
-    }
-    return ""
-}
-set edge_of [dict create core_clk $core_edge mac_clk $mac_edge ring_clk $ring_edge]
-foreach port [get_ports scan_out*] {
-    set name [get_full_name $port]
-    set index [string range $name [expr {[string first "\[" $name] + 1}] end-1]
-    set chain_clock ""
-    foreach pin [get_fanin -to $port -startpoints_only -flat] {
-        if {[get_property $pin name] eq "CLK"} { set chain_clock [clock_source $pin] }
-    }
-    set scan_input [get_ports "scan_in\[$index\]"]
-    if {![dict exists $edge_of $chain_clock]} {
-        set_input_delay {*}$core_edge -max 625 $scan_input
-        set_input_delay {*}$core_edge -min 0 $scan_input
-        continue
-    }
-    set edge [dict get $edge_of $chain_clock]
-    set_input_delay {*}$edge -max [expr {[get_property [get_clocks $chain_clock] period] / 2}] $scan_input
-    set_input_delay {*}$edge -min 0 $scan_input
-    set_output_delay {*}$edge -max [expr {[get_property [get_clocks $chain_clock] period] / 2}] $port
-    set_output_delay {*}$edge -min 0 $port
-}
+# south edge: scan data
+# Scan data moves only in shift, whose own constraints hold it to the 5 ns budget. In this mode
+# the ports get a bound of half the shift period and no hold check.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
+set_max_delay 5000 -ignore_clock_latency -to [get_ports scan_out*]
+set_false_path -hold -to [get_ports scan_out*]
 
 # reset inputs
 # The resets are asynchronous to every clock. Each enters at zero delay on the clock of the
@@ -141,8 +124,19 @@ set_false_path -hold -to $sync_first
 # dual-clock FIFO storage
 # A FIFO row is written in one clock and read in the other only after the Gray write pointer has
 # passed two stages of the read clock, so the row is stable for at least one core_clk period
-# before it is read. Every path out of a row ends in the read domain; it is bounded to that
-# period and has no hold check.
-set fifo_storage [get_cells -hierarchical *storage*]
-set_max_delay 1250 -ignore_clock_latency -from $fifo_storage
-set_false_path -hold -from $fifo_storage
+# before it is read. Paths from a row into the other clocks are bounded to that period and have
+# no hold check. Rows are grouped by the clock that writes them, so that paths within that clock
+# (the scan chain through the rows) keep their checks.
+set fifo_rows {core_clk {} mac_clk {} ring_clk {}}
+foreach cell [get_cells -hierarchical *storage*] {
+    foreach pin [get_pins -of_objects $cell] {
+        set source [expr {[get_property $pin name] eq "CLK" ? [clock_source $pin] : ""}]
+        if {[dict exists $fifo_rows $source]} { dict lappend fifo_rows $source $cell }
+    }
+}
+dict for {clock rows} $fifo_rows {
+    if {![llength $rows]} continue
+    set readers [get_clocks [lsearch -all -inline -not {core_clk mac_clk ring_clk} $clock]]
+    set_max_delay 1250 -ignore_clock_latency -from $rows -to $readers
+    set_false_path -hold -from $rows -to $readers
+}

@@ -66,13 +66,26 @@ if {[string match *shift* [file tail $sdc]]} {
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 set report [sta::redirect_string_end]
+# An endpoint that a set_max_delay alone bounds (an asynchronous or scan port) has a path, though
+# check_setup counts it as unconstrained; the sign-off tool accepts it too, with a note.
 set unexpected {}
+set bounded 0
 foreach line [split $report "\n"] {
     set item [string trim $line]
-    if {$item eq "" || [dict exists $expected $item]} continue
-    if {[string match "Warning: There are * unconstrained endpoints." $item] && [dict size $expected]} continue
+    if {$item eq "" || [string match "Warning: There are *" $item] || [dict exists $expected $item]} continue
+    set pattern [string map {\[ \\\[ \] \\\]} $item]
+    set object [get_pins -quiet $pattern]
+    if {![llength $object]} { set object [get_ports -quiet $pattern] }
+    if {[llength $object] && [llength [find_timing_paths -to $object -path_delay max]]} {
+        incr bounded
+        continue
+    }
     lappend unexpected $item
 }
+if {[string match "*unconstrained endpoints*" $report] && !$bounded && ![dict size $expected] && ![llength $unexpected]} {
+    lappend unexpected [string trim $report]
+}
+if {$bounded} { puts "note $bounded endpoints are bounded by set_max_delay alone" }
 if {[llength $unexpected]} {
     puts "MISS [file tail $sdc]: check_setup reports\n[join [lrange $unexpected 0 40] \n]"
     incr failures

@@ -16,14 +16,15 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The crossing exceptions name flop pins, which die with the flops. We drop them first and read
-# the flow SDC again after the swap, so that they name the scan flops.
-set sync_first [get_pins -hierarchical *sync_first*/D]
-set fifo_storage [get_cells -hierarchical *storage*]
-unset_path_exceptions -to $sync_first
-unset_path_exceptions -hold -to $sync_first
-unset_path_exceptions -from $fifo_storage
-unset_path_exceptions -hold -from $fifo_storage
+# The crossing exceptions name flop pins, which die with the flops. We drop every exception that
+# touches a register here and read the flow SDC again after the swap, so that they name the scan
+# flops.
+set registers [all_registers -cells]
+set register_pins [get_pins -of_objects $registers]
+unset_path_exceptions -from $registers
+unset_path_exceptions -hold -from $registers
+unset_path_exceptions -to $register_pins
+unset_path_exceptions -hold -to $register_pins
 
 foreach entry $flops {
     lassign $entry inst scan_name
