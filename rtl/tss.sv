@@ -1,6 +1,6 @@
 // Symi-TSS transmit sequence scheduler, top level
 module tss #(
-  parameter int FIFO_DEPTH = 8,
+  parameter int FIFO_DEPTH = 6,
   parameter int SCAN_CHAINS = 16
 ) (
   // clocks and resets
