@@ -11,14 +11,19 @@ MODEL_BUILD := build/model
 # constants before it is compiled.
 MODEL_RUNS := \
 	messages_traffic:messages:XIDS=3,CORE_RESETS=0,MAC_RESETS=0 \
-	messages_resets:messages:XIDS=2
+	messages_resets:messages:XIDS=2 \
+	pipeline_progress:pipeline:XIDS=3,WALKER=false,FRAME_BIT=false \
+	pipeline_reads:pipeline:XIDS=4,WALKER=false,BOTH_PORTS=false,FRAME_BIT=false,CHECK_PROGRESS=false,DESCRIPTORS=4
 
 # Each fault restores one rejected rule, so its run must stop with the named error.
 MODEL_FAULTS := \
 	fault_quantum:messages:XIDS=2,CORE_RESETS=0,MAC_RESETS=0,FAULT_QUANTUM_EVERY_VISIT=true:deficit+field+overflow \
 	fault_suspended_close:messages:XIDS=2,CORE_RESETS=0,MAC_RESETS=0,FAULT_PICKER_CLOSES_SUSPENDED=true:completion+while+frames \
 	fault_old_rrdy:messages:XIDS=2,MAC_RESETS=0,FAULT_OLD_RRDY_DROPPED_BY_CORE=true:credit \
-	fault_old_frames:messages:XIDS=2,MAC_RESETS=0,FAULT_NO_WAIT_FOR_OLD_FRAMES=true:without+BB_Credit
+	fault_old_frames:messages:XIDS=2,MAC_RESETS=0,FAULT_NO_WAIT_FOR_OLD_FRAMES=true:without+BB_Credit \
+	fault_no_copy:pipeline:XIDS=4,WALKER=false,BOTH_PORTS=false,FRAME_BIT=false,CHECK_PROGRESS=false,DESCRIPTORS=4,FAULT_NO_COPY=true:undefined+value \
+	fault_no_write_op:pipeline:XIDS=4,WALKER=false,BOTH_PORTS=false,FRAME_BIT=false,CHECK_PROGRESS=false,DESCRIPTORS=4,FAULT_NO_WRITE_OP=true:newest+value \
+	fault_pending_not_held:pipeline:XIDS=4,WALKER=false,BOTH_PORTS=false,FRAME_BIT=false,CHECK_PROGRESS=false,DESCRIPTORS=4,FAULT_HELD_IGNORES_PENDING=true:undefined+value
 
 model_word = $(word $(2),$(subst :, ,$(1)))
 
