@@ -36,11 +36,13 @@ export HOLD_SLACK_MARGIN = 20
 export TNS_END_PERCENT = 100
 
 # Floorplan
+# The outline is fixed from the first synthesis of the full RTL (runs/flow_r1.rst): 30,903 um2
+# of cells and SRAMs at 54% gives a core of 195.32 x 292.95 um (height to width 1.5), 1.08 um
+# inside the die. check_floorplan holds later syntheses to within a point of 54%.
 export TSS_UTILIZATION = 54
 export TSS_ASPECT = 1.5
-export CORE_UTILIZATION = $(TSS_UTILIZATION)
-export CORE_ASPECT_RATIO = $(TSS_ASPECT)
-export CORE_MARGIN = 1.08
+export DIE_AREA = 0 0 197.478 295.11
+export CORE_AREA = 1.08 1.08 196.398 294.03
 export IO_CONSTRAINTS = $(TSS_ROOT)/flow/scripts/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TSS_ROOT)/flow/scripts/macros.tcl
 export MACRO_PLACE_HALO = 1 1
@@ -53,6 +55,7 @@ export PDN_TCL = $(TSS_ROOT)/flow/scripts/pdn.tcl
 # Placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(TSS_ROOT)/flow/scripts/scan_stitch.tcl
+export POST_RESIZE_TCL = $(TSS_ROOT)/flow/scripts/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(TSS_ROOT)/flow/scripts/supply_connect.tcl
 export TSS_SCAN_CHAINS = 16
 export TSS_SCAN_MAX_LENGTH = 800

@@ -126,6 +126,23 @@ dict for {row members} $rows {
 }
 pass "macro rows, pairs and orientations checked"
 
+# macro pins on the M4 tracks
+set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$grid getGridPatternY 0] track_origin track_count track_pitch
+set off_track 0
+foreach inst $macros {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL"} continue
+        set box [$iterm getBBox]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {($y - $track_origin) % $track_pitch} {
+            if {!$off_track} { miss "[$inst getName] pin [[$iterm getMTerm] getName] is off the M4 tracks" }
+            incr off_track
+        }
+    }
+}
+if {!$off_track} { pass "macro signal pins on the M4 tracks" }
+
 # keep-outs: no standard cell within 1 um of a macro, channels under soft blockages
 set halo 1.0
 set crowded 0

@@ -129,6 +129,7 @@ set_false_path -hold -to $sync_first
 # (the scan chain through the rows) keep their checks.
 set fifo_rows {core_clk {} mac_clk {} ring_clk {}}
 foreach cell [get_cells -hierarchical *storage*] {
+    if {![regexp {^(DFF|SDF)} [get_property $cell ref_name]]} continue
     foreach pin [get_pins -of_objects $cell] {
         set source [expr {[get_property $pin name] eq "CLK" ? [clock_source $pin] : ""}]
         if {[dict exists $fifo_rows $source]} { dict lappend fifo_rows $source $cell }
