@@ -250,7 +250,9 @@ module credit_return
     end
   end
 
-  assign port_enable = enabled && !mac_in_reset;
+  // The picker loads the credit in the reload cycle and drops that cycle's decrement,
+  // so we hold the port off until the next cycle.
+  assign port_enable = enabled && !credit_reload && !mac_in_reset;
 
   // checks
   always_ff @(posedge core_clk) begin
