@@ -70,10 +70,11 @@ module credit_return
     end
   end
 
-  // every frame in flight while the core is in reset becomes old, and old frames
-  // take their R_RDYs first
+  // Every frame in flight while the core is in reset becomes old, and old frames take
+  // their R_RDYs first. An R_RDY that finds no frame in flight is dropped here, before
+  // the Gray count, so it can never raise the credit.
   assign in_flight_next = in_flight + 6'(accept_q) - 6'(rrdy_q && (in_flight != '0));
-  assign counted = rrdy_q && (old_frames == '0) && !core_in_reset;
+  assign counted = rrdy_q && (in_flight != '0) && (old_frames == '0) && !core_in_reset;
 
   always_comb begin
     if (core_in_reset) begin
