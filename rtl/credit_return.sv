@@ -191,12 +191,13 @@ module credit_return
   assign head_last = rows[head][XID_W];
   assign lost_mode = mac_in_reset || (lost != '0);
 
-  // frames that do not close a sequence retire without a close record
-  assign close_valid = (count != '0) && (lost_mode || ((pending != '0) && head_last));
+  // Every retired entry gives a close record, also one that closes no sequence, because
+  // context_update counts the records to release an exchange that left with error.
+  assign close_valid = (count != '0) && (lost_mode || (pending != '0));
   assign close_xid = rows[head][XID_W-1:0];
   assign close_last = head_last;
   assign close_error = lost_mode;
-  assign pop_credit = !lost_mode && (pending != '0) && (count != '0) && (!head_last || close_ready);
+  assign pop_credit = !lost_mode && (pending != '0) && (count != '0) && close_ready;
   assign pop = pop_credit || (lost_mode && (count != '0) && close_ready);
   assign count_next = count + 6'(dec_valid) - 6'(pop);
   assign pending_sum = 7'(pending) + 7'(rrdy_inc) - 7'(pop_credit);
