@@ -1,7 +1,7 @@
 // Symi-TSS transmit sequence scheduler, top level
 module tss #(
   parameter int FIFO_DEPTH = 6,
-  parameter int SCAN_CHAINS = 16
+  parameter int SCAN_CHAINS = 24
 ) (
   // clocks and resets
   input  logic                   core_clk,
@@ -564,6 +564,25 @@ module tss #(
     );
   end
 
+  // Completions are counted one cycle after they leave, so that the cpl_ready
+  // input budget does not reach the counters' carry chains.
+  logic       cpl_taken;
+  logic       cpl_taken_port;
+  logic [2:0] cpl_taken_status;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n_sync) begin
+      cpl_taken <= 1'b0;
+    end else begin
+      cpl_taken <= cpl_valid && cpl_ready;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    cpl_taken_port <= cpl_data[16];
+    cpl_taken_status <= cpl_data[19:17];
+  end
+
   // registers and the ring
   register_file u_registers (
     .clk                 (core_clk),
@@ -586,10 +605,10 @@ module tss #(
     .port_enable         (port_enable),
     .credit              (credit),
     .dec_valid           (dec_valid),
-    .cpl_push_valid      (cpl_valid),
-    .cpl_push_ready      (cpl_ready),
-    .cpl_push_port       (cpl_data[16]),
-    .cpl_push_status     (cpl_data[19:17])
+    .cpl_push_valid      (cpl_taken),
+    .cpl_push_ready      (1'b1),
+    .cpl_push_port       (cpl_taken_port),
+    .cpl_push_status     (cpl_taken_status)
   );
 
   ring_node u_ring (
