@@ -2,7 +2,8 @@
 // It holds the AR register, the per-ID outstanding and stale flags, the R input stage and the
 // registered rready, and all of these are reset by axi_rst_n alone. A core reset marks every
 // outstanding read stale, so its beats are still accepted and dropped here, and an ID is never
-// issued again until its old read has returned rlast.
+// issued again until its old read has returned rlast. An AXI reset hands the live reads that it
+// cuts to the chunk table, which ends them as error responses.
 module axi_read_master (
   input  logic         clk,
   input  logic         core_rst_n_sync,
@@ -33,6 +34,7 @@ module axi_read_master (
   input  logic [39:0]  ar_load_addr,
   input  logic [3:0]   ar_load_len,
   output logic [31:0]  read_outstanding,
+  output logic [31:0]  read_cut,
 
   // beats of live reads, one cycle after acceptance
   output logic         beat_valid,
@@ -146,6 +148,10 @@ module axi_read_master (
   end
 
   assign read_outstanding = outstanding_q;
+
+  // Live reads cut by the AXI reset, in its first cycle while the flags still hold them. A read
+  // whose last beat is in the input stage is complete and passes on as usual.
+  assign read_cut = axi_rst_n_sync ? 32'd0 : outstanding_q & ~stale_q & ~last_mask;
 
   // While the core is in reset every outstanding read is stale, so rready stays high only
   // to drain them.

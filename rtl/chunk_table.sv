@@ -35,7 +35,8 @@ module chunk_table (
   input  logic [1:0][4:0]     read_chunk,
   input  logic [1:0][4:0]     read_word,
 
-  // beats of live reads
+  // reads cut by the AXI reset, and beats of live reads
+  input  logic [31:0]         read_cut,
   input  logic                beat_valid,
   input  logic [4:0]          beat_id,
   input  logic                beat_error,
@@ -162,6 +163,7 @@ module chunk_table (
     logic        trunc;
     logic        freed;
     logic        beat_here;
+    logic        cut_error;
     logic        land;
     logic        busy_next;
     logic [9:0]  trunc_len;
@@ -216,7 +218,10 @@ module chunk_table (
     assign release_free = final_free || watch_free;
     assign freed = (free_valid[0] && free_chunk[0] == 5'(i)) || (free_valid[1] && free_chunk[1] == 5'(i));
     assign beat_here = beat_valid && beat_id == 5'(i);
-    assign land = (beat_here && beat_last && !beat_write) || pb_wr_landed[i];
+
+    // A read cut by the AXI reset ends as if its last beat had come with an error response.
+    assign cut_error = read_cut[i] && state_q[i] == CHUNK_VALID && !error_q[i];
+    assign land = (beat_here && beat_last && !beat_write) || read_cut[i] || pb_wr_landed[i];
     assign busy_next = busy_q[i] && !land;
 
     always_ff @(posedge clk) begin
@@ -260,7 +265,7 @@ module chunk_table (
           filled_q[i] <= 1'b1;
         end
 
-        if (beat_here && beat_error_new) begin
+        if ((beat_here && beat_error_new) || cut_error) begin
           error_q[i] <= 1'b1;
           report_q[i] <= !report_same[i];
         end else if (report_take[i] || report_same[i] || report_clear) begin

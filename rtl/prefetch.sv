@@ -86,6 +86,7 @@ module prefetch
   logic [39:0]  ar_load_addr;
   logic [3:0]   ar_load_len;
   logic [31:0]  read_outstanding;
+  logic [31:0]  read_cut;
   logic         beat_valid;
   logic [4:0]   beat_id;
   logic         beat_error;
@@ -116,6 +117,7 @@ module prefetch
     .ar_load_addr     (ar_load_addr),
     .ar_load_len      (ar_load_len),
     .read_outstanding (read_outstanding),
+    .read_cut         (read_cut),
     .beat_valid       (beat_valid),
     .beat_id          (beat_id),
     .beat_error       (beat_error),
@@ -236,6 +238,7 @@ module prefetch
     .read_grant       (pb_rd_grant),
     .read_chunk       (pb_rd_chunk),
     .read_word        (pb_rd_word),
+    .read_cut         (read_cut),
     .beat_valid       (beat_valid),
     .beat_id          (beat_id),
     .beat_error       (beat_error),
