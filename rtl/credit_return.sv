@@ -261,10 +261,14 @@ module credit_return
     if (core_rst_n && !mac_in_reset) begin
       assert (returned <= 4'd2)
         else $error("credit_return: R_RDY count moved by more than two in a cycle");
-      assert (!(dec_valid && (count == 6'(QUEUE)) && !pop))
-        else $error("credit_return: close queue overflow");
       assert (!(dec_valid && !enabled))
         else $error("credit_return: decision on a disabled port");
+    end
+    if (core_rst_n) begin
+      assert (!(dec_valid && (count == 6'(QUEUE)) && !pop))
+        else $error("credit_return: close queue overflow");
+      assert ((count <= 6'(QUEUE)) && (pending <= count) && (lost <= count))
+        else $error("credit_return: close queue count out of range");
     end
   end
 
