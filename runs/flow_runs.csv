@@ -1,2 +1,3 @@
 run,stage,core_wns_ps,core_tns_ps,mac_wns_ps,ring_wns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,note
 flow_r1,global placement,,,,,,0.19,,13707,109157,synthesized 109157 cells; stitching stopped: 22 chains needed against 16 scan ports
+flow_r2,detailed placement,17,0,519,754,2.9,0.10,,14728,103376,placed at SS with scan and clock gates; 24 scan ports by parameter; early sign-off PARTIAL with lock/placement/exceptions/constrained/sdc passed
