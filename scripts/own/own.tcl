@@ -40,7 +40,7 @@ proc own_area {master dbu} {
 
 # Liberty of one corner: every Vt of the kit, its SRAM view and the macro
 proc own_read_corner {name corner} {
-    set platform [file join [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}] platforms asap7]
+    set platform [own_platform]
     set code [dict get {slow SS fast FF} $corner]
     set files {}
     # the releases that the platform itself reads
@@ -54,4 +54,63 @@ proc own_read_corner {name corner} {
         own_require $name $file
         read_liberty $file
     }
+}
+
+# Parasitics for the loaded database. Returns "extracted" or "estimated". A routed database gets
+# signoff's SPEF of its corner when that is newer than the database, else our own extraction with
+# the platform's RCX rules, which is kept in build/own/parasitics. ASAP7 has one rule set, so the
+# slow corner's max RC and the fast corner's min RC come from the same extraction.
+proc own_parasitics {name database corner} {
+    set routed 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getWire] ne "NULL"} { set routed 1; break }
+    }
+    if {!$routed} {
+        source [file join [own_platform] setRC.tcl]
+        estimate_parasitics -placement
+        return estimated
+    }
+    set code [dict get {slow SS fast FF} $corner]
+    set spef ""
+    if {[info exists ::env(OWN_SPEF)] && $::env(OWN_SPEF) ne ""} {
+        set spef $::env(OWN_SPEF)
+        own_require $name $spef
+    } elseif {[file tail $database] eq "6_final.odb"} {
+        foreach candidate [glob -nocomplain build/signoff/tss/parasitics/*.spef] {
+            if {[regexp -nocase "(^|\[^A-Za-z\])($code|$corner)(\[^A-Za-z\]|$)" [file rootname [file tail $candidate]]]
+                && [file mtime $candidate] >= [file mtime $database]} {
+                set spef $candidate
+            }
+        }
+    }
+    if {$spef eq ""} {
+        set spef [file join $::own_dir parasitics [file rootname [file tail $database]].spef]
+        if {![file exists $spef] || [file mtime $spef] < [file mtime $database]} {
+            file mkdir [file dirname $spef]
+            set rules [file join [own_platform] rcx_patterns.rules]
+            own_require $name $rules
+            define_process_corner -ext_model_index 0 X
+            extract_parasitics -ext_model_file $rules
+            write_spef $spef.tmp
+            file rename -force $spef.tmp $spef
+        }
+    }
+    read_spef $spef
+    puts "parasitics: $spef"
+    return extracted
+}
+
+proc own_platform {} {
+    return [file join [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}] platforms asap7]
+}
+
+# The SDCs set global variables of their own (name, for one), so ours are put back after reading.
+proc own_read_sdc {sdc} {
+    set saved {}
+    foreach variable [info globals] {
+        if {[array exists ::$variable] || ![info exists ::$variable] || $variable in {errorInfo errorCode} || [string match own_* $variable]} continue
+        dict set saved $variable [set ::$variable]
+    }
+    read_sdc $sdc
+    dict for {variable value} $saved { set ::$variable $value }
 }
