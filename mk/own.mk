@@ -1,0 +1,51 @@
+# Own sign-off checks: targets that the signoff command does not measure
+# Each check takes its database or netlist from a variable, so that it can run on an earlier stage
+# (make own-vt-mix OWN_DB=build/flow/results/asap7/tss/base/3_place.odb).
+OWN_VARIANT ?= $(or $(FLOW_VARIANT),base)
+OWN_THREADS ?= 4
+OWN_RESULTS = build/flow/results/asap7/tss/$(OWN_VARIANT)
+OWN_REPORTS = build/flow/reports/asap7/tss/$(OWN_VARIANT)
+OWN_LOGS = build/flow/logs/asap7/tss/$(OWN_VARIANT)
+
+OWN_DB ?= $(OWN_RESULTS)/6_final.odb
+OWN_SCAN_DESIGN ?= $(OWN_RESULTS)/6_final.v
+OWN_SCAN_REPORT ?= $(OWN_REPORTS)/scan_chains.rpt
+OWN_SYNTH_NETLIST ?= $(OWN_RESULTS)/1_2_yosys.v
+OWN_FLOORPLAN_DB ?= $(OWN_RESULTS)/2_floorplan.odb
+OWN_SCHEDULE ?= flow/skew_schedule.tsv
+
+OWN_CHECKS := own-scan-shift own-reset-x own-clock-tree own-hold-buffers own-vt-mix own-utilization own-clock-slew
+OWN_ENV = THREADS=$(OWN_THREADS) OWN_DB=$(OWN_DB)
+
+.PHONY: own-checks $(OWN_CHECKS)
+
+# Every check runs, and the target fails when any of them fails.
+own-checks:
+	@mkdir -p build/own
+	@status=0; for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
+	done; \
+	cat $(addprefix build/own/,scan_shift/summary.txt reset_x/summary.txt clock_tree.txt hold_buffers.txt \
+		vt_mix.txt utilization.txt clock_slew.txt) > build/own/summary.txt 2>/dev/null; \
+	exit $$status
+
+own-scan-shift:
+	scripts/own/scan_shift.sh $(OWN_SCAN_DESIGN) $(OWN_SCAN_REPORT)
+
+own-reset-x:
+	scripts/own/reset_x.sh $(OWN_SYNTH_NETLIST)
+
+own-clock-tree:
+	THREADS=$(OWN_THREADS) scripts/own/clock_tree.sh $(OWN_DB) $(OWN_SCHEDULE)
+
+own-hold-buffers:
+	$(OWN_ENV) OWN_LOGS=$(OWN_LOGS) scripts/own/run_tcl.sh hold_buffers
+
+own-vt-mix:
+	$(OWN_ENV) scripts/own/run_tcl.sh vt_mix
+
+own-utilization:
+	THREADS=$(OWN_THREADS) OWN_DB=$(OWN_FLOORPLAN_DB) scripts/own/run_tcl.sh utilization
+
+own-clock-slew:
+	THREADS=$(OWN_THREADS) scripts/own/clock_slew.sh $(OWN_DB)
