@@ -57,7 +57,7 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(TSS_ROOT)/flow/scripts/scan_stitch.tcl
 export POST_RESIZE_TCL = $(TSS_ROOT)/flow/scripts/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(TSS_ROOT)/flow/scripts/supply_connect.tcl
-export TSS_SCAN_CHAINS = 16
+export TSS_SCAN_CHAINS = 24
 export TSS_SCAN_MAX_LENGTH = 800
 
 # Routing: signals on M2 to M7, M8 and M9 carry only the grid
