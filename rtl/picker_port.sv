@@ -340,12 +340,14 @@ module picker_port
     end
   end
 
-  // insertion in the off cycle while the next is settled
+  // Insertion in the off cycle, also while the next is pending. A head that
+  // moves in every slot leaves the next pending in every off cycle, and an
+  // insertion that waited for it would never be taken.
   logic     insert;
   logic     insert_empty;
   context_t inserted;
 
-  assign ins_ready = !slot & !pending & wr_ready;
+  assign ins_ready = !slot & wr_ready;
   assign insert = ins_valid & ins_ready;
   assign insert_empty = insert & !head_valid;
 
