@@ -1,0 +1,57 @@
+# Back end from the placed database: clock tree, routing, final layout, hand-off views, sign-off.
+# The variant starts from a copy of a placed variant (BACKEND_FROM) and runs each ORFS stage on
+# the previous stage's result.
+BACKEND_VARIANT ?= r3
+BACKEND_FROM ?= r2
+BACKEND_THREADS ?= 8
+BACKEND_CONFIG := $(CURDIR)/flow/backend.mk
+BACKEND_WORK := $(CURDIR)/build/flow
+BACKEND_RESULTS := $(BACKEND_WORK)/results/asap7/tss/$(BACKEND_VARIANT)
+BACKEND_LOGS := $(BACKEND_WORK)/logs/asap7/tss/$(BACKEND_VARIANT)
+BACKEND_VIEWS := $(BACKEND_WORK)/views/$(BACKEND_VARIANT)
+BACKEND_ORFS = $(MAKE) --no-print-directory -f $(or $(FLOW_HOME),/opt/orfs/flow)/Makefile \
+	DESIGN_CONFIG=$(BACKEND_CONFIG) WORK_HOME=$(BACKEND_WORK) FLOW_VARIANT=$(BACKEND_VARIANT) \
+	NUM_CORES=$(BACKEND_THREADS)
+
+.PHONY: backend-start cts route final views signoff-full
+
+# placed database of the source variant
+backend-start:
+	mkdir -p $(BACKEND_RESULTS)
+	cp -p $(BACKEND_WORK)/results/asap7/tss/$(BACKEND_FROM)/3_place.odb \
+		$(BACKEND_WORK)/results/asap7/tss/$(BACKEND_FROM)/3_place.sdc $(BACKEND_RESULTS)/
+
+cts:
+	test -s $(BACKEND_RESULTS)/3_place.odb || $(MAKE) --no-print-directory -f mk/backend.mk backend-start
+	$(BACKEND_ORFS) do-cts
+
+route:
+	test -s $(BACKEND_RESULTS)/4_cts.odb || $(MAKE) --no-print-directory -f mk/backend.mk cts
+	$(BACKEND_ORFS) do-5_1_grt
+	$(BACKEND_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+final:
+	test -s $(BACKEND_RESULTS)/5_route.odb || $(MAKE) --no-print-directory -f mk/backend.mk route
+	$(BACKEND_ORFS) do-finish
+	$(BACKEND_ORFS) do-gds
+
+# Hand-off views: GDS, LEF abstract, Liberty per corner, netlist, SPEF per corner, SDC per mode.
+# Each Liberty view is written in a session of its own, since a session with several corners
+# loaded gives the fast view the slow clock-to-output.
+views:
+	test -s $(BACKEND_RESULTS)/6_final.odb || $(MAKE) --no-print-directory -f mk/backend.mk final
+	mkdir -p $(BACKEND_VIEWS)
+	cp $(BACKEND_RESULTS)/6_final.gds $(BACKEND_VIEWS)/tss.gds
+	for corner in slow fast; do \
+		TSS_VIEW_CORNER=$$corner TSS_VIEWS=$(BACKEND_VIEWS) TSS_FINAL_DB=$(BACKEND_RESULTS)/6_final.odb \
+			openroad -exit -no_splash -threads $(BACKEND_THREADS) flow/scripts/final_views.tcl \
+			> $(BACKEND_LOGS)/views_$$corner.log 2>&1 || exit 1; \
+	done
+	ls -l $(BACKEND_VIEWS)
+
+# Full sign-off on the final database, in the background (signoff/tss.toml names the files)
+signoff-full:
+	mkdir -p build/signoff
+	nohup signoff run signoff/tss.toml --out build/signoff/full -j $(BACKEND_THREADS) \
+		> build/signoff/full.log 2>&1 &
+	@echo "signoff: build/signoff/full.log"
