@@ -33,6 +33,7 @@ module credit_return
   output logic [1:0]       rrdy_inc,
   output logic             port_enable,
   output logic             credit_reload,
+  output logic             close_room,
 
   // sequence close
   output logic             close_valid,
@@ -233,6 +234,16 @@ module credit_return
       end else begin
         pending <= 6'(pending_sum);
       end
+    end
+  end
+
+  // Room for one more decision in the port's next slot. The port decides only in every
+  // second cycle, so no decision enters the queue between this register and that slot.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      close_room <= 1'b0;
+    end else begin
+      close_room <= count_next < 6'(QUEUE);
     end
   end
 

@@ -21,6 +21,7 @@ module frame_issue
   input  logic                                dec_valid,
   input  frame_t                              dec_frame,
   output logic                                fi_ready,
+  input  logic                                close_room,
 
   // this port's chunks of the chunk table
   input  logic [CHUNKS_PER_PORT-1:0]            chunk_valid,
@@ -206,13 +207,18 @@ module frame_issue
   assign jobs_committed = 4'(job_count) + 4'(decision_valid) + 4'(dec_valid);
   assign descs_committed = 5'(desc_count) + 5'(desc_write) + 5'(dec_valid);
 
+  logic issue_room;
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      fi_ready <= 1'b0;
+      issue_room <= 1'b0;
     end else begin
-      fi_ready <= !core_flush && (jobs_committed <= 4'(JOBS - 1)) && (descs_committed <= 5'(FIFO_DEPTH - 1));
+      issue_room <= !core_flush && (jobs_committed <= 4'(JOBS - 1)) && (descs_committed <= 5'(FIFO_DEPTH - 1));
     end
   end
+
+  // a decision also needs an entry in the close queue of credit_return
+  assign fi_ready = issue_room && close_room;
 
   // beat generator
   logic                    gen_active;

@@ -497,6 +497,7 @@ module tss #(
     logic mac_flush;
     logic desc_accept;
     logic desc_accept_old;
+    logic close_room;
 
     frame_issue #(
       .PORT       (p),
@@ -510,6 +511,7 @@ module tss #(
       .dec_valid        (dec_valid[p]),
       .dec_frame        (dec_frame[p]),
       .fi_ready         (fi_ready[p]),
+      .close_room       (close_room),
       .chunk_valid      (chunk_valid[p*CHUNKS_PER_PORT +: CHUNKS_PER_PORT]),
       .chunk_xid        (chunk_xid[p*CHUNKS_PER_PORT +: CHUNKS_PER_PORT]),
       .chunk_off        (chunk_off[p*CHUNKS_PER_PORT +: CHUNKS_PER_PORT]),
@@ -556,6 +558,7 @@ module tss #(
       .rrdy_inc        (rrdy_inc[p]),
       .port_enable     (port_enable[p]),
       .credit_reload   (credit_reload[p]),
+      .close_room      (close_room),
       .close_valid     (close_valid[p]),
       .close_xid       (close_xid[p]),
       .close_last      (close_last[p]),
