@@ -12,8 +12,8 @@ returns give back BB_Credit and close sequences.
 
 Because the chip carries four copies, the block is built as one hard macro
 (top module ``tss``) with an abstract and timing views. It holds 12 SRAMs of
-256 x 128 bits and about 50,000 placed cells (estimate), and it is placed and
-routed flat. Ports, formats and registers are given in Symi-TSS interface. This
+256 x 128 bits and about 100,000 placed cells, twice the 50,000 first estimated
+(see Floorplan), and it is placed and routed flat. Ports, formats and registers are given in Symi-TSS interface. This
 document gives the rules behind them and derives the main sizes and margins.
 
 
@@ -137,7 +137,7 @@ Context layout
      - 21 bits, so 1,048,576 fits
    * - 87:68
      - relative offset
-     - RO of the next frame
+     - RO of the next frame, 20 bits (see below)
    * - 95:88
      - SEQ_ID
      - current or last sequence; the first sequence is 1, then modulo 256
@@ -158,6 +158,14 @@ Context layout
 Intake writes a new context as active with RO 0, SEQ_ID 0, SEQ_CNT 0, no open
 sequence and no deficit. Each port's active list is a circular singly linked
 list through the link fields.
+
+Every frame starts below 1 MiB, so the stored RO has 20 bits. After the last
+frame of a 1,048,576-byte exchange the field wraps to 0, and the exchange is
+then draining with no bytes left. Inside the block every offset that can reach
+the end of an exchange is 21 bits wide: the frame end and exchange end in the
+picker, the walker's staging offsets and the release offset sent to the chunk
+table. The completion's byte count is the stored RO, or 1,048,576 when RO and
+the remaining bytes are both 0.
 
 Access rules
 ------------
@@ -257,6 +265,10 @@ without a new quantum or a new sequence. Passes do not pile up deficit, because 
 quantum is added only when a visit sends its first frame. Each visit of an
 eligible exchange sends at least one frame, because quantum_unit is at least
 max_frame, and the picker does not wait on one exchange.
+
+A register write can raise max_frame while a visit is suspended, so the visit
+may resume with less deficit than one new frame. The frame is still sent, it
+is the last of its sequence, and the deficit is set to 0 rather than below it.
 
 A worked example, with quantum_unit 512, weight 2 (a quantum of 64 units),
 max_frame 400 and an exchange of 3,000 bytes:
@@ -432,8 +444,9 @@ one, at most 15. No burst crosses a 512-byte boundary, and so none crosses a
 4 KB boundary, and no burst reads a beat that holds none of the exchange's
 bytes. R beats of different IDs may interleave.
 
-For example, an exchange at host address 0x1_2345_6F40 with 4,097 bytes is
-fetched as follows.
+For example, an exchange at host address 0x1_2345_6F40 with 4,097 bytes,
+whose first visit covers it all (weight 3 with a quantum_unit of 2,048 bytes),
+is fetched as follows.
 
 .. list-table::
    :header-rows: 1
@@ -462,14 +475,27 @@ A frame ``[ro, ro + len)`` is staged when the chunks of X cover it and each of
 them that starts at or before ``ro + len - 1`` is filled without error. Only a
 staged frame is decided.
 
-A chunk is freed when frame issue reads the beat that holds its last byte. When
-a visit ends, the chunks of X that start at or beyond the new RO are freed (a
-chunk still being filled is freed when its last beat arrives), and the chunk
-that holds the new RO is cut short to end there and is freed once its
-decided bytes have been read. The next fetch for X then starts at RO. Without
-this rule a visit that ends in the middle of a chunk would keep the rest of the
-chunk for the exchange's next turn, and 16 such chunks fill the port's share of
-the buffer and stop the walker for good.
+Each chunk is free, valid or dropping, and only a valid chunk belongs to an
+exchange. A valid chunk is freed when frame issue reads the beat that holds its
+last byte.
+
+When a visit ends, the walker sends the chunk table a release with the new RO
+of X, taken as the end of the last frame (21 bits, so the end of a 1 MiB
+exchange does not wrap to 0). The chunks of X that start at or beyond that
+offset leave the exchange at once. A filled one becomes free, and one still
+being filled becomes dropping. The chunk that holds the new RO is cut short to
+end there and is freed once its decided bytes have been read. The next fetch
+for X then starts at RO. Without this rule a visit that ends in the middle of a
+chunk would keep the rest of the chunk for the exchange's next turn, and 16
+such chunks fill the port's share of the buffer and stop the walker for good.
+
+A dropping chunk counts for no exchange. It gives the walker no start, stages
+no frame and is not found by frame issue. Its beats are discarded, and it
+becomes free, with its ID, only when the last beat of its read has arrived or
+``axi_rst_n`` has cut the read. An error response on a dropping chunk is
+ignored, because its exchange may already have completed and its xid may have
+been reused. If the bytes are still needed they are fetched again, and a real
+fault shows then.
 
 For example, with ``seq_frame_limit`` 20 and 16-byte frames, a visit that
 starts at RO 0 ends at RO 320. The first chunk is cut to 320 bytes and freed
@@ -479,18 +505,32 @@ once, and the exchange's next visit is fetched again from RO 320.
 Errors and resets
 -----------------
 
-An R beat with ``axi_rresp`` other than OKAY marks its chunk and the exchange
-with error (host read error). The exchange decides no more frames, and the
-frames already decided drain normally, because their payload lies in earlier
-chunks that were filled without error. Chunks that no decided frame needs are
-freed when the exchange leaves the list, and the exchange completes with
-status 3 after its last sequence closes.
+An R beat with ``axi_rresp`` other than OKAY on a valid chunk marks the chunk
+with error and reports a host read error for its exchange. The exchange decides no more frames, and the frames already decided
+drain normally, because their payload lies in earlier chunks that were filled
+without error. The exchange completes with status 3 after its last sequence
+closes.
 
-The AR holding register and the per-ID tracker of outstanding reads are reset
-by ``axi_rst_n`` alone. A core reset therefore leaves a pending AR valid until
-the fabric accepts it, and reads outstanding at the core reset are drained with
-their beats discarded. No new read uses a chunk whose old read is still
-outstanding, which keeps stale beats out of a new exchange's chunk.
+When the walker finds the error bit set in one of the picker's registers, it
+sends an error release from the exchange's final RO. That is the register's RO,
+or the end of the port's last decision when that frame was the exchange's and
+the register has not yet taken it. Chunks at or beyond the final RO leave the
+exchange as at a visit end. The chunk that holds the final RO is not cut,
+because the release can come long after the exchange's last decision, when frame
+issue may already have read past that point. It keeps its length and is freed
+when frame issue reads the beat that holds the last decided byte, or at once if
+that beat has already been read.
+
+The AR holding register, the R input stage and the per-ID tracker of
+outstanding reads are reset by ``axi_rst_n`` alone. A core reset therefore
+leaves a pending AR valid until the fabric accepts it, and reads outstanding at
+the core reset are drained with their beats discarded. No new read uses a chunk
+whose old read is still outstanding, which keeps stale beats out of a new
+exchange's chunk. In the first cycle of ``axi_rst_n`` the tracker hands every
+live read that it holds, including an AR not yet taken, to the chunk table,
+which ends each one as if its last beat had come with an error response. A
+read whose last beat was taken in the cycle before completes normally. Reads
+of dropping chunks and reads left stale by a core reset end without error.
 
 Payload buffer
 --------------
@@ -513,7 +553,9 @@ its payload beats, one 16-byte word per beat, with read data a fixed two cycles
 after the grant. It frees a chunk when it reads the beat holding the chunk's
 last byte. Descriptors and beats go into two dual-clock FIFOs per port of
 ``FIFO_DEPTH`` entries each, held in flip-flops, and the MAC side presents
-them as independent valid/ready channels in frame order. Frame issue keeps
+them as independent valid/ready channels in frame order. The MAC side
+presents the beats of a frame only after the MAC has taken that frame's
+descriptor. Frame issue keeps
 payload reads up to five beats ahead of the payload FIFO, and the read latency
 does not add to the FIFO round trip (see Sizes and margins).
 
@@ -595,33 +637,48 @@ Each reset alone
        filler beats up to the descriptor's beat count, the last of them with
        ``macN_data_last`` and ``macN_data_abort``, and no new beat leaves
        until that frame is closed. The MAC-side count of frames in flight is
-       kept. R_RDYs for those frames are discarded on the MAC side, before
-       they enter the count that crosses into the core, and the port makes no
-       decision until the count reaches zero, after which its credit is loaded
-       from ``initial_credit``. The AXI tracker is kept, and reads outstanding at the
-       reset drain with their beats discarded. After the reset the context
-       sweep runs, with ``cmd_ready`` low.
+       kept, and every frame in it becomes an old frame. A descriptor still
+       offered at the reset stays offered and becomes an old frame when the
+       MAC takes it. R_RDYs of old frames are discarded on the MAC side,
+       before they enter the count that crosses into the core, and the port
+       makes no decision until no old frame is left, after which its credit
+       is loaded from ``initial_credit``. The reload does not wait for a
+       descriptor that is still offered. If the MAC takes it only after the
+       last old R_RDY, the port can be enabled first, and until that frame's
+       R_RDY returns the link partner can hold one frame more than
+       ``initial_credit``. The AXI tracker is kept, and reads outstanding at
+       the reset drain with their beats discarded. After the reset the
+       context sweep runs, with ``cmd_ready`` low.
    * - ``mac_rst_n``
      - Both MAC FIFOs and both R_RDY counters are flushed on both sides, and
        the frame counts in flight are cleared. The core ignores R_RDY until the
        flush has ended and then loads each port's credit from
-       ``initial_credit``. Each exchange with a frame decided on that port and
-       not yet returned gets error (link reset). The close queue retires all
-       its entries without R_RDYs, and entries marked last still close their
-       sequences. The exchange decides nothing more and completes with status
-       4 after its last sequence closes. An R_RDY still in the crossing when
-       the reset arrives is lost, so its exchange also ends with status 4,
-       although its frames arrived.
+       ``initial_credit``. Each exchange with a frame decided on either port
+       and not yet returned gets error (link reset). The close queue retires
+       all its entries without R_RDYs, and entries marked last still close
+       their sequences. The exchange decides nothing more and completes with
+       status 4 after its last sequence closes. An R_RDY still in the crossing
+       when the reset arrives is lost, so its exchange also ends with status
+       4, although its frames arrived. Decisions still queued in frame issue
+       are lost as well. Their payload is read from the buffer and dropped,
+       which frees their chunks, and nothing enters the FIFOs until the flush
+       has ended. Frame issue takes no decision while the flush lasts.
    * - ``ring_rst_n``
      - Only the ring node is reset. The registers keep their values. An access
        in progress gets no response, and a write in progress either takes
        effect or does not.
    * - ``axi_rst_n``
-     - The AR holding register and the AXI tracker are reset, and an AR not
-       yet taken is withdrawn. Reads that were outstanding end as host read
-       errors, and their exchanges complete with status 3. The integrator
-       asserts it with the fabric port's reset, because the fabric would
-       otherwise still owe beats for reads that the tracker has forgotten.
+     - The AR holding register, the R input stage and the AXI tracker are
+       reset, so ``axi_arvalid`` and ``axi_rready`` are low and an AR not yet
+       taken is withdrawn. Every read that was live at the reset, the
+       withdrawn AR included, ends as a host read error. Its chunk gets
+       error, and its exchange decides no more frames and completes with
+       status 3 once its decided frames have returned their R_RDYs. A read
+       whose last beat had already been taken completes normally, and reads
+       of dropping chunks or reads left over from a core reset end without
+       error. No read is issued until the reset ends. The integrator asserts
+       it with the fabric port's reset, because the fabric would otherwise
+       still owe beats for reads that the tracker has forgotten.
 
 Minimum reset length
 --------------------
@@ -925,9 +982,11 @@ All flip-flops are scan flip-flops (``SDFHx*``, which has only QN, so chains
 invert). Clock gates are ICG cells behind the ``clock_gate`` wrapper, whose
 test enable is ``scan_en``. Each chain stays in one clock domain, so no lockup
 latches are needed, and no chain ends on a synchronizer's first stage. Chains
-are balanced within a domain and hold at most 800 flip-flops. There are 16
-chains for now, fixed after the first synthesis, and ``scan_out`` is tied low in
-the RTL until the flow stitches the chains.
+are balanced within a domain and hold at most 800 flip-flops. The first
+synthesis needed at least 22 chains (run flow_r1), so the block has 24 scan
+ports (``SCAN_CHAINS``): 21 chains in ``core_clk``, 2 in ``mac_clk`` and 1 in
+``ring_clk``. In run flow_r2 they held 698 or 699, 402 and 106 flip-flops.
+``scan_out`` is tied low in the RTL until the flow stitches the chains.
 
 
 Verification plan
@@ -976,10 +1035,15 @@ switches remove, one at a time, the parking of updates for a pending next, the
 update of the retiring write, the register copies, and the hold from the cycle
 in which the read is issued.
 
-A Python reference model follows this specification and the interface. The
-self-checking SystemVerilog testbench is written from this specification by an
-engineer other than the RTL's author, and it checks each frame, completion and
-register access against the reference model.
+A Python reference model (``model/tss_model.py``) follows this specification
+and the interface. Its own tests (``model/test_tss_model.py``) cover the
+formats, the register map, the worked examples of this document and the review
+cases. The self-checking SystemVerilog testbench is written
+from this specification by an engineer other than the RTL's author. It does not
+run the reference model but checks the rules itself: the frame rules of each
+exchange, every payload byte against host memory, each completion and refusal,
+BB_Credit and the handshakes at the MAC ports, the AXI rules in its slave
+model, and register accesses against the register map.
 
 The testbench runs include the sustained workload, which prints
 ``FIGURE decisions_per_cycle`` and ``FIGURE payload_bytes_per_mac_cycle`` and
