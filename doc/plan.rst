@@ -13,7 +13,7 @@ returns give back BB_Credit and close sequences.
 Because the chip carries four copies, the block is built as one hard macro
 (top module ``tss``) with an abstract and timing views. It holds 12 SRAMs of
 256 x 128 bits and about 100,000 placed cells, twice the 50,000 first estimated
-(see Floorplan), and it is placed and routed flat. Ports, formats and registers are given in Symi-TSS interface. This
+(see Sizes and margins), and it is placed and routed flat. Ports, formats and registers are given in Symi-TSS interface. This
 document gives the rules behind them and derives the main sizes and margins.
 
 
@@ -792,12 +792,15 @@ pointer's synchronizer (at most 3 ``core_clk`` cycles), written one cycle later,
 and seen by the MAC side after the write pointer's synchronizer (at most 3
 ``mac_clk`` cycles). That is at most 4 x 1.25 + 3 x 2.222 = 11.7 ns, or 5.2
 ``mac_clk`` cycles, and about 4.5 cycles on average. A ``FIFO_DEPTH`` of 6
-therefore keeps the MAC fed at one beat per cycle, and 8 leaves 2.8 entries of
-margin, as long as the core has the next beat ready, which is why frame issue
-reads payload ahead. The descriptor FIFO is written in at most one core cycle
+therefore keeps the MAC fed at one beat per cycle, with 0.8 entries to spare,
+and 8 leaves 2.8, as long as the core has the next beat ready, which is why
+frame issue reads payload ahead. The descriptor FIFO is written in at most one core cycle
 of two (400 MHz), which needs 0.4 x 11.7 = 4.7 entries. Neither throughput
-figure depends on ``FIFO_DEPTH`` within 6 to 10. Each two entries add 2 x (64 +
-129) flip-flops per port, about 3% of the block.
+figure depends on ``FIFO_DEPTH`` within 6 to 10, and the testbench gives the
+same two figures at 6, 8 and 10. Each two entries add 2 x (64 + 129) = 386
+flip-flops per port, 772 in all, about 5% of the block's flip-flops. The block
+is built with a depth of 6, the smallest accepted, because the first synthesis
+came out at twice the planned size (see Block size).
 
 Deficit width
 -------------
@@ -848,67 +851,140 @@ Pins
      - ``ring_*`` 40, ``ring_clk``, ``ring_rst_n``
      - 42
    * - south
-     - ``scan_en``, ``scan_mode``, 16 ``scan_in``, 16 ``scan_out``
-     - 34
+     - ``scan_en``, ``scan_mode``, 24 ``scan_in``, 24 ``scan_out``
+     - 50
 
 The west pins placed on M4 at a two-track pitch (96 nm) take 50.4 um and the
-east pins 38.4 um, so both fit within the logic band's 78 um at the smallest
-outline. The larger half of each edge, the 326 AXI pins below the middle of the
-west edge, takes 31.3 um of the band's lower 39 um. The north and south pins
-take about 4 um of M5 at the middle of their edges.
+east pins 38.4 um, so both fit within the logic band's 125 um. The larger half
+of each edge, the 326 AXI pins below the middle of the west edge, takes 31.3 um
+of the band's lower 62 um. The north and south pins take 4 to 5 um of M5 at the
+middle of their edges.
+
+Block size
+----------
+
+The block is about twice its planned size. The plan estimated about 50,000
+placed cells (25,000 to 30,000 at synthesis), and the RTL gave 109,157
+synthesized (run flow_r1) and 103,376 placed (run flow_r2), with 14,050 and
+14,728 um2 of standard cells. Both counts are above the ceiling of 100,000
+cells in the limits, which stands at twice the planned estimate.
+
+The estimate counted the logic of each unit but not the state that the units
+keep in flip-flops. Synthesis finds 15,579 to 16,343 flip-flops (runs flow_r2
+and flow_r1), and these alone take a third of the standard-cell area (4,540 of
+13,655 um2 at synthesis in run flow_r2, before the scan swap). Each stored bit
+also brings an enable or load mux and a place in a read mux, and the chunk
+table's per-chunk compares grow with the same fields. The table counts the
+flip-flops by unit, from yosys after elaboration of the RTL (``read_slang``,
+``proc``, ``opt``, ``memory``) at a ``FIFO_DEPTH`` of 6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - Unit
+     - Flip-flops
+     - Main contents
+   * - frame_issue (two)
+     - 5,278
+     - for each port a descriptor FIFO (425) and a payload FIFO (815) in
+       flip-flops, a five-beat stage and job queue (1,061) and the MAC side
+       (334)
+   * - prefetch
+     - 3,959
+     - chunk table (2,220), two walkers (654 each), AXI tracker and R input
+       stage (430)
+   * - picker
+     - 1,772
+     - for each port the head, next, tail and write contexts of 128 bits, and
+       the flags
+   * - payload_buffer
+     - 1,409
+     - R skid buffer of three 256-bit beats and the bank read path
+   * - context_store
+     - 1,382
+     - write queue of 8 contexts with their xids and banks
+   * - credit_return (two)
+     - 908
+     - close queue of 32 entries, Gray counter and crossings for each port
+   * - completion_queue
+     - 517
+     - completion records of 64 bits
+   * - register_file, context_update, intake, ring_node
+     - 651
+     - registers, counters, request registers, ring words
+   * - reset synchronizers and top
+     - 13
+     -
+   * - total
+     - 15,889
+     -
+
+Frame issue alone holds a third of the flip-flops, because its FIFOs are held
+in flip-flops and each payload entry is 129 bits wide. We set ``FIFO_DEPTH`` to
+6, the smallest accepted depth, which removes 772 flip-flops against the
+planned 8 and leaves both throughput figures unchanged. Nothing else was cut to
+reach a size. The outline follows the synthesized area, as the plan required,
+and the figures that rest on the cell count (the band, the channels, the pin
+room) are derived again from it in Pins and Floorplan.
 
 
 Floorplan
 =========
 
-The macros take 12 x 16.72 x 84 = 16,854 um2. With 5,000 to 8,000 um2 of
-standard cells (estimate) and a starting utilization of 54%, the core is as
-follows.
+The macros take 12 x 16.72 x 84 = 16,854 um2. The first synthesis of the full
+RTL (run flow_r1) gave 109,157 cells with 16,343 flip-flops. Its report gives
+30,561 um2, of which the SRAMs' Liberty views account for 12 x 1,375.9 um2, so
+the standard cells take 14,050 um2. With the macros at their layout size the
+floorplan step counted 30,905 um2.
+At the starting utilization of 54% and a height-to-width ratio of 1.5 that
+gives the core below, which is now fixed in the flow configuration. The planned
+figures, from an estimate of 5,000 to 8,000 um2 of standard cells, are given
+beside it.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
-     - Low
-     - High
+     - Planned
+     - Run flow_r1
    * - core area, (macros + cells) / 0.54
-     - 40,470 um2
-     - 46,030 um2
+     - 40,470 to 46,030 um2
+     - 57,218 um2
    * - width, square root of (area / 1.5)
-     - 164.3 um
-     - 175.2 um
+     - 164.3 to 175.2 um
+     - 195.32 um
    * - height
-     - 246.4 um
-     - 262.8 um
+     - 246.4 to 262.8 um
+     - 292.95 um
    * - logic band, height - 2 x 84
-     - 78.4 um
-     - 94.8 um
-   * - channel, (width - 104.6) / 3
-     - 19.9 um
-     - 23.5 um
+     - 78.4 to 94.8 um
+     - 124.95 um
+   * - channel, (width - 104.64) / 3
+     - 19.9 to 23.5 um
+     - 30.23 um
 
-The outline is fixed from the first synthesized area, and runs/ records the
-figure that was used. The core stands upright at a height-to-width ratio of
-1.5, so that two rows of 84 um macros leave a logic band of 78 to 95 um
-and the long west and east edges carry the two wide interfaces.
+The core stands upright at a height-to-width ratio of 1.5, so that two rows of
+84 um macros leave a logic band of 125 um and the long west and east edges carry
+the two wide interfaces. The die adds 1.08 um on each side (197.48 x 295.11 um).
 
 Six SRAMs stand along the north edge and six along the south edge, in three
 mirrored pairs per row whose pin edges face a shared channel. Neighbouring
 pairs stand back to back, 2.16 um apart (two row halos), and the outer macros
 touch the west and east core edges, so the three channels share what the row
-leaves: (width - 6 x 16.72 - 2 x 2.16) / 3, which is 19.9 to 23.5 um.
+leaves: (width - 6 x 16.72 - 2 x 2.16) / 3, which is 30.23 um.
 
 A channel must take the pin escape of its pair. The pair brings 534 signal
 pins on M4 into the channel, and each net leaves it vertically on M3, M5 or
 M7, which together offer 27.8 + 20.8 + 15.6 = 64.2 tracks per micrometre. With
 75% of them left by the global router and 5% taken by the M5 grid, about 45
 tracks per micrometre remain, so 534 nets need 12 um, and a 1 um row halo on
-each side for hold buffers at the SRAM inputs makes 14 um. The smallest outline
-leaves 5.9 um over that in each channel. Nets can also run over the macros on
+each side for hold buffers at the SRAM inputs makes 14 um. The outline of run
+flow_r1 leaves 16.2 um over that in each channel. Nets can also run over the macros on
 M5 to M7, since the macros block only M1 to M4. The channels hold only the
 buffers that repair puts there, and the gaps between back-to-back macros take
-no cells. If the first synthesized area leaves the channels below 14 um, the
-macro arrangement changes, not the utilization.
+no cells. Had the synthesized area left the channels below 14 um, the macro
+arrangement would have changed, not the utilization.
 
 The macros are oriented so that in both rows the read-data half of each pin
 edge lies nearest the logic band, because the context read feeds the longest
@@ -946,7 +1022,7 @@ Clock tree and skew schedule
 
 ``core_clk`` enters at the middle of the west edge and ``mac_clk`` at the
 middle of the east edge. The farthest ``core_clk`` sinks lie up to about
-300 um (the width plus half the height) from the entry, so clock nets route on
+340 um (the width plus half the height) from the entry, so clock nets route on
 M5 and above, where the tree fits under the insertion cap.
 The targets are:
 
