@@ -866,8 +866,9 @@ Block size
 The block is about twice its planned size. The plan estimated about 50,000
 placed cells (25,000 to 30,000 at synthesis), and the RTL gave 109,157
 synthesized (run flow_r1) and 103,376 placed (run flow_r2), with 14,050 and
-14,728 um2 of standard cells. Both counts are above the ceiling of 100,000
-cells in the limits, which stands at twice the planned estimate.
+14,728 um2 of standard cells. This misses the estimate but no limit, because
+sign-off allows 1.5 times the 100,000 cells that the limits set
+(runs/size.rst).
 
 The estimate counted the logic of each unit but not the state that the units
 keep in flip-flops. Synthesis finds 15,579 to 16,343 flip-flops (runs flow_r2
