@@ -18,6 +18,7 @@ cycle at each depth, before the picker fix that brought the first figure to 1.00
 
 The size is driven by flip-flop storage spread over the units (chunk table and walkers,
 the frame-issue staging and FIFOs, the picker's context registers and the context
-store's write queue), not by the FIFO depth. The synthesized count stays under the
-size check's bar (1.5 times the limits' 100,000, buffers aside); it is recorded here as
-a miss against the plan's estimate, not as a limit.
+store's write queue), not by the FIFO depth. The sign-off size check
+allows 1.5 times the limits' 100,000 cells, buffers and ties aside; it had not been run
+on this netlist when this record was written. The count is recorded here as a miss
+against the plan's estimate.
