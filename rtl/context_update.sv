@@ -238,6 +238,18 @@ module context_update
     end
   end
 
+  // An entry is due once the port's close count has reached its mark. The
+  // count runs at most 32 records behind the mark (the close queue depth), and
+  // a removal that waited for a free entry can find it already past the mark,
+  // so the test is on the sign of the 6-bit difference, not on equality.
+  logic [LEFT_ENTRIES-1:0][5:0] left_behind;
+
+  always_comb begin
+    for (int i = 0; i < LEFT_ENTRIES; i++) begin
+      left_behind[i] = close_count[left_entry_port[i]] - left_entry_mark[i];
+    end
+  end
+
   assign left_ready[0] = left_free_any;
   assign left_ready[1] = left_free_any & !left_valid[0];
 
@@ -253,7 +265,7 @@ module context_update
         end
       end
       for (int i = 0; i < LEFT_ENTRIES; i++) begin
-        if (left_entry_valid[i] && close_count[left_entry_port[i]] == left_entry_mark[i]) begin
+        if (left_entry_valid[i] && !left_behind[i][5]) begin
           left_entry_due[i] <= 1'b1;
         end
       end
