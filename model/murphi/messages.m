@@ -25,6 +25,7 @@ const
   FAULT_PICKER_CLOSES_SUSPENDED : false;
   FAULT_OLD_RRDY_DROPPED_BY_CORE : false;
   FAULT_NO_WAIT_FOR_OLD_FRAMES : false;
+  FAULT_NO_CLOSE_ROOM : false;
 
 type
   xid_t : scalarset(XIDS);
@@ -420,7 +421,7 @@ end;
 ruleset p : port_t do
   rule "picker sends a frame"
     ports[p].state = RUNNING & ports[p].credit > 0 & ports[p].count > 0
-    & ports[p].fifo_count < INITIAL_CREDIT & ports[p].close_count < CLOSE_DEPTH
+    & ports[p].fifo_count < INITIAL_CREDIT & (FAULT_NO_CLOSE_ROOM | ports[p].close_count < CLOSE_DEPTH)
     & !context[ports[p].list[0]].failed
     & (context[ports[p].list[0]].state = IN_VISIT
        | (context[ports[p].list[0]].state = ACTIVE & context[ports[p].list[0]].open < open_limit))
@@ -478,7 +479,7 @@ ruleset p : port_t do
   -- Covers a head whose payload is not staged or which is at its open-sequence limit.
   rule "picker passes"
     ports[p].state = RUNNING & ports[p].credit > 0 & ports[p].count > 0
-    & ports[p].fifo_count < INITIAL_CREDIT & ports[p].close_count < CLOSE_DEPTH
+    & ports[p].fifo_count < INITIAL_CREDIT & (FAULT_NO_CLOSE_ROOM | ports[p].close_count < CLOSE_DEPTH)
     & !context[ports[p].list[0]].failed
   ==>
   begin
@@ -490,7 +491,7 @@ ruleset p : port_t do
   -- their R_RDYs are back.
   rule "picker removes an errored head"
     ports[p].state = RUNNING & ports[p].credit > 0 & ports[p].count > 0
-    & ports[p].fifo_count < INITIAL_CREDIT & ports[p].close_count < CLOSE_DEPTH
+    & ports[p].fifo_count < INITIAL_CREDIT & (FAULT_NO_CLOSE_ROOM | ports[p].close_count < CLOSE_DEPTH)
     & context[ports[p].list[0]].failed & completion_count < COMPLETION_DEPTH
   ==>
   var x : xid_t;

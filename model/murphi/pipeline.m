@@ -5,6 +5,8 @@ const
   BANKS : 2;
   OPEN_MAX : 1;
   DESCRIPTORS : 5;
+  LIMIT_DESCRIPTORS : true;
+  START_LISTS : false;
   QUEUE : 4;
   READY_LIMIT : 1;
   WALKER : true;
@@ -221,6 +223,22 @@ begin
   return x;
 end;
 
+function on_ring(p : port_t; x : xid_t) : boolean;
+var y : xid_t;
+begin
+  if !picker[p].head_valid then
+    return false;
+  end;
+  y := picker[p].head_xid;
+  for i := 1 to XIDS do
+    if y = x then
+      return true;
+    end;
+    y := golden[y].link;
+  end;
+  return false;
+end;
+
 startstate "reset sweep done"
 begin
   slot := 0;
@@ -269,6 +287,50 @@ begin
   undefine intake_xid;
   undefine intake_port;
   descriptors_left := DESCRIPTORS;
+
+  -- Optional start with a list of four on port 0 and one on port 1, each
+  -- exchange with a sequence waiting for its close. Parked updates need picker
+  -- reads on one bank in consecutive cycles, which is too deep to reach from an
+  -- empty store.
+  if START_LISTS then
+    assert XIDS = 5 "the list start needs five xids";
+    for x : xid_t do
+      golden[x].state := ACTIVE;
+      golden[x].open := 1;
+      golden[x].ro := false;
+      closable[x] := 1;
+      if x = 4 then
+        golden[x].port := 1;
+        golden[x].link := 4;
+      else
+        golden[x].port := 0;
+        golden[x].link := (x + 1) % 4;
+      end;
+      sram[x].state := ACTIVE;
+      sram[x].port := golden[x].port;
+    end;
+    sram[2] := golden[2];
+    picker[0].head_valid := true;
+    picker[0].head_xid := 0;
+    picker[0].head := golden[0];
+    picker[0].next_held := true;
+    picker[0].next_ready := true;
+    picker[0].next_xid := 1;
+    picker[0].next := golden[1];
+    picker[0].tail_valid := true;
+    picker[0].tail_xid := 3;
+    picker[0].tail := golden[3];
+    picker[1].head_valid := true;
+    picker[1].head_xid := 4;
+    picker[1].head := golden[4];
+    picker[1].next_held := true;
+    picker[1].next_ready := true;
+    picker[1].next_xid := 4;
+    picker[1].next := golden[4];
+    picker[1].tail_valid := true;
+    picker[1].tail_xid := 4;
+    picker[1].tail := golden[4];
+  end;
 end;
 
 -- requests from outside the pipeline, taken between clock edges
@@ -294,12 +356,14 @@ end;
 
 ruleset x : xid_t; p : port_t do
   rule "front end posts a descriptor"
-    intake = INTAKE_IDLE & golden[x].state = IDLE & descriptors_left > 0 & (BOTH_PORTS | p = 0)
+    intake = INTAKE_IDLE & golden[x].state = IDLE & (!LIMIT_DESCRIPTORS | descriptors_left > 0) & (BOTH_PORTS | p = 0)
     & !(close_valid & close_xid = x) & !(request_valid & request_xid = x)
   ==>
   begin
     intake := INTAKE_READ;
-    descriptors_left := descriptors_left - 1;
+    if LIMIT_DESCRIPTORS then
+      descriptors_left := descriptors_left - 1;
+    end;
     intake_xid := x;
     intake_port := p;
   end;
@@ -905,11 +969,7 @@ invariant "each port's list is a ring of exactly its active exchanges"
       ((golden[x].state = ACTIVE | golden[x].state = IN_VISIT) & golden[x].port = p
        & !(intake = INTAKE_INSERT & intake_xid = x))
       ->
-      (picker[p].head_valid
-       & (x = picker[p].head_xid
-          | golden[picker[p].head_xid].link = x
-          | golden[golden[picker[p].head_xid].link].link = x
-          | golden[golden[golden[picker[p].head_xid].link].link].link = x))
+      on_ring(p, x)
     endforall
     & (picker[p].head_valid ->
         (golden[picker[p].head_xid].state = ACTIVE | golden[picker[p].head_xid].state = IN_VISIT)
