@@ -15,9 +15,10 @@ behind what is seen here are in Symi-TSS specification.
 Ports
 =====
 
-The module ``tss`` has one parameter, ``FIFO_DEPTH`` (8 by default, 6 to 10
-accepted), the depth of each MAC-side FIFO. Input and output delays are given
-in Symi-TSS integration, Port budgets.
+The module ``tss`` has two parameters. ``FIFO_DEPTH`` is the depth of each
+MAC-side FIFO (6 to 10 accepted, 6 as built), and ``SCAN_CHAINS`` is the number
+of scan chains (24). Input and output delays are given in Symi-TSS
+integration, Port budgets.
 
 Clocks and resets
 -----------------
@@ -41,7 +42,7 @@ Clocks and resets
    * - ``axi_rst_n``
      - in
      - 1
-     - reset of the AXI tracker, active low, asynchronous to ``core_clk``
+     - reset of the AXI read port, active low, asynchronous to ``core_clk``
    * - ``mac_clk``
      - in
      - 1
@@ -250,11 +251,11 @@ South edge, scan
      - static, 1 in test
    * - ``scan_in``
      - in
-     - 16
+     - 24
      - chain inputs
    * - ``scan_out``
      - out
-     - 16
+     - 24
      - chain outputs, tied low until the chains are stitched
 
 In ``func``, ``scan_en`` and ``scan_mode`` are 0.
@@ -329,8 +330,8 @@ Completion
      - 0
    * - 44:24
      - bytes
-     - bytes decided for the exchange, the full length for status 0 and 0 for
-       a refusal
+     - bytes decided for the exchange, the full length (up to 1,048,576) for
+       status 0 and 0 for a refusal
    * - 52:45
      - SEQ_ID
      - of the exchange's last sequence, 0 if it had none
@@ -356,9 +357,15 @@ Completion
    * - 4
      - link reset: frames of the exchange were lost to ``mac_rst_n``
 
-A completion with status 0, 3 or 4 is posted only after all frames decided
-for the exchange has returned its R_RDY or been lost to ``mac_rst_n``. Completions of different
-exchanges, refusals included, come in any order.
+SEQ_ID 0 has two meanings, because SEQ_IDs count modulo 256. An exchange that
+sent no frame has SEQ_ID 0 and bytes 0, and one whose last sequence was its
+256th (a 1 MiB exchange in 512 visits of one 2,048-byte frame, for example)
+has SEQ_ID 0 and bytes above 0. A sequence opens only with a frame, so the
+bytes field tells the two apart.
+
+A completion with status 0, 3 or 4 is posted only after every frame decided
+for the exchange has returned its R_RDY or been lost to ``mac_rst_n``.
+Completions of different exchanges, refusals included, come in any order.
 
 
 MAC ports
@@ -422,7 +429,9 @@ exchange:
   returns, and a new sequence starts only while the exchange has fewer than
   ``open_limit`` sequences open.
 * The number of frames sent on a port and not yet returned does not exceed the
-  ``initial_credit`` loaded at the port's last credit reload.
+  ``initial_credit`` loaded at the port's last credit reload. The one
+  exception is a descriptor still offered at a core reset and taken after the
+  reload (see Cut frames).
 
 Cut frames
 ----------
@@ -433,7 +442,15 @@ descriptor still offered stays valid until it is taken, and the frame's beats
 that have not yet left are filler with undefined data, up to the descriptor's
 beat count. The last beat carries ``macN_data_last`` and ``macN_data_abort``
 together, and no other beat carries ``macN_data_abort``. Such a frame counts as
-sent and gets its R_RDY like any other.
+sent and gets its R_RDY like any other, and the block drops that R_RDY, so it
+returns no credit.
+
+After the core reset the port is enabled when every frame that the MAC took
+before or during the reset has returned its R_RDY. A descriptor that is still
+offered does not delay this. When the MAC takes it only after the port has
+been enabled, it is still completed with filler beats and its R_RDY is still
+dropped, but from its acceptance to that R_RDY the port can have one frame
+more than ``initial_credit`` at the link partner.
 
 
 AXI read master
@@ -441,7 +458,8 @@ AXI read master
 
 Each read fetches one chunk of an exchange. ``axi_arid`` is the chunk number,
 and an ID is used for a new read only after the old read's ``axi_rlast`` beat
-has been taken, so each ID has at most one read outstanding. ``axi_araddr`` is
+has been taken or ``axi_rst_n`` has ended the read, so each ID has at most one
+read outstanding. ``axi_araddr`` is
 32-byte aligned, ``axi_arsize`` is 5, ``axi_arburst`` is INCR and
 ``axi_arlen`` is 0 to 15. No burst crosses a 512-byte boundary, and no burst
 reads a beat that holds none of the exchange's bytes. The slave returns
@@ -451,6 +469,14 @@ may interleave.
 ``axi_rresp`` is taken from each beat. A value other than OKAY (0) ends the
 exchange with status 3, after the frames already decided have been sent and
 their sequences have closed.
+
+A chunk whose bytes the exchange no longer needs from that read, because a
+visit ended before them or the exchange stopped with an error, is released
+while its read is still running. The
+beats of that read are discarded, and a response other than OKAY on them is
+ignored, because the exchange may already have completed and its OX_ID may
+have been reused. The bytes are read again when the exchange needs them, and
+a real fault shows then.
 
 
 Register ring
@@ -589,9 +615,9 @@ status 3.
 A write of a value outside a register's rule leaves the register unchanged and
 answers status 3. The quantum of an exchange is its weight times
 ``quantum_unit``. A port is enabled when its MAC side is out of reset and
-flushed, and, after a core reset, when all frames that the MAC took before the
-reset has returned its R_RDY. The credit is reloaded from ``initial_credit``
-when a port becomes enabled.
+flushed, and, after a core reset, when every frame that the MAC took before or
+during the reset has returned its R_RDY (see Cut frames). The credit is
+reloaded from ``initial_credit`` when a port becomes enabled.
 
 ``frames_lo`` and ``frames_hi`` are read by two accesses, so the pair is not
 read atomically. Software reads ``frames_hi``, ``frames_lo`` and
@@ -626,16 +652,23 @@ modes).
      - ``macN_desc_valid``, ``macN_data_valid`` low on both ports;
        ``macN_rrdy`` ignored.
      - The ports are enabled again after the flush, with credit from
-       ``initial_credit``. Exchanges that lost frames complete with status 4.
+       ``initial_credit``. Frames decided before the reset are never sent,
+       including those that had not yet reached the FIFOs. Exchanges that
+       lost frames complete with status 4.
    * - ``ring_rst_n``
      - ``ring_out_frame`` and ``ring_out_data`` are 0; incoming words are
        dropped.
      - A packet whose header arrives after the node leaves reset is served.
        Registers are unchanged.
    * - ``axi_rst_n``
-     - ``axi_arvalid`` and ``axi_rready`` low.
-     - No read is outstanding. Exchanges whose reads were outstanding
-       complete with status 3.
+     - ``axi_arvalid`` and ``axi_rready`` low, so an AR not yet taken is
+       withdrawn. No new AR.
+     - No read is outstanding. Each read that was outstanding at the reset,
+       the withdrawn AR included, ended as a host read error, and its
+       exchange completes with status 3 after its decided frames. The
+       exceptions are a read whose last beat had been taken before the
+       reset, which completed normally, a read for a released chunk (see AXI
+       read master) and a read left over from a core reset.
 
 Each domain leaves reset on the third rising edge of its clock that samples
 its raw reset high, or the fourth when the synchronizer resolves late, and a
@@ -694,8 +727,9 @@ bank, chunk or register, or states that the order is free.
      - served one at a time; no access is lost and none waits without bound;
        only timing is visible at the ports
    * - chunk
-     - R beats for a chunk freed at the end of a visit
-     - written and not used; the chunk is freed after its last beat
+     - R beats for a chunk released while its read runs
+     - discarded, an error response on them ignored; the chunk and its ID
+       are free after the last beat
    * - chunk
      - R beats of a read outstanding at a core reset
      - discarded; the chunk's ID is not reused before the last beat
@@ -715,6 +749,10 @@ bank, chunk or register, or states that the order is free.
      - visits that start after the write's response has returned use the new
        value; frames of a visit running at the write may use either (order
        free)
+   * - ``max_frame``
+     - a ring write that raises it while a visit is suspended
+     - when the visit resumes with less deficit than one new frame, the frame
+       is still sent as the last of its sequence, and the deficit becomes 0
    * - counters
      - a ring read and an increment in the same cycle
      - the value before or after the increment (order free)
