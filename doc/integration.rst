@@ -35,8 +35,9 @@ Views
      - constraints per mode, ``func`` and ``shift``, with the reason for each
        timing exception
 
-Signals inside the block route on M2 to M7, and M8 and M9 carry its grid, so
-the chip routes no signal over the block.
+The die is 197.48 x 295.11 um, fixed from the first synthesis. Signals inside
+the block route on M2 to M7, and M8 and M9 carry its grid, so the chip routes
+no signal over the block.
 
 
 Port budgets
@@ -136,15 +137,22 @@ be released in any order.
   without completion, so the front-end processor must treat each OX_ID that
   had no completion as lost. The registers return to their reset values and
   must be written again. ``cmd_ready`` rises after the 256-cycle context
-  sweep.
+  sweep. A frame descriptor that the MAC has not taken at the reset stays
+  offered. If the MAC takes it only after the old frames have all returned
+  their R_RDYs, the link partner can receive one frame more than
+  ``initial_credit`` (Symi-TSS interface, Cut frames).
 * ``mac_rst_n`` resets the MAC side of both ports and may be asserted alone.
   Exchanges that lost frames complete with status 4, and both ports restart
   with their initial credit.
 * ``ring_rst_n`` resets only the ring node and may be asserted alone.
-* ``axi_rst_n`` is tied to the ARESETn of the fabric port. It must not be
-  asserted while the fabric still owes read data without the fabric being
-  reset as well, because the block forgets the reads it is owed. Reads that were
-  outstanding end as host read errors (status 3).
+* ``axi_rst_n`` is tied to the ARESETn of the fabric port. It may be asserted
+  without the other resets, but only together with the fabric port's own
+  reset. The block forgets the reads it is owed, so beats that the fabric
+  still returned after the reset would find no read. Every read outstanding
+  at the reset, and an AR not yet taken, ends as a host read error, and its
+  exchange completes with status 3 after its decided frames. Only reads whose
+  bytes the block no longer needed, and reads left over from a core reset,
+  end without error.
 
 ``mac_rst_n`` serves both MAC ports of a copy together, so a link reset of one
 port also restarts the other. The four copies have independent resets.
@@ -184,9 +192,7 @@ The following figures rest on abstract or typical-only models and are
 estimates:
 
 * SRAM timing. The kit gives a typical view only, so the SRAM's cell delays get
-  a 10% derate both ways at all corners, and all SRAM-dependent timing
+  a 10% derate both ways at all corners, and every SRAM-dependent timing
   figure is an estimate.
 * IR drop and power, which use 5 mW per SRAM at 800 MHz in place of a
   characterized power model.
-* The standard-cell area and the cell count until the first synthesis, and the
-  outline, which is fixed from that synthesis.
