@@ -26,8 +26,8 @@ Every fix below is part of Symi-TSS specification and Symi-TSS interface.
      - A read of an exchange that another register holds takes the register
        copy, and an exchange held twice gets every update in both copies.
      - ``test=lists`` (lists of one, two and three exchanges, each frame
-       checked against the reference model); Murphi pipeline model at list
-       lengths 1 to 3.
+       checked against the frame rules and its payload against host memory);
+       Murphi pipeline model at list lengths 1 to 3.
    * - R2
      - serious
      - Open limit 1. The read of C is issued at t, an R_RDY closes C's
@@ -74,7 +74,8 @@ Every fix below is part of Symi-TSS specification and Symi-TSS interface.
        burst reads a beat past the one that holds the exchange's last byte, and
        an error response ends the exchange with status 3.
      - ``test=addresses`` (page offsets 0xF00, 0xFC0 and 0xFFC0 with lengths
-       1, 4,097 and 1,048,576, misaligned addresses refused), with the AXI
+       1 and 4,097, a 1,048,576-byte exchange at 0xFFC0, misaligned addresses
+       refused), with the AXI
        slave model asserting no 4 KB crossing and no read past the last beat;
        ``test=axi_errors`` (SLVERR and DECERR).
    * - R6
@@ -154,7 +155,8 @@ Every fix below is part of Symi-TSS specification and Symi-TSS interface.
      - No change: the ceiling is twice the estimate because synthesis
        settings alone move the count by half. Size is held by the outline
        goal from RTL freeze and the cell count recorded at each synthesis.
-     - Size check at the first synthesis; cell count in runs/.
+     - Size check at the first synthesis; cell count in runs/ (109,157 in
+       run flow_r1).
    * - S1
      - serious
      - Visits that end in the middle of a chunk leave part-used chunks
@@ -163,8 +165,12 @@ Every fix below is part of Symi-TSS specification and Symi-TSS interface.
      - A visit end frees the exchange's chunks that start at or beyond the
        new RO and cuts the chunk holding it to end there; the next fetch
        starts at RO.
-     - ``test=chunks`` (32 exchanges on port 0 that start 64 bytes into a
-       block, with visits that leave part-used chunks).
+     - ``test=chunks`` (32 exchanges of 2,560 bytes on port 0 that start 64
+       bytes into a block, with one 2,048-byte frame a visit, so every frame
+       crosses chunk ends and each first visit ends 64 bytes into a chunk); the
+       reference model's case with 48-byte frames and ``seq_frame_limit`` 8.
+       Frames of 16 bytes from a 64-byte offset never cross a chunk end and
+       do not show the fault.
    * - S2
      - serious
      - Reads outstanding at a core reset return into chunks that new
@@ -174,7 +180,8 @@ Every fix below is part of Symi-TSS specification and Symi-TSS interface.
        ``axi_rst_n`` domain. Stale beats are discarded, and an ID is not
        reused until its read has drained.
      - ``test=axi_errors`` (a slow slave still owes reads at a core reset,
-       and new exchanges follow); ``test=reset_min``.
+       and new exchanges follow); ``test=reset_each`` (``axi_rst_n`` with
+       reads outstanding, which end with status 3); ``test=reset_min``.
    * - S3
      - serious
      - A core reset forgets the credit already used, the port restarts with
@@ -224,4 +231,8 @@ The reviewers also recomputed the decide path at SS, the credit-to-descriptor
 bound, the load on the context and payload banks, the pin counts of the west
 and east edges, the FIFO round trip at the smallest ``FIFO_DEPTH``, the
 insertion delay and the cell estimate, and found each within its budget.
-Symi-TSS specification, Sizes and margins, gives the figures.
+Symi-TSS specification, Sizes and margins, gives the figures. The cell estimate
+did not hold. The first synthesis gave 109,157 cells, about twice the estimate
+(run flow_r1), and the outline was derived from it, as the fixes of R11 and R13
+provide. Symi-TSS specification, Sizes and margins, Block size, gives the
+cause.
