@@ -10,11 +10,12 @@ the next frame on which port. Frame descriptors and payload leave for the two
 MACs through dual-clock FIFOs, and the R_RDY primitives that the link partner
 returns give back BB_Credit and close sequences.
 
-Because the chip carries four copies, the block is built as one hard macro
-(top module ``tss``) with an abstract and timing views. It holds 12 SRAMs of
-256 x 128 bits and about 100,000 placed cells, twice the 50,000 first estimated
-(see Sizes and margins), and it is placed and routed flat. Ports, formats and registers are given in Symi-TSS interface. This
-document gives the rules behind them and derives the main sizes and margins.
+Because the chip carries four copies, the block is built as one hard macro (top
+module ``tss``) with an abstract and timing views. It holds 12 SRAMs of 256 x
+128 bits and about 100,000 placed cells, twice the 50,000 first estimated (see
+Sizes and margins), and it is placed and routed flat. Ports, formats and
+registers are given in Symi-TSS interface. This document gives the rules behind
+them and derives the main sizes and margins.
 
 
 Units and data flow
@@ -506,10 +507,10 @@ Errors and resets
 -----------------
 
 An R beat with ``axi_rresp`` other than OKAY on a valid chunk marks the chunk
-with error and reports a host read error for its exchange. The exchange decides no more frames, and the frames already decided
-drain normally, because their payload lies in earlier chunks that were filled
-without error. The exchange completes with status 3 after its last sequence
-closes.
+with error and reports a host read error for its exchange. The exchange decides
+no more frames, and the frames already decided drain normally, because their
+payload lies in earlier chunks that were filled without error. The exchange
+completes with status 3 after its last sequence closes.
 
 When the walker finds the error bit set in one of the picker's registers, it
 sends an error release from the exchange's final RO. That is the register's RO,
@@ -788,19 +789,19 @@ FIFO round trip
 ---------------
 
 A payload FIFO entry freed by the MAC side is seen by the core after the read
-pointer's synchronizer (at most 3 ``core_clk`` cycles), written one cycle later,
-and seen by the MAC side after the write pointer's synchronizer (at most 3
-``mac_clk`` cycles). That is at most 4 x 1.25 + 3 x 2.222 = 11.7 ns, or 5.2
+pointer's synchronizer (at most 3 ``core_clk`` cycles), written one cycle
+later, and seen by the MAC side after the write pointer's synchronizer (at most
+3 ``mac_clk`` cycles). That is at most 4 x 1.25 + 3 x 2.222 = 11.7 ns, or 5.2
 ``mac_clk`` cycles, and about 4.5 cycles on average. A ``FIFO_DEPTH`` of 6
 therefore keeps the MAC fed at one beat per cycle, with 0.8 entries to spare,
 and 8 leaves 2.8, as long as the core has the next beat ready, which is why
-frame issue reads payload ahead. The descriptor FIFO is written in at most one core cycle
-of two (400 MHz), which needs 0.4 x 11.7 = 4.7 entries. Neither throughput
-figure depends on ``FIFO_DEPTH`` within 6 to 10, and the testbench gives the
-same two figures at 6, 8 and 10. Each two entries add 2 x (64 + 129) = 386
-flip-flops per port, 772 in all, about 5% of the block's flip-flops. The block
-is built with a depth of 6, the smallest accepted, because the first synthesis
-came out at twice the planned size (see Block size).
+frame issue reads payload ahead. The descriptor FIFO is written in at most one
+core cycle of two (400 MHz), which needs 0.4 x 11.7 = 4.7 entries. Neither
+throughput figure depends on ``FIFO_DEPTH`` within 6 to 10, and the testbench
+gives the same two figures at 6, 8 and 10. Each two entries add 2 x (64 + 129)
+= 386 flip-flops per port, 772 in all, about 5% of the block's flip-flops. The
+block is built with a depth of 6, the smallest accepted, because the first
+synthesis came out at twice the planned size (see Block size).
 
 Deficit width
 -------------
@@ -975,13 +976,13 @@ pairs stand back to back, 2.16 um apart (two row halos), and the outer macros
 touch the west and east core edges, so the three channels share what the row
 leaves: (width - 6 x 16.72 - 2 x 2.16) / 3, which is 30.23 um.
 
-A channel must take the pin escape of its pair. The pair brings 534 signal
-pins on M4 into the channel, and each net leaves it vertically on M3, M5 or
-M7, which together offer 27.8 + 20.8 + 15.6 = 64.2 tracks per micrometre. With
-75% of them left by the global router and 5% taken by the M5 grid, about 45
-tracks per micrometre remain, so 534 nets need 12 um, and a 1 um row halo on
-each side for hold buffers at the SRAM inputs makes 14 um. The outline of run
-flow_r1 leaves 16.2 um over that in each channel. Nets can also run over the macros on
+A channel must take the pin escape of its pair. The pair brings 534 signal pins
+on M4 into the channel, and each net leaves it vertically on M3, M5 or M7,
+which together offer 27.8 + 20.8 + 15.6 = 64.2 tracks per micrometre. With 75%
+of them left by the global router and 5% taken by the M5 grid, about 45 tracks
+per micrometre remain, so 534 nets need 12 um, and a 1 um row halo on each side
+for hold buffers at the SRAM inputs makes 14 um. The outline of run flow_r1
+leaves 16.2 um over that in each channel. Nets can also run over the macros on
 M5 to M7, since the macros block only M1 to M4. The channels hold only the
 buffers that repair puts there, and the gaps between back-to-back macros take
 no cells. Had the synthesized area left the channels below 14 um, the macro
