@@ -23,6 +23,7 @@ module credit_return
   input  logic             mac_rrdy,
   input  logic             desc_accept,
   input  logic             desc_accept_old,
+  input  logic             desc_old_waiting,
 
   // decisions
   input  logic             dec_valid,
@@ -85,6 +86,8 @@ module credit_return
     end
   end
 
+  // A descriptor offered before a core reset becomes an old frame once the MAC takes it,
+  // so the port also waits until no such descriptor is offered.
   always_ff @(posedge mac_clk) begin
     if (!mac_rst_n) begin
       in_flight <= '0;
@@ -93,7 +96,7 @@ module credit_return
     end else begin
       in_flight <= in_flight_next;
       old_frames <= old_frames_next;
-      old_clear <= (old_frames_next == '0) && !mac_flush;
+      old_clear <= (old_frames_next == '0) && !mac_flush && !desc_old_waiting;
     end
   end
 

@@ -48,6 +48,7 @@ module frame_issue
   output logic                                mac_flush,
   output logic                                desc_accept,
   output logic                                desc_accept_old,
+  output logic                                desc_old_waiting,
 
   // MAC port
   output logic                                mac_desc_valid,
@@ -478,6 +479,7 @@ module frame_issue
     .beat_fifo_data  (beat_rd_data),
     .desc_accept     (desc_accept),
     .desc_accept_old (desc_accept_old),
+    .desc_old_waiting (desc_old_waiting),
     .mac_desc_valid  (mac_desc_valid),
     .mac_desc_ready  (mac_desc_ready),
     .mac_desc_data   (mac_desc_data),

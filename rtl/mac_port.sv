@@ -27,6 +27,7 @@ module mac_port
   // accepted descriptors, for the R_RDY counters
   output logic          desc_accept,
   output logic          desc_accept_old,
+  output logic          desc_old_waiting,
 
   // MAC port
   output logic          mac_desc_valid,
@@ -61,6 +62,7 @@ module mac_port
 
   assign desc_accept = desc_valid_q && mac_desc_ready;
   assign desc_accept_old = desc_accept && desc_old_q;
+  assign desc_old_waiting = desc_valid_q && desc_old_q;
   assign desc_fifo_ready = (!desc_valid_q || mac_desc_ready) && (frames_open <= COUNT_W'(FRAMES - 2));
   assign desc_load = desc_fifo_valid && desc_fifo_ready;
 

@@ -497,6 +497,7 @@ module tss #(
     logic mac_flush;
     logic desc_accept;
     logic desc_accept_old;
+    logic desc_old_waiting;
     logic close_room;
 
     frame_issue #(
@@ -530,6 +531,7 @@ module tss #(
       .mac_flush        (mac_flush),
       .desc_accept      (desc_accept),
       .desc_accept_old  (desc_accept_old),
+      .desc_old_waiting (desc_old_waiting),
       .mac_desc_valid   (mac_desc_valid[p]),
       .mac_desc_ready   (mac_desc_ready[p]),
       .mac_desc_data    (mac_desc_data[p]),
@@ -552,6 +554,7 @@ module tss #(
       .mac_rrdy        (mac_rrdy[p]),
       .desc_accept     (desc_accept),
       .desc_accept_old (desc_accept_old),
+      .desc_old_waiting (desc_old_waiting),
       .dec_valid       (dec_valid[p]),
       .dec_xid         (dec_frame[p].xid),
       .dec_last        (dec_frame[p].desc.last),
