@@ -429,9 +429,7 @@ exchange:
   returns, and a new sequence starts only while the exchange has fewer than
   ``open_limit`` sequences open.
 * The number of frames sent on a port and not yet returned does not exceed the
-  ``initial_credit`` loaded at the port's last credit reload. The one
-  exception is a descriptor still offered at a core reset and taken after the
-  reload (see Cut frames).
+  ``initial_credit`` loaded at the port's last credit reload.
 
 Cut frames
 ----------
@@ -446,11 +444,8 @@ sent and gets its R_RDY like any other, and the block drops that R_RDY, so it
 returns no credit.
 
 After the core reset the port is enabled when every frame that the MAC took
-before or during the reset has returned its R_RDY. A descriptor that is still
-offered does not delay this. When the MAC takes it only after the port has
-been enabled, it is still completed with filler beats and its R_RDY is still
-dropped, but from its acceptance to that R_RDY the port can have one frame
-more than ``initial_credit`` at the link partner.
+before or during the reset has returned its R_RDY, and no descriptor from
+before the reset is still offered.
 
 
 AXI read master

@@ -643,11 +643,8 @@ Each reset alone
        MAC takes it. R_RDYs of old frames are discarded on the MAC side,
        before they enter the count that crosses into the core, and the port
        makes no decision until no old frame is left, after which its credit
-       is loaded from ``initial_credit``. The reload does not wait for a
-       descriptor that is still offered. If the MAC takes it only after the
-       last old R_RDY, the port can be enabled first, and until that frame's
-       R_RDY returns the link partner can hold one frame more than
-       ``initial_credit``. The AXI tracker is kept, and reads outstanding at
+       is loaded from ``initial_credit``. The reload also waits while a
+       descriptor from before the reset is still offered. The AXI tracker is kept, and reads outstanding at
        the reset drain with their beats discarded. After the reset the
        context sweep runs, with ``cmd_ready`` low.
    * - ``mac_rst_n``
