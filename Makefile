@@ -13,3 +13,20 @@ help:
 # what CI runs on every landing
 ci:
 	bash scripts/ci.sh
+
+# Every result from a clean checkout: placement, clock tree, routing, GDS and the
+# hand-off views, then the sign-off run and the project's own checks. Either
+# failing fails the target; both always run.
+RELEASE_VARIANT ?= release
+
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory place FLOW_VARIANT=base THREADS=$(THREADS)
+	$(MAKE) --no-print-directory views BACKEND_FROM=base BACKEND_VARIANT=$(RELEASE_VARIANT)
+	@status=0; \
+	signoff run signoff/tss.toml -D variant=$(RELEASE_VARIANT) -D synth_variant=base -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory own-checks OWN_VARIANT=$(RELEASE_VARIANT) \
+		OWN_SYNTH_NETLIST=build/flow/results/asap7/tss/base/1_2_yosys.v \
+		OWN_FLOORPLAN_DB=build/flow/results/asap7/tss/base/2_floorplan.odb \
+		OWN_SCAN_REPORT=build/flow/reports/asap7/tss/base/scan_chains.rpt || status=1; \
+	exit $$status
