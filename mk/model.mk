@@ -17,6 +17,7 @@ MODEL_RUNS := \
 	pipeline_progress:pipeline:0:XIDS=3,WALKER=false,FRAME_BIT=false,LIMIT_DESCRIPTORS=false \
 	pipeline_reads:pipeline:0:XIDS=4,WALKER=false,BOTH_PORTS=false,FRAME_BIT=false,CHECK_PROGRESS=false,DESCRIPTORS=4 \
 	pipeline_parking:pipeline:28:XIDS=5,QUEUE=5,WALKER=false,FRAME_BIT=false,CHECK_PROGRESS=false,DESCRIPTORS=0,START_LISTS=true \
+	pipeline_frames:pipeline:0:XIDS=3,WALKER=false,CHECK_PROGRESS=false,DESCRIPTORS=3 \
 	pipeline_walker:pipeline:0:XIDS=3,FRAME_BIT=false,CHECK_PROGRESS=false,DESCRIPTORS=3
 
 # Each fault restores one rejected rule, so its run must stop with the named
@@ -33,7 +34,7 @@ MODEL_FAULTS := \
 	fault_no_write_op:pipeline:0:$(PIPELINE_SMALL),FAULT_NO_WRITE_OP=true:newest+value \
 	fault_pending_not_held:pipeline:0:$(PIPELINE_SMALL),FAULT_HELD_IGNORES_PENDING=true:undefined+value \
 	fault_no_park:pipeline:28:$(PIPELINE_LISTS),FAULT_NO_PARK=true:newest+value \
-	fault_short_queue:pipeline:0:XIDS=5,QUEUE=4,WALKER=false,FRAME_BIT=false,CHECK_PROGRESS=false,DESCRIPTORS=5:write+queue+overflow
+	fault_short_queue:pipeline:28:XIDS=5,QUEUE=4,WALKER=false,FRAME_BIT=false,CHECK_PROGRESS=false,DESCRIPTORS=0,START_LISTS=true:write+queue+overflow
 
 model_word = $(word $(2),$(subst :, ,$(1)))
 comma := ,
