@@ -17,9 +17,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(TSS_CLO
 export TSS_SKEW_SCHEDULE = $(TSS_ROOT)/flow/skew_schedule.tsv
 
 # Global route
-# Signal and clock nets on M2 to M7 (MIN_ROUTING_LAYER and MAX_ROUTING_LAYER above); M8 and M9
-# carry only the grid.
-export MIN_CLK_ROUTING_LAYER = M2
+# Signal nets on M2 to M7 (MIN_ROUTING_LAYER and MAX_ROUTING_LAYER above); M8 and M9 carry only
+# the grid. Clock nets stay on M4 and above, as the tree was sized for M5 wires.
+export MIN_CLK_ROUTING_LAYER = M4
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 
 # Detailed route and antennas

@@ -23,7 +23,9 @@ backend-start:
 
 cts:
 	test -s $(BACKEND_RESULTS)/3_place.odb || $(MAKE) --no-print-directory -f mk/backend.mk backend-start
-	$(BACKEND_ORFS) do-cts
+	$(BACKEND_ORFS) do-4_1_cts
+	$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/cts_repair.tcl RUN_LOG_NAME_STEM=4_2_cts_repair \
+		TSS_TREE_DB=4_1_cts.odb
 
 route:
 	test -s $(BACKEND_RESULTS)/4_cts.odb || $(MAKE) --no-print-directory -f mk/backend.mk cts

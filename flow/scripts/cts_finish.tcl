@@ -1,4 +1,4 @@
-# SRAM clock pins onto the register tree, constraints over the built tree, repair at both corners
+# SRAM clock pins onto the register tree
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -43,7 +43,9 @@ foreach inst [$block getInsts] {
 }
 
 # Each SRAM clock pin joins the nearest leaf net of its own clock's tree, so that it is clocked
-# with the registers that launch its address and data and capture its read data.
+# with the registers that launch its address and data. The pin lies up to 100 um from the band
+# where the leaf buffers stand, and that wire makes it the tree's latest sink. Hanging it one
+# level higher gave a longer wire with a 400 ps slew and came later still.
 foreach entry $::tss_sram_clocks {
     lassign $entry name root
     set inst [$block findInst $name]
@@ -68,29 +70,3 @@ foreach entry $::tss_sram_clocks {
     utl::info FLW 943 [format "%s clk on %s, %.1f um from its leaf buffer" $name [$best getName] \
         [expr {$best_distance / double($dbu)}]]
 }
-
-# constraints over the built tree
-# Port delays now count from the mean clock arrival at the registers.
-set ::clock_tree_built 1
-read_sdc $::env(TSS_FLOW_SDC)
-estimate_parasitics -placement
-
-foreach corner {slow fast} {
-    puts "tss: before repair, $corner"
-    report_worst_slack -max -corner $corner -digits 1
-    report_worst_slack -min -corner $corner -digits 1
-}
-
-# repair at both corners
-repair_timing_helper
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-
-foreach corner {slow fast} {
-    puts "tss: after repair, $corner"
-    report_worst_slack -max -corner $corner -digits 1
-    report_tns -digits 1
-    report_worst_slack -min -corner $corner -digits 1
-}
-report_clock_skew -digits 1

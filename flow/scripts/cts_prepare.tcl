@@ -1,7 +1,7 @@
 # Clock wires and SRAM clock pins ahead of the tree
 
 # Clock nets are routed on M5, whose resistance is well below the platform's clock-wire figure.
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -resistance 1.93005E-02 -capacitance 1.71593E-01
 
 # The tree builder gives macro sinks a tree of their own, which clocks them far ahead of the
 # registers. We take the SRAM clock pins off their nets here and hang them on the register tree

@@ -1,0 +1,35 @@
+# Repair over the built tree at both corners, in a session of its own
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(TSS_TREE_DB) 3_place.sdc
+set_wire_rc -clock -resistance 1.93005E-02 -capacitance 1.71593E-01
+
+# constraints over the built tree
+# Port delays now count from the mean clock arrival at the registers.
+set ::clock_tree_built 1
+read_sdc $::env(TSS_FLOW_SDC)
+estimate_parasitics -placement
+
+# Worst setup and hold slack at each corner, for the log
+proc report_corners {when} {
+    foreach corner {slow fast} {
+        # A path end lives only until the next search, so each slack is read at once.
+        set setup [get_property [lindex [find_timing_paths -corner $corner -sort_by_slack -group_path_count 1] 0] slack]
+        set hold [get_property [lindex [find_timing_paths -corner $corner -path_delay min -sort_by_slack -group_path_count 1] 0] slack]
+        utl::info FLW 944 [format "%s, %s corner: setup %.1f ps, hold %.1f ps" $when $corner $setup $hold]
+    }
+}
+report_corners "before repair"
+
+# repair at both corners
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing_helper
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_corners "after repair"
+report_tns -digits 1
+
+orfs_write_db $::env(RESULTS_DIR)/4_cts.odb
+orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc
