@@ -47,8 +47,9 @@ views:
 	test -s $(BACKEND_RESULTS)/6_final.odb || $(MAKE) --no-print-directory -f mk/backend.mk final
 	mkdir -p $(BACKEND_VIEWS)
 	cp $(BACKEND_RESULTS)/6_final.gds $(BACKEND_VIEWS)/tss.gds
+	cp flow/constraints/tss_func.sdc flow/constraints/tss_shift.sdc $(BACKEND_VIEWS)/
 	for corner in slow fast; do \
-		TSS_VIEW_CORNER=$$corner TSS_VIEWS=$(BACKEND_VIEWS) TSS_FINAL_DB=$(BACKEND_RESULTS)/6_final.odb \
+		TSS_CONSTRAINTS=flow/constraints TSS_VIEW_CORNER=$$corner TSS_VIEWS=$(BACKEND_VIEWS) TSS_FINAL_DB=$(BACKEND_RESULTS)/6_final.odb \
 			openroad -exit -no_splash -threads $(BACKEND_THREADS) flow/scripts/final_views.tcl \
 			> $(BACKEND_LOGS)/views_$$corner.log 2>&1 || exit 1; \
 	done
