@@ -168,6 +168,7 @@ module credit_return
   logic [5:0]     count_next;
   logic [5:0]     lost;
   logic [5:0]     pending;
+  logic [5:0]     pending_next;
   logic [6:0]     pending_sum;
   logic           lost_mode;
   logic           head_last;
@@ -197,14 +198,17 @@ module credit_return
 
   // Every retired entry gives a close record, also one that closes no sequence, because
   // context_update counts the records to release an exchange that left with error.
+  // Entries whose R_RDY already returned sit at the head and still close normally after a
+  // mac reset; only the entries behind them are lost.
   assign close_valid = (count != '0) && (lost_mode || (pending != '0));
   assign close_xid = rows[head][XID_W-1:0];
   assign close_last = head_last;
-  assign close_error = lost_mode;
-  assign pop_credit = !lost_mode && (pending != '0) && (count != '0) && close_ready;
-  assign pop = pop_credit || (lost_mode && (count != '0) && close_ready);
+  assign close_error = lost_mode && (pending == '0);
+  assign pop_credit = (pending != '0) && (count != '0) && close_ready;
+  assign pop = pop_credit || (lost_mode && (pending == '0) && (count != '0) && close_ready);
   assign count_next = count + 6'(dec_valid) - 6'(pop);
   assign pending_sum = 7'(pending) + 7'(rrdy_inc) - 7'(pop_credit);
+  assign pending_next = (pending_sum > 7'(count_next)) ? count_next : 6'(pending_sum);
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -222,21 +226,15 @@ module credit_return
       end
       count <= count_next;
 
-      // every frame queued while the MAC side is in reset is lost
+      // every frame queued without its R_RDY while the MAC side is in reset is lost
       if (mac_in_reset) begin
-        lost <= count_next;
-      end else if (lost_mode && pop) begin
+        lost <= count_next - pending_next;
+      end else if (lost_mode && pop && !pop_credit) begin
         lost <= lost - 1'b1;
       end
 
       // a credit with no frame queued for it is dropped
-      if (lost_mode) begin
-        pending <= '0;
-      end else if (pending_sum > 7'(count_next)) begin
-        pending <= count_next;
-      end else begin
-        pending <= 6'(pending_sum);
-      end
+      pending <= pending_next;
     end
   end
 
