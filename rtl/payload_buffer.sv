@@ -56,14 +56,24 @@ module payload_buffer (
   logic [SKID-1:0][1:0]    candidate_half_done;
   logic [SKID-1:0][255:0]  candidate_data;
 
+  // Each candidate's entry is computed once, in its own process: Verilator 5.046 with
+  // --coverage-line miscompiles the function call when it sits inside every select.
+  logic [SKID-1:0][1:0] candidate_entry;
+
+  always_comb begin
+    for (int c = 0; c < SKID; c++) begin
+      candidate_entry[c] = skid_index(head_q, 2'(c));
+    end
+  end
+
   always_comb begin
     for (int c = 0; c < SKID; c++) begin
       candidate_valid[c] = 2'(c) < occupancy_q;
-      candidate_chunk[c] = entry_chunk_q[skid_index(head_q, 2'(c))];
-      candidate_slot[c] = entry_slot_q[skid_index(head_q, 2'(c))];
-      candidate_last[c] = entry_last_q[skid_index(head_q, 2'(c))];
-      candidate_half_done[c] = entry_half_done_q[skid_index(head_q, 2'(c))];
-      candidate_data[c] = entry_data_q[skid_index(head_q, 2'(c))];
+      candidate_chunk[c] = entry_chunk_q[candidate_entry[c]];
+      candidate_slot[c] = entry_slot_q[candidate_entry[c]];
+      candidate_last[c] = entry_last_q[candidate_entry[c]];
+      candidate_half_done[c] = entry_half_done_q[candidate_entry[c]];
+      candidate_data[c] = entry_data_q[candidate_entry[c]];
     end
   end
 
