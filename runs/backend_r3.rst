@@ -1,0 +1,63 @@
+backend_r3: first clock tree and routing of the full RTL
+=========================================================
+
+This run took the placed database of flow_r2 (RTL of about 19:05, 24 scan chains, placed
+WNS +17 ps at SS, hold +3 ps at FF) through the clock tree, routing and the final layout as
+variant r3, with ``flow/backend.mk`` as the design configuration. The RTL is still being
+changed, so this is a first pass to find the back end's problems, not a sign-off candidate.
+The flow_r2 synthesized netlist was overwritten by a later synthesis before this run began,
+so the netlist written from the placed database (``3_place.v``) stands in for it.
+
+Clock tree
+----------
+
+``cts_prepare.tcl`` sets the clock wires to M5's resistance and capacitance and takes the
+twelve SRAM clock pins off ``core_clk``. The tree is built from BUFx12f cells, and
+``cts_finish.tcl`` hangs each SRAM clock pin on the nearest leaf net of the register tree.
+``cts_repair.tcl`` then reads ``tss.sdc`` again over the built tree and repairs setup and
+hold at both corners in a session of its own. Figures below are on placement parasitics with
+M5 clock wires, functional mode:
+
+==============================  ===================  ===================
+figure                          SS                   FF
+==============================  ===================  ===================
+core_clk setup WNS              +1.9 ps              +285.2 ps
+mac_clk / ring_clk setup WNS    +465.1 / +525.7 ps   +771.0 / +721.7 ps
+hold WNS                        -34.7 ps             -72.9 ps
+hold TNS                        -1.08 ns (122)       -12.18 ns (627)
+core_clk arrivals               299 to 442 ps        177 to 289 ps
+SRAM clock pins                 413 to 442 ps        271 to 289 ps
+mac_clk arrivals                118 to 128 ps        65 to 75 ps
+==============================  ===================  ===================
+
+Every remaining hold miss ends on an SRAM write-data pin (``u_payload.g_bank[*]`` and
+``u_ctx_store.bank[*]`` ``wd_in``). The SRAM clock pins lie up to 100 um from the leaf
+buffers in the band, so they are the tree's latest sinks, 85 to 114 ps after the register
+mean at SS, and the fakeram's 50 ps hold then needs more delay than repair could place on
+those pins::
+
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 15317 hold buffers.
+    [INFO FLW-0944] after repair, fast corner: setup 305.6 ps, hold -72.9 ps
+
+A second tree that hung the SRAM pins one level higher was worse (a 400 ps slew on the
+longer wire, hold -113.6 ps at FF, 16,177 hold buffers), so the first was kept. Before the
+repair, 13,515 endpoints missed hold, most of them scan inputs between neighbours in a
+chain, and the worst (-138 ps) were ring-to-core register handshake paths, which the SDC
+times as synchronous.
+
+Two faults cost time. Timing in the tree builder's session crashed OpenROAD (signal 11)
+in ``sta::Properties::getProperty(PathEnd*)``: a path end from ``find_timing_paths`` is
+freed by the next search, so each slack must be read at once. The repair now runs in its
+own session from ``4_1_cts.odb``.
+
+Global route
+------------
+
+Global routing on M2 to M7 (clock nets on M4 to M7) had no overflow, with 26.3% of the
+resources used and 1,239,042 um of wire. Setup on global-route parasitics started at
+-30.3 ps on 106 endpoints (``u_cpl_queue.entry_data[*]``, clock-gate enables in the chunk
+table) and repair ended at +3.3 ps. The first attempt also repaired hold there, but it ran
+at 15 iterations a minute with its worst slack fixed at -48.7 ps on an SRAM write-data pin,
+so it was stopped after 15 minutes and global routing was run again with setup repair only.
+ASAP7 has no antenna rules, and ``check_antennas`` reported nothing.
