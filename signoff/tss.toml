@@ -4,9 +4,11 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/asap7/tss/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/tss/base/6_final.odb"
-gds = "build/flow/results/asap7/tss/base/6_final.gds"
+# The synthesized netlist of this layout's RTL was overwritten by a later synthesis, so the
+# netlist written from its placed database stands in for it.
+synth = "build/flow/results/asap7/tss/r3/3_place.v"
+odb = "build/flow/results/asap7/tss/r3/6_final.odb"
+gds = "build/flow/results/asap7/tss/r3/6_final.gds"
 
 [[mode]]
 name = "func"
