@@ -211,9 +211,10 @@ Every fix below is part of Symi-TSS specification and Symi-TSS interface.
      - A pass suspends the visit with its deficit and sequence. The quantum
        is added and a sequence opened only when a new visit sends its first
        frame.
-     - ``test=chunks`` (port 1 visits that pass in mid-visit with chunks
-       scarce, sequence rules and deficit range checked); Murphi message
-       model.
+     - ``test=chunks`` (port 1 visits with chunks scarce, sequence rules and
+       deficit range checked); Murphi message model. The run prints how many
+       visits resumed, and in the runs made so far no resumed visit was seen
+       at the ports, so the bench does not yet show this case.
    * - S6
      - serious
      - Exchanges that share a context bank need two accesses in one cycle,
