@@ -24,7 +24,7 @@ signoff:
 	$(MAKE) --no-print-directory place FLOW_VARIANT=base THREADS=$(THREADS)
 	$(MAKE) --no-print-directory views BACKEND_FROM=base BACKEND_VARIANT=$(RELEASE_VARIANT)
 	@status=0; \
-	signoff run signoff/tss.toml -D variant=$(RELEASE_VARIANT) -D synth_variant=base -j $(THREADS) || status=1; \
+	signoff run signoff/tss.toml -D layout=$(RELEASE_VARIANT) -D synth=build/flow/results/asap7/tss/base/1_2_yosys.v -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory own-checks OWN_VARIANT=$(RELEASE_VARIANT) \
 		OWN_SYNTH_NETLIST=build/flow/results/asap7/tss/base/1_2_yosys.v \
 		OWN_FLOORPLAN_DB=build/flow/results/asap7/tss/base/2_floorplan.odb \

@@ -61,3 +61,19 @@ table) and repair ended at +3.3 ps. The first attempt also repaired hold there, 
 at 15 iterations a minute with its worst slack fixed at -48.7 ps on an SRAM write-data pin,
 so it was stopped after 15 minutes and global routing was run again with setup repair only.
 ASAP7 has no antenna rules, and ``check_antennas`` reported nothing.
+
+Detailed route (stopped)
+------------------------
+
+Detailed routing started from the global route at 21:46 on 8 threads and was still
+running when the working session ended, so no routed database, GDS or sign-off run
+exists for this variant. The router's violation counts after each pass were::
+
+    0th pass  37,909
+    1st pass  11,864
+    2nd pass  10,956
+    3rd pass   5,277
+
+It was in its 4th optimization pass, about 9 minutes a pass, at 20 GB. Nothing
+after detailed routing (fill, final report, GDS, views, the full ``signoff run``, the
+own checks on the final layout) was run.

@@ -3,12 +3,17 @@ include = "signoff/tss.limits.toml"
 design = "design.json"
 patience = 4
 
-[files]
-# The synthesized netlist of this layout's RTL was overwritten by a later synthesis, so the
-# netlist written from its placed database stands in for it.
+[vars]
+# layout variant and its synthesized netlist; make signoff sets both for a clean build
+layout = "r3"
 synth = "build/flow/results/asap7/tss/r3/3_place.v"
-odb = "build/flow/results/asap7/tss/r3/6_final.odb"
-gds = "build/flow/results/asap7/tss/r3/6_final.gds"
+
+[files]
+# For r3 the synthesized netlist of its RTL was overwritten by a later synthesis, so the
+# netlist written from its placed database stands in for it.
+synth = "$synth"
+odb = "build/flow/results/asap7/tss/$layout/6_final.odb"
+gds = "build/flow/results/asap7/tss/$layout/6_final.gds"
 
 [[mode]]
 name = "func"
