@@ -23,7 +23,9 @@ runs/, the sign-off configuration in signoff/.
 
 Figures come from the runs named in the last column; runs/ holds their records.
 The RTL changed after flow_r2 and backend_r3 (fixes listed in the commit log), so
-the layout figures are of an earlier RTL than the bench figures.
+the layout figures are of an earlier RTL than the bench figures, which are of the
+landing commit. CI (`.ci/run` on a clean clone of an earlier commit of this
+landing) took about 54 minutes, 44 of them in the flow through placement.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -42,7 +44,7 @@ the layout figures are of an earlier RTL than the bench figures.
 | utilization at the floorplan | 54% | 56.0% (own check, after the scan swap) | flow_r2 |
 | global route overflow | none | 0 | backend_r3 |
 | cells | plan about 50,000 placed; limit 100,000 | 103,376 placed, 106,085 synthesized | flow_r2 |
-| setup/hold/DRC/LVS/IR on the routed layout | sign-off | not yet run | |
+| setup/hold/DRC/LVS/IR on the routed layout | sign-off | not yet run (routing unfinished) | backend_r3 |
 
 
 ## Closed and open
@@ -73,7 +75,9 @@ Open (each with its figure in signoff/pending or below):
   and hold at FF misses by 73 ps on SRAM write data (backend_r3). No skew
   schedule is in use yet (doc/skew_schedule.rst, flow/skew_schedule.tsv).
 - Detailed routing, GDS, the full sign-off run, the hand-off views and the
-  own checks on the final layout (runs/backend_r3.rst says how far they got).
+  own checks on the final layout. Detailed routing of backend_r3 was in its
+  fourth pass (5,277 violations after the third) when the session ended
+  (runs/backend_r3.rst). `make signoff` has not yet been run end to end.
 - Bench weaknesses found by probes and kept as known faults: the decision-rate
   figure has 3 lost start-up slots in its window (other seeds print 0.997 to
   0.999); extra seeds outside the twelve runs show a stall with 31 AXI reads
