@@ -77,3 +77,73 @@ exists for this variant. The router's violation counts after each pass were::
 It was in its 4th optimization pass, about 9 minutes a pass, at 20 GB. Nothing
 after detailed routing (fill, final report, GDS, views, the full ``signoff run``, the
 own checks on the final layout) was run.
+
+Detailed route
+--------------
+
+Detailed routing started at 21:48 on 8 threads, after 6.5 minutes of pin access. The
+router's violation count fell quickly at first and then stalled:
+
+=========  ==========  =======
+iteration  violations  minutes
+=========  ==========  =======
+0          49,877      14.3
+1          12,372      13.3
+2          11,391      11.2
+3          5,285       6.4
+4          5,065       2.3
+=========  ==========  =======
+
+The report after iteration 5 (``5_route_drc.rpt-5.rpt``) shows where they are. Of 5,065
+markers, 4,613 are M4 spacing and rect-only markers within 1 um of the west and east die
+edges, and 451 are on M5, on the north and south pin rows. Only one lies inside the core.
+Every one names a port net (``axi_rdata`` 768, ``mac0_data`` and ``mac1_data`` 384 each,
+``cmd_data`` 384, and so on)::
+
+    violation type: Metal Spacing
+        srcs: net:axi_arlen[4] net:axi_arlen[5]
+    violation type: Rect Only
+        srcs: net:axi_arlen[5]
+        bbox = (0.0240, 119.8080) - (0.0720, 119.8320) on Layer M4
+
+The pins are 0.048 um squares on every second M4 track (``flow/scripts/pins.tcl``), and the
+router cannot reach them without breaking M4's spacing and rectangle rules. Rerouting does
+not change the pin shapes, so the run was stopped at 22:44 in its sixth iteration, and no
+routed database, final database or GDS was written. The pin shapes are the fix (pins as long
+as the track's minimum area needs and drawn as the kit's pin rectangles, or a wider pitch),
+and the next pass has to start from a placement with them.
+
+Checks
+------
+
+The own checks were run on the databases that exist, not on a final one:
+
+===================  ======  ===============================================================
+check                result  figure
+===================  ======  ===============================================================
+hold buffers         PASS    6.80% (15,317 buffers, 1,117 of 16,418 um2), global route
+Vt mix               PASS    SLVT 9.1% of 121,490 cells (LVT 25,306, RVT 85,182), global route
+utilization          FAIL    55.9% on the placed database (target 54 within 1); the floorplan
+                             database of this netlist was overwritten
+clock tree           FAIL    insertion 442 ps at SS on the SRAM clock pins, skew 143 ps,
+                             on placement parasitics (the check wants extracted ones)
+clock slew           not run no final database
+scan shift, reset X  not run no final netlist
+===================  ======  ===============================================================
+
+The full sign-off run (``make signoff-full``) needs the final database and GDS, so it was
+not started. Nothing here is extracted, and no figure above is a sign-off figure.
+
+Open
+----
+
+- Pin shapes on M4 and M5 at the die edge, which stop detailed routing.
+- SRAM clock pins as the latest sinks (up to 114 ps after the register mean at SS), which
+  breaks the 350 ps insertion cap and the SRAM write-data hold at FF. A buffer placed next
+  to each SRAM clock pin (``insert_buffer -load_pins``), fed from a net one or two levels
+  up, would move the long wire ahead of a strong driver and bring the pins back to the mean.
+- Gated branches: without the SRAM pins, the register arrivals still spread by about 97 ps
+  at SS (332 to 429 ps with the platform's clock-wire estimate), so the 80 ps skew limit is
+  missed without the SRAMs too.
+- The ring-to-core register handshake is timed as a synchronous path (hold -138 ps before
+  repair), which costs hold buffers. Its exception belongs in the constraints.
