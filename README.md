@@ -72,11 +72,12 @@ Open (each with its figure in signoff/pending or below):
 - Utilization at the floorplan is 56.0% against 54%, since the core was sized
   from the synthesized area before the scan swap.
 - Clock tree: the SRAM clock pins arrive at 442 ps at SS, over the 350 ps cap,
-  and hold at FF misses by 73 ps on SRAM write data (backend_r3). No skew
-  schedule is in use yet (doc/skew_schedule.rst, flow/skew_schedule.tsv).
+  and hold at FF misses by 73 ps on SRAM write data (backend_r3). The skew
+  schedule is empty, with its reason in doc/skew_schedule.rst.
 - Detailed routing, GDS, the full sign-off run, the hand-off views and the
-  own checks on the final layout. Detailed routing of backend_r3 was in its
-  fourth pass (5,277 violations after the third) when the session ended
+  own checks on the final layout. Detailed routing of backend_r3 was stopped at
+  5,065 markers, all on port nets at the M4 and M5 pins on the die edges, so the
+  pin shapes in flow/scripts/pins.tcl must change before the next pass
   (runs/backend_r3.rst). `make signoff` has not yet been run end to end.
 - Bench weaknesses found by probes and kept as known faults: the decision-rate
   figure has 3 lost start-up slots in its window (other seeds print 0.997 to
