@@ -8,7 +8,7 @@ include $(sort $(wildcard mk/*.mk))
 .PHONY: help ci
 
 help:
-	@echo "make sim | model | model-test | synth | place | ci | signoff | views"
+	@echo "make sim | model | model-test | synth | size | place | ci | signoff | views"
 
 # what CI runs on every landing
 ci:
@@ -18,6 +18,7 @@ ci:
 # database, GDS and the hand-off views, then the sign-off run and the project's own checks. Either
 # failing fails the target; both always run.
 RELEASE_VARIANT ?= release
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff
 signoff:
@@ -25,7 +26,8 @@ signoff:
 	$(MAKE) --no-print-directory eco BACKEND_FROM=base ECO_FROM=$(RELEASE_VARIANT) BACKEND_VARIANT=$(RELEASE_VARIANT)_eco
 	$(MAKE) --no-print-directory views BACKEND_VARIANT=$(RELEASE_VARIANT)_eco
 	@status=0; \
-	signoff run signoff/tss.toml -D layout=$(RELEASE_VARIANT)_eco -D synth=build/flow/results/asap7/tss/base/1_2_yosys.v -j $(THREADS) || status=1; \
+	signoff run signoff/tss.toml -D layout=$(RELEASE_VARIANT)_eco -D synth=build/flow/results/asap7/tss/base/1_2_yosys.v \
+		-j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks OWN_VARIANT=$(RELEASE_VARIANT)_eco \
 		OWN_SYNTH_NETLIST=build/flow/results/asap7/tss/base/1_2_yosys.v \
 		OWN_FLOORPLAN_DB=build/flow/results/asap7/tss/base/2_floorplan.odb \
