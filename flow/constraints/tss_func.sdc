@@ -46,6 +46,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# clock transition
+# 125 ps at every pin of the tree, a tenth of the core_clk period and inside the flops'
+# characterized clock slews (Symi-TSS specification, Clocks, resets and modes).
+set_max_transition -clock_path 125 [all_clocks]
+
 # scan held off
 # Functional mode: scan_en = 0 selects D at every scan flop and leaves the clock gates to their
 # enables; scan_mode = 0 is the functional setting of the test controls.

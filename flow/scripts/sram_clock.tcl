@@ -8,6 +8,7 @@
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set sram_buffer [[ord::get_db] findMaster $::env(TSS_SRAM_CLOCK_BUFFER)]
+set ::sram_buffer $sram_buffer
 if {$sram_buffer eq "NULL"} { utl::error FLW 950 "no master $::env(TSS_SRAM_CLOCK_BUFFER)" }
 
 # skew schedule
@@ -104,35 +105,106 @@ utl::info FLW 953 "[llength $srams] SRAM clock buffers placed"
 
 # Feed whose estimated arrival at the SRAM is nearest the target. The estimate is the feed's
 # arrival, an Elmore delay of the M5 wire to the buffer, and the buffer with its own short wire
-# (correction, corrected after each measurement).
+# (correction, corrected after each measurement). A branch longer than TSS_SRAM_CLOCK_MAX_WIRE
+# gets a repeater halfway, since a 210 um branch reached 152 ps at the buffer's input at SS,
+# over the 125 ps clock transition limit; the estimate then has two half wires and the repeater.
+proc branch_delay {length} {
+    set wire [expr {0.5 * 19.3 * 0.1716e-3}]
+    if {$length <= $::env(TSS_SRAM_CLOCK_MAX_WIRE)} { return [expr {$wire * $length * $length}] }
+    return [expr {$::env(TSS_SRAM_CLOCK_REPEATER_DELAY) + 2.0 * $wire * ($length / 2.0) * ($length / 2.0)}]
+}
+
 proc best_feed {feeds x y target correction} {
     set best ""
     set best_error 0
     foreach feed $feeds {
         lassign $feed net arrival feed_x feed_y
         set length [expr {abs($feed_x - $x) + abs($feed_y - $y)}]
-        set estimate [expr {$arrival + 0.5 * 19.3 * 0.1716e-3 * $length * $length + $correction}]
+        set estimate [expr {$arrival + [branch_delay $length] + $correction}]
         set error [expr {abs($estimate - $target) + 0.05 * $length}]
         if {$best eq "" || $error < $best_error} {
-            set best $net
+            set best $feed
             set best_error $error
         }
     }
     return $best
 }
 
+proc inside_macro {x y} {
+    foreach box $::macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 - 2.0 && $x < $x1 + 2.0 && $y > $y0 - 2.0 && $y < $y1 + 2.0} { return 1 }
+    }
+    return 0
+}
+
+# Halfway point of a shortest path from the feed to the buffer outside the SRAMs: the straight
+# midpoint, else the middle of one of the two L-shaped paths
+proc halfway {feed_x feed_y x y} {
+    set dx [expr {$x - $feed_x}]
+    set dy [expr {$y - $feed_y}]
+    set half [expr {(abs($dx) + abs($dy)) / 2.0}]
+    set sx [expr {$dx < 0 ? -1.0 : 1.0}]
+    set sy [expr {$dy < 0 ? -1.0 : 1.0}]
+    set x_first [expr {abs($dx) >= $half ? [list [expr {$feed_x + $sx * $half}] $feed_y] \
+        : [list $x [expr {$feed_y + $sy * ($half - abs($dx))}]]}]
+    set y_first [expr {abs($dy) >= $half ? [list $feed_x [expr {$feed_y + $sy * $half}]] \
+        : [list [expr {$feed_x + $sx * ($half - abs($dy))}] $y]}]
+    foreach point [list [list [expr {$feed_x + $dx / 2.0}] [expr {$feed_y + $dy / 2.0}]] $x_first $y_first] {
+        if {![inside_macro {*}$point]} { return $point }
+    }
+    return [lindex $x_first]
+}
+
+# feed the buffer straight, or through its repeater on a long branch
+proc connect_branch {block sram feed} {
+    lassign $sram name buffer x y
+    lassign $feed net arrival feed_x feed_y
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} { $input disconnect }
+    set repeater [$block findInst "[$buffer getName]_repeater"]
+    if {$repeater ne "NULL"} {
+        set repeater_net [[$repeater findITerm Y] getNet]
+        odb::dbInst_destroy $repeater
+        if {$repeater_net ne "NULL"} { odb::dbNet_destroy $repeater_net }
+    }
+    set length [expr {abs($feed_x - $x) + abs($feed_y - $y)}]
+    if {$length <= $::env(TSS_SRAM_CLOCK_MAX_WIRE)} {
+        $input connect $net
+        return
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [halfway $feed_x $feed_y $x $y] repeater_x repeater_y
+    set repeater [odb::dbInst_create $block $::sram_buffer "[$buffer getName]_repeater"]
+    $repeater setLocation [expr {round($repeater_x * $dbu)}] [expr {round($repeater_y * $dbu)}]
+    $repeater setPlacementStatus PLACED
+    set repeater_net [odb::dbNet_create $block "[$buffer getName]_repeater_net"]
+    $repeater_net setSigType CLOCK
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $repeater_net
+    $input connect $repeater_net
+}
+
+set ::macro_boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend ::macro_boxes [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
+        [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
+}
+
 set mean [register_mean $schedule]
 set corrections [lrepeat [llength $srams] 25.0]
 set best_feeds [lrepeat [llength $srams] ""]
 set best_errors [lrepeat [llength $srams] 1e9]
+set chosen [lrepeat [llength $srams] ""]
 for {set round 0} {$round < 5} {incr round} {
     set index 0
     foreach sram $srams {
         lassign $sram name buffer x y
         set target [expr {$mean + [scheduled_offset $name/clk $schedule]}]
-        set input [$buffer findITerm A]
-        if {[$input getNet] ne "NULL"} { $input disconnect }
-        $input connect [best_feed $feeds $x $y $target [lindex $corrections $index]]
+        lset chosen $index [best_feed $feeds $x $y $target [lindex $corrections $index]]
+        connect_branch $block $sram [lindex $chosen $index]
         incr index
     }
     estimate_parasitics -placement
@@ -146,7 +218,7 @@ for {set round 0} {$round < 5} {incr round} {
         if {abs($error) > $worst} { set worst [expr {abs($error)}] }
         if {abs($error) < [lindex $best_errors $index]} {
             lset best_errors $index [expr {abs($error)}]
-            lset best_feeds $index [[$buffer findITerm A] getNet]
+            lset best_feeds $index [lindex $chosen $index]
         }
         lset corrections $index [expr {[lindex $corrections $index] + 0.7 * $error}]
         incr index
@@ -158,10 +230,7 @@ for {set round 0} {$round < 5} {incr round} {
 # each SRAM on the feed that came nearest its target
 set index 0
 foreach sram $srams {
-    lassign $sram name buffer x y
-    set input [$buffer findITerm A]
-    $input disconnect
-    $input connect [lindex $best_feeds $index]
+    connect_branch $block $sram [lindex $best_feeds $index]
     incr index
 }
 estimate_parasitics -placement
@@ -169,6 +238,13 @@ set mean [register_mean $schedule]
 foreach sram $srams {
     lassign $sram name buffer x y
     set target [expr {$mean + [scheduled_offset $name/clk $schedule]}]
-    utl::info FLW 954 [format "%s clk at %.1f ps, target %.1f ps, fed from %s" \
-        $name [pin_arrival $name/clk] $target [[[$buffer findITerm A] getNet] getName]]
+    set slew [get_property [get_pins [$buffer getName]/A] slew_max_rise]
+    set repeater [$block findInst "[$buffer getName]_repeater"]
+    if {$repeater ne "NULL"} {
+        set slew [expr {max($slew, [get_property [get_pins [$repeater getName]/A] slew_max_rise])}]
+    }
+    set head [expr {$repeater eq "NULL" ? $buffer : $repeater}]
+    utl::info FLW 954 [format "%s clk at %.1f ps, target %.1f ps, fed from %s%s, %.1f ps slew on the branch" \
+        $name [pin_arrival $name/clk] $target [[[$head findITerm A] getNet] getName] \
+        [expr {$repeater eq "NULL" ? "" : " through a repeater"}] $slew]
 }

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Clock-path slew at each corner and mode, when the SDC limits it
+# Clock-path slew at each corner and mode against the SDC's limit
 # usage: clock_slew.sh DATABASE
 set -uo pipefail
 
@@ -18,7 +18,7 @@ constraints=${OWN_SDC_DIR:-flow/constraints}
 sdcs=($constraints/*.sdc)
 [[ -s ${sdcs[0]} ]] || result FAIL "no SDC in $constraints"
 if ! grep -hvE '^\s*#' "${sdcs[@]}" | grep -E 'set_max_transition' | grep -q -- '-clock_path'; then
-    result PASS "no clock-path slew limit is set (no set_max_transition -clock_path in ${sdcs[*]})"
+    result FAIL "no clock-path slew limit is set (no set_max_transition -clock_path in ${sdcs[*]})"
 fi
 
 verdict=PASS

@@ -41,6 +41,8 @@ proc tree_pins {clock} {
     while {[llength $nets]} {
         set net [lindex $nets end]
         set nets [lrange $nets 0 end-1]
+        # an unconnected output gives NULL
+        if {$net eq "NULL"} continue
         if {[dict exists $seen [get_full_name $net]]} continue
         dict set seen [get_full_name $net] 1
         foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
