@@ -1,21 +1,34 @@
-# Routed-database ECO: port buffers, slew and hold on extracted parasitics
-# Timing repair works from the parasitics of the routed layout, which the stages before routing
-# could only estimate. New and resized cells are the only ones that move. Detailed routing over
-# the kept wires failed here (five million markers, then a crash), so the wires are removed and
-# the block is routed again from a new global route by the flow's own routing stages.
+# Routed-database ECO: port buffers, slew, setup and hold on the final report's parasitics
 source $::env(SCRIPTS_DIR)/load.tcl
+
+# nets that detailed routing found without pin access
+# Over kept wires, the router can stop with DRT-1231 on a pin of a net that the ECO left alone
+# (the scan enable of a flop, in release_r8). Such a net loses its wire and keeps its guides, and
+# the route is run again.
+if {[env_var_exists_and_non_empty TSS_ECO_NO_ACCESS]} {
+    load_design 5_1_grt.odb 5_1_grt.sdc
+    set block [ord::get_db_block]
+    set pins [open $::env(TSS_ECO_NO_ACCESS)]
+    foreach pin [split [string trim [read $pins]] "\n"] {
+        set net [[$block findITerm $pin] getNet]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        utl::info FLW 974 "[$net getName] unrouted for $pin"
+    }
+    close $pins
+    orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+    exit
+}
+
 load_design 6_0_eco_start.odb 6_0_eco_start.sdc
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(TSS_FLOW_SDC)
 
-proc read_extracted {name} {
-    set spef $::env(RESULTS_DIR)/$name.spef
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef
-    }
+# parasitics of the source's final report
+# Extracting in this session would rewrite the wires that it saves (such a database kept a sixth
+# of its route lines, and detailed routing over it gave five million markers).
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_start.spef
 }
 
 proc report_corners {when} {
@@ -25,17 +38,28 @@ proc report_corners {when} {
         utl::info FLW 970 [format "%s, %s corner: setup %.1f ps, hold %.1f ps" $when $corner $setup $hold]
     }
 }
-
-define_process_corner -ext_model_index 0 X
-read_extracted 6_0_eco_start
 report_corners "routed"
 
-# cells before the ECO
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
+# cells and connections before the ECO
+proc net_terms {net} {
+    set terms [lmap bterm [$net getBTerms] { $bterm getName }]
+    foreach iterm [$net getITerms] {
+        lappend terms "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return [lsort $terms]
 }
 remove_fillers
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} { dict set nets_before [$net getName] [net_terms $net] }
+}
+
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
 # port buffers
@@ -90,13 +114,10 @@ repair_timing -hold -hold_margin $::env(TSS_ECO_HOLD_MARGIN) -setup_margin 0 -ve
 set_dont_use [get_lib_cells */HB*]
 
 # legalize only new and resized cells
-set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
         if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
-    } else {
-        incr changed
     }
 }
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
@@ -105,15 +126,40 @@ detailed_placement
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
 }
-utl::info FLW 972 "$changed cells added or resized"
 
-# global route of the changed netlist, for the flow's detailed routing stage
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+set changed_cells [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $now} {
+        dict set changed_cells $name 1
+    }
 }
-source $::env(FASTROUTE_TCL)
-pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+utl::info FLW 972 "[dict size $changed_cells] cells added, resized or moved"
+
+# wires of changed nets
+# A net whose pins changed or moved loses its wire, and detailed routing routes it again. Every
+# other net keeps its wire, which the router leaves alone in its first iterations.
+set changed_nets 0
+set removed_wires 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_terms $net]}]
+    foreach iterm [$net getITerms] {
+        if {[dict exists $changed_cells [[$iterm getInst] getName]]} { set changed 1 }
+    }
+    if {!$changed} continue
+    incr changed_nets
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr removed_wires
+    }
+}
+utl::info FLW 973 "$changed_nets nets changed, $removed_wires wires removed"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt \
+    {*}$::env(GLOBAL_ROUTE_ARGS)
 check_placement
 
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
