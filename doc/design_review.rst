@@ -212,9 +212,13 @@ Every fix below is part of Symi-TSS specification and Symi-TSS interface.
        is added and a sequence opened only when a new visit sends its first
        frame.
      - ``test=chunks`` (port 1 visits with chunks scarce, sequence rules and
-       deficit range checked); Murphi message model. The run prints how many
-       visits resumed, and in the runs made so far no resumed visit was seen
-       at the ports, so the bench does not yet show this case.
+       deficit range checked); Murphi message model. Its resumed-visit step
+       holds the AXI reads of chunks 4 to 7 of an eight-frame visit on each
+       port, so the visit passes after four frames, and checks at the MAC
+       ports that the visit goes on with its SEQ_ID and the next SEQ_CNT,
+       that each sequence is the eight frames of its quantum and that the
+       exchange completes. It fails when no visit resumes. Seed 10 shows three
+       resumed visits on each port, the first at SEQ_ID 1, SEQ_CNT 4.
    * - S6
      - serious
      - Exchanges that share a context bank need two accesses in one cycle,
@@ -223,7 +227,9 @@ Every fix below is part of Symi-TSS specification and Symi-TSS interface.
        refused, the write queue takes priority when nearly full, and sequence
        closes cannot starve.
      - ``test=chunks`` (OX_IDs that are multiples of 8, at their open limit,
-       all completing); ``test=workload``.
+       all completing, and port 0 deciding in every one of its slots over
+       8,000 cycles with 16 exchanges in context bank 0 while intake reads
+       that bank); ``test=workload``.
 
 Budgets recomputed without a fault
 ==================================
