@@ -26,14 +26,17 @@ Views
      - outline, pins on M4 (west and east) and M5 (north and south), supply
        pins on M9, and obstructions of the layers that the block uses
    * - Liberty
-     - timing model of the routed block with extracted parasitics
+     - timing model of the routed block with extracted parasitics, one for
+       SS and one for FF (see Timing models)
    * - netlist
      - the final gate-level Verilog with scan stitched
    * - SPEF
      - extracted parasitics of the routed block
    * - SDC
      - constraints per mode, ``func`` and ``shift``, with the reason for each
-       timing exception
+       timing exception. These are the project's own files, which need the
+       sign-off installation's Tcl. ``make handoff-sdc`` writes stand-alone
+       ones (see Constraints)
 
 The die is 200.178 x 299.16 um, fixed from the scan-swapped floorplan. Signals inside
 the block route on M2 to M7, and M8 and M9 carry its grid, so the chip routes
@@ -92,6 +95,60 @@ by ``BUFx4_ASAP7_75t_L`` and all outputs see 5 fF.
 end on a synchronizer inside the block and have no external budget.
 ``ring_node_id`` is a static strap, timed as a ring input.
 
+Constraints
+===========
+
+The project's SDCs find their objects through Tcl procedures and take the
+mean clock arrival from a procedure of the sign-off installation, so a timer
+without that installation cannot read them. ``make handoff-sdc`` reads each
+mode's SDC on the final database and writes a stand-alone one to
+``build/handoff/VARIANT/tss_MODE.sdc``. It holds the clocks and their
+uncertainties, the clock transition limit, case analysis, drivers and loads,
+the derates, one input or output delay per port, and every exception with
+the comment that gives its reason in the project's SDC. Times are in ps and
+capacitances in fF.
+
+Each delay names a reference pin, the clock pin of a register whose clock
+arrives at the mean. OpenSTA adds that register's late arrival to a max delay
+and its early arrival to a min delay, so the flat block is timed right at
+every corner from one file. Sign-off picks the register nearest the mean at
+each corner alone. The stand-alone SDC names the register whose arrivals at
+SS and FF come nearest those of sign-off's two picks (within 0.2 ps). A timer
+of the Liberty model has no such pin and adds these arrivals instead. They
+are measured from the clock port with its ``BUFx4_ASAP7_75t_L`` driver on
+release_r9 (release_eco of the clean ``make signoff`` of commit f77470a),
+the layout of every figure below unless another is named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS late / early
+     - FF late / early
+   * - ``core_clk``
+     - 304.7 / 260.1 ps
+     - 195.7 / 168.4 ps
+   * - ``mac_clk``
+     - 109.6 / 91.8 ps
+     - 70.6 / 59.9 ps
+   * - ``ring_clk``
+     - 93.8 / 80.4 ps
+     - 59.1 / 51.1 ps
+
+For example, ``cmd_valid`` at SS then gets an input delay of 500 + 304.7 ps
+for setup and 0 + 260.1 ps for hold, and ``cpl_valid`` an output delay of
+500 - 304.7 ps for setup and 0 - 260.1 ps for hold.
+
+In a bare OpenSTA (the kit's cells, the SRAM model, the final netlist and
+SPEF, one corner a session) the stand-alone SDCs give sign-off's worst setup
+and hold slack within 0.2 ps at SS and FF in both modes (run handoff_sdc).
+OpenSTA needs one change to the kit's Liberty for that. The kit's clock gates
+pass the fall at ``GCLK`` only ``when : "(ENA) + (!ENA * SE)"``, and OpenSTA
+then clocks no register behind a gate whose ``SE`` is held at 1. In ``shift``
+those registers go untimed, and the worst hold read 42.6 ps at SS and 14.7 ps
+at FF on release_r8_eco instead of 21.0 and 6.6. The hand-off scripts read a
+copy of each SEQ library without that condition, as sign-off does.
+
 
 Clocks
 ======
@@ -119,10 +176,128 @@ Clocks
 The chip balances ``core_clk`` at the top against the framer and host-fabric
 blocks, using the block's insertion delay from its Liberty view. ``mac_clk``
 comes from the SerDes quad and ``ring_clk`` from the ring, and both are
-asynchronous to ``core_clk`` and to each other. The scheduled offsets inside
-the block (early SRAM clocks) are internal and already included in the
-insertion delay. In ``shift`` all three clocks run at 100 MHz from their
-ports.
+asynchronous to ``core_clk`` and to each other. The block schedules no clock
+offset, so its SRAM clock pins arrive with its registers (Skew schedule). In
+``shift`` all three clocks run at 100 MHz from their ports.
+
+
+Timing models
+=============
+
+``make views`` writes one Liberty model per corner, each in an OpenSTA
+session of its own with ``write_timing_model``: ``tss_slow.lib`` at SS
+(0.63 V, 100 C) and ``tss_fast.lib`` at FF (0.77 V, 0 C). There is no TT
+model. Both come from the functional constraints without
+``set_driving_cell`` and from extracted parasitics. A model holds the setup
+and hold of each input against its clock, one clock-to-output delay of each
+output by load, the pin capacitances, and the insertion delay of each clock
+from its port without the driver. For ``core_clk`` that is 204.9 to 274.4 ps
+at SS and 140.6 to 190.1 ps at FF.
+
+The model leaves out:
+
+* every path inside the block, the SRAMs' included;
+* ``shift``. ``scan_en`` and ``scan_mode`` have no arcs, because ``func``
+  holds them at 0, and ``scan_in`` has a setup arc only;
+* hold at the reset inputs and at ``scan_in``, which have no hold check in
+  ``func``;
+* recovery and removal, pulse width and clock gating checks, which all stay
+  inside the block;
+* the clock transition limit and any limit on the port pins (no
+  ``max_transition`` or ``max_capacitance``);
+* the early clock-to-output delay. Each output has one ``rising_edge`` arc,
+  and a timer reads it for hold as well as for setup;
+* the dependence of setup and hold on slew (the constraints are scalars);
+* power;
+* arcs for the 29 outputs that are tied constant (``axi_araddr[4:0]`` and
+  others).
+
+We timed both models in a wrapper with the block as its one cell, with the
+stand-alone SDC's clocks, drivers, loads and port budgets and the arrivals
+above (``make handoff-model-check``), and compared each port's slack with
+that of the flat block at the same corner. The table gives the worst slack of
+each interface in ``func`` and the largest difference at any of its ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Corner
+     - Setup flat / model
+     - largest difference
+     - Hold flat / model
+     - largest difference
+   * - AXI read master
+     - SS
+     - 283.8 / 314.3 ps
+     - 32.6 ps
+     - 69.2 / 82.9 ps
+     - 70.3 ps
+   * - commands and completions
+     - SS
+     - 31.7 / 81.8 ps
+     - 50.1 ps
+     - 68.4 / 87.5 ps
+     - 68.5 ps
+   * - MAC port 0
+     - SS
+     - 412.5 / 455.1 ps
+     - 42.6 ps
+     - 55.1 / 63.3 ps
+     - 50.8 ps
+   * - MAC port 1
+     - SS
+     - 362.1 / 408.2 ps
+     - 46.1 ps
+     - 52.1 / 58.3 ps
+     - 45.2 ps
+   * - register ring
+     - SS
+     - 4229.6 / 4257.0 ps
+     - 27.4 ps
+     - 64.3 / 68.4 ps
+     - 40.6 ps
+   * - AXI read master
+     - FF
+     - 429.4 / 449.3 ps
+     - 20.3 ps
+     - 25.8 / 33.2 ps
+     - 41.2 ps
+   * - commands and completions
+     - FF
+     - 286.3 / 319.6 ps
+     - 33.4 ps
+     - 21.9 / 29.6 ps
+     - 40.0 ps
+   * - MAC port 0
+     - FF
+     - 746.6 / 769.2 ps
+     - 22.6 ps
+     - 22.0 / 27.7 ps
+     - 29.4 ps
+   * - MAC port 1
+     - FF
+     - 732.5 / 756.0 ps
+     - 23.4 ps
+     - 20.7 / 27.6 ps
+     - 24.3 ps
+   * - register ring
+     - FF
+     - 4455.0 / 4470.8 ps
+     - 15.8 ps
+     - 26.8 / 29.4 ps
+     - 22.2 ps
+
+Output setup agrees within 11 ps (-3.4 to +10.6 ps at SS). Everywhere else
+the model is optimistic. Output hold is 35 to 70 ps better at SS and 19 to
+41 ps better at FF, because the one clock-to-output arc is the late delay.
+Input setup is 13 to 50 ps better at SS and input hold 4 to 22 ps. We did
+not trace the input difference to its end. Taking the 5% derates out of the
+flat run moved the setup slack of ``cmd_valid`` from 109.4 to 162.2 ps on
+release_r8_eco, past the model's 147.3 ps, so the derates alone do not explain
+it. Until the views carry early and late delays, the chip should keep the
+differences above as margin on the block's port paths, or time them on the
+flat netlist and SPEF with the stand-alone SDC.
 
 
 Resets

@@ -1,0 +1,100 @@
+# Port slacks of the block's Liberty model in a one-cell wrapper, against the flat block's
+# (sta; HANDOFF_CORNER, HANDOFF_MODEL, HANDOFF_SDC, HANDOFF_NETLIST, HANDOFF_FLAT, HANDOFF_OUT)
+source [file join [file dirname [info script]] handoff.tcl]
+set corner [handoff_env HANDOFF_CORNER]
+set flat [handoff_env HANDOFF_FLAT]
+set out [handoff_env HANDOFF_OUT]
+file mkdir [file dirname $out]
+
+# wrapper with the block as one cell, ports as in the final netlist
+set file [open [handoff_env HANDOFF_NETLIST]]
+set declarations {}
+while {[gets $file line] >= 0} {
+    if {[regexp {^\s*(input|output|inout)\s+(\[\d+:\d+\]\s+)?(\w+);} $line -> direction range name]} {
+        lappend declarations [list $direction [string trim $range] $name]
+    } elseif {[llength $declarations]} {
+        break
+    }
+}
+close $file
+set names [lmap declaration $declarations { lindex $declaration 2 }]
+set wrapper [open $out.wrapper.v w]
+puts $wrapper "module tss_wrapper ([join $names {, }]);"
+foreach declaration $declarations {
+    lassign $declaration direction range name
+    puts $wrapper "  $direction [expr {$range eq {} ? {} : "$range "}]$name;"
+}
+puts $wrapper "  tss u_tss ([join [lmap name $names { string cat .$name ( $name ) }] {, }]);"
+puts $wrapper "endmodule"
+close $wrapper
+
+suppress_msg 1212
+foreach library [handoff_liberty $corner] { read_liberty $library }
+read_liberty [handoff_env HANDOFF_MODEL]
+read_verilog $out.wrapper.v
+link_design tss_wrapper
+
+# clock arrival at each reference register in the flat session
+set arrival {}
+set file [open $flat.references.tsv]
+gets $file
+while {[gets $file line] >= 0} {
+    lassign [split $line \t] clock pin late early
+    dict set arrival $pin [list $late $early]
+}
+close $file
+
+# Constraints of the wrapper: the stand-alone SDC's clocks, drivers, loads, case analysis and port
+# budgets. A budget's reference register lies inside the model, so its clock arrival in the flat
+# session is added to each input delay and taken off each output delay. Derates are left out,
+# because the model was written in a session that had them set, and exceptions name inner pins.
+set kept {set_units create_clock set_clock_uncertainty set_propagated_clock set_case_analysis
+    set_driving_cell set_load set_operating_conditions set_input_delay set_output_delay}
+set file [open [handoff_env HANDOFF_SDC]]
+set constraints [open $out.wrapper.sdc w]
+set command ""
+while {[gets $file line] >= 0} {
+    append command $line \n
+    if {![info complete $command]} continue
+    set text [string trim $command]
+    set command ""
+    if {$text eq "" || [string match #* $text]} continue
+    set name [lindex [regexp -inline {^\S+} $text] 0]
+    if {$name ni $kept} continue
+    if {[regexp {^(set_(input|output)_delay) (\S+) (.*)-reference_pin \[get_pins \{([^\}]+)\}\] (.*)$} $text -> verb direction delay middle pin rest]} {
+        lassign [dict get $arrival $pin] late early
+        set latency [expr {[string match *-max* $middle] ? $late : $early}]
+        set delay [expr {$direction eq "input" ? $delay + $latency : $delay - $latency}]
+        set text [format "%s %.2f %s%s" $verb $delay $middle $rest]
+    }
+    puts $constraints $text
+}
+close $file
+close $constraints
+read_sdc $out.wrapper.sdc
+
+# port slacks against the flat block's
+set flat_slack {}
+set file [open $flat.ports.tsv]
+gets $file
+while {[gets $file line] >= 0} {
+    lassign [split $line \t] port direction setup hold
+    dict set flat_slack $port [list $setup $hold]
+}
+close $file
+
+set rows {}
+foreach port [dict keys $flat_slack] {
+    set object [get_ports $port]
+    set values {}
+    foreach property {slack_max slack_min} flat_value [dict get $flat_slack $port] {
+        set value [get_property $object $property]
+        set value [expr {[string is double -strict $value] && abs($value) < 1e6 ? [format %.2f $value] : "-"}]
+        set difference [expr {$value ne "-" && $flat_value ne "-" ? [format %+.2f [expr {$value - $flat_value}]] : "-"}]
+        lappend values $flat_value $value $difference
+    }
+    lappend rows [list $port [get_property $object direction] {*}$values]
+}
+handoff_write_rows $out.tsv {port direction flat_setup_ps model_setup_ps setup_difference_ps flat_hold_ps model_hold_ps hold_difference_ps} $rows
+report_checks -path_delay min_max -format full_clock_expanded -digits 2 > $out.rpt
+puts "HANDOFF model_check $corner: [llength $rows] ports in $out.tsv"
