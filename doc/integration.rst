@@ -355,9 +355,10 @@ The block's limit is a static IR drop of 3% per rail, measured from its M9
 pins. That figure covers the block alone. The chip's grid adds the drop
 from the bumps to those pins, so the drop seen at the block's cells inside the
 chip is the sum of the two, and the chip must budget its grid for that sum.
-The drop of the block alone, as measured by the sign-off IR check on the routed
-layout, is recorded in runs/ with each sign-off run. No routed layout has been
-checked yet, so no figure is given here.
+On the layout of record (run release_r9) the sign-off IR check measured
+1.66% on VSS (11.6 mV) and 1.43% on VDD (10.0 mV), both worst at the context
+SRAM of bank 5, and the power at the workload was 113.1 mW at TT, 1.84 mW of it
+leakage. Both figures are estimates (see Estimates).
 
 
 Estimates

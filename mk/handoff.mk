@@ -5,7 +5,7 @@ HANDOFF_VARIANT ?= release_eco
 HANDOFF_RESULTS ?= build/flow/results/asap7/tss/$(HANDOFF_VARIANT)
 HANDOFF_VIEWS ?= build/flow/views/$(HANDOFF_VARIANT)
 # a sign-off run's report.json, or its folder while the run is still going
-HANDOFF_SIGNOFF ?= build/signoff/release_r8_eco2/report.json
+HANDOFF_SIGNOFF ?= build/signoff/tss/report.json
 HANDOFF_OUT ?= build/handoff/$(HANDOFF_VARIANT)
 HANDOFF_LAYOUT ?= $(HANDOFF_VARIANT)
 HANDOFF_THREADS ?= 4

@@ -19,3 +19,5 @@ release_r8,global route,41.1,0,,,2.0,0,,,,no overflow (25.9% used); 2 hold buffe
 release_r8,final (sign-off),7.6,0,,,-8.2,0,0,16823,120468,SIGNOFF FAIL: 2 slew pins (0.335 ns); 6 scan_out ports unbuffered; shift hold -8.2 ps FF from scan_in[12]; stale pending rows; no runs/signoff.csv; own checks all pass (core_clk 320 ps insertion at SS)
 release_r8_eco,ECO and route (sign-off before the swap),16.2,0,,,6.6,0,0,16825,120484,6 scan_out buffers; 2 slew buffers; 3 Vt swaps for setup; 8 hold buffers; block routed again (31 min); sign-off FAIL only on slew: one 72-load net 3.7 ps over 0.32 ns at SS
 release_r8_eco,final (sign-off),16.2,0,,,6.6,0,0,16825,120484,SIGNOFF OPEN: 27 passed, mutants open (83.3%); slew worst 0.312 ns after the SLVT swap of place15045; own checks all pass (core_clk 308 ps insertion, 54 ps skew at SS); commit baac648
+release_r9,route (before the ECO),14.1,0,,,-14.5,0,0,,,make signoff THREADS=12 of commit f77470a from a fresh clone; SRAM clock repeaters on 8 of 12 branches; detailed route 43 min to 0 markers
+release_r9,final (sign-off),20.1,0,,,8.1,0,0,16820,120438,SIGNOFF PASS: 27 passed; ECO over the kept wires (39 cells; 135 markers in the first iteration); clock transition worst 115.6 ps against 125; own checks all pass (core_clk 333 ps insertion and 59 ps skew at SS); 2 h 52 min; commit f77470a

@@ -12,88 +12,112 @@ sequences and give back credit. A register ring node carries the control
 registers. Clocks: `core_clk` 800 MHz, `mac_clk` 450 MHz, `ring_clk` 100 MHz;
 modes `func` and `shift`.
 
-![Placement of the final layout of run release_r8_eco: six SRAMs side by side along the north edge and six along the south edge, logic in the band between](runs/tss_final_r8.png)
+![Routed layout of run release_r9: six SRAMs side by side along the north edge and six along the south edge, logic in the band between, signal wires on M2 to M7](runs/tss_final_r9.png)
 
-*Run release_r8_eco, final database, placement view of the flow's final report
-(`make -f mk/backend.mk picture`).*
+*Run release_r9, final database of the ECO stage, routing view of the flow's
+final report (`final_routing.webp.png`, halved with ImageMagick `convert
+-resize 50% -colors 32`).*
 
 The specification is in doc/ (start at doc/index.rst), the run records in
 runs/ (runs/flow_runs.csv is the table), the sign-off configuration in signoff/.
 
 ## RTL freeze
 
-The RTL is frozen at commit 7f8c81f. The full pass of this RTL to GDS and a full
-`signoff run` in both modes at both corners (backend_r7, then the clean build
-release_r8) called for no further RTL change. The die is 200.178 x 299.16 um
-(59,885 um2). Its core of 198.018 x 297.0 um is sized so that cells and SRAMs
-take 54% of it at the floorplan (54.16% measured on release_r8).
+The RTL is frozen at commit 7f8c81f. The die is 200.178 x 299.16 um
+(59,885 um2), the rectangle in which cells and SRAMs take 54% of the core at the
+floorplan (54.16% measured). The outline is a goal of the sign-off limits
+(die area at most 59,890 um2).
+
+## Size
+
+The frozen RTL synthesizes to 107,542 cells with 15,670 flip-flops, and the
+signed-off layout holds 120,438 standard cells. The requirements estimated
+about 50,000 placed cells. The estimate left out the state that the units keep
+in flip-flops. Symi-TSS specification, Block size, has the table of flip-flops
+and cells by unit (`make size`), with the storage that each unit's function
+needs: 15,103 bits, 96% of the flip-flops. The block is built at that size, with
+`FIFO_DEPTH` at 6, the smallest accepted.
 
 ## Targets and results
 
-The layout of record is release_r8_eco. `make signoff` built release_r8 from a
-clean checkout of commit de256a8, and the routed-database ECO of commit
-baac648 then repaired the misses that its sign-off found (runs/release_r8.rst).
-All figures are of release_r8_eco and its sign-off run, from commit baac648,
-unless a row says otherwise.
+The layout of record is release_r9: one `make signoff THREADS=12
+SIGNOFF_ARGS=--record` from a fresh clone of commit f77470a with an empty build
+folder, 2 h 52 min to the end of its own checks (runs/release_r9.rst). Every
+figure below is from that run. Commits after f77470a change only documents, run
+records and the hand-off scripts (`make handoff`), none of which the flow or the
+sign-off run uses.
 
 | target (Symi-TSS requirements, Targets) | limit | result |
 |---|---|---|
-| setup at SS with 5% OCV, func and shift | 0 ps | +16.2 ps func, +256.7 ps shift (SS) |
-| hold at SS, TT and FF, func and shift | 0 ps | +21.0 ps SS, +14.0 ps TT, +6.6 ps FF |
-| core_clk insertion delay, every sink, extracted (own check) | 350 ps | 308 ps at SS, 202 ps at FF (core_clk); mac_clk 120 ps |
-| skew among unscheduled sinks, extracted (own check) | 80 ps | 54 ps at SS, 36 ps at FF (core_clk); mac_clk 20 ps |
+| setup at SS with 5% OCV, func and shift | 0 ps | +20.1 ps func, +259.3 ps shift |
+| hold at SS, TT and FF, func and shift | 0 ps | +38.7 ps SS, +22.4 ps TT, +8.1 ps FF (an SRAM write-data pin, an estimate: the SRAM has a typical view only) |
+| core_clk insertion delay, every sink, extracted (own check) | 350 ps | 333 ps at SS, 217 ps at FF; mac_clk 118 ps at SS |
+| skew among unscheduled sinks, extracted (own check) | 80 ps | 59 ps at SS, 44 ps at FF (core_clk); mac_clk 17 ps at SS |
 | scheduled offsets within 15 ps of target | 15 ps | none scheduled (doc/skew_schedule.rst) |
-| hold-buffer area at FF (own check) | 10% of cell area | 7.22% (11,910 buffers) |
+| clock transition at every tree pin, both modes, SS and FF (own check and sign-off) | 125 ps | 115.6 ps at SS, 97.0 ps at FF (core_clk) |
+| hold-buffer area at FF (own check) | 10% of cell area | 7.19% (11,851 buffers) |
 | SLVT share of cells (own check) | 35% | 9.0% |
-| outline and starting utilization (own check) | 1.5:1, 54% | 200.178 x 299.16 um die, 54.16% at the floorplan |
-| static IR drop per rail, 5 mW per SRAM | 3% | 1.66% worst rail (11.6 mV) |
-| slew at SS (sign-off electrical) | 0.32 ns | 0 pins over, worst _116160_/A2 0.3122 ns |
-| DRC and routing | clean | 0 markers in the judged rules on the 126 of 630 windows that sign-off samples (52,478 more in 16 rules that stock blocks break too, not judged); router 0 markers, routing check passed |
+| outline and starting utilization (own check, sign-off goal) | 1.5:1, 54%, 59,890 um2 | 200.178 x 299.16 um die (59,885 um2), 54.16% at the floorplan |
+| static IR drop per rail, 5 mW per SRAM (an estimate) | 3% | 1.66% worst rail (11.6 mV, VSS) |
+| slew at SS (sign-off electrical) | 0.32 ns | 0 pins over, worst 0.3016 ns |
+| DRC and routing | clean | 0 markers in the judged rules on the 126 of 630 windows that sign-off samples (51,421 more in 16 rules that stock blocks break too, not judged); router 0 markers |
 | line and branch coverage | 90% | 99.3% lines, 98.8% branches |
-| mutants caught | 85% | 83.3% (25 of 30), **missed**, listed in signoff/pending |
+| mutants caught | 85% | 86.7% (26 of 30); control 75% (15 of 20) |
 | decisions per core cycle, payload bytes per mac cycle (bench) | 1, 16 | 1.000, 16.000 |
-| placed cells (plan about 50,000) | | 120,484 placed (107,542 synthesized) |
-| power, workload at TT | | 113.0 mW (88.5 mW in the SRAMs, 1.84 mW leakage) |
+| power, workload at TT (an estimate, 5 mW per SRAM) | | 113.1 mW (1.84 mW leakage) |
 
 ## Closed and open
 
-The design is **not signed off**. `signoff run signoff/tss.toml` on
-release_r8_eco ends in SIGNOFF OPEN (27 checks passed, mutants open), and the
-own checks all pass
-(`make own-checks`, runs/release_r8_eco/own_checks.txt). Every miss is a row of
-signoff/pending with its figure.
+The block is **signed off**: `signoff run signoff/tss.toml` on release_r9 ends
+in SIGNOFF PASS (27 checks passed; lock, frozen, antenna, rebuilt, levels,
+faults and record not applicable), and the own checks all pass
+(runs/release_r9/). The lock check was not applicable in that run because the
+clone lies outside the project's folder; in the project's folder it passes.
+signoff/pending is empty.
 
 Closed:
 - Specification, interface, integration notes, design review (R1 to R13, S1 to
-  S6), Murphi models and the Python reference model with its tests.
+  S6, each with the test or run that covers it), Murphi models and the Python
+  reference model with its tests.
 - Full-size RTL of every unit with 24 scan chains, frozen at 7f8c81f. The
   bench passes all twelve runs on the RTL and on the final netlist (gate-level
   simulation, 24 of 24), both figures at their goals, and covers 99.3% of lines
-  and 98.8% of branches.
+  and 98.8% of branches. The `chunks` run shows resumed visits at the ports
+  (design review S5) and one context bank at its access limit.
 - Floorplan at 54%, scan chains stitched by location in each domain (21
   core_clk chains of 702 or 703 flops, 2 mac_clk of 402, 1 ring_clk of 106)
   with a buffer at every scan port, clock trees with the builder's surplus
-  delay buffers taken out, a skew trim and SRAM clock branches, routing on M2
-  to M7 with the grid on M8 and M9, the routed-database ECO (`make eco`), GDS,
-  and the hand-off views (`make views`: GDS, LEF, Liberty and SPEF per corner,
-  each corner in a session of its own from an SDC without set_driving_cell,
-  netlist, SDC per mode).
+  delay buffers taken out, a skew trim and SRAM clock branches with a repeater
+  where they are long, routing on M2 to M7 with the grid on M8 and M9, the
+  routed-database ECO over the kept wires (`make eco`), GDS, and the hand-off
+  views (`make views`: GDS, LEF, Liberty and SPEF per corner, each corner in a
+  session of its own from an SDC without set_driving_cell, netlist, SDC per
+  mode), with stand-alone SDCs checked in a bare OpenSTA (`make handoff`).
 - Setup and hold in both modes at SS, TT and FF on extracted parasitics, slew,
-  capacitance, port skew, clock checks, crossings, equivalence of the final
-  netlist with the RTL, DRC, LVS, IR drop and power, all passed by `signoff`.
-- The project's own checks, each seen to fail once on a bad input; all pass on
-  release_r8_eco.
+  capacitance, clock transition, port skew, clock checks, crossings,
+  equivalence of the final netlist with the RTL, DRC, LVS, IR drop and power,
+  all passed by `signoff`.
+- The project's own checks (scan shift through every chain, four-state reset,
+  insertion delay and skew, scheduled offsets, hold-buffer area, Vt mix,
+  utilization, clock transition), each seen to fail once on a bad input; all
+  pass on release_r9.
 
-Open:
-- Mutants: 83.3% against 85%. The five survivors are explained in
-  signoff/pending. No testbench change that the specification grounds was
-  found to catch them.
-- `make signoff` as it now stands (with the ECO stage) has not run end to end
-  as one command. See below.
-- The block is about twice its planned size (120,484 placed cells against
-  about 50,000 in the plan).
-- CI takes about an hour, not 20 minutes. Placement of this size takes most of
-  it.
+Open and known weaknesses:
+- Four mutants survive (3, 18, 21, 27), each after three attempts
+  (runs/mutants_r9.rst).
+- Global placement still takes 22 minutes, most of it in the first
+  timing-driven repair, which rebuilds the buffer trees that the stage removes.
+  Five variants were tried and none adopted (runs/place_time.rst). CI runs the
+  function checks and the flow side by side instead.
+- The ECO over the kept wires can stop on a pin without access point
+  (DRT-1231) on a net it did not touch; the stage then removes that net's wire
+  and routes again, which cost 19 minutes in the trial (runs/eco_incremental.rst;
+  release_r9 had no such stop).
+- SRAM path timing, IR drop and power rest on the typical-only SRAM model and
+  5 mW per SRAM, so they are estimates.
+- Noticed and left alone: SRAM writes during shift are not gated, the frame
+  counter reads are not atomic, and no rule covers a host address plus length
+  past 2^40.
 
 ## Tools
 
@@ -113,12 +137,19 @@ OpenROAD/OpenSTA, KLayout, Python 3.11, and rumur for the Murphi models
 | `make model-test` | the Python reference model's tests |
 | `make synth`, `make place`, `make flow-check` | the flow through placement |
 | `make cts`, `make route`, `make final`, `make eco`, `make views` | clock tree, routing, GDS, the ECO on the routed database and the hand-off views |
-| `make own-checks` | the project's own checks (scan shift, four-state reset, clock tree figures, hold buffers, Vt mix, utilization, clock slew) |
+| `make own-checks` | the project's own checks (scan shift, four-state reset, clock tree figures, hold buffers, Vt mix, utilization, clock transition) |
+| `make size` | flip-flops and cells by unit from the flat and the unit-kept synthesis |
+| `make handoff` | stand-alone SDCs checked in a bare OpenSTA against the sign-off run, the Liberty views against the flat block, the measured skew table |
 | `make signoff` | every result from a clean checkout to GDS, the ECO and the views, then `signoff run` and the own checks; fails if either fails |
 
-`build/` holds every result; it is rebuilt from committed files. A clean
-`make signoff` was run once, on commit de256a8 (release_r8, about 2 h 20 min on
-eight threads to the end of its sign-off run). The ECO stage was added after it
-and run by hand with the same targets (`make eco`, `make views`, `signoff run`,
-`make own-checks`), so the whole of `make signoff` as it now stands has not yet
-run in one go.
+`build/` holds every result; it is rebuilt from committed files. `make
+signoff THREADS=12` ran in one go on commit f77470a (release_r9): placement on
+twelve threads, the back-end stages on eight (their default,
+`BACKEND_THREADS`), 2 h 52 min in all.
+
+## CI
+
+`make ci` runs the function checks (lock, design, bench, coverage and mutants,
+six threads) beside the model tests, the flow through placement and the early
+sign-off (eight threads), and each step prints its time. Global placement takes
+22 of the flow's 36 minutes (runs/place_time.rst).
