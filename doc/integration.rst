@@ -43,6 +43,50 @@ the block route on M2 to M7, and M8 and M9 carry its grid, so the chip routes
 no signal over the block.
 
 
+Pins
+====
+
+The pins sit where Symi-TSS specification, Pins, puts them, at a two-track
+pitch (96 nm). The table is read from the final database of run release_r9
+with OpenROAD, and the LEF abstract of that run has the same layers (925 pins
+on M4, 92 on M5). Positions are pin centres in um from the die's lower left
+corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 8 74
+
+   * - Edge
+     - Layer
+     - Pins
+     - Position
+   * - west
+     - M4
+     - 525
+     - y 117.3 to 148.5 ``axi_*``, 149.4 ``core_clk``, 149.5
+       ``core_rst_n``, 149.6 ``axi_rst_n``, 150.6 to 169.3 ``cmd_*`` and
+       ``cpl_*``
+   * - east
+     - M4
+     - 400
+     - y 129.5 to 148.5 ``mac1_*``, 149.5 ``mac_clk``, 149.6 ``mac_rst_n``,
+       150.6 to 169.6 ``mac0_*``
+   * - north
+     - M5
+     - 42
+     - x 98.1 to 102.0 ``ring_*``, with ``ring_clk`` at 100.3 and
+       ``ring_rst_n`` at 100.4
+   * - south
+     - M5
+     - 50
+     - x 97.7 to 102.4 ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+   * - supply
+     - M9
+     - 2
+     - ``VDD`` and ``VSS`` each on nine full-height straps 1.6 um wide at a
+       21.6 um pitch, ``VDD`` from x 6.88 and ``VSS`` from x 4.28
+
+
 Port budgets
 ============
 
@@ -180,6 +224,43 @@ asynchronous to ``core_clk`` and to each other. The block schedules no clock
 offset, so its SRAM clock pins arrive with its registers (Skew schedule). In
 ``shift`` all three clocks run at 100 MHz from their ports.
 
+The top's ``core_clk`` tree must be balanced to the whole range of the
+block's sinks, registers and SRAM clock pins alike. The own clock-tree check
+measured the ranges below on run release_r9, on extracted parasitics. Each
+figure is a sink's late clock arrival in the ``func`` SDC, with its 5% late
+derate, from the clock port through the ``BUFx4_ASAP7_75t_L`` driver that the
+SDC puts on every input. The Liberty model leaves that driver out (Timing
+models). The check covers ``core_clk`` and ``mac_clk`` only, so we measured
+``ring_clk`` the same way in a separate OpenROAD session on the same database
+and SPEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Count
+     - SS min / max
+     - FF min / max
+   * - ``core_clk`` registers
+     - 14,760
+     - 273.7 / 332.6 ps
+     - 173.2 / 217.1 ps
+   * - ``core_clk`` SRAM clock pins (estimate)
+     - 12
+     - 286.5 / 310.6 ps
+     - 186.8 / 203.4 ps
+   * - ``mac_clk`` registers
+     - 804
+     - 101.2 / 117.8 ps
+     - 60.9 / 79.1 ps
+   * - ``ring_clk`` registers
+     - 106
+     - 92.3 / 95.2 ps
+     - 57.6 / 60.8 ps
+
+The SRAM clock pins load their branches with the pin capacitance of the
+typical-only SRAM model, so their arrivals are estimates.
+
 
 Timing models
 =============
@@ -304,8 +385,32 @@ Resets
 ======
 
 All four reset inputs are active low and asynchronous. Each must stay asserted
-for at least 8 ``ring_clk`` cycles (80 ns) with all clocks running, and may
-be released in any order.
+for at least 8 ``ring_clk`` cycles (80 ns, or 64 ``core_clk`` and 36
+``mac_clk`` cycles) with all clocks running, and may be released in any
+order. A domain runs from the third rising edge of its clock that samples its
+reset high, or the fourth when the synchronizer resolves late. The 80 ns
+covers the longest need in the block, which the table gives from Symi-TSS
+specification, Minimum reset length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Needed
+     - Set by
+   * - ``core_rst_n``
+     - 22.5 ns
+     - capture in ``core_clk``, then two ``ring_clk`` cycles for the ring
+       node, which answers busy
+   * - ``ring_rst_n``
+     - 20 ns
+     - capture in ``ring_clk``
+   * - ``mac_rst_n``
+     - 6.9 ns
+     - capture in ``mac_clk``, then two ``core_clk`` cycles
+   * - ``axi_rst_n``
+     - 2.5 ns
+     - capture in ``core_clk``
 
 * At power-up, assert all four together.
 * ``core_rst_n`` may be asserted alone at any time. Live exchanges are dropped
@@ -347,18 +452,142 @@ Power and IR drop
 
 The block's supply pins are on M9, where the chip's mesh feeds it. M8 and M9
 straps inside the block carry the supply down through stacked vias to the M5
-and M6 straps and the M1 and M2 rails. For IR analysis each of the 12 SRAMs
-draws 5 mW at 800 MHz, and the cells draw what the testbench's sustained
-workload gives as activity.
+and M6 straps and the M1 and M2 rails. Power and IR drop are taken on the
+testbench's sustained workload at TT (0.7 V), with the cells' activity from
+gate-level simulation. The SRAM model states a clock energy of 2.69 pJ per
+cycle and 0.13 mW of leakage, and sign-off adds 5 mW at 800 MHz to each of the
+12 SRAMs on top of that. All the figures of this section rest on that SRAM
+power, so they are estimates. On run release_r9 the sign-off power check gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power
+   * - whole block
+     - 113.1 mW
+   * - 12 SRAMs
+     - 88.5 mW (60.0 mW from 5 mW each, 28.5 mW from the SRAM model)
+   * - standard cells
+     - 24.6 mW (clock tree 8.7 mW, flip-flops 9.8 mW, logic 6.1 mW)
+   * - leakage, included above
+     - 1.84 mW, of which 1.55 mW is the SRAM model's
 
 The block's limit is a static IR drop of 3% per rail, measured from its M9
 pins. That figure covers the block alone. The chip's grid adds the drop
 from the bumps to those pins, so the drop seen at the block's cells inside the
 chip is the sum of the two, and the chip must budget its grid for that sum.
-On the layout of record (run release_r9) the sign-off IR check measured
-1.66% on VSS (11.6 mV) and 1.43% on VDD (10.0 mV), both worst at the context
-SRAM of bank 5, and the power at the workload was 113.1 mW at TT, 1.84 mW of it
-leakage. Both figures are estimates (see Estimates).
+The sign-off IR check of run release_r9 measured the block's part as below,
+with the power above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Static drop from the M9 pins
+     - Worst at
+   * - ``VDD``
+     - 10.0 mV (1.43%)
+     - context SRAM of bank 5, (190.7, 256.0) um
+   * - ``VSS``
+     - 11.6 mV (1.66%)
+     - the same SRAM
+
+Both rails are worst at the same place, so a cell there sees 21.6 mV (3.1%)
+less supply than the chip delivers at the block's pins.
+
+
+Scan
+====
+
+Every flip-flop is a scan flip-flop. The 24 chains are stitched by location,
+and each stays in one clock domain, so no lockup latches are needed. Chain N
+runs from ``scan_in[N]`` to ``scan_out[N]``. The flip-flops have only a QN
+output, so a chain of odd length shifts out the complement of what went in.
+The own scan-shift check of run release_r9 shifted through every chain of the
+final netlist without a mismatch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops per chain
+     - ``scan_out``
+   * - 0, 7, 14
+     - ``core_clk``
+     - 702
+     - as shifted in
+   * - 1 to 6, 8 to 13, 15 to 20
+     - ``core_clk``
+     - 703
+     - inverted
+   * - 21, 22
+     - ``mac_clk``
+     - 402
+     - as shifted in
+   * - 23
+     - ``ring_clk``
+     - 106
+     - as shifted in
+
+``scan_en`` selects shift and is also the test enable of every clock gate, so
+every register is clocked while it is 1. In ``shift`` all three clocks run at
+100 MHz from their ports, and capture uses the functional constraints.
+``scan_mode`` reaches no cell. The resets need no test control, because they
+are synchronous and their synchronizers are scanned like any other register,
+so the RTL leaves the port unread and the final netlist of release_r9 connects
+nothing to it. It can be tied as Symi-TSS interface gives it (1 in test), and
+its value has no effect.
+
+The SRAMs' enables and write enables are not gated by ``scan_en``. While the
+chains shift, the SRAMs follow whatever the shifting registers present, so
+they are read and written at the 100 MHz shift clock and lose their contents.
+The own scan-shift simulation shows them enabled during shift. After a scan
+test the block must be reset as at power-up, and the core reset's context
+sweep writes every context idle again (Symi-TSS specification, Access rules).
+
+Shift power was not simulated. We estimated it from the sign-off power report
+of run release_r9 and the SRAM model, as the table shows, so every figure in it
+is an estimate. The logic's share is the least certain, because it assumes
+that the logic toggles in proportion to the flip-flops that feed it. Glitches
+are left out, as in the workload figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Part
+     - Shift, 100 MHz
+     - How it was estimated
+   * - 12 SRAMs
+     - 12.3 mW
+     - 5 mW each scaled from 800 to 100 MHz with an access in every cycle
+       (7.5 mW), plus the SRAM model's clock energy at 100 MHz (3.2 mW) and
+       its leakage (1.5 mW), counted as sign-off counts them at the workload
+   * - clock tree
+     - 2.6 mW
+     - every clock buffer and gate clocked at 100 MHz with the gates open, at
+       its energy per clock edge in the workload
+   * - flip-flops
+     - 4.1 mW
+     - all 15,670 clocked at 100 MHz with half their outputs toggling in each
+       cycle, at an energy per clock edge and per output transition fitted to
+       each flip-flop's power and activity in the workload
+   * - logic
+     - 11.8 mW
+     - the workload's dynamic logic power (6.0 mW) times 1.97, the ratio of
+       flip-flop output toggles in shift (0.5 per cycle at 100 MHz) to those
+       in the workload (0.032 per cycle at 800 MHz)
+   * - standard-cell leakage
+     - 0.3 mW
+     - as in the workload
+   * - whole block
+     - 31 mW
+     -
+
+The four copies draw about 125 mW if they shift together. No IR analysis was
+run for ``shift``.
 
 
 Estimates
@@ -370,5 +599,9 @@ estimates:
 * SRAM timing. The kit gives a typical view only, so the SRAM's cell delays get
   a 10% derate both ways at all corners, and every SRAM-dependent timing
   figure is an estimate.
-* IR drop and power, which use 5 mW per SRAM at 800 MHz in place of a
-  characterized power model.
+* SRAM clock-pin arrivals, which load the clock tree with the typical-only
+  model's pin capacitance.
+* IR drop and power, the SRAM power and the leakage, which use the SRAM
+  model's clock energy and leakage plus 5 mW per SRAM at 800 MHz in place of
+  a characterized power model.
+* Shift power, which is scaled from the workload and from the same SRAM power.

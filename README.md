@@ -58,13 +58,13 @@ sign-off run uses.
 | hold-buffer area at FF (own check) | 10% of cell area | 7.19% (11,851 buffers) |
 | SLVT share of cells (own check) | 35% | 9.0% |
 | outline and starting utilization (own check, sign-off goal) | 1.5:1, 54%, 59,890 um2 | 200.178 x 299.16 um die (59,885 um2), 54.16% at the floorplan |
-| static IR drop per rail, 5 mW per SRAM (an estimate) | 3% | 1.66% worst rail (11.6 mV, VSS) |
+| static IR drop per rail (an estimate: 5 mW per SRAM added to its model's own power) | 3% | 1.66% worst rail (11.6 mV, VSS) |
 | slew at SS (sign-off electrical) | 0.32 ns | 0 pins over, worst 0.3016 ns |
 | DRC and routing | clean | 0 markers in the judged rules on the 126 of 630 windows that sign-off samples (51,421 more in 16 rules that stock blocks break too, not judged); router 0 markers |
 | line and branch coverage | 90% | 99.3% lines, 98.8% branches |
 | mutants caught | 85% | 86.7% (26 of 30); control 75% (15 of 20) |
 | decisions per core cycle, payload bytes per mac cycle (bench) | 1, 16 | 1.000, 16.000 |
-| power, workload at TT (an estimate, 5 mW per SRAM) | | 113.1 mW (1.84 mW leakage) |
+| power, workload at TT (an estimate, as above) | | 113.1 mW: 88.5 mW in the SRAMs, 24.6 mW in the cells, 1.84 mW leakage |
 
 ## Closed and open
 
@@ -114,7 +114,13 @@ Open and known weaknesses:
   and routes again, which cost 19 minutes in the trial (runs/eco_incremental.rst;
   release_r9 had no such stop).
 - SRAM path timing, IR drop and power rest on the typical-only SRAM model and
-  5 mW per SRAM, so they are estimates.
+  the 5 mW per SRAM that sign-off adds to that model's own power, so they are
+  estimates. Shift power (about 31 mW) is an estimate scaled from the workload
+  (Symi-TSS integration, Scan).
+- The scan shift check passes while its simulation log holds 105 messages of
+  the SRAM model about unknown write enable or address with chip enable high
+  from the start of shift; the chains compare clean, and the messages were
+  left alone.
 - Noticed and left alone: SRAM writes during shift are not gated, the frame
   counter reads are not atomic, and no rule covers a host address plus length
   past 2^40.
