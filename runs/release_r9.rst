@@ -47,8 +47,13 @@ with at most 77 ps of slew on a branch:
     [INFO FLW-0954] u_payload.g_bank\[3\].u_bank.ram clk at 292.2 ps, target 291.6 ps, fed from clknet_2_0_0_core_clk_regs through a repeater, 59.2 ps slew on the branch
     [INFO FLW-0954] u_ctx_store.bank\[2\].ram.ram clk at 293.2 ps, target 291.6 ps, fed from clknet_leaf_23_core_clk, 77.3 ps slew on the branch
 
-The ECO's final report read setup +20.1 ps at SS and hold +8.1 ps at FF, and its swap
-found no driver over the 310 ps target (one pin stayed over it, under the 0.32 ns limit).
+The swap after the ECO's final report found no driver over the 310 ps target, with one
+pin still over it and under the 0.32 ns limit:
+
+::
+
+    [INFO FLW-0980] round 0: 0 drivers of nets over 310 ps
+    [INFO FLW-0983] 0 drivers swapped, 1 pins still over 310 ps
 
 Sign-off
 --------
@@ -77,7 +82,7 @@ figure                                         release_r8_eco       release_r9
 =============================================  ===================  ===================
 verdict                                        SIGNOFF OPEN         SIGNOFF PASS
 setup, func SS                                 +16.2 ps             +20.1 ps
-hold, worst (FF)                               +6.6 ps              +8.1 ps
+hold, worst (FF)                               +6.6 ps              +8.05 ps
 worst slew, SS                                 0.312 ns             0.302 ns
 clock transition, worst tree pin, SS / FF      151.8 / 143.8 ps     115.6 / 97.0 ps
                                                (no limit set)       (limit 125 ps)

@@ -50,7 +50,7 @@ sign-off run uses.
 | target (Symi-TSS requirements, Targets) | limit | result |
 |---|---|---|
 | setup at SS with 5% OCV, func and shift | 0 ps | +20.1 ps func, +259.3 ps shift |
-| hold at SS, TT and FF, func and shift | 0 ps | +38.7 ps SS, +22.4 ps TT, +8.1 ps FF (an SRAM write-data pin, an estimate: the SRAM has a typical view only) |
+| hold at SS, TT and FF, func and shift | 0 ps | +38.7 ps SS, +22.4 ps TT, +8.05 ps FF (an SRAM write-data pin, an estimate: the SRAM has a typical view only) |
 | core_clk insertion delay, every sink, extracted (own check) | 350 ps | 333 ps at SS, 217 ps at FF; mac_clk 118 ps at SS |
 | skew among unscheduled sinks, extracted (own check) | 80 ps | 59 ps at SS, 44 ps at FF (core_clk); mac_clk 17 ps at SS |
 | scheduled offsets within 15 ps of target | 15 ps | none scheduled (doc/skew_schedule.rst) |
@@ -77,7 +77,7 @@ signoff/pending is empty.
 
 Closed:
 - Specification, interface, integration notes, design review (R1 to R13, S1 to
-  S6, each with the test or run that covers it), Murphi models and the Python
+  S6), Murphi models and the Python
   reference model with its tests.
 - Full-size RTL of every unit with 24 scan chains, frozen at 7f8c81f. The
   bench passes all twelve runs on the RTL and on the final netlist (gate-level
