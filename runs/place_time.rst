@@ -69,8 +69,22 @@ CI after the change
 
 CI now runs the function checks (lock, design, bench, coverage and mutants on six
 threads) beside the model tests and the flow through placement (eight threads) instead
-of after them, so it takes as long as the longer of the two. In release_r8 the flow
-steps that CI runs took 4 minutes of synthesis, 2.5 of floorplan and 29 of placement on
-eight threads, and in the sign-off run of release_r8_eco the mutants check, the
-longest of the function checks, ended 21 minutes after the start. The time of each CI step after the change
-is printed in its log (``=== step: pass (N s)``) and was not measured here.
+of after them. ``make ci`` in a fresh clone of commit 56dc9a3, with another sign-off run
+on six threads beside it, took 2,680 s against the 3,765 s of the last CI run before the
+change:
+
+=========================================  =========
+step                                       time
+=========================================  =========
+function (beside the three below)          410 s
+model-test                                 14 s
+flow, of which                             2,542 s
+  synthesis                                4 min 8 s
+  floorplan (four stages)                  2 min 16 s
+  global placement                         20 min 20 s
+  resize and detailed placement            7 min 34 s
+  floorplan, scan and SDC checks, rest     about 8 min
+early sign-off on the placed database      124 s
+=========================================  =========
+
+The flow sets the time, and global placement is half of it.

@@ -103,5 +103,5 @@ registers of port 0, 17 ps under the 350 ps cap. That run's clock-tree step gave
 arrivals as release_r8's on placement parasitics, so the difference comes from the routed
 clock wires; which nets changed was not traced.
 
-Not checked here: the TT corner's own figures (the own checks read SS and FF), and the
-time of each CI step, which CI prints on its next run.
+Not checked here: the TT corner's own figures (the own checks read SS and FF). The time
+of each CI step after the change is in runs/place_time.rst.

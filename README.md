@@ -105,10 +105,11 @@ Closed:
 Open and known weaknesses:
 - Four mutants survive (3, 18, 21, 27), each after three attempts
   (runs/mutants_r9.rst).
-- Global placement still takes 22 minutes, most of it in the first
-  timing-driven repair, which rebuilds the buffer trees that the stage removes.
-  Five variants were tried and none adopted (runs/place_time.rst). CI runs the
-  function checks and the flow side by side instead.
+- CI takes about 45 minutes against the 20 aimed at. Global placement takes
+  20 to 22 minutes, most of it in the first timing-driven repair, which
+  rebuilds the buffer trees that the stage removes. Five variants were tried
+  and none adopted (runs/place_time.rst). CI runs the function checks and the
+  flow side by side.
 - The ECO over the kept wires can stop on a pin without access point
   (DRT-1231) on a net it did not touch; the stage then removes that net's wire
   and routes again, which cost 19 minutes in the trial (runs/eco_incremental.rst;
@@ -157,5 +158,8 @@ twelve threads, the back-end stages on eight (their default,
 
 `make ci` runs the function checks (lock, design, bench, coverage and mutants,
 six threads) beside the model tests, the flow through placement and the early
-sign-off (eight threads), and each step prints its time. Global placement takes
-22 of the flow's 36 minutes (runs/place_time.rst).
+sign-off (eight threads), and each step prints its time. A local `make ci` of
+commit 56dc9a3 took 45 minutes (function 7, flow 42, early sign-off 2), against
+63 minutes before the change and the 20 aimed at. Global placement takes 20 of
+the flow's 42 minutes, and no change tried made it shorter without a worse
+placement (runs/place_time.rst).
