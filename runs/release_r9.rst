@@ -73,8 +73,12 @@ passed. The summary lines are in ``runs/release_r9/signoff.txt`` and
     SIGNOFF PASS tss: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 No check missed, so there are no misses by class to list. The lock check was not
-applicable, because the clone lay outside the project's folder; in the project's folder
-``signoff run --only lock`` passed on the same lock. DRC judged the 126 of 630 windows
+applicable, because the clone lay outside the project's folder. ``signoff run
+signoff/tss.toml --release -j 6`` then ran on the same layout from the project's folder
+at commit 56dc9a3, which differs from f77470a only in documents, run records and the
+hand-off scripts. It ended in SIGNOFF PASS with 29 checks passed, the lock and the
+comparison of 18 figures with ``runs/signoff.csv`` among them
+(``runs/release_r9/signoff_release.txt``). DRC judged the 126 of 630 windows
 that sign-off samples.
 
 =============================================  ===================  ===================

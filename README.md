@@ -72,7 +72,10 @@ The block is **signed off**: `signoff run signoff/tss.toml` on release_r9 ends
 in SIGNOFF PASS (27 checks passed; lock, frozen, antenna, rebuilt, levels,
 faults and record not applicable), and the own checks all pass
 (runs/release_r9/). The lock check was not applicable in that run because the
-clone lies outside the project's folder; in the project's folder it passes.
+clone lies outside the project's folder. `signoff run signoff/tss.toml
+--release` on the same layout, from the project's folder at commit 56dc9a3,
+also ends in SIGNOFF PASS (29 checks passed, the lock and the comparison with
+runs/signoff.csv among them; runs/release_r9/signoff_release.txt).
 signoff/pending is empty.
 
 Closed:
