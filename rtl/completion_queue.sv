@@ -1,6 +1,6 @@
 // Completion FIFO towards the front-end processor.
 // Entry 0 is always the oldest record, so cpl_valid and cpl_data come straight
-// from flip-flops. Two producers push, context_update on port 0 and intake on
+// from flip-flops. Two producers push, intake on port 0 and context_update on
 // port 1. A push is taken whenever it is valid: a producer starts work that can
 // push only while cpl_push_ready is high, and the room left above READY_LIMIT
 // covers every push already started (three cycles of pushes at most).
@@ -72,7 +72,7 @@ module completion_queue #(
     if (rst_n) begin
       assert (count_next <= (COUNT_W + 1)'(DEPTH))
         else $error("completion queue overflow");
-      assert (!(cpl_push_valid[1] && !cpl_push_ready[1]))
+      assert (!(cpl_push_valid[0] && !cpl_push_ready[0]))
         else $error("intake pushed a completion without room");
     end
   end

@@ -171,6 +171,7 @@ module credit_return
   logic [5:0]     pending_next;
   logic [6:0]     pending_sum;
   logic           lost_mode;
+  logic           lose_head;
   logic           head_last;
   logic           pop;
   logic           pop_credit;
@@ -200,12 +201,15 @@ module credit_return
   // context_update counts the records to release an exchange that left with error.
   // Entries whose R_RDY already returned sit at the head and still close normally after a
   // mac reset; only the entries behind them are lost.
-  assign close_valid = (count != '0) && (lost_mode || (pending != '0));
+  // An R_RDY in rrdy_inc in the first cycle of a mac reset belongs to the head, so the
+  // head waits a cycle for it to reach pending instead of being retired as lost.
+  assign lose_head = lost_mode && (pending == '0) && (rrdy_inc == '0);
+  assign close_valid = (count != '0) && (lose_head || (pending != '0));
   assign close_xid = rows[head][XID_W-1:0];
   assign close_last = head_last;
   assign close_error = lost_mode && (pending == '0);
   assign pop_credit = (pending != '0) && (count != '0) && close_ready;
-  assign pop = pop_credit || (lost_mode && (pending == '0) && (count != '0) && close_ready);
+  assign pop = pop_credit || (lose_head && (count != '0) && close_ready);
   assign count_next = count + 6'(dec_valid) - 6'(pop);
   assign pending_sum = 7'(pending) + 7'(rrdy_inc) - 7'(pop_credit);
   assign pending_next = (pending_sum > 7'(count_next)) ? count_next : 6'(pending_sum);

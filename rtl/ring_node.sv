@@ -183,6 +183,8 @@ module ring_node (
   logic       answered;
   logic [1:0] final_status;
 
+  // Data and status are decided together at word 8, so that a core reset seen between
+  // words 8 and 9 cannot pair the answer's data with a busy status.
   assign answered = answer_ready && !core_in_reset;
 
   always_ff @(posedge clk) begin
@@ -200,7 +202,7 @@ module ring_node (
       if (ours && (word == WORD_RESPONSE_DATA)) begin
         ring_out_data <= answered ? answer_data : 16'd0;
       end else if (ours && (word == WORD_RESPONSE_STATUS)) begin
-        ring_out_data <= {14'd0, core_in_reset ? STATUS_BUSY : final_status};
+        ring_out_data <= {14'd0, final_status};
       end else begin
         ring_out_data <= ring_in_data;
       end
