@@ -99,8 +99,11 @@ Every fix below is part of Symi-TSS specification and Symi-TSS interface.
        ignores them until the flush ends and reloads the initial credit;
        exchanges with unreturned frames complete with status 4.
      - ``test=reset_each`` (``mac_rst_n`` alone with every credit's frame
-       unreturned, ``core_rst_n`` alone with frames unreturned), with the MAC
-       model flagging a frame sent without credit.
+       unreturned, ``core_rst_n`` alone with frames unreturned, an old
+       frame's R_RDY in the first ``mac_clk`` cycle after a core reset);
+       ``test=reset_sweep`` (core and MAC resets in each core cycle of an
+       R_RDY crossing, credit at rest checked), with the MAC model flagging a
+       frame sent without credit.
    * - R8
      - serious
      - The MAC has taken 40 beats of a 128-beat frame when a core reset
@@ -110,8 +113,9 @@ Every fix below is part of Symi-TSS specification and Symi-TSS interface.
        with filler beats, ``macN_data_last`` and ``macN_data_abort``. The
        core writes nothing into the FIFOs until the cut frame is closed.
      - ``test=cut_frames`` (core reset in a frame, then the same OX_ID
-       again); ``test=reset_sweep`` (core and MAC reset swept across a FIFO
-       transfer), with the MAC model checking beat counts and abort.
+       again); ``test=reset_sweep`` (core and MAC resets in each core cycle
+       of a FIFO transfer), with the MAC model checking beat counts and
+       abort.
    * - R9
      - serious
      - With the registers in ``ring_clk`` and copies in ``core_clk``, a core
@@ -121,8 +125,11 @@ Every fix below is part of Symi-TSS specification and Symi-TSS interface.
        carries each access over a handshake and answers busy while the core
        is in reset.
      - ``test=reset_sweep`` (ring or core reset swept across the ring
-       handshake, then a full access); ``test=reset_each`` (ring reset in a
-       ring write); ``test=random`` (register map read back).
+       handshake, the core reset in each core cycle of it, then a full
+       access); ``test=reset_each`` (ring reset in a ring write, ring reads
+       during and right after a core reset); ``test=reset_min`` (registers
+       read back after each of the 15 reset combinations); ``test=random``
+       (register map read back).
    * - R10
      - minor
      - A 1,048,576-byte exchange stores 0 in a 20-bit remaining-bytes field

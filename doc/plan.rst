@@ -867,8 +867,8 @@ Block size
 The requirements estimated the block at about 50,000 placed cells, which the
 plan read as 25,000 to 30,000 cells at synthesis. The frozen RTL of commit
 7f8c81f, with ``FIFO_DEPTH`` at 6, synthesizes to 107,542 standard cells, of
-which 15,670 are flip-flops, and the signed-off layout of run release_r8_eco
-holds 120,484 cells. This misses the estimate but no limit, because sign-off
+which 15,670 are flip-flops, and the signed-off layout of run release_r9
+holds 120,438 cells. This misses the estimate but no limit, because sign-off
 allows 1.5 times the 100,000 cells that the limits set.
 
 The estimate priced the logic of each unit but not the state that the units
@@ -1318,13 +1318,14 @@ The testbench has these runs, each selected by ``+test=NAME``.
    * - ``workload``
      - the two figures above, and the known limits printed without a bound
    * - ``reset_each``
-     - each reset alone in mid-traffic, with an access in the first cycle
-       after it ends
+     - each reset alone in mid-traffic, and each at its minimum length with
+       an access on every port it concerns at the edge where it ends
    * - ``reset_min``
-     - resets at the minimum length, alone and together, from a random state
+     - the 15 combinations of the four resets at the minimum length, from a
+       random state
    * - ``reset_sweep``
-     - core, MAC and ring resets started in each step of a ring handshake
-       and of a FIFO transfer
+     - resets started in each cycle of a ring handshake, a FIFO transfer and
+       an R_RDY crossing
    * - ``cut_frames``
      - core resets inside frames, and frames unreturned at a core reset
    * - ``credit_latency``
@@ -1358,6 +1359,94 @@ slots, so by the access rules a shared-lane read is served in the next cycle
 and a queued write in a cycle that no one asks for. No read of port 0 is
 refused, and the port must decide in every slot, at least 0.4995 decisions per
 core cycle over 8,000 cycles.
+
+Reset tests
+-----------
+
+Each reset requirement has its runs in the table below. Every reset in these
+steps lasts 80 ns, the minimum length, unless the table says otherwise, and
+starts half a clock period away from the edges of its own clock, so that the
+edge at which the domain leaves reset is known to the testbench. In every run
+the MAC and AXI models flag a valid during a MAC or AXI reset, a new descriptor
+or AR while the core is in reset, and a frame sent without BB_Credit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 48
+
+   * - Requirement
+     - Run and step
+     - Checked
+   * - Each reset alone in mid-traffic
+     - ``reset_each``, first five steps
+     - A ring reset inside a ring write leaves the registers, and the write
+       either takes effect or not. A MAC reset with every credit's frame
+       unreturned, and again with ``cpl_ready`` held low, ends every exchange
+       and reloads the credit. A core reset with frames unreturned and a
+       descriptor waiting discards the live exchanges, answers ring accesses
+       busy, and takes the same OX_IDs again. An AXI reset with reads
+       outstanding ends their exchanges with status 3.
+   * - An access in the first cycle after each reset ends
+     - ``reset_each``, last four steps
+     - Ring reset: a header that reaches the node at the edge that ends the
+       reset is answered. MAC reset: no valid at the three edges that end the
+       reset, and the first descriptor after the flush is taken with the MAC
+       ready. AXI reset: ``axi_arvalid`` and ``axi_rready`` low at those
+       edges, the first AR taken and its first beat taken when offered. Core
+       reset: a ring read that passes the node during the reset answers busy
+       with data 0, an R beat of an outstanding read at the edge that ends it
+       is taken and discarded, an old frame's R_RDY at the next ``mac_clk``
+       edge is dropped (credit at rest equals ``initial_credit``), a header
+       at the next ``ring_clk`` edge reads the reset value, and the waiting
+       descriptor is taken in the first cycle of ``cmd_ready``.
+   * - Each reset at its minimum length, alone and together, from a random
+       state
+     - ``reset_min``
+     - Each of the 15 combinations of the four resets once, in mid-traffic
+       with random port settings, MAC and AXI timing, and a ring access in
+       flight in half of them. After each, both ports' registers, credit at
+       rest and counters are read back and new traffic completes.
+   * - A reset in each cycle of a ring handshake
+     - ``reset_sweep``, ring steps
+     - Ring and core resets from 0 to 115 ns after a write's header in 5 ns
+       steps (two a ``ring_clk`` cycle), then core resets in 44 steps of one
+       ``core_clk`` cycle over the 15 to 70 ns in which the request and answer
+       are in ``core_clk``. An ok answer carries the written value and a busy
+       one data 0, and the register then reads the value that the reset
+       leaves.
+   * - A reset in each cycle of a FIFO transfer
+     - ``reset_sweep``, FIFO steps
+     - Core and MAC resets in 48 steps of one ``core_clk`` cycle from a
+       chunk's last AXI beat until the payload FIFO's read pointer is back in
+       ``core_clk`` (about 57 ns), across the decision, the FIFO writes and
+       the beats at the MAC. Cut frames end with filler and abort, and every
+       exchange completes.
+   * - A reset in each cycle of the R_RDY count crossing
+     - ``reset_sweep``, R_RDY steps
+     - Core and MAC resets in 14 steps of one ``core_clk`` cycle from one
+       ``mac_clk`` cycle before an R_RDY pulse to 15 ns after it, past the
+       cycle in which the picker takes the credit up (about 9 ns). Credit at
+       rest equals ``initial_credit`` on both ports, and each exchange ends
+       with the status of Each reset alone.
+   * - Frames cut by a core reset, and R_RDYs of old frames
+     - ``cut_frames``
+     - Core resets of 100 ns with a frame stopped before its first beat and
+       after beats 1, 64 and 127 on port 0, and at two of those points on
+       port 1, with the next descriptor offered behind the cut frame. Late
+       R_RDYs of frames unreturned at a core reset.
+   * - Reads outstanding at a core reset
+     - ``axi_errors``
+     - A slow slave still owes reads at a core reset while new exchanges
+       take the chunks.
+   * - No unknown control output after reset
+     - four-state simulation (``make own-checks``)
+     - The synthesized netlist in Icarus from an unknown state, SRAMs
+       included, with every reset at its minimum length.
+
+The testbench runs on the RTL and on the final netlist. Because the netlist
+simulation has no cell delays, a crossing resolves there exactly as in the
+RTL, and the synchronizers' late case (a domain that leaves reset one edge
+later) is not simulated.
 
 Each finding of the design review has its run in Symi-TSS design review. Sign-off covers the
 testbench on RTL and netlists, coverage, mutants, equivalence, clock-domain
