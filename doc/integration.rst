@@ -47,7 +47,7 @@ Pins
 ====
 
 The pins sit where Symi-TSS specification, Pins, puts them, at a two-track
-pitch (96 nm). The table is read from the final database of run release_r9
+pitch (96 nm). The table is read from the final database of run release_r10
 with OpenROAD, and the LEF abstract of that run has the same layers (925 pins
 on M4, 92 on M5). Positions are pin centres in um from the die's lower left
 corner.
@@ -152,16 +152,20 @@ the derates, one input or output delay per port, and every exception with
 the comment that gives its reason in the project's SDC. Times are in ps and
 capacitances in fF.
 
-Each delay names a reference pin, the clock pin of a register whose clock
-arrives at the mean. OpenSTA adds that register's late arrival to a max delay
-and its early arrival to a min delay, so the flat block is timed right at
-every corner from one file. Sign-off picks the register nearest the mean at
-each corner alone. The stand-alone SDC names the register whose arrivals at
-SS and FF come nearest those of sign-off's two picks (within 0.2 ps). A timer
-of the Liberty model has no such pin and adds these arrivals instead. They
-are measured from the clock port with its ``BUFx4_ASAP7_75t_L`` driver on
-release_r9 (release_eco of the clean ``make signoff`` of commit f77470a),
-the layout of every figure below unless another is named.
+Each delay names a reference pin, the clock pin of a register, and OpenSTA
+adds that register's late arrival to a max delay and its early arrival to a
+min delay, so one file serves every corner of the flat block. Sign-off picks
+the register nearest the mean at each corner alone, while OpenSTA keeps one
+reference pin for a port. The stand-alone SDC therefore names, for each clock,
+a register whose arrivals differ from those of sign-off's two picks by nearly
+the same amount at SS and at FF, and moves the delays by the mean of that
+difference. On release_r10 (release_eco of the clean ``make signoff`` of
+commit dc44f92), the layout of every figure below unless another is named,
+the ``core_clk`` input delays move by -6.00 ps (max) and -4.50 ps (min) and
+the output delays the other way, and the budgets then count from sign-off's
+arrivals within 0.31 ps at both corners. A timer of the Liberty model has no
+such pin and adds these arrivals instead. They are measured from the clock
+port with its ``BUFx4_ASAP7_75t_L`` driver.
 
 .. list-table::
    :header-rows: 1
@@ -170,28 +174,31 @@ the layout of every figure below unless another is named.
      - SS late / early
      - FF late / early
    * - ``core_clk``
-     - 304.7 / 260.1 ps
-     - 195.7 / 168.4 ps
+     - 297.7 / 253.1 ps
+     - 189.7 / 164.3 ps
    * - ``mac_clk``
-     - 109.6 / 91.8 ps
-     - 70.6 / 59.9 ps
+     - 111.4 / 93.5 ps
+     - 70.8 / 60.1 ps
    * - ``ring_clk``
-     - 93.8 / 80.4 ps
-     - 59.1 / 51.1 ps
+     - 96.4 / 82.9 ps
+     - 61.5 / 53.3 ps
 
-For example, ``cmd_valid`` at SS then gets an input delay of 500 + 304.7 ps
-for setup and 0 + 260.1 ps for hold, and ``cpl_valid`` an output delay of
-500 - 304.7 ps for setup and 0 - 260.1 ps for hold.
+For example, ``cmd_valid`` at SS then gets an input delay of 500 + 297.7 ps
+for setup and 0 + 253.1 ps for hold, and ``cpl_valid`` an output delay of
+500 - 297.7 ps for setup and 0 - 253.1 ps for hold.
 
 In a bare OpenSTA (the kit's cells, the SRAM model, the final netlist and
 SPEF, one corner a session) the stand-alone SDCs give sign-off's worst setup
-and hold slack within 0.2 ps at SS and FF in both modes (run handoff_sdc).
-OpenSTA needs one change to the kit's Liberty for that. The kit's clock gates
-pass the fall at ``GCLK`` only ``when : "(ENA) + (!ENA * SE)"``, and OpenSTA
-then clocks no register behind a gate whose ``SE`` is held at 1. In ``shift``
-those registers go untimed, and the worst hold read 42.6 ps at SS and 14.7 ps
-at FF on release_r8_eco instead of 21.0 and 6.6. The hand-off scripts read a
-copy of each SEQ library without that condition, as sign-off does.
+and hold slack within 0.31 ps at SS and FF in both modes (run handoff_sdc).
+Before the delays were moved, no single register came within 1 ps of both
+picks on release_r10, and the check failed by 1.13 ps on the setup of
+``cpl_ready`` at FF. OpenSTA needs one change to the kit's Liberty for that.
+The kit's clock gates pass the fall at ``GCLK`` only ``when : "(ENA) +
+(!ENA * SE)"``, and OpenSTA then clocks no register behind a gate whose
+``SE`` is held at 1. In ``shift`` those registers go untimed, and the worst
+hold read 42.6 ps at SS and 14.7 ps at FF on release_r8_eco instead of 21.0
+and 6.6. The hand-off scripts read a copy of each SEQ library without that
+condition, as sign-off does.
 
 
 Clocks
@@ -226,7 +233,7 @@ offset, so its SRAM clock pins arrive with its registers (Skew schedule). In
 
 The top's ``core_clk`` tree must be balanced to the whole range of the
 block's sinks, registers and SRAM clock pins alike. The own clock-tree check
-measured the ranges below on run release_r9, on extracted parasitics. Each
+measured the ranges below on run release_r10, on extracted parasitics. Each
 figure is a sink's late clock arrival in the ``func`` SDC, with its 5% late
 derate, from the clock port through the ``BUFx4_ASAP7_75t_L`` driver that the
 SDC puts on every input. The Liberty model leaves that driver out (Timing
@@ -243,20 +250,20 @@ and SPEF.
      - FF min / max
    * - ``core_clk`` registers
      - 14,760
-     - 273.7 / 332.6 ps
-     - 173.2 / 217.1 ps
+     - 276.4 / 320.8 ps
+     - 171.6 / 204.3 ps
    * - ``core_clk`` SRAM clock pins (estimate)
      - 12
-     - 286.5 / 310.6 ps
-     - 186.8 / 203.4 ps
+     - 275.3 / 302.4 ps
+     - 175.6 / 197.9 ps
    * - ``mac_clk`` registers
      - 804
-     - 101.2 / 117.8 ps
-     - 60.9 / 79.1 ps
+     - 103.9 / 118.5 ps
+     - 63.2 / 78.7 ps
    * - ``ring_clk`` registers
      - 106
-     - 92.3 / 95.2 ps
-     - 57.6 / 60.8 ps
+     - 94.9 / 97.5 ps
+     - 59.9 / 62.6 ps
 
 The SRAM clock pins load their branches with the pin capacitance of the
 typical-only SRAM model, so their arrivals are estimates.
@@ -272,8 +279,8 @@ model. Both come from the functional constraints without
 ``set_driving_cell`` and from extracted parasitics. A model holds the setup
 and hold of each input against its clock, one clock-to-output delay of each
 output by load, the pin capacitances, and the insertion delay of each clock
-from its port without the driver. For ``core_clk`` that is 204.9 to 274.4 ps
-at SS and 140.6 to 190.1 ps at FF.
+from its port without the driver. For ``core_clk`` that is 207.2 to 263.1 ps
+at SS and 140.1 to 178.3 ps at FF.
 
 The model leaves out:
 
@@ -310,69 +317,69 @@ each interface in ``func`` and the largest difference at any of its ports.
      - largest difference
    * - AXI read master
      - SS
-     - 283.8 / 314.3 ps
-     - 32.6 ps
-     - 69.2 / 82.9 ps
-     - 70.3 ps
+     - 249.9 / 281.4 ps
+     - 33.2 ps
+     - 69.7 / 81.8 ps
+     - 66.2 ps
    * - commands and completions
      - SS
-     - 31.7 / 81.8 ps
-     - 50.1 ps
-     - 68.4 / 87.5 ps
-     - 68.5 ps
+     - 30.6 / 79.5 ps
+     - 49.0 ps
+     - 80.3 / 95.2 ps
+     - 68.7 ps
    * - MAC port 0
      - SS
-     - 412.5 / 455.1 ps
-     - 42.6 ps
-     - 55.1 / 63.3 ps
-     - 50.8 ps
+     - 362.6 / 409.2 ps
+     - 46.6 ps
+     - 91.6 / 129.2 ps
+     - 49.0 ps
    * - MAC port 1
      - SS
-     - 362.1 / 408.2 ps
-     - 46.1 ps
-     - 52.1 / 58.3 ps
-     - 45.2 ps
+     - 403.9 / 444.7 ps
+     - 40.8 ps
+     - 66.0 / 73.8 ps
+     - 64.2 ps
    * - register ring
      - SS
-     - 4229.6 / 4257.0 ps
-     - 27.4 ps
-     - 64.3 / 68.4 ps
-     - 40.6 ps
+     - 4094.1 / 4130.3 ps
+     - 36.2 ps
+     - 65.3 / 69.6 ps
+     - 42.9 ps
    * - AXI read master
      - FF
-     - 429.4 / 449.3 ps
-     - 20.3 ps
-     - 25.8 / 33.2 ps
-     - 41.2 ps
+     - 427.1 / 446.7 ps
+     - 20.9 ps
+     - 18.9 / 25.9 ps
+     - 39.0 ps
    * - commands and completions
      - FF
-     - 286.3 / 319.6 ps
-     - 33.4 ps
-     - 21.9 / 29.6 ps
-     - 40.0 ps
+     - 285.2 / 319.2 ps
+     - 34.0 ps
+     - 28.2 / 35.2 ps
+     - 40.8 ps
    * - MAC port 0
      - FF
-     - 746.6 / 769.2 ps
-     - 22.6 ps
-     - 22.0 / 27.7 ps
-     - 29.4 ps
+     - 699.2 / 725.4 ps
+     - 26.2 ps
+     - 40.6 / 60.8 ps
+     - 28.7 ps
    * - MAC port 1
      - FF
-     - 732.5 / 756.0 ps
-     - 23.4 ps
-     - 20.7 / 27.6 ps
-     - 24.3 ps
+     - 783.9 / 805.8 ps
+     - 21.9 ps
+     - 26.3 / 32.6 ps
+     - 33.3 ps
    * - register ring
      - FF
-     - 4455.0 / 4470.8 ps
-     - 15.8 ps
-     - 26.8 / 29.4 ps
-     - 22.2 ps
+     - 4392.3 / 4412.5 ps
+     - 20.2 ps
+     - 28.3 / 31.1 ps
+     - 23.7 ps
 
-Output setup agrees within 11 ps (-3.4 to +10.6 ps at SS). Everywhere else
-the model is optimistic. Output hold is 35 to 70 ps better at SS and 19 to
+Output setup agrees within 10 ps (-4.9 to +9.7 ps at SS). Everywhere else
+the model is optimistic. Output hold is 37 to 69 ps better at SS and 20 to
 41 ps better at FF, because the one clock-to-output arc is the late delay.
-Input setup is 13 to 50 ps better at SS and input hold 4 to 22 ps. We did
+Input setup is 16 to 49 ps better at SS and input hold 4 to 20 ps. We did
 not trace the input difference to its end. Taking the 5% derates out of the
 flat run moved the setup slack of ``cmd_valid`` from 109.4 to 162.2 ps on
 release_r8_eco, past the model's 147.3 ps, so the derates alone do not explain
@@ -457,7 +464,7 @@ testbench's sustained workload at TT (0.7 V), with the cells' activity from
 gate-level simulation. The SRAM model states a clock energy of 2.69 pJ per
 cycle and 0.13 mW of leakage, and sign-off adds 5 mW at 800 MHz to each of the
 12 SRAMs on top of that. All the figures of this section rest on that SRAM
-power, so they are estimates. On run release_r9 the sign-off power check gave:
+power, so they are estimates. On run release_r10 the sign-off power check gave:
 
 .. list-table::
    :header-rows: 1
@@ -465,19 +472,19 @@ power, so they are estimates. On run release_r9 the sign-off power check gave:
    * - Part
      - Power
    * - whole block
-     - 113.1 mW
+     - 113.2 mW
    * - 12 SRAMs
      - 88.5 mW (60.0 mW from 5 mW each, 28.5 mW from the SRAM model)
    * - standard cells
-     - 24.6 mW (clock tree 8.7 mW, flip-flops 9.8 mW, logic 6.1 mW)
+     - 24.8 mW (clock tree 8.8 mW, flip-flops 9.8 mW, logic 6.1 mW)
    * - leakage, included above
-     - 1.84 mW, of which 1.55 mW is the SRAM model's
+     - 1.86 mW, of which 1.55 mW is the SRAM model's
 
 The block's limit is a static IR drop of 3% per rail, measured from its M9
 pins. That figure covers the block alone. The chip's grid adds the drop
 from the bumps to those pins, so the drop seen at the block's cells inside the
 chip is the sum of the two, and the chip must budget its grid for that sum.
-The sign-off IR check of run release_r9 measured the block's part as below,
+The sign-off IR check of run release_r10 measured the block's part as below,
 with the power above.
 
 .. list-table::
@@ -487,7 +494,7 @@ with the power above.
      - Static drop from the M9 pins
      - Worst at
    * - ``VDD``
-     - 10.0 mV (1.43%)
+     - 10.0 mV (1.42%)
      - context SRAM of bank 5, (190.7, 256.0) um
    * - ``VSS``
      - 11.6 mV (1.66%)
@@ -504,7 +511,7 @@ Every flip-flop is a scan flip-flop. The 24 chains are stitched by location,
 and each stays in one clock domain, so no lockup latches are needed. Chain N
 runs from ``scan_in[N]`` to ``scan_out[N]``. The flip-flops have only a QN
 output, so a chain of odd length shifts out the complement of what went in.
-The own scan-shift check of run release_r9 shifted through every chain of the
+The own scan-shift check of run release_r10 shifted through every chain of the
 final netlist without a mismatch.
 
 .. list-table::
@@ -536,7 +543,7 @@ every register is clocked while it is 1. In ``shift`` all three clocks run at
 100 MHz from their ports, and capture uses the functional constraints.
 ``scan_mode`` reaches no cell. The resets need no test control, because they
 are synchronous and their synchronizers are scanned like any other register,
-so the RTL leaves the port unread and the final netlist of release_r9 connects
+so the RTL leaves the port unread and the final netlist of release_r10 connects
 nothing to it. It can be tied as Symi-TSS interface gives it (1 in test), and
 its value has no effect.
 
@@ -548,7 +555,7 @@ test the block must be reset as at power-up, and the core reset's context
 sweep writes every context idle again (Symi-TSS specification, Access rules).
 
 Shift power was not simulated. We estimated it from the sign-off power report
-of run release_r9 and the SRAM model, as the table shows, so every figure in it
+of run release_r10 and the SRAM model, as the table shows, so every figure in it
 is an estimate. The logic's share is the least certain, because it assumes
 that the logic toggles in proportion to the flip-flops that feed it. Glitches
 are left out, as in the workload figure.
@@ -566,11 +573,11 @@ are left out, as in the workload figure.
        (7.5 mW), plus the SRAM model's clock energy at 100 MHz (3.2 mW) and
        its leakage (1.5 mW), counted as sign-off counts them at the workload
    * - clock tree
-     - 2.6 mW
+     - 2.5 mW
      - every clock buffer and gate clocked at 100 MHz with the gates open, at
        its energy per clock edge in the workload
    * - flip-flops
-     - 4.1 mW
+     - 4.0 mW
      - all 15,670 clocked at 100 MHz with half their outputs toggling in each
        cycle, at an energy per clock edge and per output transition fitted to
        each flip-flop's power and activity in the workload

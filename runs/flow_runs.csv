@@ -21,3 +21,5 @@ release_r8_eco,ECO and route (sign-off before the swap),16.2,0,,,6.6,0,0,16825,1
 release_r8_eco,final (sign-off),16.2,0,,,6.6,0,0,16825,120484,SIGNOFF OPEN: 27 passed, mutants open (83.3%); slew worst 0.312 ns after the SLVT swap of place15045; own checks all pass (core_clk 308 ps insertion, 54 ps skew at SS); commit baac648
 release_r9,route (before the ECO),14.1,0,,,-14.5,0,0,,,make signoff THREADS=12 of commit f77470a from a fresh clone; SRAM clock repeaters on 8 of 12 branches; detailed route 43 min to 0 markers
 release_r9,final (sign-off),20.1,0,,,8.1,0,0,16820,120438,SIGNOFF PASS: 27 passed; ECO over the kept wires (39 cells; 135 markers in the first iteration); clock transition worst 115.6 ps against 125; own checks all pass (core_clk 333 ps insertion and 59 ps skew at SS); 2 h 52 min; commit f77470a
+release_r10,route (before the ECO),6.1,0,,,-12.7,0,0,,,make signoff THREADS=12 BACKEND_THREADS=12 of commit dc44f92 from a fresh clone; detailed route 28 min to 0 markers
+release_r10,final (sign-off),24.6,0,,,7.6,0,0,16755,120059,SIGNOFF PASS: 27 passed; ECO 11 cells with one DRT-1231 retry; clock transition worst 121.6 ps against 125; own checks all pass (core_clk 321 ps insertion and 45 ps skew at SS); 2 h 21 min; commit dc44f92

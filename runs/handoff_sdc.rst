@@ -23,6 +23,7 @@ SS and FF come nearest those of the two registers that sign-off picks:
 
     handoff_sdc: build/handoff/release_eco/tss_func.sdc, 21 recorded calls, 1924 port delays, reference registers within 0.20 ps of sign-off's
     handoff_sdc: build/handoff/clean_release_eco/tss_func.sdc, 21 recorded calls, 1924 port delays, reference registers within 0.17 ps of sign-off's
+    handoff_sdc: build/handoff/release_r10/tss_func.sdc, 21 recorded calls, 1924 port delays, reference registers within 1.13 ps of sign-off's
 
 ``make handoff-sdc-check`` (``scripts/handoff/sdc_check.sh``) then reads each
 file in a bare ``sta``, one mode and corner a session: the kit's cells at the
@@ -83,6 +84,80 @@ shift  SS      hold   38.67 ps      38.67 ps     0.00 ps
 shift  FF      setup  721.43 ps     721.43 ps    0.00 ps
 shift  FF      hold   8.05 ps       8.05 ps      0.00 ps
 =====  ======  =====  ============  ===========  ==========
+
+Layout release_r10 (release_eco of the clean ``make signoff`` of commit dc44f92
+in a build folder of its own), against that run's sign-off. The first run of
+the target came after the timing step had written its ``sta.tsv`` files, and
+the second ran against the finished ``report.json``. Both gave the lines
+below. Sign-off's own reference registers are again the six that the script
+predicted.
+
+::
+
+    HANDOFF sdc_check: FAIL worst difference 1.13 ps of 1.0 ps against .../signoff/tss/report.json; check_setup lines func SS 75, func FF 75, shift SS 0, shift FF 0; setup func FF +1.13 ps, hold shift SS +1.05 ps
+
+=====  ======  =====  ============  ===========  ==========
+mode   corner  check  stand-alone   sign-off     difference
+=====  ======  =====  ============  ===========  ==========
+func   SS      setup  24.55 ps      24.55 ps     0.00 ps
+func   SS      hold   33.84 ps      33.84 ps     0.00 ps
+func   FF      setup  286.54 ps     285.41 ps    +1.13 ps
+func   FF      hold   7.63 ps       7.63 ps      0.00 ps
+shift  SS      setup  268.73 ps     268.73 ps    0.00 ps
+shift  SS      hold   29.00 ps      27.95 ps     +1.05 ps
+shift  FF      setup  688.82 ps     688.82 ps    0.00 ps
+shift  FF      hold   7.63 ps       7.63 ps      0.00 ps
+=====  ======  =====  ============  ===========  ==========
+
+The check fails on this layout, and the cause is the reference register of
+``core_clk``. Sign-off picks ``u_payload.bank_wdata_q[146]`` at SS (late and
+early 297.7 and 253.1 ps) and ``u_prefetch.u_chunk_table.g_chunk[19].len_q[7]``
+at FF (189.7 and 164.3 ps). No register comes nearer both than
+``g_port[0].u_credit.close_rows[27].row[0]`` (297.0 and 254.1 ps at SS, 188.6
+and 163.2 ps at FF), which the file names. Its late arrival at FF is 1.1 ps
+under that of sign-off's pick, so the worst FF setup, the same ``cpl_ready``
+path into ``u_cpl_queue.entry_data[300]`` in both timers, comes out 1.13 ps
+high. Its early arrival at SS is 1.0 ps over, so the worst ``scan_in`` hold in
+``shift`` at SS is 1.05 ps high. Both errors are optimistic and lie on port
+paths. The other six worst slacks agree to 0.01 ps, and the ``mac_clk`` and
+``ring_clk`` references come within 0.3 ps of sign-off's. The scripts were
+left as they are for that run. One register for both corners cannot come within
+1 ps on this layout.
+
+OpenSTA keeps one reference pin for each port and clock edge, so a second register
+for the min delays is not possible. ``handoff_sdc.tcl`` now takes, for each clock,
+the register whose late arrival, and whose early arrival, differ from those of
+sign-off's picks by nearly the same amount at SS and at FF (with a small weight on
+the size of that difference), and moves the max and min delays by its mean. The
+same layout and sign-off run then gave:
+
+::
+
+    handoff_sdc: build/handoff/release_r10b/tss_func.sdc, 21 recorded calls, 1928 port delays, within 0.31 ps of sign-off's reference arrivals
+    #   reference g_port[1].u_issue.beat_fifo.storage[3].row[61]$_DFF_P_/CLK, late and early 303.6 and 257.9 ps at SS, 195.9 and 168.5 ps at FF
+    #   input delays moved by -6.00 ps (max) and -4.50 ps (min), output delays the other way, within 0.31 ps at both corners
+    HANDOFF sdc_check: PASS worst difference 0.31 ps of 1.0 ps against /var/cache/tss-r10/build/signoff/tss/report.json; check_setup lines func SS 75, func FF 75, shift SS 0, shift FF 0
+
+=====  ======  =====  ============  ===========  ==========
+mode   corner  check  stand-alone   sign-off     difference
+=====  ======  =====  ============  ===========  ==========
+func   SS      setup  24.55 ps      24.55 ps     0.00 ps
+func   SS      hold   33.84 ps      33.84 ps     0.00 ps
+func   FF      setup  285.23 ps     285.41 ps    -0.18 ps
+func   FF      hold   7.63 ps       7.63 ps      0.00 ps
+shift  SS      setup  268.73 ps     268.73 ps    0.00 ps
+shift  SS      hold   28.26 ps      27.95 ps     +0.31 ps
+shift  FF      setup  688.82 ps     688.82 ps    0.00 ps
+shift  FF      hold   7.63 ps       7.63 ps      0.00 ps
+=====  ======  =====  ============  ===========  ==========
+
+The ``mac_clk`` and ``ring_clk`` delays move by under 1 ps. On release_r9 the new
+script passes too, with a worst difference of 0.05 ps against that run's sign-off.
+The four reset inputs had one delay for min and max, and are written as two lines
+now, since the two sides move by different amounts. The model comparison and the
+skew table of the integration notes were run on the new files (``release_r10b``);
+the worst port slacks moved by less than 1 ps, and the largest differences did not
+change.
 
 The check was seen to fail on a bad input. With the setup uncertainty of
 ``core_clk`` raised from 40 to 42 ps in a copy of the ``func`` file it said:

@@ -93,8 +93,10 @@ foreach command $recorded {
 # reference registers
 # Sign-off reads one corner a session and names the register nearest the mean there, and OpenSTA
 # counts a max delay from that register's late clock arrival and a min delay from its early one.
-# One file must name one register for both corners, so we take the register whose early and late
-# arrivals at SS and at FF come nearest those of the registers that sign-off names at each.
+# One file must name one register for both corners, and OpenSTA keeps one reference pin for each
+# port and clock edge. We take the register whose late arrival, and whose early arrival, differ
+# from those of sign-off's registers by nearly the same amount at SS and at FF, and move the max
+# and the min delays by the mean of those differences.
 proc early_late {pin corner} {
     set vertex [lindex [$pin vertices] 0]
     set times {}
@@ -109,6 +111,7 @@ proc early_late {pin corner} {
 
 set sinks [::clock_arrival::latencies [::clock_arrival::macros]]
 set references {}
+set shifts {}
 set clock_notes {}
 set reference_error 0.0
 foreach clock [lsort [dict keys $sinks]] {
@@ -141,15 +144,34 @@ foreach clock [lsort [dict keys $sinks]] {
     set best_error 1e9
     dict for {name corners} $arrivals {
         if {[dict size $corners] != 2} continue
-        set error 0.0
+        set offsets {}
         foreach corner {slow fast} {
             lassign [dict get $corners $corner] late early
             lassign [dict get $targets $corner] target target_late target_early
-            set error [expr {max($error, abs($late - $target_late), abs($early - $target_early))}]
+            dict lappend offsets late [expr {$late - $target_late}]
+            dict lappend offsets early [expr {$early - $target_early}]
         }
-        if {$error < $best_error} { set best $name; set best_error $error }
+        # a small weight on the move keeps the register near sign-off's own
+        set error 0.0
+        set move 0.0
+        foreach side {late early} {
+            lassign [dict get $offsets $side] slow fast
+            set error [expr {max($error, abs($slow - $fast) / 2.0)}]
+            set move [expr {max($move, abs($slow + $fast) / 2.0)}]
+        }
+        set cost [expr {$error + 0.02 * $move}]
+        if {$best eq "" || $cost < $best_cost} {
+            set best $name
+            set best_cost $cost
+            set best_error $error
+            set best_offsets $offsets
+        }
     }
     dict set references $clock $best
+    foreach side {late early} {
+        lassign [dict get $best_offsets $side] slow fast
+        dict set shifts $clock $side [expr {($slow + $fast) / 2.0}]
+    }
     set reference_error [expr {max($reference_error, $best_error)}]
 
     set means [lmap corner {slow fast} { format %.1f [mean_clock_arrival $clock $corner] }]
@@ -162,6 +184,8 @@ foreach clock [lsort [dict keys $sinks]] {
         lappend note [format "  sign-off's own at %s: %s, %.1f and %.1f ps" $code $target $target_late $target_early]
     }
     lappend clock_notes {*}[linsert $note 1 [string trimright $ours ,]]
+    lappend clock_notes [format "  input delays moved by %+.2f ps (max) and %+.2f ps (min), output delays the other way, within %.2f ps at both corners" \
+        [expr {-[dict get $shifts $clock late]}] [expr {-[dict get $shifts $clock early]}] $best_error]
 }
 
 # resolved constraints
@@ -246,17 +270,31 @@ puts $out "# Each budget counts from the mean clock arrival at the block's regis
 puts $out "# reference register whose clock arrives at that mean, so that a timer of the flat block"
 puts $out "# adds the latency of each corner. It counts a max delay from the register's late arrival and"
 puts $out "# a min delay from its early one. Sign-off names the register nearest the mean at each corner"
-puts $out "# alone, and this file names the one whose arrivals come nearest those at both."
+puts $out "# alone. This file names one register for both, and moves the delays by its mean difference"
+puts $out "# from sign-off's registers: an input delay by minus that difference, an output delay by plus."
 foreach note $clock_notes { puts $out "# $note" }
 set keyed {}
 foreach line [dict get $groups ports] {
-    if {![regexp {^(\S+) .*-clock \[get_clocks \{([^\}]+)\}\].*\[get_ports \{([^\}]+)\}\]$} $line -> command clock port]} {
+    if {![regexp {^(\S+) (\S+) (.*-clock \[get_clocks \{([^\}]+)\}\].*\[get_ports \{([^\}]+)\}\])$} $line -> command delay rest clock port]} {
         error "unexpected port delay from write_sdc: $line"
     }
     if {[regexp {\-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> pin] && $pin ne [dict get $references $clock]} {
         error "port delay of $port counts from $pin, not from the chosen reference register"
     }
-    lappend keyed [list "$clock $command $port" $line]
+    if {![string match "*-add_delay*" $rest] || ![string match "*-reference_pin*" $rest]} {
+        error "port delay without -add_delay or -reference_pin: $line"
+    }
+
+    # one line for each of min and max, each moved by its side's difference
+    set sides [regexp -all -inline -- {-(min|max)\M} $rest]
+    if {[llength $sides] == 0} { set sides {-min min -max max} }
+    foreach {flag side} $sides {
+        set moved [expr {[dict get $shifts $clock [expr {$side eq "max" ? "late" : "early"}]]}]
+        set moved [expr {$command eq "set_input_delay" ? $delay - $moved : $delay + $moved}]
+        set text [regsub -- {-(min|max)\M } $rest ""]
+        set text [string map [list "-add_delay" "-$side -add_delay"] $text]
+        lappend keyed [list "$clock $command $port $side" [format "%s %.4f %s" $command $moved $text]]
+    }
 }
 foreach item [lsort -dictionary -index 0 $keyed] { puts $out [lindex $item 1] }
 
@@ -264,5 +302,5 @@ set exceptions [lsearch -all -inline -not -regexp $recorded {^set_(max_transitio
 put_calls $out $exceptions
 close $out
 file rename -force $out_sdc.tmp $out_sdc
-puts [format "handoff_sdc: %s, %d recorded calls, %d port delays, reference registers within %.2f ps of sign-off's" \
-    $out_sdc [llength $calls] [llength [dict get $groups ports]] $reference_error]
+puts [format "handoff_sdc: %s, %d recorded calls, %d port delays, within %.2f ps of sign-off's reference arrivals" \
+    $out_sdc [llength $calls] [llength $keyed] $reference_error]
