@@ -102,4 +102,10 @@ flush arrives while the beat pipeline waits were reached by release_r9's bench a
 this one, whose reset runs now draw different random states. Which step reached them before
 was not traced. The other nine uncovered branches are those of release_r9.
 
+``signoff run signoff/tss.toml --release -j 12`` then ran on the same layout from the
+project's folder at commit 8f4af93, the release 1.0 commit, which differs from dc44f92 only
+in documents, run records and the hand-off SDC script. It ended in SIGNOFF PASS with 29
+checks passed, the lock and the comparison of 18 figures with ``runs/signoff.csv`` among
+them, in 23 minutes (``runs/release_r10/signoff_release.txt``).
+
 Not checked here: the TT corner's own figures (the own checks read SS and FF).

@@ -53,7 +53,11 @@ The block is **signed off**: `signoff run signoff/tss.toml` on release_r10
 ends in SIGNOFF PASS (27 checks passed; lock, frozen, antenna, rebuilt, levels,
 faults and record not applicable), and the own checks all pass
 (runs/release_r10/). The lock check was not applicable in that run because the
-clone lies outside the project's folder. signoff/pending is empty.
+clone lies outside the project's folder. `signoff run signoff/tss.toml
+--release` on the same layout, from the project's folder at commit 8f4af93
+(release 1.0), also ends in SIGNOFF PASS (29 checks passed, the lock and the
+comparison with runs/signoff.csv among them;
+runs/release_r10/signoff_release.txt). signoff/pending is empty.
 
 Closed:
 - Specification, interface, integration notes, design review (R1 to R13, S1 to
@@ -87,7 +91,10 @@ Open and known weaknesses are listed with the release notes below.
 
 ## Release 1.0
 
-Release 1.0 is tagged `tss-1.0`.
+Release 1.0 is commit 8f4af93, tagged `tss-1.0`. `signoff run
+signoff/tss.toml --release` on release_r10 at that commit ends in SIGNOFF PASS
+with 29 checks passed. Later commits change only this README and the run
+records.
 
 What it contains:
 - the RTL frozen at dc44f92, with the SRAM and clock-gate models it simulates
