@@ -126,7 +126,7 @@ Known misses and weaknesses:
 - The testbench's netlist runs have no cell delays, so a synchronizer that
   resolves one edge late is not simulated. Two faults in the reset logic are
   not caught by the reset steps (runs/reset_tests.rst).
-- CI takes about 45 minutes against the 20 aimed at. Global placement takes
+- CI takes about 40 minutes against the 20 aimed at. Global placement takes
   about 20 minutes, most of it in the first timing-driven repair, which
   rebuilds the buffer trees that the stage removes. Five variants were tried
   and none adopted (runs/place_time.rst).
@@ -192,8 +192,9 @@ passes `THREADS` to placement and the sign-off run, and `BACKEND_THREADS`
 
 `make ci` runs the function checks (lock, design, bench, coverage and mutants,
 six threads) beside the model tests, the flow through placement and the early
-sign-off (eight threads), and each step prints its time. A local `make ci` of
-commit 56dc9a3 took 45 minutes (function 7, flow 42, early sign-off 2), against
-63 minutes before the change and the 20 aimed at. Global placement takes 20 of
-the flow's 42 minutes, and no change tried made it shorter without a worse
+sign-off (eight threads), and each step prints its time. `.ci/run` from a
+fresh clone of commit d726ea7 with an empty HOME took 38 minutes (function 7,
+flow 37, early sign-off 2), against 63 minutes before the function checks ran
+beside the flow and the 20 aimed at. Global placement takes about 19 of the
+flow's minutes, and no change tried made it shorter without a worse
 placement (runs/place_time.rst).
