@@ -87,16 +87,39 @@ patch-synth: eco-src
 		TSS_RTL="$$(ls $(CURDIR)/$(ECO_SRC_DIR)/rtl/*.sv | sort | tr '\n' ' ')"
 
 # Release 1.1 from a clean checkout: release 1.0's final database from its own sources, the
-# patched copy and its synthesis, the ECO, then the ECO's sign-off with its views and the own
-# checks beside it (two threads each, so that the three fit the machine; none reads another's
-# results), then the hand-off checks on the views and the sign-off's figures. Every part runs;
-# any failure fails the target.
-RELEASE11_SIGNOFF = build/signoff/tss_eco
-RELEASE11_LOGS = build/release11
+# patched copy and its synthesis, the ECO, then its sign-off (release-1.1-signoff).
 release-1.1:
 	$(MAKE) --no-print-directory place FLOW_VARIANT=base THREADS=$(THREADS)
 	$(MAKE) --no-print-directory eco BACKEND_FROM=base ECO_FROM=release BACKEND_VARIANT=$(PATCH_FROM)
 	$(MAKE) --no-print-directory eco-design
 	$(MAKE) --no-print-directory patch-synth
 	$(MAKE) --no-print-directory patch-layout
-	@mkdir -p $(RELEASE11_LOGS); status=0; 	$(MAKE) --no-print-directory views BACKEND_VARIANT=$(PATCH_VARIANT) BACKEND_THREADS=2 		> $(RELEASE11_LOGS)/views.log 2>&1 & views=$$!; 	$(MAKE) --no-print-directory own-checks OWN_VARIANT=$(PATCH_VARIANT) OWN_THREADS=2 		OWN_SYNTH_NETLIST=build/flow/results/asap7/tss/patched/1_2_yosys.v 		OWN_FLOORPLAN_DB=build/flow/results/asap7/tss/base/2_floorplan.odb 		OWN_SCAN_REPORT=build/flow/reports/asap7/tss/base/scan_chains.rpt > $(RELEASE11_LOGS)/own_checks.log 2>&1 & own=$$!; 	signoff run signoff/tss_eco.toml -D layout=$(PATCH_VARIANT) -D start=$(PATCH_FROM) -j $(THREADS) 		--out $(RELEASE11_SIGNOFF) $(SIGNOFF_ARGS) || status=1; 	wait $$own || status=1; cat $(RELEASE11_LOGS)/own_checks.log; 	if wait $$views; then 		$(MAKE) --no-print-directory handoff HANDOFF_VARIANT=$(PATCH_VARIANT) HANDOFF_MODEL_DIR=build/flow/views/$(PATCH_VARIANT) 			HANDOFF_SIGNOFF=$(RELEASE11_SIGNOFF)/report.json || status=1; 	else 		status=1; tail -20 $(RELEASE11_LOGS)/views.log; echo "release-1.1: views failed, so the hand-off checks did not run"; 	fi; 	exit $$status
+	$(MAKE) --no-print-directory release-1.1-signoff
+
+# The ECO's sign-off on a built ECO layout, with its views and the own checks beside it (two
+# threads each, so that the three fit the machine; none reads another's results), then the
+# hand-off checks on the views and the sign-off's figures. Every part runs; any failure fails
+# the target. It builds no layout: after a change to the bench or the patched copy alone, it
+# follows make eco-design patch-synth on the kept layout.
+RELEASE11_SIGNOFF = build/signoff/tss_eco
+RELEASE11_LOGS = build/release11
+.PHONY: release-1.1-signoff
+release-1.1-signoff:
+	test -s build/flow/results/asap7/tss/$(PATCH_VARIANT)/6_final.odb -a -s build/flow/results/asap7/tss/$(PATCH_VARIANT)/6_final.gds
+	@mkdir -p $(RELEASE11_LOGS); status=0; \
+	$(MAKE) --no-print-directory views BACKEND_VARIANT=$(PATCH_VARIANT) BACKEND_THREADS=2 \
+		> $(RELEASE11_LOGS)/views.log 2>&1 & views=$$!; \
+	$(MAKE) --no-print-directory own-checks OWN_VARIANT=$(PATCH_VARIANT) OWN_THREADS=2 \
+		OWN_SYNTH_NETLIST=build/flow/results/asap7/tss/patched/1_2_yosys.v \
+		OWN_FLOORPLAN_DB=build/flow/results/asap7/tss/base/2_floorplan.odb \
+		OWN_SCAN_REPORT=build/flow/reports/asap7/tss/base/scan_chains.rpt > $(RELEASE11_LOGS)/own_checks.log 2>&1 & own=$$!; \
+	signoff run signoff/tss_eco.toml -D layout=$(PATCH_VARIANT) -D start=$(PATCH_FROM) -j $(THREADS) \
+		--out $(RELEASE11_SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
+	wait $$own || status=1; cat $(RELEASE11_LOGS)/own_checks.log; \
+	if wait $$views; then \
+		$(MAKE) --no-print-directory handoff HANDOFF_VARIANT=$(PATCH_VARIANT) HANDOFF_MODEL_DIR=build/flow/views/$(PATCH_VARIANT) \
+			HANDOFF_SIGNOFF=$(RELEASE11_SIGNOFF)/report.json || status=1; \
+	else \
+		status=1; tail -20 $(RELEASE11_LOGS)/views.log; echo "release-1.1: views failed, so the hand-off checks did not run"; \
+	fi; \
+	exit $$status

@@ -15,3 +15,7 @@ tss,setup_slack_ns,0.024551
 tss,synth_cells,107149
 tss,timed_endpoints,67414
 tss,wire_length_um,1.04997e+06
+tss_eco,bench_cycles,49573
+tss_eco,bench_decisions_per_cycle,1
+tss_eco,bench_payload_bytes_per_mac_cycle,16
+tss_eco,synth_cells,107536
