@@ -18,4 +18,16 @@ tss,wire_length_um,1.04997e+06
 tss_eco,bench_cycles,49573
 tss_eco,bench_decisions_per_cycle,1
 tss_eco,bench_payload_bytes_per_mac_cycle,16
+tss_eco,cell_area_um2,16766.4
+tss_eco,core_area_um2,58811.3
+tss_eco,die_area_um2,59885.3
+tss_eco,excepted_endpoints,2556
+tss_eco,exceptions,20
+tss_eco,hold_slack_ns,0.007623
+tss_eco,max_delays_ns,6.25
+tss_eco,period_ns,1.25
+tss_eco,power_mw,113.247
+tss_eco,setup_slack_ns,0.021076
 tss_eco,synth_cells,107536
+tss_eco,timed_endpoints,67402
+tss_eco,wire_length_um,1.05362e+06
