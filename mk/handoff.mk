@@ -22,9 +22,29 @@ HANDOFF_MODEL_EARLY ?= $(HANDOFF_MODEL_DIR)/tss_%_early.lib
 HANDOFF_MODEL_LATE ?= $(HANDOFF_MODEL_DIR)/tss_%_late.lib
 HANDOFF_MODEL_RUN ?= model
 
-.PHONY: handoff handoff-sdc handoff-sdc-check handoff-models handoff-model-check handoff-skew handoff-skew-doc
+.PHONY: handoff handoff-inputs handoff-sdc handoff-sdc-check handoff-models handoff-model-check handoff-skew handoff-skew-doc
 
-handoff: handoff-sdc-check handoff-model-check handoff-skew
+handoff: handoff-inputs
+	$(MAKE) --no-print-directory -f mk/handoff.mk handoff-sdc-check handoff-model-check handoff-skew
+
+# The steps below reuse what a step before wrote (test -s ... || make ...). So that nothing from
+# another layout, views or scripts is reused, handoff keeps the sha256 of its inputs' content in
+# HANDOFF_OUT; when it differs, it empties HANDOFF_OUT and removes the early and late models that
+# handoff-models writes, and every step runs again.
+HANDOFF_WRITTEN_MODELS = $(foreach corner,slow fast,$(foreach kind,early late,$(HANDOFF_MODEL_DIR)/tss_$(corner)_$(kind).lib))
+HANDOFF_INPUTS = $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_RESULTS)/6_final.v $(HANDOFF_RESULTS)/6_final.spef \
+	$(HANDOFF_VIEWS)/tss_slow.lib $(HANDOFF_VIEWS)/tss_fast.lib mk/handoff.mk flow/scripts/handoff_sdc.tcl \
+	$(sort $(wildcard scripts/handoff/*))
+handoff-inputs:
+	@for f in $(HANDOFF_INPUTS); do test -s $$f || { echo "handoff: missing input $$f"; exit 1; }; done; \
+	mkdir -p $(HANDOFF_OUT); \
+	inputs=$$(cat $(HANDOFF_INPUTS) | sha256sum | cut -d' ' -f1); \
+	if [ "$$inputs" != "$$(cat $(HANDOFF_OUT)/inputs.sha256 2>/dev/null)" ]; then \
+		echo "handoff: inputs changed or first run; $(HANDOFF_OUT) and the written models are made again"; \
+		rm -rf $(HANDOFF_OUT) $(HANDOFF_WRITTEN_MODELS) && mkdir -p $(HANDOFF_OUT) && echo "$$inputs" > $(HANDOFF_OUT)/inputs.sha256; \
+	else \
+		echo "handoff: inputs unchanged since $(HANDOFF_OUT)/inputs.sha256 was written"; \
+	fi
 
 # One openroad session a mode, two at a time
 handoff-sdc:
