@@ -250,7 +250,8 @@ below is part of Symi-TSS specification and Symi-TSS interface.
        repair, which works from the extracted parasitics.
      - ECO sign-off with ``[frozen]`` keeping placement, pins, outline and
        clock tree; the enable path's slack at SS before and after the ECO in
-       the run record.
+       the run record. On release11: 0 cells moved, 11 swapped in place, the
+       enable path from +42.8 to +21.1 ps.
    * - E2
      - serious
      - With the enable gates left out, or wired as ``ce`` OR ``scan_en``, every
@@ -260,8 +261,9 @@ below is part of Symi-TSS specification and Symi-TSS interface.
      - The scan shift check counts SRAM accesses while ``scan_en`` is high
        and fails on any. A bench step raises ``scan_en`` with traffic stopped
        and counts the same.
-     - The own scan shift check, failing on release_r10's netlist and passing
-       on release 1.1's; the bench step ``scan_hold``, failing on the 1.0 RTL.
+     - The own scan shift check, failing on release_r10's netlist (7,669
+       accesses) and passing on release11's (0); the bench step
+       ``scan_hold``, failing on the 1.0 RTL.
    * - E3
      - serious
      - A new synthesis of the patched RTL renumbers every combinational cell,
@@ -274,7 +276,8 @@ below is part of Symi-TSS specification and Symi-TSS interface.
        the result.
      - ``equiv`` and ``rtl`` on the ECO layout (``equiv`` failed on the
        first two patches, which drove the phase register's next state
-       directly, runs/release11.rst); the patch size in the run record.
+       directly, runs/release11.rst); the patch size in the run record (106
+       cells added, 235 nets rerouted on release11).
    * - E4
      - serious
      - The ECO configuration names the 1.0 design file, so ``rtl`` compares
@@ -283,8 +286,8 @@ below is part of Symi-TSS specification and Symi-TSS interface.
      - make writes a design file for the patched copy (RTL, bench, model),
        and the ECO configuration names it.
      - ECO sign-off: ``rtl``, ``bench`` and ``gatesim`` on the patched copy,
-       with ``address_range`` and ``scan_hold`` among the bench's steps; CI
-       runs design, bench and mutants on the copy.
+       with ``address_range`` and ``scan_hold`` among the bench's steps, all
+       passing on release11; CI runs design, bench and mutants on the copy.
    * - E5
      - serious
      - The models come from the functional constraints only, so ``scan_in``
@@ -293,8 +296,8 @@ below is part of Symi-TSS specification and Symi-TSS interface.
      - The bar covers the functional ports in ``func`` at SS and FF. The top
        times the scan ports flat with the stand-alone shift SDC, the netlist
        and SPEF.
-     - The model comparison of ``make handoff``, failing on the 1.0 models and
-       passing on release 1.1's.
+     - The model comparison of ``make handoff``, failing on the 1.0 models
+       (2,916 port checks over 2 ps) and passing on release11's (0).
 
 Budgets recomputed without a fault
 ==================================

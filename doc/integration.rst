@@ -237,8 +237,8 @@ measured the ranges below on run release_r10, on extracted parasitics. Each
 figure is a sink's late clock arrival in the ``func`` SDC, with its 5% late
 derate, from the clock port through the ``BUFx4_ASAP7_75t_L`` driver that the
 SDC puts on every input. The Liberty model leaves that driver out (Timing
-models). The check covers ``core_clk`` and ``mac_clk`` only, so we measured
-``ring_clk`` the same way in a separate OpenROAD session on the same database
+models). The check covers ``core_clk`` and ``mac_clk`` only, so
+``ring_clk`` was measured the same way in a separate OpenROAD session on the same database
 and SPEF.
 
 .. list-table::
@@ -356,7 +356,10 @@ since their slack is that of paths inside the block, and neither are the scan
 ports. On release_r10 the check fails on the 1.0 models and passes on the
 early and late models built from them. The table gives, for each interface, the
 largest optimism of the 1.0 models and the largest difference that remains in
-either direction.
+either direction. On release11, the release 1.1 layout, the early and late
+models that ``make handoff`` builds from its own views pass the same check,
+with at most 0.01 ps left in either direction on every interface and corner
+(run 8 of release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -390,9 +393,9 @@ The 1.0 models were also up to 49.0 ps optimistic in input setup at SS and
 34.0 ps at FF (``cpl_ready`` at both). The early and late models carry no
 pessimism beyond rounding at the SDC's conditions, 5 fF on every output and
 ``BUFx4_ASAP7_75t_L`` driving every input. Away from those conditions they
-follow the tables of ``write_timing_model``. We timed the flat block and the
-models once more with 20 fF on every output and ``BUFx2_ASAP7_75t_L`` on
-every input but the clocks. The models were then optimistic by up to 23.3 ps
+follow the tables of ``write_timing_model``. The flat block and the models
+were timed once more with 20 fF on every output and ``BUFx2_ASAP7_75t_L`` on
+every input but the clocks (on release_r10). The models were then optimistic by up to 23.3 ps
 in output max (``ring_out_data[0]`` at FF), 14.5 ps at the MAC outputs and
 7.3 ps in input setup, while their output min turned up to 19.6 ps
 pessimistic. A chip
@@ -582,7 +585,7 @@ The own scan-shift simulation shows them enabled during shift. After a scan
 test the block must be reset as at power-up, and the core reset's context
 sweep writes every context idle again (Symi-TSS specification, Access rules).
 
-Shift power was not simulated. We estimated it from the sign-off power report
+Shift power was not simulated. It is estimated from the sign-off power report
 of run release_r10 and the SRAM model, as the table shows, so every figure in it
 is an estimate. The logic's share is the least certain, because it assumes
 that the logic toggles in proportion to the flip-flops that feed it. Glitches

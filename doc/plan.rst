@@ -316,7 +316,7 @@ Decision pipeline
 Each port decides in every second cycle, and the cycle between two of its
 slots (its off cycle) prepares the next decision. The requirements name the
 risk that the context read feeds the bank mux and the deficit compare in one
-cycle. We avoid it by reading one exchange further ahead: in its slot the port
+cycle. The picker avoids it by reading one exchange further ahead: in its slot the port
 reads the successor of its next exchange, whether or not the head moves on.
 A new head has then already spent a whole cycle in the next register before
 its first decision.
@@ -1076,7 +1076,7 @@ buffers). The flat figures are the block's, and the units-kept cells show how
 its logic divides between the units.
 
 Frame issue holds a third of the flip-flops (5,249), because its FIFOs and its
-read-ahead stage hold 129-bit beats in flip-flops. We set ``FIFO_DEPTH`` to 6,
+read-ahead stage hold 129-bit beats in flip-flops. ``FIFO_DEPTH`` is set to 6,
 the smallest accepted depth, which removes 772 flip-flops against the planned 8
 and leaves both throughput figures unchanged. Nothing else was cut to reach a
 size. The outline follows the synthesized area, as the plan required, and the

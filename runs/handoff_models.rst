@@ -9,7 +9,7 @@ derates aside while it runs. The old model comparison only reported the differen
 ended in ``DONE``, and it left the reset inputs out, where the 1.0 models turn out to be
 off by up to 8.5 ns.
 
-We now build an early and a late model for each corner (``make handoff-models``). A flat
+``make handoff`` now builds an early and a late model for each corner (``make handoff-models``). A flat
 OpenSTA session per corner (``scripts/handoff/port_slack.tcl``: final netlist, SPEF,
 stand-alone ``func`` SDC) writes every port's setup and hold slack for rising and falling
 data. A second session times the 1.0 view in the one-cell wrapper of
@@ -92,7 +92,7 @@ and moved the late one by -4.9 to +10.6 ps (``models/offsets_slow.tsv``).
 The check seen to fail
 ----------------------
 
-Besides the 1.0 models, we gave the check a copy of the early models with the hold arc of
+Besides the 1.0 models, the check was given a copy of the early models with the hold arc of
 ``cmd_valid`` deleted and the clock-to-output of ``cpl_valid`` made 3 ps later:
 
 ::
@@ -125,8 +125,8 @@ bar:
       FF ring_out_data[0] max (fall): flat 4569.97 ps, model 4593.23 ps, +23.26 ps
 
 The outputs' max was then up to 23.3 ps optimistic (ring outputs at FF, 14.5 ps at the MAC
-outputs), input setup up to 7.3 ps, and output min up to 19.6 ps pessimistic. We did not
-trace the output difference to its cause. The 1.0 models, in the same run, were up to
+outputs), input setup up to 7.3 ps, and output min up to 19.6 ps pessimistic. The output difference
+was not traced to its cause. The 1.0 models, in the same run, were up to
 71.9 ps optimistic outside the reset inputs.
 
 Not checked either: ``shift`` (no arcs, and the top times the scan ports flat); the clock

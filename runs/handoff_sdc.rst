@@ -167,7 +167,7 @@ The check was seen to fail on a bad input. With the setup uncertainty of
     HANDOFF sdc_check: FAIL worst difference 2.00 ps of 1.0 ps against build/signoff/release_r8_eco2/report.json; ...; setup func SS -2.00 ps, setup func FF -1.80 ps
 
 A name that the netlist does not have makes OpenSTA warn that it is not found
-(Warning 363), and the script fails on that line. We tried that on a
+(Warning 363), and the script fails on that line. That was tried on a
 two-cell netlist only.
 
 What did not match at first

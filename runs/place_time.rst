@@ -2,7 +2,7 @@ Global placement time
 =====================
 
 Global placement (``3_3_place_gp``) took 22 minutes of the 35 that placement took in
-release_r8 (eight threads), and it is most of what CI waits for. We ran the stage again
+release_r8 (eight threads), and it is most of what CI waits for. The stage ran again
 on the floorplan of release_r8 (commit de256a8) with a time stamp on every log line,
 four threads, once with the stock settings and once for each idea below. The stage
 removes every buffer that synthesis left (9,878), places, and at two overflow points

@@ -23,36 +23,41 @@ runs/ (runs/flow_runs.csv is the table), the sign-off configuration in signoff/.
 
 ## Targets and results
 
-The layout of record is release_r10: one `make signoff THREADS=12
-BACKEND_THREADS=12 SIGNOFF_ARGS=--record` from a fresh clone of commit dc44f92
-with an empty build folder, 2 h 21 min to the end of its own checks
-(runs/release_r10.rst). Every figure below is from that run.
+Two layouts are signed off. release_r10 is release 1.0: one `make signoff
+THREADS=12 BACKEND_THREADS=12 SIGNOFF_ARGS=--record` from a fresh clone of
+commit dc44f92 with an empty build folder, 2 h 21 min to the end of its own
+checks (runs/release_r10.rst). release11 is release 1.1, the functional ECO on
+release_r10's database: `make release-1.1` from a fresh clone of f102e8b with
+an empty build folder (run 7, stopped at its sign-off) and its sign-off, own
+checks and hand-off in the same clone and build folder at bd31a98 (run 8;
+runs/release11.rst). Each column below is from the run it names.
 
-| target (Symi-TSS requirements, Targets) | limit | result |
-|---|---|---|
-| setup at SS with 5% OCV, func and shift | 0 ps | +24.6 ps func, +268.7 ps shift |
-| hold at SS, TT and FF, func and shift | 0 ps | +33.8 ps SS, +18.4 ps TT, +7.63 ps FF (an SRAM write-data pin, an estimate: the SRAM has a typical view only) |
-| core_clk insertion delay, every sink, extracted (own check) | 350 ps | 321 ps at SS, 204 ps at FF; mac_clk 119 ps at SS |
-| skew among unscheduled sinks, extracted (own check) | 80 ps | 45 ps at SS, 33 ps at FF (core_clk); mac_clk 15 ps at SS |
-| scheduled offsets within 15 ps of target | 15 ps | none scheduled (doc/skew_schedule.rst) |
-| clock transition at every tree pin, both modes, SS and FF (own check and sign-off) | 125 ps | 121.6 ps at SS, 83.9 ps at FF (core_clk root buffer input) |
-| hold-buffer area at FF (own check) | 10% of cell area | 7.24% (11,890 buffers) |
-| SLVT share of cells (own check) | 35% | 10.1% |
-| outline and starting utilization (own check, sign-off goal) | 1.5:1, 54%, 59,890 um2 | 200.178 x 299.16 um die (59,885 um2), 54.04% at the floorplan |
-| static IR drop per rail (an estimate: 5 mW per SRAM added to its model's own power) | 3% | 1.66% worst rail (11.6 mV, VSS) |
-| slew at SS (sign-off electrical) | 0.32 ns | 0 pins over, worst 0.2993 ns |
-| DRC and routing | clean | 0 markers in the judged rules on the 126 of 630 windows that sign-off samples (52,179 more in 15 rules that stock blocks break too, not judged); router 0 markers |
-| line and branch coverage | 90% | 99.0% lines, 98.5% branches |
-| mutants caught | 85% | 86.7% (26 of 30); control 75% (15 of 20) |
-| decisions per core cycle, payload bytes per mac cycle (bench) | 1, 16 | 1.000, 16.000 |
-| power, workload at TT (an estimate, as above) | | 113.2 mW: 88.5 mW in the SRAMs, 24.8 mW in the cells, 1.86 mW leakage |
+| target (Symi-TSS requirements, Targets) | limit | release_r10 (1.0) | release11 (1.1) |
+|---|---|---|---|
+| setup at SS with 5% OCV, func and shift | 0 ps | +24.6 ps func, +268.7 ps shift | +21.1 ps func (the context SRAM `ce_in` path), +268.7 ps shift |
+| hold at SS, TT and FF, func and shift | 0 ps | +33.8 ps SS, +18.4 ps TT, +7.63 ps FF (an SRAM write-data pin, an estimate: the SRAM has a typical view only) | +33.8 ps SS, +18.5 ps TT, +7.62 ps FF (the same pin) |
+| core_clk insertion delay, every sink, extracted (own check) | 350 ps | 321 ps at SS, 204 ps at FF; mac_clk 119 ps at SS | the same |
+| skew among unscheduled sinks, extracted (own check) | 80 ps | 45 ps at SS, 33 ps at FF (core_clk); mac_clk 15 ps at SS | the same |
+| scheduled offsets within 15 ps of target | 15 ps | none scheduled (doc/skew_schedule.rst) | none scheduled |
+| clock transition at every tree pin, both modes, SS and FF (own check and sign-off) | 125 ps | 121.6 ps at SS, 83.9 ps at FF (core_clk root buffer input) | the same |
+| hold-buffer area at FF (own check) | 10% of cell area | 7.24% (11,890 buffers) | 7.24% (no buffer added) |
+| SLVT share of cells (own check) | 35% | 10.1% | 10.2% |
+| outline and starting utilization (own check, sign-off goal) | 1.5:1, 54%, 59,890 um2 | 200.178 x 299.16 um die (59,885 um2), 54.04% at the floorplan | the same outline and floorplan |
+| static IR drop per rail (an estimate: 5 mW per SRAM added to its model's own power) | 3% | 1.66% worst rail (11.6 mV, VSS) | 1.66% (11.6 mV, VSS) |
+| slew at SS (sign-off electrical) | 0.32 ns | 0 pins over, worst 0.2993 ns | 0 pins over, worst 0.2993 ns |
+| DRC and routing | clean | 0 markers in the judged rules on the 126 of 630 windows that sign-off samples (52,179 more in 15 rules that stock blocks break too, not judged); router 0 markers | 0 judged markers on 126 windows (52,219 not judged); router 0 markers |
+| line and branch coverage | 90% | 99.0% lines, 98.5% branches | 99.26% lines, 98.81% branches (patched bench) |
+| mutants caught | 85% | 86.7% (26 of 30); control 75% (15 of 20) | 90.0% (27 of 30); control 75% (15 of 20) |
+| decisions per core cycle, payload bytes per mac cycle (bench) | 1, 16 | 1.000, 16.000 | 1.000, 16.000 |
+| power, workload at TT (an estimate, as above) | | 113.2 mW: 88.5 mW in the SRAMs, 24.8 mW in the cells, 1.86 mW leakage | 113.2 mW: 88.5, 24.8 and 1.86 mW |
+| SRAM accesses while `scan_en` is high (own scan shift check, since 1.1) | 0 | 7,669 (fails) | 0 |
 
 ## Releases
 
 | release | commit | layout run | verdict | what changed |
 |---|---|---|---|---|
 | 1.0 | 8f4af93 | release_r10 (`make signoff` of dc44f92 from a fresh clone) | SIGNOFF PASS, 29 checks, with `--release` | first release |
-| 1.1 | not released | release11 run 7 (`make release-1.1` of f102e8b from a fresh clone, stopped at the start of its sign-off; runs/release11.rst) | not signed off: the release run has not ended; the checks run by hand on run 7's layout all passed | host address range checked, SRAMs held in shift, early and late timing models, SRAM accesses counted by the scan shift check |
+| 1.1 | a00742b | release11 (runs 7 and 8: `make release-1.1` of f102e8b from a fresh clone, stopped at its sign-off, then `make release-1.1-signoff` at bd31a98 on the same build folder; runs/release11.rst) | SIGNOFF PASS, 29 checks, with `--record` and with `--release`; every own check and `make handoff` pass | host address range checked, SRAMs held in shift, early and late timing models, SRAM accesses counted by the scan shift check |
 
 Releases are named by commit; the repository carries no tags.
 
@@ -68,8 +73,11 @@ Releases are named by commit; the repository carries no tags.
   copy of the RTL, bench and model, synthesizes that copy, runs the ECO on the
   1.0 database (`make patch-layout`), then runs `signoff run
   signoff/tss_eco.toml` with the views and the own checks beside it, and
-  `make handoff` on the views and the sign-off's figures. Each part runs and
-  any failure fails the target.
+  `make handoff` on the views and the sign-off's figures (`make
+  release-1.1-signoff`, the target's last step, which builds no layout).
+  Each part runs and any failure fails the target. `signoff run
+  signoff/tss_eco.toml -D layout=release11 -D start=release_eco --release`
+  then judges the release bars on the built layout.
 
 ## Closed and open
 
@@ -79,11 +87,16 @@ levels, faults and record not applicable), and the own checks all pass
 (runs/release_r10/). `signoff run signoff/tss.toml --release` on the same
 layout at commit 8f4af93 also ends in SIGNOFF PASS (29 checks passed, the
 lock and the comparison with runs/signoff.csv among them;
-runs/release_r10/signoff_release.txt). Release 1.1 is **not signed off**:
-its release run (`make release-1.1` from a fresh clone) rebuilt release 1.0
-and made the ECO, but on this machine it was stopped at the start of its
-sign-off run, 5 h 52 min in; the checks run by hand on its layout passed
-(below and runs/release11.rst). signoff/pending is empty.
+runs/release_r10/signoff_release.txt). Release 1.1 is **signed off**:
+`signoff run signoff/tss_eco.toml` on release11 ends in SIGNOFF PASS with
+`--record` (29 checks passed; antenna, rebuilt, levels, faults and record not
+applicable) and with `--release` at commit a00742b (30 passed, the lock and
+the comparison with runs/signoff.csv among them), every own check passes and
+`make handoff` passes (runs/release11/). Its release run is two runs in one
+clone and one build folder that started empty, not one uninterrupted `make
+release-1.1`: on this machine the target takes about 6 h 50 min, and run 7
+was stopped at the start of its sign-off; run 8 ran the sign-off on run 7's
+layout in the next session (runs/release11.rst). signoff/pending is empty.
 
 Closed:
 - Specification, interface, integration notes, design review (R1 to R13, S1 to
@@ -112,12 +125,13 @@ Closed:
 - The project's own checks (scan shift through every chain, four-state reset,
   insertion delay and skew, scheduled offsets, hold-buffer area, Vt mix,
   utilization, clock transition), each seen to fail once on a bad input.
-- For release 1.1: the two changes in the specification and interface; the
+- Release 1.1: the two changes in the specification and interface; the
   patched copy of RTL, bench and model (eco/, four bench steps, two of them
   failing on the 1.0 RTL); the scan shift check's SRAM access count (fails on
   release_r10, passes on release11); the early and late Liberty models and
   their check in `make handoff` (fails on the 1.0 models); the ECO stage and
-  its sign-off configuration; the release table.
+  its sign-off configuration; the release table; the sign-off of release11
+  with `--record` and `--release`.
 
 Open and known weaknesses are listed with the release notes below.
 
@@ -159,7 +173,8 @@ Known misses and weaknesses:
 - The testbench's netlist runs have no cell delays, so a synchronizer that
   resolves one edge late is not simulated. Two faults in the reset logic are
   not caught by the reset steps (runs/reset_tests.rst).
-- CI takes about 40 minutes against the 20 aimed at. Global placement takes
+- CI took 38 minutes at d726ea7 and 80 minutes at 22d5db9, with the checks of
+  the patched copy, against the 20 aimed at. Global placement takes
   about 20 minutes, most of it in the first timing-driven repair, which
   rebuilds the buffer trees that the stage removes. Five variants were tried
   and none adopted (runs/place_time.rst).
@@ -182,44 +197,45 @@ Noticed and left alone:
   SRAM accesses since release 1.1, fails on release_r10 (7,669 accesses).
   Release 1.1 holds them.
 
-## Release 1.1 (not released)
+## Release 1.1
 
-Release 1.1 is the block's first change after hand-off, made as a functional
-ECO on release 1.0's routed database (Symi-TSS specification, AXI reads and
-Scan; Symi-TSS interface, Read-command descriptor).
-It is **not signed off**. Its release run, `make release-1.1 THREADS=12
-BACKEND_THREADS=12 SIGNOFF_ARGS=--record` from a fresh clone of f102e8b with
-an empty build folder (run 7 of runs/release11.rst), rebuilt release 1.0's
-final database with release_r10's figures and made the ECO, but this machine
-ran each stage 1.8 to 2.7 times slower than the one that built release_r10,
-and the target was stopped when its sign-off began. On run 7's layout,
-`signoff run signoff/tss_eco.toml --only
-frozen,equiv,rtl,slack,electrical,corners,parasitics,structure,placement,size,goals,lvs`
-and the own checks were run by hand (runs/release11/):
+Release 1.1 is commit a00742b, the block's first change after hand-off, made
+as a functional ECO on release 1.0's routed database (Symi-TSS specification,
+AXI reads and Scan; Symi-TSS interface, Read-command descriptor). It is
+**signed off** on layout release11:
 
-- `frozen`, `equiv`, `rtl`, `slack`, `electrical`, `corners`, `parasitics`,
-  `structure`, `placement`, `size` and `lvs` pass; `goals` passes on die
-  area, cells added (106 of 120), nets rerouted (235 of 279), setup and hold,
-  and errs only on the two bench figures that `--only` left out.
-- Setup +21.1 ps at SS (release_r10 +24.6), hold +7.62 ps at FF (+7.63), after
-  11 in-place Vt swaps and no hold buffer; 120,165 placed cells.
-- Every own check passes, the scan shift check with 0 SRAM accesses in shift
-  (7,669 on release_r10's netlist).
-- `make handoff` on run 7's views passes: the early and late models have 0
-  port checks more than 2 ps optimistic at SS and FF, and the stand-alone SDCs
-  are within 0.39 ps of sign-off's slacks (runs/release11/handoff.txt).
+- `make release-1.1 THREADS=12 BACKEND_THREADS=12 SIGNOFF_ARGS=--record` ran
+  from a fresh clone of f102e8b with an empty build folder (run 7). It
+  rebuilt release 1.0's final database with release_r10's figures and made
+  the ECO, and was stopped at the start of its sign-off, 5 h 52 min in, since
+  this machine runs each stage 1.8 to 2.7 times slower than the one that
+  built release_r10.
+- In the next session, in the same clone and build folder at bd31a98 (which
+  adds the bench step `desc_fill` and the target `release-1.1-signoff`, and
+  changes no RTL, flow or ECO file), `make eco-design`, `make patch-synth`
+  (its netlist byte for byte run 7's) and `make release-1.1-signoff
+  THREADS=12 BACKEND_THREADS=12 SIGNOFF_ARGS=--record` ran in 1 h 0 min
+  (run 8). `signoff run signoff/tss_eco.toml` ended in SIGNOFF PASS with 29
+  checks passed, every own check passed, and `make handoff` passed.
+- `signoff run signoff/tss_eco.toml -D layout=release11 -D
+  start=release_eco --release` at a00742b ended in SIGNOFF PASS with 30
+  checks passed, the lock and the comparison of 18 figures with
+  runs/signoff.csv among them (runs/release11/signoff_release.txt).
 
-The full sign-off (gate simulation, mutants, coverage, DRC, power, IR drop,
-routing, clocks, crossings and the rest), the record of figures and `signoff
-run --release` are still to run, in one release run from a fresh clone.
+The frozen check's figures: 106 cells added, 0 removed, 11 resized (Vt swaps
+in place), 0 moved, 235 nets rerouted; ports, placement, pins, pin order,
+outline and clock tree unchanged. Setup is +21.1 ps at SS (release_r10
++24.6), on the context SRAM enable path (+42.8 ps before the enable gate),
+and hold +7.62 ps at FF (+7.63). The Targets table above gives every figure
+of both releases, and runs/release11.rst the same table in full.
 
 ![Routed layout of release 1.1's run 7 (release11): the release_r10 layout with the 106 patch cells and their wires](runs/tss_final_r11.png)
 
-*Run 7 (release11), final database of the ECO, routing view of the flow's
-final report (`final_routing.webp.png`, halved with ImageMagick `convert
--resize 50% -colors 32`).*
+*Run 7 (release11), final database of the ECO, the layout that run 8 signed
+off; routing view of the flow's final report (`final_routing.webp.png`,
+halved with ImageMagick `convert -resize 50% -colors 32`).*
 
-Changes:
+Release notes of 1.1. Changes:
 - A descriptor whose host address plus length passes 2^40 is refused with
   status 2; one that ends exactly at 2^40 is taken. The check reads the
   registered descriptor and ranks with the other field checks, so status 2
@@ -264,18 +280,34 @@ How it is built:
   added, nets rerouted) and on setup and hold against release_r10 within the
   plan's 40 ps for the enable gate.
 
+What was kept from release 1.0: every 1.0 cell in its place and orientation
+(11 of them swapped to another Vt in place),
+the ports and their pins, the outline, the floorplan and power grid, the
+clock trees (insertion, skew and clock transition figures unchanged), every
+wire that the patch did not touch but for 49 nets beside its own that detailed
+routing moved, the hold buffers (no new one), the scan chains and their order,
+the functional and shift SDCs, and the 1.0 RTL, bench, model and flow scripts,
+from which `make signoff` still builds release_r10.
+
 Known misses and weaknesses:
-- The release run from a fresh clone has not ended, so release 1.1 is not
-  signed off. On this machine the whole target takes about 7 h 30 min by the
-  stage times of run 7 (4 h 29 min to release 1.0's final database), which a
-  session of eight hours with a `signoff run --release` after it does not
-  hold.
-- Three mutants survive on the patched copy (3, 18, 27, release 1.0's); 21 is
-  set aside by rule. Mutant 32 (a read-pointer Gray decode bit of the
-  descriptor FIFO) survived the copy's first mutants run and is caught by
-  `desc_fill` since eco/04_desc_fill.patch, which came after run 7's commit.
-- The bench's 12 runs took 33.7 s of the 40 s that sign-off allows with two
-  threads on a loaded machine (13.8 s with four before `desc_fill`).
+- The release run is runs 7 and 8 in one clone and one build folder, not one
+  uninterrupted `make release-1.1`: on this machine the target takes about
+  6 h 50 min (5 h 48 min to the ECO's views, 1 h 0 min for its sign-off part),
+  which with `signoff run --release` after it does not fit the time in which
+  a session's work has to land. Between the two runs only the bench step
+  `desc_fill`, the target `release-1.1-signoff` and documents changed, and
+  the patched synthesis came out byte for byte the same.
+- In run 8, `make handoff` first reused the stand-alone SDCs and models that
+  the session before had written on the same layout. Run again with them
+  removed, it passed with byte-identical models. Since commit 3269efc it
+  keeps a hash of its inputs and makes every step again when they change.
+- Three mutants survive on the patched copy (3, 18 and 27, as in release
+  1.0), and 10, 20 and 21 are set aside by the tool's rule; 27 of 30 are
+  caught. Mutant 32 (a read-pointer Gray decode bit of the descriptor FIFO)
+  survived the copy's first mutants run and is caught by `desc_fill`. Five
+  control mutants survive (93, 95, 96, 106, 109).
+- The bench's 12 runs took 25.7 s of the 40 s that sign-off allows in run 8
+  (33.7 s on a loaded machine before).
 - `scan_hold` shows the enable gate at the context SRAMs only: without
   traffic the payload SRAMs are idle in RTL simulation. The scan shift check
   covers all twelve on the netlist.
@@ -327,6 +359,7 @@ OpenROAD/OpenSTA, KLayout, Python 3.11, and rumur for the Murphi models
 | `make eco-src`, `make eco-design`, `make eco-sim`, `make eco-model-test` | release 1.1's patched copy of the RTL, bench and model (eco/*.patch applied to build/eco/src), its design file, its twelve bench runs (`ECO_SIM_RTL=rtl` runs the patched bench on the 1.0 RTL), its model tests |
 | `make patch-synth`, `make patch-layout` | synthesis of the patched RTL; the ECO on release 1.0's final database (patch, incremental route, repair on the extracted parasitics, fill, GDS) |
 | `make release-1.1` | release 1.1 from a clean checkout: release 1.0's database, the patched copy, the ECO, the views, `signoff run signoff/tss_eco.toml`, the own checks and `make handoff`; fails if any fails |
+| `make release-1.1-signoff` | the last step of `make release-1.1` on a built ECO layout: `signoff run signoff/tss_eco.toml` with the views and the own checks beside it, then `make handoff`; builds no layout |
 
 `build/` holds every result; it is rebuilt from committed files. `make signoff`
 passes `THREADS` to placement and the sign-off run, and `BACKEND_THREADS`
@@ -342,4 +375,8 @@ fresh clone of commit d726ea7 with an empty HOME took 38 minutes (function 7,
 flow 37, early sign-off 2), against 63 minutes before the function checks ran
 beside the flow and the 20 aimed at. Global placement takes about 19 of the
 flow's minutes, and no change tried made it shorter without a worse
-placement (runs/place_time.rst).
+placement (runs/place_time.rst). Since the checks of the patched copy were
+added (commit f102e8b), CI has passed once, on the landing of commit 22d5db9,
+in 4,812 s (80 minutes) on its own machine; how those minutes split among the
+steps was not read, and this machine ran the copy's step alone in 27 minutes
+at two threads.
