@@ -173,8 +173,9 @@ Known misses and weaknesses:
 - The testbench's netlist runs have no cell delays, so a synchronizer that
   resolves one edge late is not simulated. Two faults in the reset logic are
   not caught by the reset steps (runs/reset_tests.rst).
-- CI took 38 minutes at d726ea7 and 80 minutes at 22d5db9, with the checks of
-  the patched copy, against the 20 aimed at. Global placement takes
+- CI took 38 minutes at d726ea7, and 80 to 87 minutes since the checks of
+  the patched copy came (mostly the flow on slower machines), against the 20
+  aimed at. Global placement takes
   about 20 minutes, most of it in the first timing-driven repair, which
   rebuilds the buffer trees that the stage removes. Five variants were tried
   and none adopted (runs/place_time.rst).
@@ -376,7 +377,9 @@ flow 37, early sign-off 2), against 63 minutes before the function checks ran
 beside the flow and the 20 aimed at. Global placement takes about 19 of the
 flow's minutes, and no change tried made it shorter without a worse
 placement (runs/place_time.rst). Since the checks of the patched copy were
-added (commit f102e8b), CI has passed once, on the landing of commit 22d5db9,
-in 4,812 s (80 minutes) on its own machine; how those minutes split among the
-steps was not read, and this machine ran the copy's step alone in 27 minutes
-at two threads.
+added (commit f102e8b), CI passed on the landing of commit 22d5db9 in 4,812 s
+(80 minutes). `.ci/run` of commit 8f4937e from a fresh clone with an empty
+HOME on this slower machine passed in 87 minutes: model tests 20 s, function
+11 min, the patched copy's function 11 min, flow 82 min (beside the two
+function steps), early sign-off 4 min. The flow through placement is what CI
+waits for.
