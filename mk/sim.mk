@@ -4,7 +4,7 @@ SIM_BIN := $(SIM_DIR)/obj/tss_tb
 
 SIM_RTL := rtl/tss_pkg.sv $(filter-out rtl/tss_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard rtl_models/*.sv))
 SIM_TB := tb/tss_tb_pkg.sv tb/axi_slave_model.sv tb/mac_model.sv tb/ring_master.sv tb/command_driver.sv tb/tss_tb.sv
-SIM_INCLUDES := tb/tss_tb_tests.svh
+SIM_INCLUDES := $(sort $(wildcard tb/*.svh))
 
 # One run per entry, as the sign-off bench check runs them; the core_clk
 # period goes last.

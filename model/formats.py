@@ -10,6 +10,7 @@ CHUNK_BYTES = 512
 BEAT_BYTES = 16
 AXI_BEAT_BYTES = 32
 MAX_LENGTH = 1 << 20
+ADDRESS_SPACE = 1 << 40
 ADDRESS_MASK = (1 << 40) - 1
 
 STATE_IDLE = 0
@@ -142,6 +143,8 @@ class Command:
         if self.address & 0x3F:
             return STATUS_REFUSED_BAD
         if not 1 <= self.length <= MAX_LENGTH:
+            return STATUS_REFUSED_BAD
+        if self.address + self.length > ADDRESS_SPACE:
             return STATUS_REFUSED_BAD
         return 0
 

@@ -168,6 +168,16 @@ class FormatTests(unittest.TestCase):
             self.assertEqual(Command(**fields).check(), STATUS_REFUSED_BAD, change)
         self.assertEqual(Command.unpack(word | (1 << 127)).check(), STATUS_REFUSED_BAD)
 
+    def test_command_address_range(self):
+        top = 1 << 40
+        for address, length, status in [
+            (top - 64, 64, 0), (top - 0x1040, 0x1040, 0), (top - (1 << 20), 1 << 20, 0),
+            (0xFF_FFFF_FFC0, 128, STATUS_REFUSED_BAD), (top - 4096, 4097, STATUS_REFUSED_BAD),
+            (top - 64, 1 << 20, STATUS_REFUSED_BAD),
+        ]:
+            with self.subTest(address=hex(address), length=length):
+                self.assertEqual(Command(0x0123, 0, 1, address, length).check(), status)
+
     def test_completion_and_frame_bits(self):
         word = Completion(oxid=0x1234, port=1, status=3, bytes=0x100000, seq_id=0xA5).pack()
         self.assertEqual(word, 0x1234 | (1 << 16) | (3 << 17) | (0x100000 << 24) | (0xA5 << 45))
@@ -471,6 +481,32 @@ class ReviewCaseTests(ModelChecks):
         for record in model.frames[1]:
             if record.desc.oxid == first.oxid:
                 self.assertEqual(bytes(record.payload), model.memory.read(first.address + record.desc.ro, record.desc.length))
+
+
+class AddressRangeTests(ModelChecks):
+    def test_exchanges_at_the_top_of_the_address_space(self):
+        top = 1 << 40
+        case = {
+            "registers": {"1": {"initial_credit": 16}},
+            "timing": {"axi_latency_cycles": 80, "rrdy_delay_mac_cycles": 8},
+            "commands": [
+                {"oxid": 0x0101, "port": 0, "weight": 3, "address": top - 0x1040, "length": 0x1040},
+                {"oxid": 0x0102, "port": 1, "weight": 1, "address": top - 64, "length": 128},
+                {"oxid": 0x0A5A, "port": 1, "weight": 15, "address": top - (1 << 20), "length": 1 << 20},
+                {"oxid": 0x8A5A, "port": 0, "weight": 1, "address": top - 4096, "length": 4097, "cycle": 400},
+                {"oxid": 0x4A5A, "port": 0, "weight": 1, "address": top - 4096, "length": 4096, "cycle": 400},
+            ],
+        }
+        model = build_model(case)
+        model.run()
+        self.check_run(case, model, {0x4A5A: STATUS_REFUSED_LIVE})
+        statuses = {completion.oxid: completion.status for _, completion in model.completions}
+        self.assertEqual(statuses[0x8A5A], STATUS_REFUSED_BAD)
+        self.assertEqual(statuses[0x0102], STATUS_REFUSED_BAD)
+        for xid in (0x101, 0x25A):
+            ends = [request.address + (request.arlen + 1) * 32 for request in model.read_log if request.xid == xid]
+            self.assertEqual(max(ends), top, f"xid {xid:#x}: last beat at 2^40 - 32")
+            self.assertTrue(all(request.address >= top - (1 << 20) for request in model.read_log if request.xid == xid))
 
 
 class RateTests(unittest.TestCase):

@@ -15,6 +15,7 @@ module context_store
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
   output logic                         sweep_done,
 
   // picker
@@ -270,12 +271,13 @@ module context_store
     end
 
     sram_256x128 ram (
-      .clk   (clk),
-      .ce    (ce),
-      .we    (!sweep_done | write),
-      .addr  (addr),
-      .wdata (drain_data),
-      .rdata (bank_rdata[b])
+      .clk         (clk),
+      .test_enable (scan_en),
+      .ce          (ce),
+      .we          (!sweep_done | write),
+      .addr        (addr),
+      .wdata       (drain_data),
+      .rdata       (bank_rdata[b])
     );
   end
 

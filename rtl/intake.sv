@@ -60,8 +60,12 @@ module intake
   logic             bad_field;
   logic             live;
   context_t         fresh;
+  logic [40:0]      end_address;
 
   assign xid = command.oxid[XID_W-1:0];
+
+  // one past the exchange's last byte, which may reach 2^40 but not pass it
+  assign end_address = {1'b0, command.address} + {20'd0, command.length};
 
   // field checks
   assign bad_field = (command.weight == 4'd0)
@@ -69,7 +73,8 @@ module intake
                    | (command.reserved_high != '0)
                    | (command.address[5:0] != '0)
                    | (command.length == '0)
-                   | (command.length[20] & (command.length[19:0] != '0));
+                   | (command.length[20] & (command.length[19:0] != '0))
+                   | (end_address > 41'h100_0000_0000);
 
   // initial context
   always_comb begin

@@ -257,6 +257,7 @@ module tss #(
   context_store u_ctx_store (
     .clk              (core_clk),
     .rst_n            (core_rst_n_sync),
+    .scan_en          (scan_en),
     .sweep_done       (sweep_done),
     .pk_rd_valid      (pk_rd_valid),
     .pk_rd_xid        (pk_rd_xid),

@@ -1,6 +1,13 @@
 // Simulation model of the 256x128 SRAM macro with the kit's pin names.
 // A write replaces the word, and rd_out then shows the old word. With ce_in low
 // rd_out goes unknown, as in the kit's own model, so no design may rely on it holding.
+
+// Edges with ce_in high, summed over every instance. The testbench reads the count
+// here because it may name nothing inside the design.
+package fakeram_accesses;
+  longint unsigned count = 0;
+endpackage
+
 module fakeram_256x128 (
   output logic [127:0] rd_out,
   input  logic [7:0]   addr_in,
@@ -24,5 +31,9 @@ module fakeram_256x128 (
       rd_out <= 'x;
     end
   end
+
+  always @(posedge clk)
+    if (ce_in)
+      fakeram_accesses::count++;
 
 endmodule

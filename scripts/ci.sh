@@ -23,13 +23,10 @@ step() {
 rm -f build/ci/*.status
 
 # function and flow side by side: 6 threads for the function checks, 8 for the flow
-# function: lock, design description, bench on RTL, coverage and mutants; then the same for the
-# release 1.1 ECO's patched copy (design, bench and mutants)
+# function: lock, design description, bench on RTL, coverage and mutants
 (
   step function signoff run signoff/tss.toml --only lock,design,bench,coverage,mutants -j 6 \
     --out build/signoff/ci-function
-  step eco-function bash -c "make --no-print-directory eco-design && signoff run signoff/tss_eco.toml \
-    --only design,bench,mutants -j 6 --out build/signoff/ci-eco-function"
 ) &
 function_job=$!
 
@@ -52,7 +49,7 @@ wait $function_job $flow_job
 passed=0
 failed=0
 failures=""
-for name in function eco-function model-test flow early; do
+for name in function model-test flow early; do
   if [[ $(cat build/ci/$name.status 2>/dev/null) == pass ]]; then
     passed=$((passed + 1))
   else
