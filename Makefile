@@ -15,8 +15,8 @@ ci:
 	bash scripts/ci.sh
 
 # Every result from a clean checkout: placement, clock tree, routing, the ECO on the routed
-# database, GDS and the hand-off views, then the sign-off run and the project's own checks. Either
-# failing fails the target; both always run.
+# database, GDS and the hand-off views, then the sign-off run, the project's own checks and the
+# hand-off checks. Any of them failing fails the target; all of them always run.
 RELEASE_VARIANT ?= release
 SIGNOFF_ARGS ?=
 
@@ -32,4 +32,6 @@ signoff:
 		OWN_SYNTH_NETLIST=build/flow/results/asap7/tss/base/1_2_yosys.v \
 		OWN_FLOORPLAN_DB=build/flow/results/asap7/tss/base/2_floorplan.odb \
 		OWN_SCAN_REPORT=build/flow/reports/asap7/tss/base/scan_chains.rpt || status=1; \
+	$(MAKE) --no-print-directory handoff HANDOFF_VARIANT=$(RELEASE_VARIANT)_eco \
+		HANDOFF_SIGNOFF=build/signoff/tss/report.json || status=1; \
 	exit $$status

@@ -1163,6 +1163,105 @@ middle, port 0 above and port 1 below. The ring pins are centred on the north
 edge and the scan pins on the south edge, both on M5.
 
 
+Spare cells
+-----------
+
+From release 2.0 the block carries spare cells, so that a fix after hand-off
+can be made in the metal layers alone. A cluster holds the cells below, all in
+LVT, about 1.8 um2 in one row 6.75 um long.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Name
+     - Inputs tied to
+   * - ``SDFHx1``
+     - 2
+     - ``sdff0``, ``sdff1``
+     - low (``CLK``, ``D``, ``SI``, ``SE``)
+   * - ``NOR2x1``
+     - 2
+     - ``nor0``, ``nor1``
+     - low
+   * - ``INVx1``
+     - 2
+     - ``inv0``, ``inv1``
+     - low
+   * - ``OAI22x1``
+     - 1
+     - ``oai0``
+     - low
+   * - ``XOR2x1``
+     - 1
+     - ``xor0``
+     - low
+   * - ``BUFx4``
+     - 1
+     - ``buf0``
+     - low
+   * - ``NAND2x1``
+     - 2
+     - ``nand0``, ``nand1``
+     - high
+   * - ``AOI22x1``
+     - 1
+     - ``aoi0``
+     - high
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - ``tielo0``, ``tiehi0``
+     - (the cluster's own ties)
+
+Every input is on one of the cluster's two tie cells and every output is
+open, so a spare adds no timing path and no clock sink. An instance is named
+``spare_<column>_<row>_<function><n>`` (for example ``spare_3_7_nand1``), and
+the tie nets ``spare_<column>_<row>_tielo`` and ``_tiehi``, so that an ECO
+script and its ``frozen`` check can find them. The gates and ties are
+dont_touch, which keeps every repair from resizing or removing them. The
+flip-flops are not, because the tree builder stops at a dont_touch flip-flop.
+
+The clusters stand on a brick grid of 34 x 17 um over the standard-cell area,
+every other row shifted by half a brick, so that the grid points form a
+diamond lattice. With distances measured in Manhattan terms, this needs about
+half the clusters of a square grid for the same reach. Each grid point takes
+the nearest place, with the cluster's centre in its brick, where a whole
+cluster fits on the site grid of one row clear of well taps, macros and hard
+blockages. The channels' soft blockages only keep the placer's logic out, so
+clusters go into the channels too. A brick over an SRAM gets none. On the
+global placement of the 1.1 RTL this gave 97 clusters (1,358 cells, 177 um2,
+about 1% of the standard-cell area), and every site lay within 24.0 um of a
+spare of each type, against a limit of 25 um.
+
+The clusters are created after global placement, in the same hook as the scan
+stitch and after it, and before the placement repair. The script finds the
+rows, the well taps, the macros and the blockages by query, places each
+cluster's cells as FIRM, connects their supplies and then sets dont_touch.
+Detailed placement moves the other cells around them. The outline and the
+utilization of 54% at the floorplan are unchanged, since the spares come
+after the floorplan and take free sites.
+
+The scan stitch, the floorplan and placement checks and the scan-shift check
+select scan flip-flops by master, so each of them leaves out ``spare_*`` by
+name. The spare check alone shows that no spare is on a chain or a clock net.
+On a database it gives the count of each type, shows that every spare is
+placed on a row's site grid in the row's orientation and overlaps no other
+cell, that every input is on its cluster's tie net and every output is open,
+and that no spare pin is on a clock net. It also gives the largest distance
+from any standard cell to the nearest spare of each type (at most 25 um), and
+each cluster's distance to the nearest ungated clock-tree leaf net of each
+domain. It runs in CI on the global placement and in ``make signoff`` on the
+final database.
+
+A spare flip-flop that a metal-only ECO takes into use needs a clock. Its
+``CLK`` then moves from the tie net to the nearest ungated leaf net of its
+domain. A leaf net behind a clock gate would miss edges whenever the gate is
+off. The ``frozen`` check of that ECO lists the new sink as a clock-tree
+exception with its reason. Because the spare is a scan flip-flop, the same ECO
+can put it on the nearest chain in metal.
+
+
 Power grid
 ==========
 
@@ -1252,6 +1351,21 @@ scan-shift check, which counts SRAM accesses while ``scan_en`` is 1, shows it
 on the netlist for all twelve. The change adds one gate at each
 ``ce_in`` and no flip-flop, so the chains stay those of release 1.0. Release
 1.0 reads and writes the SRAMs in shift.
+
+
+RTL freeze
+==========
+
+The RTL was frozen at commit dc44f92, and releases 1.0 and 1.1 are built from
+it (1.1 through its patches on a copy). The freeze is lifted once, for release
+2.0, and only for release 1.1's two changes: the refusal of a host address
+range that passes 2^40 in ``intake`` (AXI reads) and the hold of
+the SRAMs' ``ce_in`` while ``scan_en`` is 1 in ``sram_256x128`` (Scan). Their
+reason is the review of release 1.1, whose bench steps ``address_range`` and
+``scan_hold`` fail on the frozen RTL. The four bench steps of 1.1, the access
+counter of the SRAM simulation model and the reference model's change came in
+with them (commit a8cc88e). Nothing else in the RTL changed, and the RTL is
+frozen again at that commit for release 2.0.
 
 
 Verification plan

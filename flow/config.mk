@@ -56,12 +56,28 @@ export PDN_TCL = $(TSS_ROOT)/flow/scripts/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = $(TSS_ROOT)/flow/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TSS_ROOT)/flow/scripts/global_place_post.tcl
 export POST_RESIZE_TCL = $(TSS_ROOT)/flow/scripts/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(TSS_ROOT)/flow/scripts/supply_connect.tcl
 export TSS_SCAN_CHAINS = 24
 export TSS_SCAN_MAX_LENGTH = 800
 export TSS_SCAN_IN_BUFFER = BUFx2_ASAP7_75t_R
+
+# Spare clusters on a brick grid of 34 x 17 um: every site of the standard-cell area lies within
+# 24.0 um (Manhattan) of a spare of each type, against the 25 um that the floorplan asks for
+# (runs/spare_cells.rst)
+export TSS_SPARE_PITCH = 34 17
+export TSS_SPARE_REACH = 25
+export TSS_SPARE_VT = L
+
+# CI's variant (make flow-check) ends at global placement, and its checks judge no timing or
+# congestion. Timing-driven and routability-driven modes are off, since they take most of the
+# stage's time, and the synthesis buffers then stay in (the buffer removal comes with timing mode).
+ifeq ($(FLOW_VARIANT),ci)
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 0
+export SKIP_REPORT_METRICS = 1
+endif
 
 # Routing: signals on M2 to M7, M8 and M9 carry only the grid
 export MIN_ROUTING_LAYER = M2

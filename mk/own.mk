@@ -14,7 +14,7 @@ OWN_SYNTH_NETLIST ?= $(OWN_RESULTS)/1_2_yosys.v
 OWN_FLOORPLAN_DB ?= $(OWN_RESULTS)/2_floorplan.odb
 OWN_SCHEDULE ?= flow/skew_schedule.tsv
 
-OWN_CHECKS := own-scan-shift own-reset-x own-clock-tree own-hold-buffers own-vt-mix own-utilization own-clock-slew
+OWN_CHECKS := own-scan-shift own-reset-x own-clock-tree own-hold-buffers own-vt-mix own-utilization own-clock-slew own-spare
 OWN_ENV = THREADS=$(OWN_THREADS) OWN_DB=$(OWN_DB)
 
 .PHONY: own-checks $(OWN_CHECKS)
@@ -26,7 +26,7 @@ own-checks:
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \
 	cat $(addprefix build/own/,scan_shift/summary.txt reset_x/summary.txt clock_tree.txt hold_buffers.txt \
-		vt_mix.txt utilization.txt clock_slew.txt) > build/own/summary.txt 2>/dev/null; \
+		vt_mix.txt utilization.txt clock_slew.txt spare_check.txt) > build/own/summary.txt 2>/dev/null; \
 	exit $$status
 
 own-scan-shift:
@@ -49,3 +49,8 @@ own-utilization:
 
 own-clock-slew:
 	THREADS=$(OWN_THREADS) scripts/own/clock_slew.sh $(OWN_DB)
+
+# Spare cells of the final database; OWN_SPARE_STAGE=global for a database before detailed placement
+OWN_SPARE_STAGE ?= final
+own-spare:
+	$(OWN_ENV) OWN_SPARE_STAGE=$(OWN_SPARE_STAGE) scripts/own/run_tcl.sh spare_check

@@ -349,8 +349,10 @@ for {set index 0} {$index < $::env(TSS_SCAN_CHAINS)} {incr index} {
     dict lappend lengths [lindex $clocks 0] [llength $chain]
     incr stitched [llength $chain]
 }
+# Spare flops are on no chain by design; the spare check holds them to that.
 set scan_flops 0
 foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} continue
     if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
 }
 if {$stitched != $scan_flops} {

@@ -12,9 +12,11 @@ foreach clock {core_clk mac_clk ring_clk} {
     }
 }
 set members {core_clk {} mac_clk {} ring_clk {}}
+# Spare flops are scan flops on no chain, and the spare check shows that.
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set name [$inst getName]
+    if {[string match spare_* $name]} continue
     if {![dict exists $domain_of $name]} {
         utl::error FLW 931 "scan flop $name is clocked by none of core_clk, mac_clk and ring_clk"
     }

@@ -113,7 +113,8 @@ def main():
     masters, loads, outputs, aliases, ports = netlist
     if ports is None:
         raise SystemExit("scan_chains: no scan_in port declaration in the netlist")
-    flops = {name for name, master in masters.items() if SCAN_FLOP.match(master)}
+    # Spare flops are on no chain by design; the spare check holds them to that.
+    flops = {name for name, master in masters.items() if SCAN_FLOP.match(master) and not name.startswith("spare_")}
 
     faults = []
     chained = set()

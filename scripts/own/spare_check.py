@@ -1,0 +1,323 @@
+# Spare cells of a placed or final database (openroad -python; OWN_DB, OWN_SPARE_STAGE)
+import collections
+import os
+import re
+import sys
+
+import odb
+
+NAME = "spare_check"
+OUT = os.environ.get("OWN_DIR", "build/own")
+REACH_UM = 25.0
+CLOCKS = ("core_clk", "mac_clk", "ring_clk")
+CLUSTER = {
+    "sdff": ("SDFHx1_ASAP7_75t_L", 2),
+    "nand": ("NAND2x1_ASAP7_75t_L", 2),
+    "nor": ("NOR2x1_ASAP7_75t_L", 2),
+    "inv": ("INVx1_ASAP7_75t_L", 2),
+    "aoi": ("AOI22x1_ASAP7_75t_L", 1),
+    "oai": ("OAI22x1_ASAP7_75t_L", 1),
+    "xor": ("XOR2x1_ASAP7_75t_L", 1),
+    "buf": ("BUFx4_ASAP7_75t_L", 1),
+    "tiehi": ("TIEHIx1_ASAP7_75t_L", 1),
+    "tielo": ("TIELOx1_ASAP7_75t_L", 1),
+}
+TIES = ("tiehi", "tielo")
+SPARE = re.compile(r"^spare_(\d+)_(\d+)_([a-z]+?)(\d+)$")
+SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL|ASYNC)")
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+
+os.makedirs(OUT, exist_ok=True)
+misses = []
+lines = []
+
+
+def result(verdict, figure):
+    line = f"OWN {NAME}: {verdict} {figure}"
+    print(line)
+    with open(os.path.join(OUT, f"{NAME}.txt"), "w") as summary:
+        summary.write(line + "\n")
+    with open(os.path.join(OUT, f"{NAME}.rpt"), "w") as report:
+        report.write("\n".join(lines + [""] + [f"MISS {miss}" for miss in misses] + [line]) + "\n")
+    sys.exit(0 if verdict == "PASS" else 1)
+
+
+database = os.environ.get("OWN_DB", "")
+stage = os.environ.get("OWN_SPARE_STAGE", "final")
+if stage not in ("global", "final"):
+    result("FAIL", f"OWN_SPARE_STAGE is '{stage}', not global or final")
+if not database or not os.path.isfile(database) or os.path.getsize(database) == 0:
+    result("FAIL", f"missing input {database or '(none named)'}")
+db = odb.dbDatabase.create()
+odb.read_db(db, database)
+block = db.getChip().getBlock()
+dbu = block.getDbUnitsPerMicron()
+core = block.getCoreArea()
+
+
+def centre(inst):
+    box = inst.getBBox()
+    return ((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu)
+
+
+def is_standard(master):
+    if master.isBlock() or PHYSICAL.match(master.getName()):
+        return False
+    kind = master.getType()
+    if kind in ("CORE_WELLTAP", "CORE_SPACER", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST"):
+        return False
+    return kind.startswith("CORE")
+
+
+def signal_iterms(inst):
+    return [iterm for iterm in inst.getITerms() if iterm.getMTerm().getSigType() not in ("POWER", "GROUND")]
+
+
+# spares by cluster
+clusters = collections.defaultdict(dict)
+spares = []
+others = []
+for inst in block.getInsts():
+    name = inst.getName()
+    if name.startswith("spare_"):
+        match = SPARE.match(name)
+        if not match or match[3] not in CLUSTER:
+            misses.append(f"{name}: name is not spare_<column>_<row>_<function><n> of a known function")
+            continue
+        clusters[(int(match[1]), int(match[2]))].setdefault(match[3], []).append(inst)
+        spares.append(inst)
+    else:
+        others.append(inst)
+if not spares:
+    result("FAIL", f"no spare cells in {database}")
+
+# count of each type, and each cluster whole and unchanged
+counts = collections.Counter()
+for key, functions in sorted(clusters.items()):
+    for function, (master, wanted) in CLUSTER.items():
+        cells = functions.get(function, [])
+        counts[function] += len(cells)
+        if len(cells) != wanted:
+            misses.append(f"spare_{key[0]}_{key[1]}: {len(cells)} {function} cells, {wanted} wanted")
+        for inst in cells:
+            if inst.getMaster().getName() != master:
+                misses.append(f"{inst.getName()}: {inst.getMaster().getName()}, {master} wanted")
+            if function != "sdff" and not inst.isDoNotTouch():
+                misses.append(f"{inst.getName()}: not dont_touch")
+lines.append(f"spare cells of {database} ({stage} stage): {len(clusters)} clusters, {len(spares)} cells")
+lines.append("type   master                 count")
+for function, (master, wanted) in CLUSTER.items():
+    lines.append(f"{function:6s} {master:22s} {counts[function]:5d}")
+
+# placed and legal: inside the core, on a row's site grid in the row's orientation, overlapping no
+# other cell (at the global stage only fixed cells and other spares, since the rest are not legal yet)
+rows = {}
+for row in block.getRows():
+    box = row.getBBox()
+    rows.setdefault(box.yMin(), []).append(row)
+occupied = collections.defaultdict(list)
+for inst in others + spares:
+    if inst.getPlacementStatus() in ("NONE", "UNPLACED"):
+        continue
+    if stage == "global" and not (inst.isFixed() or inst.getMaster().isBlock() or inst.getName().startswith("spare_")):
+        continue
+    box = inst.getBBox()
+    occupied[None].append((box.xMin(), box.yMin(), box.xMax(), box.yMax(), inst.getName()))
+buckets = collections.defaultdict(list)
+bucket = 10 * dbu
+for entry in occupied[None]:
+    for bx in range(entry[0] // bucket, entry[2] // bucket + 1):
+        for by in range(entry[1] // bucket, entry[3] // bucket + 1):
+            buckets[(bx, by)].append(entry)
+for inst in spares:
+    name = inst.getName()
+    if inst.getPlacementStatus() not in ("PLACED", "FIRM", "LOCKED"):
+        misses.append(f"{name}: placement status {inst.getPlacementStatus()}")
+        continue
+    box = inst.getBBox()
+    if box.xMin() < core.xMin() or box.xMax() > core.xMax() or box.yMin() < core.yMin() or box.yMax() > core.yMax():
+        misses.append(f"{name}: outside the core")
+    on_row = False
+    for row in rows.get(box.yMin(), []):
+        row_box = row.getBBox()
+        site = row.getSite().getWidth()
+        if (row_box.xMin() <= box.xMin() and box.xMax() <= row_box.xMax()
+                and (box.xMin() - row_box.xMin()) % site == 0 and row.getOrient() == inst.getOrient()):
+            on_row = True
+    if not on_row:
+        misses.append(f"{name}: not on a row's site grid in the row's orientation")
+    seen = set()
+    for bx in range(box.xMin() // bucket, box.xMax() // bucket + 1):
+        for by in range(box.yMin() // bucket, box.yMax() // bucket + 1):
+            for x0, y0, x1, y1, other in buckets.get((bx, by), []):
+                if other == name or other in seen:
+                    continue
+                if x0 < box.xMax() and box.xMin() < x1 and y0 < box.yMax() and box.yMin() < y1:
+                    seen.add(other)
+                    misses.append(f"{name}: overlaps {other}")
+
+# inputs on the cluster's own tie nets, outputs unloaded, ties loading only their cluster
+for key, functions in clusters.items():
+    stem = f"spare_{key[0]}_{key[1]}_"
+    for function, cells in functions.items():
+        for inst in cells:
+            for iterm in signal_iterms(inst):
+                net = iterm.getNet()
+                pin = f"{inst.getName()}/{iterm.getMTerm().getName()}"
+                if iterm.isInputSignal() or iterm.getMTerm().getIoType() == "INPUT":
+                    if net is None:
+                        misses.append(f"{pin}: input unconnected")
+                        continue
+                    drivers = [other for other in net.getITerms() if other.isOutputSignal()]
+                    if (len(drivers) != 1 or not drivers[0].getInst().getName().startswith(stem)
+                            or drivers[0].getInst().getMaster().getName() not in (CLUSTER["tiehi"][0], CLUSTER["tielo"][0])):
+                        misses.append(f"{pin}: on {net.getName()}, which no tie cell of its cluster drives alone")
+                    if net.getBTerms():
+                        misses.append(f"{pin}: on {net.getName()}, which reaches a port")
+                elif function in TIES:
+                    if net is None:
+                        continue
+                    for other in net.getITerms():
+                        if other.getInst().getName() != inst.getName() and not other.getInst().getName().startswith(stem):
+                            misses.append(f"{pin}: drives {other.getInst().getName()} outside its cluster")
+                    if net.getBTerms():
+                        misses.append(f"{pin}: drives a port")
+                elif net is not None and (len(net.getITerms()) > 1 or net.getBTerms()):
+                    misses.append(f"{pin}: output loaded ({net.getName()})")
+
+# clock network from each clock port: nets behind buffers and inverters, gated behind an ICG, ending
+# at register and SRAM clock pins
+clock_nets = {}
+leaves = {clock: [] for clock in CLOCKS}
+for clock in CLOCKS:
+    port = block.findBTerm(clock)
+    if port is None or port.getNet() is None:
+        result("FAIL", f"no clock port {clock} with a net in {database}")
+    queue = [(port.getNet(), False)]
+    while queue:
+        net, gated = queue.pop()
+        if net.getName() in clock_nets:
+            continue
+        clock_nets[net.getName()] = clock
+        sinks = 0
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            master = inst.getMaster()
+            if master.isBlock() or SEQUENTIAL.match(master.getName()):
+                sinks += 1
+                continue
+            for output in inst.getITerms():
+                if output.isOutputSignal() and output.getNet() is not None:
+                    queue.append((output.getNet(), gated or master.getName().startswith("ICG")))
+        if sinks and not gated:
+            leaves[clock].append(net)
+for inst in spares:
+    for iterm in signal_iterms(inst):
+        net = iterm.getNet()
+        if net is not None and (net.getName() in clock_nets or net.getSigType() == "CLOCK"):
+            misses.append(f"{inst.getName()}/{iterm.getMTerm().getName()}: on clock net {net.getName()}")
+
+# Largest distance from a standard cell to the nearest spare of each type (Manhattan, centre to
+# centre), through a grid of buckets one reach wide
+reach_bucket = REACH_UM
+by_type = {function: [] for function in CLUSTER if function not in TIES}
+for key, functions in clusters.items():
+    for function, cells in functions.items():
+        if function in by_type:
+            by_type[function].extend(centre(inst) for inst in cells)
+grids = {}
+for function, points in by_type.items():
+    grid = collections.defaultdict(list)
+    for x, y in points:
+        grid[(int(x // reach_bucket), int(y // reach_bucket))].append((x, y))
+    grids[function] = grid
+
+
+def nearest(grid, x, y):
+    gx, gy = int(x // reach_bucket), int(y // reach_bucket)
+    best = None
+    for ring in range(0, 20):
+        for bx in range(gx - ring, gx + ring + 1):
+            for by in range(gy - ring, gy + ring + 1):
+                if max(abs(bx - gx), abs(by - gy)) != ring:
+                    continue
+                for px, py in grid.get((bx, by), []):
+                    distance = abs(px - x) + abs(py - y)
+                    if best is None or distance < best:
+                        best = distance
+        if best is not None and best <= ring * reach_bucket:
+            return best
+    return best
+
+
+# At the global stage a cell that no row holds yet (over an SRAM, or at a pin) is counted apart,
+# since detailed placement moves it into the standard-cell area.
+row_height = block.getRows()[0].getBBox().dy() if block.getRows() else 1
+
+
+def on_rows(x, y):
+    start = core.yMin() + int((y * dbu - core.yMin()) // row_height) * row_height
+    return any(row.getBBox().xMin() <= x * dbu <= row.getBBox().xMax() for row in rows.get(start, []))
+
+
+worst = {function: (0.0, "") for function in by_type}
+standard = 0
+off_rows = 0
+for inst in others:
+    if not is_standard(inst.getMaster()) or inst.getPlacementStatus() in ("NONE", "UNPLACED"):
+        continue
+    x, y = centre(inst)
+    if not on_rows(x, y):
+        off_rows += 1
+        if stage == "final":
+            misses.append(f"{inst.getName()}: on no row")
+        continue
+    standard += 1
+    for function, grid in grids.items():
+        distance = nearest(grid, x, y)
+        if distance is None:
+            distance = float("inf")
+        if distance > worst[function][0]:
+            worst[function] = (distance, inst.getName())
+lines.append("")
+lines.append(f"largest distance from any of {standard} standard cells to the nearest spare of each type (limit {REACH_UM:.0f} um); "
+             f"{off_rows} cells on no row left out")
+for function, (distance, name) in worst.items():
+    lines.append(f"{function:6s} {distance:7.2f} um  {name}")
+    if distance > REACH_UM:
+        misses.append(f"{name}: {distance:.2f} um from the nearest {function} spare, over {REACH_UM:.0f} um")
+
+# each cluster's distance to the nearest ungated leaf net of each domain (from its first flop to
+# the nearest pin of such a net)
+leaf_pins = {clock: [] for clock in CLOCKS}
+for clock, nets in leaves.items():
+    for net in nets:
+        for iterm in net.getITerms():
+            leaf_pins[clock].append(centre(iterm.getInst()))
+    if not leaf_pins[clock]:
+        misses.append(f"{clock}: no ungated leaf net found")
+lines.append("")
+lines.append("cluster  " + "  ".join(f"{clock:>9s}" for clock in CLOCKS) + "   (um to the nearest ungated leaf net)")
+farthest_leaf = {clock: 0.0 for clock in CLOCKS}
+for key, functions in sorted(clusters.items()):
+    flops = functions.get("sdff", [])
+    if not flops:
+        continue
+    x, y = centre(flops[0])
+    figures = []
+    for clock in CLOCKS:
+        distance = min((abs(px - x) + abs(py - y) for px, py in leaf_pins[clock]), default=float("inf"))
+        farthest_leaf[clock] = max(farthest_leaf[clock], distance)
+        figures.append(f"{distance:9.2f}")
+    lines.append(f"{key[0]:3d}_{key[1]:<3d}  " + "  ".join(figures))
+lines.append("farthest " + "  ".join(f"{farthest_leaf[clock]:9.2f}" for clock in CLOCKS))
+lines.append("ungated leaf nets: " + ", ".join(f"{clock} {len(leaves[clock])}" for clock in CLOCKS))
+
+figure = (f"{len(clusters)} clusters, {len(spares)} cells; farthest standard cell from a spare type "
+          f"{max(distance for distance, name in worst.values()):.1f} um (limit {REACH_UM:.0f}); "
+          f"farthest cluster from an ungated leaf net "
+          + ", ".join(f"{clock} {farthest_leaf[clock]:.1f} um" for clock in CLOCKS)
+          + f"; {len(misses)} misses; {database}")
+result("FAIL" if misses else "PASS", figure)
