@@ -268,6 +268,58 @@ and SPEF.
 The SRAM clock pins load their branches with the pin capacitance of the
 typical-only SRAM model, so their arrivals are estimates.
 
+Clock pins
+----------
+
+The block is signed off with ``BUFx4_ASAP7_75t_L`` driving each clock pin
+(the SDC's driver, with an input transition of 0), and its clock tree meets
+the 125 ps transition limit only with that driver. The clock pins are
+therefore not part of the range of the timing models (Timing models, Range).
+The top must drive each clock pin at least as strongly, so that the transition
+at the pin is no slower than the figure below, and the models' clock arcs hold
+only at that transition. The figures are from the flat block of release11
+(bare OpenSTA, extracted parasitics). The column with the model's pin
+capacitance is what a timer of the Liberty model computes for the same
+driver, with the pin's capacitance as a lumped load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Capacitance (SS / FF)
+     - Transition at the pin, rise / fall, SS
+     - Same, FF
+     - With the model's pin capacitance, rise, SS / FF
+     - Worst transition in the tree, SS
+   * - ``core_clk``
+     - 29.2 / 30.2 fF
+     - 101.3 / 78.4 ps
+     - 48.2 / 42.1 ps
+     - 106.4 / 51.9 ps
+     - 121.6 ps (``clkbuf_0_core_clk/A``)
+   * - ``mac_clk``
+     - 10.2 / 10.7 fF
+     - 38.6 / 32.9 ps
+     - 19.7 / 18.2 ps
+     - 51.7 / 25.7 ps
+     - 38.8 ps (``clkbuf_0_mac_clk/A``)
+   * - ``ring_clk``
+     - 18.7 / 19.2 fF
+     - 66.4 / 53.6 ps
+     - 29.7 / 26.3 ps
+     - 76.1 / 37.1 ps
+     - 83.5 ps (``clkbuf_0_ring_clk/A``)
+
+The capacitance is that of the Liberty views, which equals the extracted
+capacitance of the pin's net. In release 1.1 the worst clock transition in
+the block was 121.6 ps at the input of the ``core_clk`` root buffer, against
+the limit of 125 ps, and only with the SDC's ``BUFx4_ASAP7_75t_L`` on the pin.
+The root buffer sits at the end of the long wire from the pin, so a weaker
+driver or more wire at the top breaks the limit and moves the block's
+insertion delays. Moving the root buffer to the pin, which would take the
+top's driver out of the tree's transition, is a choice for the clock tree's
+owner and has not been made.
+
 
 Timing models
 =============
@@ -302,32 +354,156 @@ Both files of a pair hold the same arcs and the same setup and hold
 constraints. They differ only in the clock-to-output delays, so a timer that
 reads the late file alone times output hold with the late delay, which is
 optimistic. Each model holds the setup and hold of every input against its
-clock, one clock-to-output delay of every output by load, the pin
-capacitances, and the insertion delay of each clock from its port without the
-driver (``core_clk`` 207.2 to 263.1 ps at SS and 140.1 to 178.3 ps at FF).
+clock as a table in the input's transition, one clock-to-output delay of
+every output by load, the pin capacitances, and the insertion delay of each
+clock from its pin (``core_clk`` 188.0 to 273.6 ps at SS and 126.3 to
+181.6 ps at FF on release11, rising edge).
 
 ``make views`` writes ``tss_slow.lib`` and ``tss_fast.lib`` with OpenSTA's
 ``write_timing_model``, one corner a session, from the ``func`` SDC without
-``set_driving_cell``. These 1.0 models are optimistic and must not be used to
-time the chip. Each output has one clock-to-output arc, the late one, which a
-timer reads for hold as well, and the input arcs leave out the OCV derates,
-because ``write_timing_model`` sets the SDC's derates aside while it runs. The
-early and late models start from them and keep their load tables, pin
-capacitances and clock arcs. Every arc of a functional port is then moved by
-a constant, for rising and falling data apart, so that the port's slack in a
-one-cell wrapper equals the flat block's in ``func`` at the SDC's drivers,
-loads and budgets: setup and hold for inputs, the late clock-to-output for
-max and the early one for min. The arcs therefore carry the block's 5% OCV,
-and a derate that the top puts on the model's cell is counted on top of it.
-At SS the input setup constraints rose by 14 to 49 ps and the hold
-constraints by 4 to 22 ps. The early clock-to-output came out 37 to 71 ps
-below the 1.0 delay, and the late one moved by -4.9 to +10.6 ps.
+``set_driving_cell``. These base models must not be used to time the chip.
+Each output has one clock-to-output arc, the late one, which a timer reads
+for hold as well, the setup and hold of the inputs are scalars without the
+OCV derates, because ``write_timing_model`` sets the SDC's derates aside while
+it runs, and the clock arcs are taken with an ideal transition at the pin.
+``make handoff-models`` characterizes the early and late models from them.
+At every point of the grid below, each functional port's slack is timed in
+the flat block and in a one-cell wrapper of the base model, and the arcs are
+set so that the wrapper gives the flat slack:
 
-The setup arcs of the four reset inputs carry the SDC's 1,250 ps bound to
-their synchronizers, which ignores clock latency, measured against the clock
-of each input. ``ring_rst_n`` thus has a setup constraint of 8.58 ns against
-the 10 ns ``ring_clk`` at SS. The 1.0 models timed these inputs against the
-full clock period instead.
+* the setup and hold of an input become a table in the input's transition,
+  with one index point at the transition that each grid point gives at the
+  pin, for rising and falling data apart, and every entry of a table is then
+  raised by the table's largest miss when one of its points is left out and
+  interpolated from its neighbours (up to 2.77 ps on release11);
+* the late and the early clock-to-output table of an output get the grid
+  loads as index points, each plus the pin's own capacitance, which OpenSTA
+  adds to the load, and keep the shape of the base table above 20 fF;
+* each clock's insertion delay is the flat block's earliest and latest
+  register clock arrival, less the clock's arrival at the pin with the SDC's
+  driver.
+
+The arcs therefore carry the block's 5% OCV, and a derate that the top puts
+on the model's cell is counted on top of it. The setup arcs of the four reset
+inputs carry the SDC's 1,250 ps bound to their synchronizers, which ignores
+clock latency, measured against the clock of each input.
+
+Range
+-----
+
+The models hold over the range of port conditions below, in ``func`` at SS
+and FF. The top may load every port but the clock pins with 1 to 20 fF and
+drive every functional input with any of ``BUFx2_ASAP7_75t_L`` to
+``BUFx8_ASAP7_75t_L`` (LVT, as the SDC's driver) through that load. The
+transitions that this gives at the block's input pins were taken from the
+drivers' Liberty tables at each corner, at an input transition of 0 as in
+the SDC, with the load plus the pin's capacitance (5.7 to 25.3 fF at SS) as
+the driver's load. OpenSTA computes the same values in the wrapper, for
+example 156.0 ps for ``BUFx2_ASAP7_75t_L`` at 1 fF on ``cmd_valid`` at SS.
+The table gives the smallest and largest over the functional inputs, for
+rising and falling data together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Driver
+     - 1 fF, SS
+     - 20 fF, SS
+     - 1 fF, FF
+     - 20 fF, FF
+   * - ``BUFx2_ASAP7_75t_L``
+     - 32.8 to 156.0 ps
+     - 109.1 to 265.8 ps
+     - 17.8 to 72.4 ps
+     - 59.8 to 123.1 ps
+   * - ``BUFx4_ASAP7_75t_L``
+     - 24.8 to 83.6 ps
+     - 62.0 to 138.7 ps
+     - 12.9 to 40.0 ps
+     - 33.7 to 65.8 ps
+   * - ``BUFx8_ASAP7_75t_L``
+     - 18.1 to 47.3 ps
+     - 37.4 to 75.5 ps
+     - 9.4 to 23.9 ps
+     - 20.7 to 37.8 ps
+
+The input transitions of the range are therefore 18.1 to 265.8 ps at SS and
+9.4 to 123.1 ps at FF, each port's own part of it following from its pin
+capacitance. The clock pins keep the SDC's driver (Clocks, Clock pins), and
+the setup, hold and clock-to-output arcs hold only at the clock transition
+given there.
+
+The models are characterized and checked at twelve points of each corner:
+loads of 1, 5, 10 and 20 fF on every port but the clock pins, each with
+``BUFx2_ASAP7_75t_L``, ``BUFx4_ASAP7_75t_L`` and ``BUFx8_ASAP7_75t_L`` on
+every functional input. OpenSTA 3.1.0 takes the larger of a port's
+``set_load`` and the extracted capacitance of its net, not their sum, so a
+flat session of the SDC as written sees no external load at any input (every
+input net has more than 5 fF), and at an output the larger of 5 fF and the
+net's own capacitance. The flat sessions of the grid therefore put each load
+into a copy of the SPEF, as a capacitor at the port node
+(``scripts/handoff/spef_load.py``), and the wrapper, which has no parasitics,
+adds it with ``set_load``. Between the grid
+points the tables interpolate. At one transition a weak driver on a light
+load and a strong driver on a heavy load can need constraints a few ps apart,
+which the margin on the constraint tables covers. A single run between the
+grid points (2.5, 7.5 and 15 fF, with ``BUFx3_ASAP7_75t_L`` and
+``BUFx6f_ASAP7_75t_L``) found the models at most 0.69 ps optimistic there
+(run handoff_range). ``make handoff`` does not repeat that run. Below 1 fF,
+above 20 fF or with a weaker driver the arcs extrapolate. A top that loads or
+drives a port outside the range should time that port flat.
+
+``make handoff-model-check`` reads each pair in the wrapper, with the
+stand-alone SDC's clocks, drivers, loads, case analysis and budgets and the
+reference arrivals above, and compares the slack of every functional port
+with that of the flat block at every grid point of each corner: setup and
+hold of inputs, max and min of outputs, for rising data, falling data and
+the worse of the two. It fails when a model is more than 2 ps optimistic in
+any of them at any point, when a port, point, arc or row is found on one side
+only, or when the two files of a pair differ in their arcs. The clock ports
+are not compared, since their slack is that of paths inside the block, and
+neither are the scan ports. On release11 the check fails on the release 1.1
+models and passes on the models that ``make handoff`` now builds from the same
+layout and views (run handoff_range). The table gives, for each interface, the
+largest optimism of the 1.1 models over the grid and the largest difference
+that remains in the new models in either direction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - 1.1 models, optimistic by (SS / FF)
+     - New models, pessimistic by (SS / FF)
+     - New models, optimistic by (SS / FF)
+   * - west AXI read master
+     - 66.5 / 26.0 ps (input setup)
+     - 1.32 / 0.59 ps
+     - 0.00 / 0.00 ps
+   * - west commands and completions
+     - 63.8 / 25.0 ps (input setup)
+     - 2.50 / 2.61 ps
+     - 0.00 / 0.00 ps
+   * - east MAC ports
+     - 65.1 / 25.6 ps (input setup)
+     - 0.91 / 0.85 ps
+     - 0.00 / 0.00 ps
+   * - north register ring
+     - 33.0 / 36.2 ps (output max)
+     - 2.77 / 2.42 ps
+     - 0.00 / 0.00 ps
+   * - resets
+     - 28.7 / 14.1 ps (setup)
+     - 0.54 / 0.26 ps
+     - 0.00 / 0.00 ps
+
+The 1.1 models were worst at ``BUFx2_ASAP7_75t_L`` with 20 fF, and even at
+the SDC's own driver and 5 fF they were up to 17.9 ps optimistic at SS,
+because they were characterized against a flat session that did not see the
+5 fF. The pessimism left in the new models is that of the margins on the
+constraint tables, at most 2.77 ps at SS and 2.61 ps at FF, and of input
+transitions closer than 0.01 ps at two grid points, which share one index
+point with the larger constraint. The clock-to-output tables are exact at the
+grid points.
 
 The models leave out:
 
@@ -338,69 +514,13 @@ The models leave out:
   inside the block;
 * the clock transition limit and any limit on the port pins (no
   ``max_transition`` or ``max_capacitance``);
-* the dependence of setup and hold on the input slew (the constraints are
-  scalars);
+* any clock transition other than the signed-off one (the constraints have no
+  clock transition axis);
+* the output transitions, which stay those of ``write_timing_model`` and are
+  not compared;
 * power;
 * arcs for the 29 outputs that are tied constant (``axi_araddr[4:0]`` and
   others).
-
-``make handoff-model-check`` reads each pair in a wrapper with the block as
-its one cell, with the stand-alone SDC's clocks, drivers, loads, case
-analysis and budgets and the reference arrivals above, and compares the slack
-of every functional port with that of the flat block at the same corner: setup
-and hold of inputs, max and min of outputs, for rising data, falling data and
-the worse of the two. It fails when a model is more than 2 ps optimistic in
-any of them, when a port, arc or row is found on one side only, or when the
-two files of a pair differ in their arcs. The clock ports are not compared,
-since their slack is that of paths inside the block, and neither are the scan
-ports. On release_r10 the check fails on the 1.0 models and passes on the
-early and late models built from them. The table gives, for each interface, the
-largest optimism of the 1.0 models and the largest difference that remains in
-either direction. On release11, the release 1.1 layout, the early and late
-models that ``make handoff`` builds from its own views pass the same check,
-with at most 0.01 ps left in either direction on every interface and corner
-(run 8 of release 1.1).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Interface
-     - 1.0 models, optimistic by (SS / FF)
-     - Early and late models, pessimistic by (SS / FF)
-     - Early and late models, optimistic by (SS / FF)
-   * - west AXI read master
-     - 66.6 / 39.6 ps (output min)
-     - 0.01 / 0.01 ps
-     - 0.01 / 0.01 ps
-   * - west commands and completions
-     - 71.0 / 41.9 ps (output min)
-     - 0.01 / 0.01 ps
-     - 0.01 / 0.01 ps
-   * - east MAC ports
-     - 64.7 / 33.5 ps (output min)
-     - 0.01 / 0.01 ps
-     - 0.01 / 0.01 ps
-   * - north register ring
-     - 43.6 / 24.3 ps (output min)
-     - 0.01 / 0.01 ps
-     - 0.01 / 0.01 ps
-   * - resets
-     - 8,545.9 / 8,512.3 ps (setup)
-     - 0.00 / 0.00 ps
-     - 0.00 / 0.00 ps
-
-The 1.0 models were also up to 49.0 ps optimistic in input setup at SS and
-34.0 ps at FF (``cpl_ready`` at both). The early and late models carry no
-pessimism beyond rounding at the SDC's conditions, 5 fF on every output and
-``BUFx4_ASAP7_75t_L`` driving every input. Away from those conditions they
-follow the tables of ``write_timing_model``. The flat block and the models
-were timed once more with 20 fF on every output and ``BUFx2_ASAP7_75t_L`` on
-every input but the clocks (on release_r10). The models were then optimistic by up to 23.3 ps
-in output max (``ring_out_data[0]`` at FF), 14.5 ps at the MAC outputs and
-7.3 ps in input setup, while their output min turned up to 19.6 ps
-pessimistic. A chip
-that loads or drives the block's ports differently from the SDC should time
-those ports flat, or keep that margin.
 
 Scan ports
 ----------

@@ -62,33 +62,54 @@ handoff-sdc-check:
 	THREADS=$(HANDOFF_THREADS) scripts/handoff/sdc_check.sh $(HANDOFF_OUT) $(HANDOFF_RESULTS)/6_final.v \
 		$(HANDOFF_RESULTS)/6_final.spef $(HANDOFF_SIGNOFF)
 
-# Early and late models of each corner from the views of write_timing_model. Every functional
-# port's arcs are moved by a constant, so that its slacks in a one-cell wrapper equal the flat
-# block's in func (setup, hold, max and min, rising and falling), and the load tables keep their
-# shape. The two corners run side by side, each a flat sta session and then the wrapper with the
-# written view.
+# Grid of the drivers on the functional inputs and of the loads on every port but the clocks, over
+# which the models are characterized and checked (doc/integration.rst, Timing models)
+export HANDOFF_DRIVERS ?= BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
+export HANDOFF_LOADS ?= 1 5 10 20
+HANDOFF_FLAT_RUNS = $(foreach corner,slow fast,$(foreach load,$(HANDOFF_LOADS),$(corner):$(load)))
+
+# Early and late models of each corner from the views of write_timing_model, characterized at every
+# grid point. Each load goes into a copy of the SPEF at the port nodes, and each corner and load is
+# a flat sta session of its own, one thread each; the wrapper then times the written view over the
+# same grid. Setup and hold become tables in the input transition, the clock-to-output tables get
+# the grid loads as index points, and the clock tree arcs are taken from the flat block at the SDC's
+# clock drivers.
 handoff-models:
 	test -s $(HANDOFF_VIEWS)/tss_slow.lib -a -s $(HANDOFF_VIEWS)/tss_fast.lib
 	test -s $(HANDOFF_RESULTS)/6_final.v -a -s $(HANDOFF_RESULTS)/6_final.spef
 	test -s $(HANDOFF_CHECK)/func_slow.references.tsv -a -s $(HANDOFF_CHECK)/func_fast.references.tsv \
 		|| $(MAKE) --no-print-directory -f mk/handoff.mk handoff-sdc-check
 	test -s $(HANDOFF_FUNC_SDC)
-	mkdir -p $(HANDOFF_MODELS) $(HANDOFF_MODEL_DIR)
+	rm -rf $(HANDOFF_MODELS)/flat $(HANDOFF_MODELS)/spef
+	mkdir -p $(HANDOFF_MODELS)/flat $(HANDOFF_MODELS)/spef $(HANDOFF_MODEL_DIR)
+	for load in $(HANDOFF_LOADS); do \
+		python3 scripts/handoff/spef_load.py $(HANDOFF_FUNC_SDC) $(HANDOFF_RESULTS)/6_final.spef $$load \
+			$(HANDOFF_MODELS)/spef/load_$$load.spef || exit 1; \
+	done
+	printf '%s\n' $(HANDOFF_FLAT_RUNS) | tr : ' ' | xargs -P $(HANDOFF_THREADS) -L 1 sh -c '\
+		HANDOFF_CORNER=$$0 HANDOFF_LOADS=$$1 HANDOFF_SDC=$(HANDOFF_FUNC_SDC) HANDOFF_NETLIST=$(HANDOFF_RESULTS)/6_final.v \
+		HANDOFF_SPEF=$(HANDOFF_MODELS)/spef/load_$$1.spef HANDOFF_OUT=$(HANDOFF_MODELS)/flat/$$0_$$1 \
+		timeout 3600 sta -no_init -no_splash -threads 1 -exit scripts/handoff/port_slack.tcl > $(HANDOFF_MODELS)/flat/$$0_$$1.log 2>&1 \
+		|| { tail -5 $(HANDOFF_MODELS)/flat/$$0_$$1.log; exit 1; }'
+	rm -rf $(HANDOFF_MODELS)/spef
+	for corner in slow fast; do \
+		awk 'FNR > 1 || NR == 1' $(foreach load,$(HANDOFF_LOADS),$(HANDOFF_MODELS)/flat/$${corner}_$(load).tsv) \
+			> $(HANDOFF_MODELS)/flat_$$corner.tsv || exit 1; \
+		cp $(HANDOFF_MODELS)/flat/$${corner}_$(firstword $(HANDOFF_LOADS)).clocks.tsv $(HANDOFF_MODELS)/flat_$$corner.clocks.tsv || exit 1; \
+	done
 	printf '%s\n' slow fast | xargs -P 2 -n 1 sh -c '\
-		HANDOFF_CORNER=$$0 HANDOFF_SDC=$(HANDOFF_FUNC_SDC) $(HANDOFF_FLAT) HANDOFF_OUT=$(HANDOFF_MODELS)/flat_$$0 \
-		sta -no_init -no_splash -threads 1 -exit scripts/handoff/port_slack.tcl > $(HANDOFF_MODELS)/flat_$$0.log 2>&1 \
-		|| { tail -5 $(HANDOFF_MODELS)/flat_$$0.log; exit 1; }; \
 		HANDOFF_CORNER=$$0 HANDOFF_MODEL_EARLY=$(HANDOFF_VIEWS)/tss_$$0.lib HANDOFF_MODEL_LATE=$(HANDOFF_VIEWS)/tss_$$0.lib \
 		HANDOFF_SDC=$(HANDOFF_FUNC_SDC) HANDOFF_NETLIST=$(HANDOFF_RESULTS)/6_final.v HANDOFF_FLAT=$(HANDOFF_CHECK)/func_$$0 \
 		HANDOFF_OUT=$(HANDOFF_MODELS)/base/$$0 sta -no_init -no_splash -threads 1 -exit scripts/handoff/model_check.tcl \
 		> $(HANDOFF_MODELS)/base_$$0.log 2>&1 || { tail -5 $(HANDOFF_MODELS)/base_$$0.log; exit 1; }; \
-		python3 scripts/handoff/model_build.py $$0 $(HANDOFF_VIEWS)/tss_$$0.lib $(HANDOFF_MODELS)/flat_$$0.tsv \
-			$(HANDOFF_MODELS)/base/$$0.tsv $(HANDOFF_MODEL_DIR)/tss_$$0_early.lib $(HANDOFF_MODEL_DIR)/tss_$$0_late.lib \
+		python3 scripts/handoff/model_build.py $$0 $(HANDOFF_VIEWS)/tss_$$0.lib $(HANDOFF_MODELS)/flat_$$0 \
+			$(HANDOFF_MODELS)/base/$$0 $(HANDOFF_MODEL_DIR)/tss_$$0_early.lib $(HANDOFF_MODEL_DIR)/tss_$$0_late.lib \
 			$(HANDOFF_MODELS)/offsets_$$0.tsv'
 
-# The early and late models in a wrapper against the flat block's port slacks in func. It fails on
-# any functional port and check where a model is more than 2 ps optimistic. To check another
-# model, name it as both, for example HANDOFF_MODEL_EARLY=build/flow/views/X/tss_%.lib.
+# The early and late models in a wrapper against the flat block's port slacks in func, at every
+# point of the grid. It fails on any functional port and check where a model is more than 2 ps
+# optimistic at any point. To check another model, name it as both, for example
+# HANDOFF_MODEL_EARLY=build/flow/views/X/tss_%.lib.
 handoff-model-check:
 	test -s $(HANDOFF_CHECK)/func_slow.ports.tsv -a -s $(HANDOFF_CHECK)/func_fast.ports.tsv \
 		|| $(MAKE) --no-print-directory -f mk/handoff.mk handoff-sdc-check

@@ -129,6 +129,8 @@ outputs), input setup up to 7.3 ps, and output min up to 19.6 ps pessimistic. Th
 was not traced to its cause. The 1.0 models, in the same run, were up to
 71.9 ps optimistic outside the reset inputs.
 
+Run handoff_range characterizes and checks the models over 1 to 20 fF and ``BUFx2`` to ``BUFx8`` drivers.
+
 Not checked either: ``shift`` (no arcs, and the top times the scan ports flat); the clock
 tree arcs (insertion delays), which are the 1.0 values; the models in a timer other than
 OpenSTA 3.1.0; a top that derates the model's cell; and the layout of release 1.1, which

@@ -1,6 +1,6 @@
-# Port slacks of the block's Liberty models in a one-cell wrapper, by check and transition
-# (sta; HANDOFF_CORNER, HANDOFF_MODEL_EARLY, HANDOFF_MODEL_LATE, HANDOFF_SDC, HANDOFF_NETLIST,
-# HANDOFF_FLAT for the reference arrivals, HANDOFF_OUT)
+# Port slacks of the block's Liberty models in a one-cell wrapper over the grid, by check and
+# transition (sta; HANDOFF_CORNER, HANDOFF_MODEL_EARLY, HANDOFF_MODEL_LATE, HANDOFF_SDC,
+# HANDOFF_NETLIST, HANDOFF_FLAT for the reference arrivals, HANDOFF_DRIVERS, HANDOFF_LOADS, HANDOFF_OUT)
 source [file join [file dirname [info script]] handoff.tcl]
 source [file join [file dirname [info script]] port_table.tcl]
 set corner [handoff_env HANDOFF_CORNER]
@@ -84,7 +84,21 @@ close $file
 close $constraints
 read_sdc $out.wrapper.sdc
 
-# slack at each port by check and transition
-set count [handoff_port_slacks $out.tsv]
-report_checks -path_delay min_max -format full_clock_expanded -digits 2 > $out.rpt
-puts "HANDOFF model_check $corner: $count ports in $out.tsv"
+# clock pins at the SDC's driver, then the slack at each port over the grid
+# OpenSTA 3.1.0 crashes on an arrival property read before the first full update, so one is
+# forced here.
+worst_slack -max
+set rows {}
+foreach port [handoff_clock_ports] {
+    set pin [get_pins u_tss/$port]
+    set values [list $port]
+    foreach property {arrival_min_rise arrival_max_rise arrival_min_fall arrival_max_fall slew_max_rise slew_max_fall} {
+        lappend values [format %.3f [get_property $pin $property]]
+    }
+    lappend rows $values
+}
+handoff_write_rows $out.clocks.tsv {port arrival_early_rise_ps arrival_late_rise_ps arrival_early_fall_ps
+    arrival_late_fall_ps slew_rise_ps slew_fall_ps} $rows
+
+set count [handoff_port_slacks $out.tsv u_tss]
+puts "HANDOFF model_check $corner: $count port rows over [llength [handoff_grid]] grid points in $out.tsv"

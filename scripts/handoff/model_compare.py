@@ -1,13 +1,15 @@
-"""Port slacks of the Liberty models in a wrapper against the flat block's, by interface.
+"""Port slacks of the Liberty models in a wrapper against the flat block's, at every grid point.
 
-usage: model_compare.py OUT_DIR RUN_NAME FLAT_CHECK_DIR FLAT_TRANSITION_DIR EARLY_MODEL LATE_MODEL
+usage: model_compare.py OUT_DIR RUN_NAME FLAT_CHECK_DIR FLAT_GRID_DIR EARLY_MODEL LATE_MODEL
 (% in a model's name stands for the corner)
 
 A model is optimistic at a port when its slack in a check is larger than the flat block's. Every
 functional port is compared in each check (setup and hold of inputs, max and min of outputs), for
-the rising and falling data and for the worse of the two, at SS and FF. More than LIMIT_PS of
-optimism anywhere fails, and so does a port, check or row that one side has and the other lacks,
-or an arc that only one file of an early and late pair has (OpenSTA then takes the other's).
+the rising and falling data and for the worse of the two, at every point of the grid (input
+driver and port load) at SS and FF. More than LIMIT_PS of optimism anywhere fails, and so does a
+port, check, point or row that one side has and the other lacks, or an arc that only one file of
+an early and late pair has (OpenSTA then takes the other's). FLAT_CHECK_DIR gives the ports and
+their directions (the stand-alone SDC's own flat session).
 """
 import csv
 import re
@@ -25,6 +27,8 @@ INTERFACES = [
     ("resets", lambda name: name.endswith("_rst_n")),
 ]
 CHECKS = {"input": (("setup", "setup"), ("hold", "hold")), "output": (("setup", "max"), ("hold", "min"))}
+GRID_COLUMNS = ["driver", "load_ff", "port", "direction", "setup_rise_ps", "setup_fall_ps", "hold_rise_ps",
+                "hold_fall_ps"]
 
 
 def interface(name):
@@ -38,15 +42,31 @@ def number(text):
     return None if text in ("", "-") else float(text)
 
 
-def table(path, columns):
+def ports_table(path):
     if not path.is_file():
         return None
     rows = {}
     for row in csv.DictReader(open(path), delimiter="\t"):
-        missing = [column for column in columns if column not in row or row[column] is None]
-        if missing:
-            raise ValueError(f"{path} has no {missing[0]} in line {len(rows) + 2}")
+        for column in ("port", "direction", "setup_ps", "hold_ps"):
+            if row.get(column) is None:
+                raise ValueError(f"{path} has no {column} in line {len(rows) + 2}")
         rows[row["port"]] = row
+    return rows
+
+
+def grid_table(path):
+    if not path.is_file():
+        return None
+    rows = {}
+    for line, row in enumerate(csv.DictReader(open(path), delimiter="\t"), start=2):
+        for column in GRID_COLUMNS:
+            if row.get(column) is None:
+                raise ValueError(f"{path} has no {column} in line {line}")
+        try:
+            load = float(row["load_ff"])
+        except ValueError:
+            raise ValueError(f"{path} has no load in line {line}")
+        rows[(row["driver"], load, row["port"])] = row
     return rows
 
 
@@ -69,18 +89,23 @@ def worse(first, second):
     return min(values) if values else None
 
 
+def point_name(point):
+    return f"{point[0]} {point[1]:g} fF"
+
+
 def main():
     if len(sys.argv) != 7:
         raise SystemExit(__doc__)
     out, name = Path(sys.argv[1]), sys.argv[2]
-    flat_check, flat_transition = Path(sys.argv[3]), Path(sys.argv[4])
+    flat_check, flat_grid = Path(sys.argv[3]), Path(sys.argv[4])
     early_model, late_model = sys.argv[5], sys.argv[6]
-    transition_columns = ["port", "direction", "setup_rise_ps", "setup_fall_ps", "hold_rise_ps", "hold_fall_ps"]
     faults = []
     optimistic = []
     summary = []
     spread = {}
+    by_point = {}
     excluded = {}
+    points = []
 
     for corner, code in CORNERS.items():
         early, late = Path(early_model.replace("%", corner)), Path(late_model.replace("%", corner))
@@ -92,74 +117,81 @@ def main():
                 faults.append(f"{code}: no timing group found in {late}")
             for arc in sorted(early_arcs ^ late_arcs)[:5]:
                 faults.append(f"{code}: {arc[0]} {arc[2]} from {arc[1] or 'no pin'} is in one model of the pair only")
+        paths = {"flat port slacks": flat_check / f"func_{corner}.ports.tsv",
+                 "flat slacks over the grid": flat_grid / f"flat_{corner}.tsv",
+                 "model slacks over the grid": out / name / f"{corner}.tsv"}
         try:
-            flat_ports = table(flat_check / f"func_{corner}.ports.tsv", ["port", "direction", "setup_ps", "hold_ps"])
-            flat_rows = table(flat_transition / f"flat_{corner}.tsv", transition_columns)
-            model_rows = table(out / name / f"{corner}.tsv", transition_columns)
+            flat_ports = ports_table(paths["flat port slacks"])
+            flat_rows = grid_table(paths["flat slacks over the grid"])
+            model_rows = grid_table(paths["model slacks over the grid"])
         except ValueError as error:
             faults.append(f"{code}: {error}")
             continue
-        for label, rows, path in (("flat port slacks", flat_ports, flat_check / f"func_{corner}.ports.tsv"),
-                                  ("flat slacks by transition", flat_rows, flat_transition / f"flat_{corner}.tsv"),
-                                  ("model slacks", model_rows, out / name / f"{corner}.tsv")):
+        for label, rows in zip(paths, (flat_ports, flat_rows, model_rows)):
             if not rows:
-                faults.append(f"{code}: no {label} ({path})")
+                faults.append(f"{code}: no {label} ({paths[label]})")
         if not (flat_ports and flat_rows and model_rows):
             continue
-        for label, rows in (("flat slacks by transition", flat_rows), ("model slacks", model_rows)):
-            missing = sorted(set(flat_ports) - set(rows))
-            extra = sorted(set(rows) - set(flat_ports))
-            if missing or extra:
-                faults.append(f"{code}: {label} lack {len(missing)} and add {len(extra)} ports "
-                              f"({', '.join((missing + extra)[:3])})")
+        corner_points = sorted({key[:2] for key in flat_rows})
+        if set(corner_points) != {key[:2] for key in model_rows}:
+            faults.append(f"{code}: the flat block and the model were timed over different grid points")
+        if points and corner_points != points:
+            faults.append(f"{code}: the grid differs from the other corner's")
+        points = corner_points
+        for label, rows in (("flat slacks over the grid", flat_rows), ("model slacks over the grid", model_rows)):
+            for point in corner_points:
+                have = {key[2] for key in rows if key[:2] == point}
+                missing = sorted(set(flat_ports) - have)
+                extra = sorted(have - set(flat_ports))
+                if missing or extra:
+                    faults.append(f"{code}: {label} lack {len(missing)} and add {len(extra)} ports at "
+                                  f"{point_name(point)} ({', '.join((missing + extra)[:3])})")
 
         compared = 0
         no_check = 0
         model_only = 0
-        for port in sorted(flat_ports):
-            if port not in flat_rows or port not in model_rows:
-                continue
-            if port.startswith("scan_") or port in CLOCKS:
-                excluded.setdefault("scan ports" if port.startswith("scan_") else "clock ports", set()).add(port)
-                continue
-            label = interface(port)
-            direction = flat_ports[port]["direction"]
-            if label is None or direction not in CHECKS:
-                faults.append(f"{code}: {port} belongs to no interface")
-                continue
-            for column, check in CHECKS[direction]:
-                flat_rise = number(flat_rows[port][f"{column}_rise_ps"])
-                flat_fall = number(flat_rows[port][f"{column}_fall_ps"])
-                model_rise = number(model_rows[port][f"{column}_rise_ps"])
-                model_fall = number(model_rows[port][f"{column}_fall_ps"])
-                flat_worst = number(flat_ports[port][f"{column}_ps"])
-                derived = worse(flat_rise, flat_fall)
-                if (flat_worst is None) != (derived is None) or (
-                        flat_worst is not None and abs(flat_worst - derived) > 0.02):
-                    faults.append(f"{code}: flat sessions disagree at {port} {check} ({flat_worst} against {derived})")
-                pairs = (("rise", flat_rise, model_rise), ("fall", flat_fall, model_fall),
-                         ("worse", flat_worst, worse(model_rise, model_fall)))
-                for transition, flat, model in pairs:
-                    if flat is None and model is None:
-                        no_check += 1
-                        continue
-                    if model is None:
-                        faults.append(f"{code}: {port} {check} {transition} has no model arc")
-                        continue
-                    if flat is None:
-                        model_only += 1
-                        continue
-                    compared += 1
-                    difference = model - flat
-                    key = (label, check, code)
-                    low, high = spread.get(key, (difference, difference))
-                    spread[key] = (min(low, difference), max(high, difference))
-                    if difference > LIMIT_PS:
-                        optimistic.append((difference, code, port, check, transition, flat, model))
+        for point in corner_points:
+            for port in sorted(flat_ports):
+                key = (*point, port)
+                if key not in flat_rows or key not in model_rows:
+                    continue
+                if port.startswith("scan_") or port in CLOCKS:
+                    excluded.setdefault("scan ports" if port.startswith("scan_") else "clock ports", set()).add(port)
+                    continue
+                label = interface(port)
+                direction = flat_ports[port]["direction"]
+                if label is None or direction not in CHECKS:
+                    faults.append(f"{code}: {port} belongs to no interface")
+                    continue
+                for column, check in CHECKS[direction]:
+                    flat_rise = number(flat_rows[key][f"{column}_rise_ps"])
+                    flat_fall = number(flat_rows[key][f"{column}_fall_ps"])
+                    model_rise = number(model_rows[key][f"{column}_rise_ps"])
+                    model_fall = number(model_rows[key][f"{column}_fall_ps"])
+                    flat_worst = worse(flat_rise, flat_fall)
+                    pairs = (("rise", flat_rise, model_rise), ("fall", flat_fall, model_fall),
+                             ("worse", flat_worst, worse(model_rise, model_fall)))
+                    for transition, flat, model in pairs:
+                        if flat is None and model is None:
+                            no_check += 1
+                            continue
+                        if model is None:
+                            faults.append(f"{code}: {port} {check} {transition} has no model arc at {point_name(point)}")
+                            continue
+                        if flat is None:
+                            model_only += 1
+                            continue
+                        compared += 1
+                        difference = model - flat
+                        for group, store in (((label, check, code), spread), ((point, code), by_point)):
+                            low, high = store.get(group, (difference, difference))
+                            store[group] = (min(low, difference), max(high, difference))
+                        if difference > LIMIT_PS:
+                            optimistic.append((difference, code, port, check, transition, point, flat, model))
         if compared == 0:
             faults.append(f"{code}: no port slack compared")
-        summary.append(f"{code} {compared} slacks compared, {no_check} without a check on either side, "
-                       f"{model_only} checked by the model alone")
+        summary.append(f"{code} {compared} slacks compared at {len(corner_points)} grid points, {no_check} without a "
+                       f"check on either side, {model_only} checked by the model alone")
 
     rows = []
     for label, _ in INTERFACES:
@@ -172,17 +204,28 @@ def main():
         writer = csv.writer(file, delimiter="\t")
         writer.writerow(["interface", "corner", "check", "largest_pessimism_ps", "largest_optimism_ps"])
         writer.writerows(rows)
+    point_rows = []
+    for point in points:
+        row = [point[0], f"{point[1]:g}"]
+        for code in CORNERS.values():
+            low, high = by_point.get((point, code), (None, None))
+            row += ["-" if low is None else f"{max(0.0, -low):.2f}", "-" if high is None else f"{max(0.0, high):.2f}"]
+        point_rows.append(row)
+    with open(out / f"{name}_points.tsv", "w", newline="") as file:
+        writer = csv.writer(file, delimiter="\t")
+        writer.writerow(["driver", "load_ff", "SS_pessimism_ps", "SS_optimism_ps", "FF_pessimism_ps", "FF_optimism_ps"])
+        writer.writerows(point_rows)
 
     # worst port and check first, one line each
     optimistic.sort(key=lambda entry: -entry[0])
     seen = set()
     worst_lines = []
-    for difference, code, port, check, transition, flat, model in optimistic:
+    for difference, code, port, check, transition, point, flat, model in optimistic:
         if (code, port, check) in seen:
             continue
         seen.add((code, port, check))
-        worst_lines.append(f"  {code} {port} {check} ({transition}): flat {flat:.2f} ps, model {model:.2f} ps, "
-                           f"{difference:+.2f} ps")
+        worst_lines.append(f"  {code} {port} {check} ({transition}) at {point_name(point)}: flat {flat:.2f} ps, "
+                           f"model {model:.2f} ps, {difference:+.2f} ps")
     failing = len(seen)
 
     verdict = "FAIL" if faults or optimistic else "PASS"
@@ -193,6 +236,9 @@ def main():
     if worst_lines:
         print("worst optimistic port checks:")
         print("\n".join(worst_lines[:20]))
+    print(f"{'driver':20} {'load':>5} {'SS pessimism':>13} {'SS optimism':>12} {'FF pessimism':>13} {'FF optimism':>12}")
+    for driver, load, *values in point_rows:
+        print(f"{driver:20} {load:>5} {values[0]:>13} {values[1]:>12} {values[2]:>13} {values[3]:>12}")
     print(f"{'interface':32} {'corner':6} {'check':5} {'pessimism':>10} {'optimism':>10}")
     for label, code, check, pessimism, optimism in rows:
         print(f"{label:32} {code:6} {check:5} {pessimism:>10} {optimism:>10}")
