@@ -1481,7 +1481,13 @@ The testbench has these runs, each selected by ``+test=NAME``.
        descriptors while 16-byte frames are decided for its port, so the
        port's descriptor FIFO fills and decisions stop at full, with the
        FIFO's read pointer at a different place in each round; the frames
-       must then arrive in order with their payload
+       must then arrive in order with their payload. From release 2.0 the
+       step ``credit_slots`` follows. Both ports wait at credit 0, and each
+       of 48 rounds returns one R_RDY to both MACs at the same ``mac_clk``
+       edge. Both ports see the credit in the same core cycle, and the port
+       whose slot that is decides at once. The two descriptors must arrive
+       at most one ``mac_clk`` cycle apart, and each port's descriptor must
+       come first in at least one round
    * - ``lists``
      - lists of one to three exchanges, R_RDY delay swept over a rotation,
        an xid reused on the other port
@@ -1497,7 +1503,12 @@ The testbench has these runs, each selected by ``+test=NAME``.
    * - ``chunks``
      - a visit suspended by passes and resumed, part-used chunks, passes in
        mid-visit, OX_IDs in one plain bank, one port at full rate with its
-       contexts in one bank
+       contexts in one bank. From release 2.0 the run ends with the step
+       ``ar_turns``: each port has four exchanges whose next visits need 16
+       chunks, and ``axi_arready`` is held low and then raised for one cycle
+       every 48 cycles, so both walkers wait with a read each time the AR
+       register empties. The 23 ARs after the first must alternate between
+       the ports
    * - ``random``
      - the register map, ring packets and random traffic
 
