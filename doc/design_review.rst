@@ -7,8 +7,10 @@ reviewers who had no part in it. They worked concrete cases through the plan
 and recomputed its budgets, and reported only faults they could show. The first
 review found R1 to R13. A second review of the corrected plan found S1 to S6.
 The plan of release 1.1, a functional ECO on the release 1.0 layout, was
-reviewed the same way against the landed design and found E1 to E5. Every fix
-below is part of Symi-TSS specification and Symi-TSS interface.
+reviewed the same way against the landed design and found E1 to E5. The plan
+of release 2.0, a respin from RTL with spare cells, was reviewed against the
+requirements, the landed scripts and the run records and found B1 to B7. Every
+fix below is part of Symi-TSS specification and Symi-TSS interface.
 
 .. list-table::
    :header-rows: 1
@@ -298,6 +300,72 @@ below is part of Symi-TSS specification and Symi-TSS interface.
        and SPEF.
      - The model comparison of ``make handoff``, failing on the 1.0 models
        (2,916 port checks over 2 ps) and passing on release11's (0).
+   * - B1
+     - serious
+     - Spares are ``SDFHx1`` with ``CLK`` tied low. The scan stitch takes
+       every ``SDFH*``, the floorplan check counts chains against every scan
+       flip-flop, the scan-shift check reports scan flip-flops on no chain,
+       and ``check_setup -no_clock`` lists each spare's ``CLK``, so the first
+       CI run and the first ``make signoff`` fail.
+     - The spares are created after the scan stitch, those scripts leave out
+       ``spare_*`` by name, and the spare check alone shows that no spare is
+       on a chain or a clock net.
+     - The spare check, failing on release11's final database (no spares)
+       and on a database with a loaded, moved, removed, resized and clocked
+       spare (runs/spare_cells.rst); CI's placed-design check and the
+       scan-shift check on the 2.0 database (release run of 2.0).
+   * - B2
+     - serious
+     - Placing without timing-driven mode (run gpt0) took global placement to
+       92 s, but the resize repair after it took 686 s, so CI stays near 75
+       minutes on the slower machines.
+     - CI places in a variant of its own that ends at global placement, with
+       neither the timing-driven repair nor the resize repair, and prints each
+       step's time. What remains over the aim is stated with its cause.
+     - ``.ci/run`` from a fresh clone with an empty HOME, with its step times
+       in the README.
+   * - B3
+     - serious
+     - On the slower machine 2.0's ``make signoff`` takes about 5 h 50 min,
+       and 6 h 40 min with ``--release``, and release 2.1 would add its ECO on
+       top, so the respin does not shorten a release run.
+     - That claim is dropped. A release run is one ``make signoff`` from a
+       fresh clone, started early in a session. If it cannot end within one
+       session, it goes on in the next one in the same build folder, and its
+       record gives each stage's time and where it stopped.
+     - The release record of 2.0 with its stage times.
+   * - B4
+     - serious
+     - The worst clock transition (121.6 ps against 125 ps at the
+       ``core_clk`` root buffer) holds only with the SDC's ``BUFx4`` on the
+       pin. Models characterized over ``BUFx2`` to ``BUFx8`` drivers would
+       tell the top that a ``BUFx2`` on ``core_clk`` is fine.
+     - Clock ports are outside the model's range. Symi-TSS integration gives
+       each clock pin's capacitance and the input transition at which the
+       block is signed off, and the clock arcs are characterized there.
+     - The model check of ``make handoff`` over the stated range; the clock
+       transition check at the stated bound.
+   * - B5
+     - minor
+     - A spare flip-flop moved to the nearest leaf net can land behind a
+       clock gate and miss edges while the gate is off.
+     - It takes the nearest ungated leaf net of its domain, and the spare
+       check gives each cluster's distance to one.
+     - The spare check's report on the 2.0 database.
+   * - B6
+     - minor
+     - CI and ``make signoff`` both place into the ``base`` variant, so in a
+       clone where CI has run, ``make signoff`` would take CI's placement.
+     - CI places in a variant of its own (``ci``).
+     - ``make ci`` in a fresh clone, which leaves no ``base`` results for
+       ``make signoff`` to take.
+   * - B7
+     - minor
+     - The 1.1 patch also added an access counter to the SRAM model in
+       ``rtl_models/``, which ``scan_hold`` reads, so merging only the bench
+       and the model leaves the bench uncompilable.
+     - The merge takes ``rtl_models/`` with the two RTL changes.
+     - The bench's twelve runs on the 2.0 RTL (``make sim`` at a8cc88e).
 
 Budgets recomputed without a fault
 ==================================

@@ -24,3 +24,6 @@ ports, built as one hard macro in ASAP7 at 800 MHz. Its documents are:
    * - Symi-TSS design review
      - the findings of the plan reviews, their fixes and the runs that cover
        them
+   * - Symi-TSS releases
+     - each release's commit, command and verdict, its release notes and known
+       misses, and the figures of releases 1.0 and 1.1
