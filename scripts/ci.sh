@@ -4,7 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 
-# Each step writes its own log and its status; the log is shown when the step ends.
+# Each step writes its own log, its status and its time; the log is shown when the step ends.
 step() {
   local name=$1
   shift
@@ -17,10 +17,27 @@ step() {
     echo "=== $name: FAIL ($((SECONDS - start)) s)" >> build/ci/$name.log
     echo FAIL > build/ci/$name.status
   fi
+  echo $((SECONDS - start)) > build/ci/$name.time
   cat build/ci/$name.log
 }
 
-rm -f build/ci/*.status
+# stage times of CI's placement, from the Elapsed lines of the flow's logs
+stage_times() {
+  local log
+  for log in build/flow/logs/asap7/tss/ci/[123]_*.log; do
+    awk -v stage="$(basename "$log" .log)" '/^Elapsed time:/ {
+      split($3, field, "[][]"); count = split(field[1], part, ":"); seconds = 0
+      for (i = 1; i <= count; i++) seconds = seconds * 60 + part[i]
+      printf "  %-24s %6.0f s\n", stage, seconds }' "$log"
+  done
+}
+
+place() {
+  make --no-print-directory flow-ci-place THREADS=8 || return 1
+  stage_times
+}
+
+rm -f build/ci/*.status build/ci/*.time
 
 # function and flow side by side: 6 threads for the function checks, 8 for the flow
 # function: lock, design description, bench on RTL, coverage and mutants
@@ -30,17 +47,22 @@ rm -f build/ci/*.status
 ) &
 function_job=$!
 
-# reference model, then the flow through placement with the floorplan, scan and constraint
-# checks, then constraints and taps on the placed database
+# reference model, then CI's placement through global placement; on that database the
+# floorplan, scan, constraint and spare checks (one thread) beside the early sign-off (seven)
 (
   step model-test make --no-print-directory model-test
-  step flow make --no-print-directory flow-check THREADS=8
-  if [[ $(cat build/ci/flow.status) == pass ]]; then
-    step early signoff run signoff/tss.toml --early build/flow/results/asap7/tss/base/3_place.odb -j 8
+  step place place
+  if [[ $(cat build/ci/place.status) == pass ]]; then
+    step flow make --no-print-directory flow-check THREADS=1 &
+    step early signoff run signoff/tss.toml --early build/flow/results/asap7/tss/ci/3_3_place_gp.odb -j 7 \
+      --out build/signoff/ci-early
+    wait
   else
-    echo "=== early: FAIL (no placed database)" > build/ci/early.log
-    echo FAIL > build/ci/early.status
-    cat build/ci/early.log
+    for name in flow early; do
+      echo "=== $name: FAIL (no placed database)" > build/ci/$name.log
+      echo FAIL > build/ci/$name.status
+      cat build/ci/$name.log
+    done
   fi
 ) &
 flow_job=$!
@@ -49,7 +71,10 @@ wait $function_job $flow_job
 passed=0
 failed=0
 failures=""
-for name in function model-test flow early; do
+echo "step times:"
+for name in function model-test place flow early; do
+  printf "  %-12s %6s s  %s\n" $name "$(cat build/ci/$name.time 2>/dev/null || echo -)" \
+    "$(cat build/ci/$name.status 2>/dev/null || echo FAIL)"
   if [[ $(cat build/ci/$name.status 2>/dev/null) == pass ]]; then
     passed=$((passed + 1))
   else
