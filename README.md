@@ -70,6 +70,8 @@ Closed for release 2.0 so far:
 - Hand-off models over 1 to 20 fF and `BUFx2` to `BUFx8` drivers, failing on
   release 1.1's models and passing on models built from release11
   (runs/handoff_range.rst).
+- CI in a placement variant of its own, through global placement, in 18
+  minutes (below).
 - Two bench steps for surviving control mutants (control mutants 85%, up from
   75%).
 
@@ -77,8 +79,6 @@ Open for release 2.0:
 - The release run (one `make signoff` from a fresh clone with an empty build
   folder) has started and has not ended, so release 2.0 has no signed-off
   layout and no figures.
-- CI's own placement variant (to global placement, without the timing-driven
-  and resize repairs) is in progress, and its step times are not measured.
 - Surviving mutants 3, 18 and 27, and control mutants 95, 106 and 109.
 
 ## Tools
@@ -92,30 +92,37 @@ OpenSTA, KLayout, Python 3.11, and rumur for the Murphi models (outside CI).
 
 | command | what it does |
 |---|---|
-| `make ci` | what CI runs on every landing (lock, design, bench, coverage and mutants through `signoff`, the reference model's tests, the flow through placement with its checks, and `signoff run --early` on the placed database) |
+| `make ci` | what CI runs on every landing (lock, design, bench, coverage and mutants through `signoff`, the reference model's tests, CI's placement through global placement with its checks, and `signoff run --early` on that database) |
 | `make sim` | the twelve testbench runs on the RTL |
 | `make model` | the Murphi models (needs rumur and installs nothing) |
 | `make model-test` | the Python reference model's tests |
-| `make synth`, `make floorplan`, `make place`, `make flow-check` | the flow through placement, and `flow-check` then holds the placed database to the floorplan and scan targets and checks each SDC against it |
+| `make synth`, `make floorplan`, `make place` | the flow through placement (variant `base` unless `FLOW_VARIANT` says otherwise), with the scan stitch and the spare cells after global placement |
+| `make flow-ci-place`, `make flow-check` | CI's placement (variant `ci`, to global placement), and the floorplan, scan, constraint, macro, supply and spare checks on it |
 | `make cts`, `make route`, `make final`, `make eco`, `make views` | clock tree, routing, fill and GDS, the routed-database ECO over the kept wires, and the hand-off views, on the variant that `BACKEND_VARIANT` names, started from the placement of `BACKEND_FROM` |
-| `make own-checks` | the project's own checks (scan shift with SRAM accesses, four-state reset, clock tree figures, hold buffers, Vt mix, utilization, clock transition) |
+| `make own-checks` | the project's own checks (scan shift with SRAM accesses, four-state reset, clock tree figures, hold buffers, Vt mix, utilization, clock transition, spare cells) |
+| `make own-spare` | the spare check alone (`OWN_DB`, and `OWN_SPARE_STAGE=global` before detailed placement) |
 | `make size` | flip-flops and cells by unit from the flat and the unit-kept synthesis |
-| `make handoff` | stand-alone SDCs checked in a bare OpenSTA against the sign-off run, early and late Liberty models per corner checked against the flat block (fails on a functional port more than 2 ps optimistic), the measured skew table |
-| `make signoff` | every result from a clean checkout to GDS, the routed-database ECO and the views, then `signoff run signoff/tss.toml` and the own checks, and fails if either fails (`THREADS` for placement and sign-off, `BACKEND_THREADS` for the later stages, 8 each by default) |
+| `make handoff` | stand-alone SDCs checked in a bare OpenSTA against the sign-off run, early and late Liberty models per corner characterized over 1 to 20 fF and `BUFx2` to `BUFx8` drivers and checked against the flat block (fails on a functional port more than 2 ps optimistic at any grid point), the measured skew table |
+| `make signoff` | every result from a clean checkout to GDS, the routed-database ECO and the views, then `signoff run signoff/tss.toml`, the own checks and `make handoff`, and fails if any fails (`THREADS` for placement and sign-off, `BACKEND_THREADS` for the later stages, 8 each by default) |
 
 ## CI
 
-`make ci` runs the function checks (six threads) beside the model tests, the
-flow through placement and the early sign-off (eight threads), and prints each
-step's time against an aim of 20 minutes. The current steps have not been
-timed yet. The times below are release 1.1's (`.ci/run` of 8f4937e from a
-fresh clone with an empty HOME), with a step that main no longer has.
+`make ci` runs the function checks (lock, design, bench on the RTL, coverage
+and mutants, six threads) beside the model tests, CI's own placement (variant
+`ci`, through global placement without the timing-driven and resize repairs),
+the placed-design checks on it (floorplan, scan, constraints, macros, supply
+and spares) and the early sign-off, and prints each step's time against an aim
+of 20 minutes. A `.ci/run` of a fresh clone with an empty HOME (runs/ci_variant.rst)
+took these times, with another flow running on the machine:
 
-| step | release 1.1 CI (8f4937e) |
+| step | time |
 |---|---|
-| model tests | 20 s |
-| function checks | 11 min |
-| function checks of the patched copy (removed) | 11 min |
-| flow through placement, beside the function steps | 82 min |
-| early sign-off | 4 min |
-| whole run | 87 min |
+| function checks (beside the rest) | 681 s |
+| model tests | 29 s |
+| placement to global placement (synthesis 558 s of it) | 882 s |
+| placed-design checks and spare check | 138 s |
+| early sign-off (beside the checks) | 176 s |
+| whole run | 1,087 s (18 min) |
+
+Synthesis is half the run. It is the flow's own Yosys run of the full design,
+which no CI check can skip, because the checks judge the synthesized netlist.
