@@ -323,7 +323,8 @@ fix below is part of Symi-TSS specification and Symi-TSS interface.
        neither the timing-driven repair nor the resize repair, and prints each
        step's time. What remains over the aim is stated with its cause.
      - ``.ci/run`` from a fresh clone with an empty HOME, with its step times
-       in the README.
+       in the README: 1,087 s, of which synthesis took 558 s
+       (runs/ci_variant.rst).
    * - B3
      - serious
      - On the slower machine 2.0's ``make signoff`` takes about 5 h 50 min,
@@ -343,22 +344,29 @@ fix below is part of Symi-TSS specification and Symi-TSS interface.
      - Clock ports are outside the model's range. Symi-TSS integration gives
        each clock pin's capacitance and the input transition at which the
        block is signed off, and the clock arcs are characterized there.
-     - The model check of ``make handoff`` over the stated range; the clock
-       transition check at the stated bound.
+     - The model check of ``make handoff`` over the stated range, failing on
+       release 1.1's models (66.5 ps optimistic at SS) and passing on models
+       built from release11 (runs/handoff_range.rst); the clock transition
+       check, which reads the tree with the SDC's ``BUFx4`` on each clock
+       pin, the stated bound.
    * - B5
      - minor
      - A spare flip-flop moved to the nearest leaf net can land behind a
        clock gate and miss edges while the gate is off.
      - It takes the nearest ungated leaf net of its domain, and the spare
        check gives each cluster's distance to one.
-     - The spare check's report on the 2.0 database.
+     - The spare check's report on the 2.0 database: on its detailed
+       placement the farthest cluster is 61.4 um from an ungated ``core_clk``
+       leaf net, 268.5 um from one of ``mac_clk`` and 272.3 um from one of
+       ``ring_clk``, before the tree is built.
    * - B6
      - minor
      - CI and ``make signoff`` both place into the ``base`` variant, so in a
        clone where CI has run, ``make signoff`` would take CI's placement.
      - CI places in a variant of its own (``ci``).
-     - ``make ci`` in a fresh clone, which leaves no ``base`` results for
-       ``make signoff`` to take.
+     - ``.ci/run`` in a fresh clone left only the ``ci`` variant in its build
+       folder, so ``make signoff`` there places ``base`` anew. ``make
+       signoff`` was not run in that clone.
    * - B7
      - minor
      - The 1.1 patch also added an access counter to the SRAM model in
