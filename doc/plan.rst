@@ -437,6 +437,37 @@ active or in visit on the walker's port, or that has error set, sends the
 walker back to its port's head. The walker reads contexts and does not write
 them.
 
+The walker goes round the list in laps. A lap starts when the walker takes the
+head's context from the picker's registers, and it ends when the walker comes
+back to the head, along the links or because a context sent it back. A lap in
+which no chunk was requested has found nothing to fetch, so at its end the
+walker pauses at the head instead of starting the next lap. It also pauses
+when the head's own context is not active or in visit on its port, or has
+error set. A paused walker issues no context read and requests no chunk. The
+pause ends at the first of these events, and a new lap then starts at the
+head:
+
+* the picker's head register empties or takes another exchange,
+* the port decides the last frame of a sequence,
+* the pause has lasted 64 core cycles.
+
+The pause saves context bank reads on the shared lane. In a lap the walker
+reads each exchange of the list at most once and none that the picker holds
+(the head, the next and the tail), so a list of N exchanges, N above 3,
+costs at most N - 3 reads per lap. Without the pause, a port that waits on credit over a
+staged list would repeat these reads lap after lap for as long as it waits.
+The 64-cycle limit bounds how long an exchange that joins the list during a
+pause waits for the next lap.
+
+For verification, take a window of W core cycles, W even, in which port 1
+waits at credit 0 with its head unchanged and the next visits of all N
+exchanges of its list staged, while no other unit uses an SRAM (port 0 idle,
+no commands, no AXI traffic, no R_RDY and no frame being issued). Port 1's
+picker then reads once in each of its W / 2 slots (see Decision pipeline), and
+walker 1 makes the only other accesses. A pause of 64 cycles lies between any
+two laps, so at most W / 64 + 1 laps read in the window, and the window holds
+at most W / 2 + (N - 3) x (W / 64 + 1) SRAM accesses.
+
 AXI reads
 ---------
 
@@ -1503,12 +1534,18 @@ The testbench has these runs, each selected by ``+test=NAME``.
    * - ``chunks``
      - a visit suspended by passes and resumed, part-used chunks, passes in
        mid-visit, OX_IDs in one plain bank, one port at full rate with its
-       contexts in one bank. From release 2.0 the run ends with the step
-       ``ar_turns``: each port has four exchanges whose next visits need 16
-       chunks, and ``axi_arready`` is held low and then raised for one cycle
-       every 48 cycles, so both walkers wait with a read each time the AR
-       register empties. The 23 ARs after the first must alternate between
-       the ports
+       contexts in one bank. From release 2.0 the step ``ar_turns`` follows.
+       Each port has four exchanges whose next visits need 16 chunks, and
+       ``axi_arready`` is held low and then raised for one cycle every 48
+       cycles, so both walkers wait with a read each time the AR register
+       empties. The 23 ARs after the first must alternate between the ports.
+       The run ends with the step ``walker_pause``. Port 1 gets four
+       exchanges of 4,096 bytes, an initial credit of 6 and visits of 512
+       bytes, and its R_RDYs are held, so it waits at credit 0 with every
+       next visit staged while port 0 is idle. Over a window of 4,096 core
+       cycles without traffic at any port, the SRAM access count must stay
+       within the bound of Walker, 2,048 + 65, and must exceed the 2,048
+       slot reads, since the walker's laps go on
    * - ``random``
      - the register map, ring packets and random traffic
 
