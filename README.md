@@ -72,14 +72,15 @@ Closed for release 2.0 so far:
   (runs/handoff_range.rst).
 - CI in a placement variant of its own, through global placement, in 18
   minutes (below).
-- Two bench steps for surviving control mutants (control mutants 85%, up from
-  75%).
+- Three bench steps for surviving control mutants (`credit_slots`,
+  `ar_turns`, `walker_pause`; control mutants 95%, up from 75%), with the rules
+  they check in the specification and the interface.
 
 Open for release 2.0:
 - The release run (one `make signoff` from a fresh clone with an empty build
   folder) has started and has not ended, so release 2.0 has no signed-off
   layout and no figures.
-- Surviving mutants 3, 18 and 27, and control mutants 95, 106 and 109.
+- Surviving mutants 3, 18 and 27 (as in release 1.0), and control mutant 106.
 
 ## Tools
 
