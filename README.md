@@ -113,17 +113,21 @@ and mutants, six threads) beside the model tests, CI's own placement (variant
 `ci`, through global placement without the timing-driven and resize repairs),
 the placed-design checks on it (floorplan, scan, constraints, macros, supply
 and spares) and the early sign-off, and prints each step's time against an aim
-of 20 minutes. A `.ci/run` of a fresh clone with an empty HOME (runs/ci_variant.rst)
-took these times, with another flow running on the machine:
+of 20 minutes. A `.ci/run` of a fresh clone of commit a2e71e9 with an empty
+HOME took these times, while the release run's detailed routing used 12 of
+the machine's 15 cores. An earlier `.ci/run` in the same session, of the same
+steps while another flow was placing, took 1,087 s (runs/ci_variant.rst).
 
 | step | time |
 |---|---|
-| function checks (beside the rest) | 681 s |
-| model tests | 29 s |
-| placement to global placement (synthesis 558 s of it) | 882 s |
-| placed-design checks and spare check | 138 s |
-| early sign-off (beside the checks) | 176 s |
-| whole run | 1,087 s (18 min) |
+| function checks (beside the rest) | 693 s |
+| model tests | 40 s |
+| placement to global placement (synthesis 610 s, floorplan 144 s, global placement 291 s) | 1,126 s |
+| placed-design checks and spare check | 181 s |
+| early sign-off (beside the checks) | 230 s |
+| whole run | 1,396 s (23 min) |
 
-Synthesis is half the run. It is the flow's own Yosys run of the full design,
-which no CI check can skip, because the checks judge the synthesized netlist.
+The run is over the aim by about three minutes. The rest is the flow's own
+Yosys synthesis of the full design (610 s), which must end before the placed
+checks and the early sign-off can start, and which CI cannot skip, because
+those checks judge its netlist.
