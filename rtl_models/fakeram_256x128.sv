@@ -32,8 +32,11 @@ module fakeram_256x128 (
     end
   end
 
+  // Icarus cannot assign a package variable, so the own netlist benches leave the count out.
+`ifndef FAKERAM_NO_ACCESS_COUNT
   always @(posedge clk)
     if (ce_in)
       fakeram_accesses::count++;
+`endif
 
 endmodule

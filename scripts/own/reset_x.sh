@@ -26,7 +26,7 @@ done
 
 # build
 scripts/own/cell_models.sh "$out/asap7_cells.v" || fail "cell models not written"
-iverilog -g2012 -o "$out/reset_x.vvp" -s reset_x_tb "$bench" "$netlist" "$macro" "$out/asap7_cells.v" \
+iverilog -g2012 -DFAKERAM_NO_ACCESS_COUNT -o "$out/reset_x.vvp" -s reset_x_tb "$bench" "$netlist" "$macro" "$out/asap7_cells.v" \
     > "$out/compile.log" 2>&1 || fail "iverilog stopped, see $out/compile.log"
 
 # run

@@ -51,7 +51,7 @@ srams=$(sed -nE 's/^localparam int SRAMS = ([0-9]+);$/\1/p' "$out/srams.svh" 2>/
 
 # simulation
 scripts/own/cell_models.sh "$out/asap7_cells.v" || fail "cell models not written"
-iverilog -g2012 -I "$out" -o "$out/scan_shift.vvp" -s scan_shift_tb "$bench" "$netlist" "$macro" "$out/asap7_cells.v" \
+iverilog -g2012 -DFAKERAM_NO_ACCESS_COUNT -I "$out" -o "$out/scan_shift.vvp" -s scan_shift_tb "$bench" "$netlist" "$macro" "$out/asap7_cells.v" \
     > "$out/compile.log" 2>&1 || fail "iverilog stopped, see $out/compile.log"
 log=$out/sim.log
 timeout 1800 vvp -n "$out/scan_shift.vvp" > "$log" 2>&1
