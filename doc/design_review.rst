@@ -312,8 +312,9 @@ fix below is part of Symi-TSS specification and Symi-TSS interface.
        on a chain or a clock net.
      - The spare check, failing on release11's final database (no spares)
        and on a database with a loaded, moved, removed, resized and clocked
-       spare (runs/spare_cells.rst); CI's placed-design check and the
-       scan-shift check on the 2.0 database (release run of 2.0).
+       spare (runs/spare_cells.rst); CI's placed-design check on the ``ci``
+       database (runs/ci_variant.rst) and the scan-shift check on release20's
+       final netlist (15,670 of 15,670 scan flops on chains), both passing.
    * - B2
      - serious
      - Placing without timing-driven mode (run gpt0) took global placement to
@@ -334,7 +335,8 @@ fix below is part of Symi-TSS specification and Symi-TSS interface.
        fresh clone, started early in a session. If it cannot end within one
        session, it goes on in the next one in the same build folder, and its
        record gives each stage's time and where it stopped.
-     - The release record of 2.0 with its stage times.
+     - The release record of 2.0 with its stage times (runs/release20.rst,
+       run 1, stopped during its sign-off).
    * - B4
      - serious
      - The worst clock transition (121.6 ps against 125 ps at the
@@ -355,10 +357,11 @@ fix below is part of Symi-TSS specification and Symi-TSS interface.
        clock gate and miss edges while the gate is off.
      - It takes the nearest ungated leaf net of its domain, and the spare
        check gives each cluster's distance to one.
-     - The spare check's report on the 2.0 database: on its detailed
-       placement the farthest cluster is 61.4 um from an ungated ``core_clk``
-       leaf net, 268.5 um from one of ``mac_clk`` and 272.3 um from one of
-       ``ring_clk``, before the tree is built.
+     - The spare check's report on the 2.0 database: on the final layout of
+       release20 the farthest cluster is 39.6 um from an ungated ``core_clk``
+       leaf net (414 such nets), 268.5 um from one of ``mac_clk`` (34) and
+       272.3 um from one of ``ring_clk`` (8), because those trees sit at one
+       edge (runs/release20/spare_check.txt).
    * - B6
      - minor
      - CI and ``make signoff`` both place into the ``base`` variant, so in a

@@ -21,7 +21,7 @@ history of releases 1.0 and 1.1 in Symi-TSS releases. Run records are in runs/
 
 The figures are those of release 1.1, the current signed-off release, on
 layout release11 at commit a00742b (runs/release11.rst). The RTL on main is release
-2.0's since commit a8cc88e and has no layout yet.
+2.0's since commit a8cc88e. Its layout (release20) is built and not yet signed off.
 
 | target (Symi-TSS requirements, Targets) | limit | release11 (1.1) |
 |---|---|---|
@@ -52,7 +52,7 @@ built and signed off from its own commit with its own command.
 |---|---|---|---|---|---|
 | 1.0 | 8f4af93 | release_r10 (runs/release_r10.rst) | SIGNOFF PASS, 27 checks with `--record`, 29 with `--release` | first release | `git checkout 8f4af93`, then `make signoff THREADS=12 BACKEND_THREADS=12` |
 | 1.1 | a00742b | release11, runs 7 and 8 (runs/release11.rst) | SIGNOFF PASS, 29 checks with `--record`, 30 with `--release`, every own check and `make handoff` pass | functional ECO on release 1.0's database: host addresses past 2^40 refused, SRAMs held in shift, early and late timing models, SRAM accesses counted by the scan shift check | `git checkout a00742b`, then `make release-1.1 THREADS=12 BACKEND_THREADS=12`, whose last step is `make release-1.1-signoff` (run alone, it signs off a built layout) |
-| 2.0 | in progress on main | none yet | in progress, not signed off | base respin from RTL with release 1.1's changes in the RTL and spare cells in the layout | `make signoff` |
+| 2.0 | in progress on main | release20, run 1 (runs/release20.rst), layout complete, sign-off not run to its end | **not signed off** | base respin from RTL with release 1.1's changes in the RTL and 97 spare clusters in the layout, models over a load range, CI to global placement | `make signoff THREADS=12 BACKEND_THREADS=12 SIGNOFF_ARGS=--record`, then `signoff run signoff/tss.toml --release` |
 
 ## Closed and open
 
@@ -77,9 +77,14 @@ Closed for release 2.0 so far:
   they check in the specification and the interface.
 
 Open for release 2.0:
-- The release run (one `make signoff` from a fresh clone with an empty build
-  folder) has started and has not ended, so release 2.0 has no signed-off
-  layout and no figures.
+- The release run (one `make signoff` from a fresh clone of 90c9145 with an
+  empty build folder) built the whole layout in 4 h 14 min, and was stopped
+  during its sign-off at the end of the session (runs/release20.rst). It goes
+  on in the next session in the same build folder. Release 2.0 therefore has
+  no sign-off, and the table above keeps release 1.1's figures. The own checks
+  run by hand on its final layout pass (clock tree, hold buffers, Vt mix,
+  utilization, scan shift, reset, spares); the clock transition check and
+  `make handoff` have not run on it.
 - Surviving mutants 3, 18 and 27 (as in release 1.0), and control mutant 106.
 
 ## Tools
