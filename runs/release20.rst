@@ -120,7 +120,22 @@ passed on the final database, with every spare as placed
       (limit 25); farthest cluster from an ungated leaf net core_clk 39.6 um, mac_clk 268.5 um,
       ring_clk 272.3 um; 0 misses
 
-The clock transition check had not ended at the stop, and ``make signoff`` in
+The clock transition check failed:
+
+::
+
+    OWN clock_slew: FAIL func slow FAIL core_clk 8 pins over 125 ps; core_clk 22476 pins worst
+      135.5 ps at clkbuf_leaf_19_core_clk/A, limit 125 ps; ... | func fast FAIL core_clk 1 pins
+      over 125 ps; ... worst 127.7 ps at clkbuf_leaf_19_core_clk/A ... (the same in shift)
+
+Release 1.1's tree read 121.6 ps at its worst pin, the root buffer's input.
+The respin's tree is a new build over a new placement, and its worst pin is
+now the input of a leaf buffer. The ECO stage repairs data-net slew by Vt swap
+and no clock-tree slew, so nothing after the tree's own repair touched it. The
+cause (the wire and load of the net that feeds ``clkbuf_leaf_19_core_clk``)
+was not read in this session.
+
+``make signoff`` in
 the clone still holds the scripts of 90c9145, so its own checks will fail at
 the scan shift and reset checks unless the clone is brought to d0552d1 or
 later first, as below.
@@ -145,11 +160,30 @@ standard cells (Vt mix count)               120,165                122,106 (1,35
 utilization at the floorplan                54.04%                 54.13%
 SRAM accesses in shift (scan shift check)   0                      0
 spare clusters                              none                   97, every type within 23.9 um
-sign-off (setup, hold, IR, DRC, power)      SIGNOFF PASS           not run to its end
+clock transition, worst pin (own check)     121.6 ps               135.5 ps SS, 127.7 ps FF (fails)
+sign-off slack                              passes                 hold -1.47 ps, shift FF (fails)
+sign-off IR, DRC, power, gatesim, mutants   pass                   not reached
 ==========================================  =====================  ======================
 
 Stopped
 -------
+
+By the stop the sign-off had passed lock, design, size, placement,
+structure, bench, grid, coverage, crossings, equiv, macros, lvs, electrical,
+parasitics and corners (``runs/release20/signoff_part.txt``), and failed
+slack on one hold endpoint in shift at FF:
+
+::
+
+    FAIL  slack        35 of 36 items passed, 1131 s
+            fail hold/shift/FF: -0.00147 ns (at least 0), scan_in[12] to
+            u_ctx_update.left_entry_valid[2]$_SDFF_PN0_/SI; 1 of 33114 endpoints miss, by 0.00147 ns in all
+
+The ECO stage repaired hold with an 8 ps margin in the flow's own timing, and
+the flow's slack on this path was not read in this session. Both misses stand
+in signoff/pending with their figures, and the next work is an ECO round for
+them on this routed database (hold on the one shift path, and the slew at the
+leaf buffer's input), as a scripted stage.
 
 The run was stopped during its sign-off, when the session's landing window
 ended. The layout, the views and the GDS are complete in the build folder.

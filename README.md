@@ -81,10 +81,12 @@ Open for release 2.0:
   empty build folder) built the whole layout in 4 h 14 min, and was stopped
   during its sign-off at the end of the session (runs/release20.rst). It goes
   on in the next session in the same build folder. Release 2.0 therefore has
-  no sign-off, and the table above keeps release 1.1's figures. The own checks
-  run by hand on its final layout pass (clock tree, hold buffers, Vt mix,
-  utilization, scan shift, reset, spares); the clock transition check and
-  `make handoff` have not run on it.
+  no sign-off, and the table above keeps release 1.1's figures. Two misses
+  stand in signoff/pending: hold -1.47 ps at FF in shift on one scan input
+  path (sign-off slack), and clock transition 135.5 ps against 125 ps at one
+  leaf buffer's input (own check). The other own checks run by hand on its
+  final layout pass (clock tree, hold buffers, Vt mix, utilization, scan
+  shift, reset, spares), and `make handoff` has not run on it.
 - Surviving mutants 3, 18 and 27 (as in release 1.0), and control mutant 106.
 
 ## Tools
