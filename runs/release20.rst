@@ -162,7 +162,7 @@ SRAM accesses in shift (scan shift check)   0                      0
 spare clusters                              none                   97, every type within 23.9 um
 clock transition, worst pin (own check)     121.6 ps               135.5 ps SS, 127.7 ps FF (fails)
 sign-off slack                              passes                 hold -1.47 ps, shift FF (fails)
-sign-off IR, DRC, power, gatesim, mutants   pass                   not reached
+sign-off IR, DRC, mutants, rtl            pass                   not reached by 00:46
 ==========================================  =====================  ======================
 
 Stopped
@@ -170,7 +170,8 @@ Stopped
 
 By the stop the sign-off had passed lock, design, size, placement,
 structure, bench, grid, coverage, crossings, equiv, macros, lvs, electrical,
-parasitics and corners (``runs/release20/signoff_part.txt``), and failed
+parasitics, corners, gatesim (24 of 24), power, exceptions, clocks,
+constrained and sdc (``runs/release20/signoff_part.txt``, to 00:46), and failed
 slack on one hold endpoint in shift at FF:
 
 ::
