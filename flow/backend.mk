@@ -47,6 +47,13 @@ export TSS_ECO_SETUP_MARGIN = 15
 export TSS_ECO_HOLD_MARGIN = 8
 export TSS_ECO_SLEW_MARGIN = 5
 export TSS_ECO_CAP_MARGIN = 5
+# Scan inputs get a hold margin of their own, since their input delay's reference register is
+# chosen anew in each timing session (eco_procs.tcl); release20 run 1 missed by 1.5 ps there.
+export TSS_ECO_SCAN_HOLD_MARGIN = 25
+export TSS_ECO_SCAN_HOLD_CELL = HB1xp67_ASAP7_75t_R
+# Tree nets whose loads see more than this are split; the limit is 125 ps, and the flow's
+# extraction read release20's worst tree pin within 0.2 ps of the sign-off's.
+export TSS_ECO_CLOCK_SLEW_TARGET = 110
 # Liberty's 320 ps less 10: the new route of release_r8_eco put one 72-load net 3.7 ps over.
 export TSS_ECO_SLEW_TARGET = 310
 

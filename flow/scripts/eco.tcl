@@ -19,6 +19,7 @@ if {[env_var_exists_and_non_empty TSS_ECO_NO_ACCESS]} {
     exit
 }
 
+source [file join [file dirname [info script]] eco_procs.tcl]
 load_design 6_0_eco_start.odb 6_0_eco_start.sdc
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -111,7 +112,16 @@ repair_design -slew_margin $::env(TSS_ECO_SLEW_MARGIN) -cap_margin $::env(TSS_EC
 repair_timing -setup -setup_margin $::env(TSS_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $::env(TSS_ECO_HOLD_MARGIN) -setup_margin 0 -verbose
+# scan inputs: a hold margin of their own (eco_procs.tcl)
+tss_scan_hold $::env(TSS_ECO_SCAN_HOLD_MARGIN) $::env(TSS_ECO_SCAN_HOLD_CELL)
 set_dont_use [get_lib_cells */HB*]
+
+# clock transition: tree nets over the target are split (eco_procs.tcl)
+# This comes after timing repair: the split nets lose their extracted parasitics in this session,
+# and repair would judge the tree from pin loads alone. A split moves a few leaf buffers' arrival
+# by a few ps, inside the margins that repair kept.
+utl::info FLW 978 "[tss_split_clock_nets $::env(TSS_ECO_CLOCK_SLEW_TARGET)] clock nets split"
+report_corners "repaired"
 
 # legalize only new and resized cells
 foreach inst [$block getInsts] {
