@@ -1,8 +1,8 @@
 # Back end from the placed database: clock tree, routing, final layout, hand-off views, sign-off.
 # The variant starts from a copy of a placed variant (BACKEND_FROM) and runs each ORFS stage on
 # the previous stage's result.
-BACKEND_VARIANT ?= r3
-BACKEND_FROM ?= r2
+BACKEND_VARIANT ?= release
+BACKEND_FROM ?= base
 BACKEND_THREADS ?= 8
 BACKEND_CONFIG := $(CURDIR)/flow/backend.mk
 BACKEND_WORK := $(CURDIR)/build/flow

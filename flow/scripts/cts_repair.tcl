@@ -14,6 +14,14 @@ if {$::env(TSS_SKEW_WINDOW) > 0} {
 }
 source $::env(TSS_ROOT)/flow/scripts/sram_clock.tcl
 
+# RC-bound tree nets are split here, before the timing repair, so that the repair sees the tree as
+# it will be routed (release20 run 1: two core_clk delay-buffer nets reached 135.7 and 130.2 ps at
+# their far loads after routing). The placement estimate reads shorter wires than the router
+# lays, so the target here is under the ECO's. The copies are legalized with the repair's cells.
+source $::env(TSS_ROOT)/flow/scripts/eco_procs.tcl
+utl::info FLW 978 "[tss_split_clock_nets $::env(TSS_CTS_CLOCK_SLEW_TARGET)] clock nets split"
+estimate_parasitics -placement
+
 # The port budgets count from the mean register arrival, which the branches above moved.
 read_sdc $::env(TSS_FLOW_SDC)
 estimate_parasitics -placement
@@ -40,6 +48,9 @@ repair_timing_helper -setup
 unset_dont_use [get_lib_cells */HB*]
 repair_timing_helper -hold
 repair_timing_helper -hold
+# scan inputs: a hold margin of their own (eco_procs.tcl), as the ECO gives them again on the
+# routed database
+tss_scan_hold $::env(TSS_ECO_SCAN_HOLD_MARGIN) $::env(TSS_ECO_SCAN_HOLD_CELL)
 set_dont_use [get_lib_cells */HB*]
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
