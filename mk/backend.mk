@@ -51,6 +51,10 @@ eco:
 	# The hold-buffer check reads every repair's log, so the source's tree and route logs come along.
 	cp $(BACKEND_WORK)/logs/asap7/tss/$(ECO_FROM)/4_*.log $(BACKEND_WORK)/logs/asap7/tss/$(ECO_FROM)/5_1_grt.log \
 		$(BACKEND_LOGS)/
+	# A second round on an ECO variant brings its source's ECO logs along, under the source's name.
+	for log in $(BACKEND_WORK)/logs/asap7/tss/$(ECO_FROM)/6_0_eco*.log; do \
+		test ! -e $$log || cp $$log $(BACKEND_LOGS)/6_0_$(ECO_FROM)_$$(basename $$log | cut -c5-); \
+	done
 	cp $(ECO_SOURCE)/6_1_fill.odb $(BACKEND_RESULTS)/6_0_eco_start.odb
 	cp $(ECO_SOURCE)/6_1_fill.sdc $(BACKEND_RESULTS)/6_0_eco_start.sdc
 	cp $(ECO_SOURCE)/6_final.spef $(BACKEND_RESULTS)/6_0_eco_start.spef
