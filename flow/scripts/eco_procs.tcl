@@ -95,9 +95,19 @@ proc tss_split_clock_nets {target} {
         set distances [lmap seed $seeds { expr {abs($dx - [lindex $seed 0]) + abs($dy - [lindex $seed 1])} }]
         set moved [expr {[lindex $distances 0] <= [lindex $distances 1] ? 1 : 0}]
         set master [$driver_inst getMaster]
+        # A net split after the tree can be split again on the routed database, so names get a
+        # number when the plain one is taken.
         set name "[$driver_inst getName]_split"
+        set net_name "[$db_net getName]_split"
+        for {set n 2} {[$block findInst $name] ne "NULL" || [$block findNet $net_name] ne "NULL"} {incr n} {
+            set name "[$driver_inst getName]_split$n"
+            set net_name "[$db_net getName]_split$n"
+        }
         set copy [odb::dbInst_create $block $master $name]
-        set copy_net [odb::dbNet_create $block "[$db_net getName]_split"]
+        set copy_net [odb::dbNet_create $block $net_name]
+        if {$copy eq "NULL" || $copy_net eq "NULL"} {
+            utl::error FLW 979 "could not create $name and $net_name to split [get_full_name $net]"
+        }
         $copy_net setSigType CLOCK
         set input [lindex [lmap iterm [$driver_inst getITerms] {
             if {[$iterm isInputSignal]} { set iterm } else continue
