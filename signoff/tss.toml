@@ -5,7 +5,7 @@ patience = 4
 
 [vars]
 # layout variant and its synthesized netlist, as make signoff builds them
-layout = "release_eco"
+layout = "release_eco2"
 synth = "build/flow/results/asap7/tss/base/1_2_yosys.v"
 
 [files]

@@ -118,8 +118,9 @@ set_dont_use [get_lib_cells */HB*]
 
 # clock transition: tree nets over the target are split (eco_procs.tcl)
 # This comes after timing repair: the split nets lose their extracted parasitics in this session,
-# and repair would judge the tree from pin loads alone. A split moves a few leaf buffers' arrival
-# by a few ps, inside the margins that repair kept.
+# and repair would judge the tree from pin loads alone. A split moves its far loads' clock by some
+# tens of ps, so a second round (TSS_ECO_CLOCK_SLEW_TARGET empty) repairs timing on the routed
+# result.
 # An empty target (a second round on an ECO variant) leaves the tree as it is.
 if {$::env(TSS_ECO_CLOCK_SLEW_TARGET) ne ""} {
     utl::info FLW 978 "[tss_split_clock_nets $::env(TSS_ECO_CLOCK_SLEW_TARGET)] clock nets split"
