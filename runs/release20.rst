@@ -191,6 +191,120 @@ ended. The layout, the views and the GDS are complete in the build folder.
 What is left is the sign-off with ``--record``, the own checks and ``make
 handoff``, about 1 h 30 min together, then ``signoff run --release``.
 
+Run 1 went on in the next session
+---------------------------------
+
+In the next session (27 December, from 01:07 UTC) the clone was where run 1
+left it. Before its sign-off went on, the two misses were read on its layout.
+
+Hold on ``scan_in[12]``. The scan inputs' delay is given against
+``at_mean_arrival core_clk``, the register whose clock arrival is nearest the
+mean over the corners loaded in a timing session. The sign-off's session at FF
+chose ``g_port[1].u_issue.beat_fifo.storage[1].row[85]`` (166.1 ps); a session
+with the fast corner alone and the sign-off's SPEF chose
+``g_port[0].u_issue.m_words[10]`` (158.9 ps) and read the path at -8.7 ps; the
+flow's ECO session, with both corners loaded, read it at +10.4 ps, so its 8 ps
+hold margin left it alone. The capture clock arrives at 193.5 ps. The scan
+inputs are the block's tightest hold paths (next at FF in the sign-off:
+``scan_in[4]`` +4.3 ps, ``[7]`` +8.3, ``[14]`` +8.6, ``[13]`` +9.1), with about
+4.9 ns of setup slack.
+
+Clock transition at ``clkbuf_leaf_19_core_clk/A``. Its net,
+``delaynet_11_core_clk``, is driven by ``delaybuf_11_core_clk`` (a
+``BUFx12f_SL``, the tree's strongest buffer) and has 11 leaf-buffer loads
+spread over about 110 x 100 um, with 44 fF of wire (70 fF in all). The
+transition grows along the wire: 135.5, 133.4, 130.8, 129.6, 127.8 and
+126.0 ps at its six far loads at SS. ``delaynet_27_core_clk`` is the other
+(130.2 ps at ``clkbuf_leaf_6_core_clk/A``). The net is RC-bound, and a larger
+driver does not help. The flow's own extraction read these within 0.2 ps of
+the sign-off's.
+
+Commit 06c402a gave the ECO stage two edits (``flow/scripts/eco_procs.tcl``):
+delay cells (``HB1xp67``) ahead of each scan input's endpoint until its fast
+corner slack is 25 ps, and a split of each tree net whose loads see more than
+110 ps, the loads parted in two by place and the far group moved to a copy of
+the driver. The ECO ran again on run 1's routed database from 01:41 UTC. Lines
+read from its log while it ran:
+
+- routed: -8.3 ps setup at SS, -0.7 ps hold at FF, as in run 1;
+- 6 ``scan_out`` buffers, 4 slew buffers, 9 resizes, 3 hold buffers;
+- 10 delay cells on scan inputs, after which every ``scan_in`` path had 25 ps
+  or more at FF in that session (``scan_in[12]`` +28.8 ps);
+- ``delaynet_27_core_clk`` split 6 and 6, ``delaynet_11_core_clk`` 8 and 3;
+- 34 cells changed, 73 nets, 48 wires removed.
+
+Its own reading after the split (setup -35.8 ps at SS, hold -18.7 ps at SS,
+-28.5 ps at FF) was not a real figure: the split nets had no parasitics in
+that session, only their pin loads. But the split does move the far leaves'
+clock by some tens of ps, and it came after the ECO's timing repair, so
+nothing repaired what it moved.
+
+The machine was shut down during that ECO's detailed routing (it was running
+at 02:05 UTC), and the build folder went with it: run 1's layout and logs and the
+ECO's results are gone, and the lines above are those read while it ran (its
+log is lost too). Run 1 therefore has no sign-off verdict beyond the lines
+recorded above.
+
+Run 2
+-----
+
+From commit 34f7857 the tree's RC-bound nets are split right after the tree,
+before the tree repair (``flow/scripts/cts_repair.tcl``), on the placement
+estimate with a 100 ps target, and the scan inputs get their 25 ps margin there
+too, so the tree repair, the router and the ECO's repair all see both. The
+ECO keeps both edits as a second line, at 110 ps on the routed extraction.
+
+Started at 02:26 UTC on 27 December from a fresh clone of 34f7857 (the limits
+folder as in run 1, ``build/`` absent), with
+``make signoff THREADS=12 BACKEND_THREADS=12 SIGNOFF_ARGS=--record``. At 02:28
+the clone was brought to e67c16e, which changes the ECO only when its clock
+target is empty or its source is an ECO variant, neither of which this run
+uses.
+
+======================================  ===========  =============================================
+stage                                   ended (UTC)  time and result
+======================================  ===========  =============================================
+synthesis                               02:32        5 min 28 s (run 1: 8 min 35 s)
+floorplan, macros, taps, grid           02:36        3 min 36 s
+global placement, scan stitch, spares   03:09        31 min 53 s (run 1: 40 min 13 s)
+resize and detailed placement           03:19        9 min 46 s
+clock tree                              03:20        1 min 20 s
+tree repair (``cts_repair.tcl``)        03:36        16 min; 2 nets split; setup +37.1 ps SS, hold +17.2 ps FF
+global route                            03:45        9 min 50 s, 0 overflow
+detailed route                          04:35        49 min 52 s, 0 violations (run 1: 1 h 16 min 34 s)
+fill, final report, GDS                 04:40        5 min
+ECO round 1 (``eco.tcl``)               04:45        stopped: ``invalid command name "NULL"``
+======================================  ===========  =============================================
+
+This machine ran each stage faster than run 1's. The tree stage split the
+same two nets that run 1's routed layout gave over the limit, on the placement
+estimate (123.0 and 123.3 ps against the 100 ps target)::
+
+    [INFO FLW-0975] delaynet_27_core_clk split (worst load transition 123.0 ps): 6 loads stay on delaybuf_27_core_clk, 6 move to delaybuf_27_core_clk_split
+    [INFO FLW-0975] delaynet_11_core_clk split (worst load transition 123.3 ps): 8 loads stay on delaybuf_11_core_clk, 3 move to delaybuf_11_core_clk_split
+    [INFO FLW-0944] before repair, slow corner: setup -77.5 ps, hold -33.1 ps
+    [INFO FLW-0944] before repair, fast corner: setup 359.7 ps, hold -44.8 ps
+    [INFO FLW-0976] Inserted 0 hold buffers on scan inputs, 0 paths still under 25 ps
+    [INFO FLW-0944] after repair, slow corner: setup 37.1 ps, hold 45.5 ps
+    [INFO FLW-0944] after repair, fast corner: setup 360.0 ps, hold 17.2 ps
+
+The hold repair inserted 11,984 and then 47 buffers. On the routed layout the
+ECO read -9.7 ps of setup at SS and +3.2 ps of hold at FF, and gave the scan
+inputs 18 delay cells (``left_entry_valid[2]``'s input took three before its
+path read 25 ps). It then stopped in the split: ``delaynet_11_core_clk`` was
+again over 110 ps, and the copy's name, ``delaybuf_11_core_clk_split``, was
+taken by the tree stage's copy, so ``dbInst_create`` returned NULL. The own
+clock transition check on that routed layout (``release/6_final.odb``, func at
+SS) read the net's far loads at 132.6 ps (``clkbuf_leaf_19_core_clk``), 130.1,
+127.6 and 126.4 ps, and every other tree pin at 122.4 ps or less. The tree
+stage's two-means split had left the net's driver with eight loads, six of
+them in one group 60 um from it, so the far group was still on the long wire.
+
+Commit 8995e52 gives a second copy a numbered name, and commit 56fd200 adds a
+second ECO round on the first round's routed result, without a split, to
+repair the timing that the split moves. ``make signoff`` went on from the ECO
+at 05:14, at 56fd200, and the stages before it were not run again.
+
 Going on
 --------
 
