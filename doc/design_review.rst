@@ -335,8 +335,10 @@ fix below is part of Symi-TSS specification and Symi-TSS interface.
        fresh clone, started early in a session. If it cannot end within one
        session, it goes on in the next one in the same build folder, and its
        record gives each stage's time and where it stopped.
-     - The release record of 2.0 with its stage times (runs/release20.rst,
-       run 1, stopped during its sign-off).
+     - The release record of 2.0 with its stage times (runs/release20.rst):
+       run 1 stopped during its sign-off and its folder was lost with the
+       machine; run 2 built the layout in 4 h 20 min and signed it off with
+       ``--record`` in 38 min.
    * - B4
      - serious
      - The worst clock transition (121.6 ps against 125 ps at the

@@ -26,4 +26,4 @@ ports, built as one hard macro in ASAP7 at 800 MHz. Its documents are:
        them
    * - Symi-TSS releases
      - each release's commit, command and verdict, its release notes and known
-       misses, and the figures of releases 1.0 and 1.1
+       misses, and the figures of each release

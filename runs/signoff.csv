@@ -2,19 +2,19 @@ name,figure,value
 tss,bench_cycles,49573
 tss,bench_decisions_per_cycle,1
 tss,bench_payload_bytes_per_mac_cycle,16
-tss,cell_area_um2,16755.1
+tss,cell_area_um2,16988
 tss,core_area_um2,58811.3
 tss,die_area_um2,59885.3
 tss,excepted_endpoints,2556
 tss,exceptions,20
-tss,hold_slack_ns,0.007628
+tss,hold_slack_ns,0.008071
 tss,max_delays_ns,6.25
 tss,period_ns,1.25
 tss,power_mw,113.237
-tss,setup_slack_ns,0.024551
-tss,synth_cells,107149
-tss,timed_endpoints,67414
-tss,wire_length_um,1.04997e+06
+tss,setup_slack_ns,0.016596
+tss,synth_cells,107536
+tss,timed_endpoints,67402
+tss,wire_length_um,1.04666e+06
 tss_eco,bench_cycles,49573
 tss_eco,bench_decisions_per_cycle,1
 tss_eco,bench_payload_bytes_per_mac_cycle,16
