@@ -7,7 +7,8 @@ A release is named by its commit, because the repository carries no tags, and
 it is built and signed off from that commit with its own command, in a fresh
 clone with an empty build folder. Releases 1.0 and 1.1 are signed off.
 Release 2.0, a respin from RTL with release 1.1's changes in the RTL and spare
-cells in the layout, is in progress on main and is not signed off.
+cells in the layout, is signed off with ``--record`` on layout
+release_eco2; its ``--release`` run had not ended at the last stop.
 
 .. list-table::
    :header-rows: 1
@@ -26,6 +27,11 @@ cells in the layout, is in progress on main and is not signed off.
      - release11
      - ``git checkout a00742b``, then ``make release-1.1 THREADS=12
        BACKEND_THREADS=12``, whose last step is ``make release-1.1-signoff``
+   * - 2.0
+     - 87c8042
+     - release_eco2
+     - ``make signoff THREADS=12 BACKEND_THREADS=12 SIGNOFF_ARGS=--record``,
+       then ``signoff run signoff/tss.toml --release``
 
 Each commit builds its own release only. Since commit a8cc88e the RTL, bench,
 SRAM model and reference model on main carry release 1.1's changes, and the
@@ -317,6 +323,90 @@ Known misses and weaknesses
 * Release 1.0's other weaknesses stand: the clock transition at the root
   buffer input, the estimates that rest on the SRAM model, and netlist runs
   without delays.
+
+
+Release 2.0
+===========
+
+Release 2.0 is a respin from RTL on layout release_eco2 (Symi-TSS
+specification, RTL freeze, and Floorplan, Spare cells). The RTL freeze is
+lifted once, for release 1.1's two changes.
+
+Changes
+-------
+
+* Release 1.1's two RTL changes are in the RTL (host addresses past 2^40
+  refused in intake, ``ce_in`` held at 0 in ``sram_256x128`` while
+  ``scan_en`` is high), with its four bench steps, the SRAM model's access
+  counter and the reference model change. Three more bench steps
+  (``credit_slots``, ``ar_turns``, ``walker_pause``) catch control mutants.
+* 97 spare clusters (1,358 cells: per cluster 2 ``SDFHx1``, 2 ``NAND2``, 2
+  ``NOR2``, 2 ``INV``, ``AOI22``, ``OAI22``, ``XOR2``, ``BUFx4``, ``TIEHI`` and
+  ``TIELO``, LVT) are placed after the scan stitch, so that a later fix can
+  be made in metal alone. Every standard cell is within 23.9 um of a spare of
+  each type. The own spare check reports them.
+* The early and late timing models are characterized over 1 to 20 fF and
+  ``BUFx2`` to ``BUFx8`` drivers, and ``make handoff`` fails on a functional
+  port more than 2 ps optimistic anywhere in that range. Clock pins carry
+  their capacitance and the input transition at which the block is signed off
+  (Symi-TSS integration, Timing models).
+* CI places in a variant of its own, through global placement.
+* The back end splits RC-bound clock-tree nets after the tree and again on
+  the routed database, gives the scan inputs a 25 ps hold margin of their
+  own, and runs a second ECO round on the first round's routed result.
+
+Build and sign-off
+------------------
+
+Release 2.0's layout release_eco2 was built by release20 run 2
+(``runs/release20.rst``): ``make signoff THREADS=12 BACKEND_THREADS=12
+SIGNOFF_ARGS=--record`` from a fresh clone of 34f7857 with an empty build
+folder, brought to 56fd200 when its first ECO round stopped on a name clash
+(the stages before the ECO are the same at both commits). The layout was
+complete 4 h 20 min after the start. ``signoff run signoff/tss.toml
+--record`` on it, at commit 87c8042 with an empty ``signoff/pending``, ended in
+SIGNOFF PASS with 28 checks passed (frozen, antenna, rebuilt, levels, faults
+and record not applicable), and every own check passed. ``make handoff`` passed: the stand-alone SDCs within 0.04 ps of the
+sign-off's slacks, and the early and late models with no functional port
+more than 2 ps optimistic anywhere in the stated range. ``signoff run
+signoff/tss.toml --release`` on the same layout started at 07:42 UTC and had
+not ended at the stop.
+
+At commit 56fd200 and later, ``make signoff`` builds this layout: placement,
+the tree with its split of RC-bound nets, routing, two ECO rounds on the
+routed database, the views, then the sign-off, the own checks and ``make
+handoff``.
+
+Known misses and weaknesses
+---------------------------
+
+* The release run was not one uninterrupted ``make signoff``. Its first ECO
+  round stopped on a name clash of the clock-net split and ran again at a
+  later commit, and its sign-off, own checks and ``make handoff`` ran by
+  hand, as ``make signoff`` calls them, after two stale pending rows were
+  taken out (runs/release20.rst, run 2).
+* ``make eco`` always starts again from its source database, so a stopped
+  ``make signoff`` cannot go on past the ECO without redoing both rounds.
+* The tree stage's split parts a net's loads in two by place, and on
+  ``delaynet_11_core_clk`` it left six far loads on the driver, so the routed
+  ECO had to split the net again, after its own timing repair. A split
+  repeated until every part meets the target would leave that to the tree
+  stage.
+* The scan inputs' input delay counts from the register whose clock arrival
+  is nearest the mean over the corners loaded in a session, so each timing
+  session reads their hold against a different register. Their 25 ps margin
+  covers the spread seen (up to about 19 ps).
+* ``core_clk`` skew at SS is 62 ps (limit 80 ps), up from 45 ps in release
+  1.1, since the split nets' far loads take their clock earlier.
+* ``mac_clk`` and ``ring_clk`` have their ungated leaf nets at one edge, so the
+  farthest spare cluster is about 270 um from one; a spare flip-flop taken into
+  use in those domains needs a long clock wire.
+* Mutants 3, 18 and 27 survive, as in release 1.0, and control mutant 106
+  (runs/mutants_r20.rst); none is proved equivalent.
+* CI takes about 23 minutes against the 20 aimed at, most of it the full
+  synthesis that its placed-design checks judge.
+* The SRAM timing and power views are typical only, so paths through the
+  SRAMs, power and IR drop are estimates.
 
 
 Results of releases 1.0 and 1.1

@@ -109,7 +109,7 @@ counter out under ``FAKERAM_NO_ACCESS_COUNT``, which the two Icarus scripts
 define, and the Verilator bench keeps it. With
 those scripts the two checks passed on the same netlists, and the spare check
 passed on the final database, with every spare as placed
-(``runs/release20/own_checks.txt``, ``runs/release20/spare_check.txt``):
+(``runs/release20/own_checks_run1.txt``, ``runs/release20/spare_check_run1.txt``):
 
 ::
 
@@ -162,7 +162,7 @@ SRAM accesses in shift (scan shift check)   0                      0
 spare clusters                              none                   97, every type within 23.9 um
 clock transition, worst pin (own check)     121.6 ps               135.5 ps SS, 127.7 ps FF (fails)
 sign-off slack                              passes                 hold -1.47 ps, shift FF (fails)
-sign-off IR, DRC, mutants, rtl            pass                   not reached by 00:46
+sign-off IR, DRC, mutants, rtl              pass                   not reached by 00:46
 ==========================================  =====================  ======================
 
 Stopped
@@ -305,17 +305,184 @@ second ECO round on the first round's routed result, without a split, to
 repair the timing that the split moves. ``make signoff`` went on from the ECO
 at 05:14, at 56fd200, and the stages before it were not run again.
 
-Going on
---------
+======================================  ===========  =============================================
+stage                                   ended (UTC)  time and result
+======================================  ===========  =============================================
+ECO round 1 (``eco.tcl``)               05:19        81 cells, 196 nets; 1 net split; setup +16.7 ps SS
+ECO round 1 detailed route              05:49        11 min 11 s to a DRT-1231 stop, one net unrouted,
+                                                     then 18 min 23 s, 0 violations
+fill, report, Vt swap, report, GDS      06:00        0 drivers swapped, 0 pins over 310 ps
+ECO round 2                             06:05        8 cells, 13 nets; setup +16.6 ps SS, hold +8.1 ps FF
+ECO round 2 detailed route              06:27        21 min 48 s, 0 violations
+fill, report, Vt swap, report, GDS      06:38        0 drivers swapped
+views (Liberty per corner, netlist)     06:46        8 min
+sign-off (``signoff run --record``)     06:59        stopped after the slack check (below)
+======================================  ===========  =============================================
 
-In the next session the run goes on in the same folder, at the commit then on
-main, after a check that the flow's inputs are unchanged::
+ECO round 1 gave the scan inputs 18 delay cells, repaired setup at SS with
+50 resizes (49 of them Vt swaps) and hold with 6 buffers, and split the net
+again, 2 loads staying on the driver and the far 6 moving to a copy at their
+centre::
 
-    cd /var/cache/tss-r20/main
-    git pull --ff-only /work/main main
-    git diff --stat 90c9145 -- rtl flow ':!flow/scripts/check_place.tcl'
-    make signoff THREADS=12 BACKEND_THREADS=12 SIGNOFF_ARGS=--record
+    [INFO FLW-0970] routed, slow corner: setup -9.7 ps, hold 20.8 ps
+    [INFO FLW-0970] routed, fast corner: setup 302.0 ps, hold 3.2 ps
+    [INFO FLW-0976] Inserted 18 hold buffers on scan inputs, 0 paths still under 25 ps
+    [INFO FLW-0975] delaynet_11_core_clk split (worst load transition 132.8 ps): 2 loads stay on delaybuf_11_core_clk, 6 move to delaybuf_11_core_clk_split2
+    [INFO FLW-0970] repaired, slow corner: setup 16.7 ps, hold 13.9 ps
+    [INFO FLW-0970] repaired, fast corner: setup 312.9 ps, hold -23.8 ps
 
-The stages that ended are not run again, since their results are there and
-their inputs are unchanged. The stage that was stopped runs again from its
-start.
+The "repaired" hold at FF was read without parasitics on the split net. On
+the routed result of round 1, which round 2 read from its final SPEF, hold at
+FF was +8.1 ps and setup at SS +16.6 ps; the own clock transition check on it
+read 104.9 ps at worst (the ``core_clk`` root buffer's input, func at SS), and
+the far loads of ``delaynet_11_core_clk`` under 80 ps. Round 2 added only 8
+delay cells on scan inputs, whose paths read under 25 ps again in its session::
+
+    [INFO FLW-0970] routed, slow corner: setup 16.6 ps, hold 27.8 ps
+    [INFO FLW-0970] routed, fast corner: setup 320.3 ps, hold 8.1 ps
+    [INFO FLW-0976] Inserted 8 hold buffers on scan inputs, 0 paths still under 25 ps
+    [INFO FLW-0972] 8 cells added, resized or moved
+    [INFO FLW-0973] 13 nets changed, 0 wires removed
+
+The layout was complete at 06:46, 4 h 20 min after the start, of which the
+stopped ECO and the restart cost about 30 min. The own checks ran by hand on
+it beside the sign-off, from the clone's scripts (``make own-checks
+OWN_VARIANT=release_eco2 ...``, as ``make signoff`` calls it), and all passed
+(``runs/release20/own_checks.txt``)::
+
+    OWN scan_shift: PASS 24 chains, longest 703 flops, 792 bits compared, 0 mismatches; 12 SRAMs,
+      0 accesses in shift; 24 chains, 15670 of 15670 scan flops
+    OWN reset_x: PASS 8759 checks, 0 unknown, 15 of 15 outputs unknown at 1 ns, cmd_ready in cycle 259
+    OWN clock_tree: PASS slow PASS core_clk 14772 sinks (12 SRAM, 0 scheduled) insertion 319 ps
+      skew 62 ps ...; mac_clk 804 sinks ... insertion 117 ps skew 13 ps ... | fast PASS ...
+    OWN hold_buffers: PASS 7.24% (12063 buffers, 1229.9 of 16988 um2 standard-cell area; ...)
+    OWN vt_mix: PASS SLVT 9.4% of 122205 standard cells (LVT 25126, RVT 85582, SLVT 11497; ...)
+    OWN utilization: PASS 54.13% (cells 14984 + macros 16854 over core 58811 um2; ...)
+    OWN clock_slew: PASS ... core_clk 22482 pins worst 104.9 ps at clkbuf_0_core_clk/A ...
+    OWN spare_check: PASS 97 clusters, 1358 cells; farthest standard cell from a spare type 23.9 um
+
+The ``core_clk`` skew at SS rose from run 1's 45 ps to 62 ps (limit 80 ps):
+the split nets' far loads now take their clock earlier.
+
+The sign-off started at 06:47 and passed lock, size, structure, placement,
+design, bench, grid, crossings, coverage, equiv, macros, lvs, parasitics,
+electrical and corners, and failed slack on the pending list alone::
+
+    FAIL  slack        36 of 37 items passed, 766 s
+            fail pending/hold/shift/FF: nothing fails under the pending row tss:slack:hold/shift/FF: remove the row
+
+The two rows of signoff/pending were taken out (commit 87c8042), since the
+layout meets both, and that sign-off was stopped at 06:59 and started again
+by hand with the same command as ``make signoff`` gives it (``signoff
+run signoff/tss.toml -D layout=release_eco2 -D synth=... -j 12 --record``),
+followed by ``make handoff HANDOFF_VARIANT=release_eco2``. ``make signoff``
+itself was not run again, because its ECO target starts again from the first
+round's source database each time.
+
+Unlike run 1, this clone had no copy of the locked limits beside it, so the
+stopped sign-off and the first start of the new one gave the lock check as
+not applicable (nothing to compare). The new one was stopped after 30 s, the
+locked limits copied beside the clone as in run 1, and the sign-off started
+again at 07:00 (``PASS lock 2 of 2``).
+
+Sign-off of run 2
+-----------------
+
+``signoff run signoff/tss.toml -D layout=release_eco2 -D synth=... -j 12
+--record`` at commit 87c8042 ran from 07:00 to 07:38 UTC and ended in SIGNOFF
+PASS (``runs/release20/signoff_record.txt``)::
+
+    PASS  slack        36 of 36 items passed, 735 s
+    PASS  power        5 of 5 items passed, 1530 s
+    PASS  gatesim      24 of 24 items passed, 1562 s
+    PASS  drc          3 of 3 items passed, 1917 s
+    PASS  mutants      2 of 2 items passed, 1997 s
+    PASS  routing      6 of 6 items passed, 2117 s
+    PASS  rtl          7 of 7 items passed, 2150 s
+    PASS  ir           2 of 2 items passed, 2260 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS tss: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Worst paths, from the sign-off's timing tables:
+
+- setup at SS in func, +16.6 ps: ``u_ctx_store.wr_ready`` to the enable pin
+  ``ce_in`` of context SRAM bank 0, through the AND gate with ``scan_en``
+  that release 1.1 added; the block's worst setup path, as in release 1.1
+  (+21.1 ps);
+- setup at SS in shift, +171.4 ps: a register ring read
+  (``u_ring.reg_req_addr[5]`` to ``u_registers.reg_rsp_data[11]``);
+- hold at FF, +8.07 ps in both modes: a scan link between two flip-flops
+  (``u_prefetch.u_chunk_table.g_chunk[26].off_q[14]`` to
+  ``g_port[1].u_issue.m_hit[8]``'s scan input), where the ECO's hold repair
+  stops at its 8 ps margin; +21.8 ps at TT and +36.5 ps at SS;
+- scan inputs at FF: +31.1 ps at worst (``scan_in[17]``), against -1.47 ps in
+  run 1.
+
+The sign-off's other notes are those of release 1.1: the SRAM's timing and
+power views are typical only, so paths through the SRAMs, power and IR drop
+are estimates; the DRC deck ran on 126 of 630 windows, with 52,592 markers in
+15 rules that stock blocks break too and are not judged; the rtl check rests
+24 of 49,565 compare points (the walkers' ``quantum_q`` bits) on 20,000
+random cycles. Mutants 3, 18 and 27 survive, with control mutant 106, and 10,
+20 and 21 are set aside by the tool's rule.
+
+``make handoff HANDOFF_VARIANT=release_eco2`` then ran from 07:38 to 07:52
+and passed (``runs/release20/handoff.txt``): the stand-alone SDCs within
+0.04 ps of the sign-off's slacks, and the early and late models, built over
+1 to 20 fF and ``BUFx2`` to ``BUFx8`` drivers, with 0 port checks more than
+2 ps optimistic at SS and FF (67,176 slacks compared at each corner)::
+
+    HANDOFF sdc_check: PASS worst difference 0.04 ps of 1.0 ps against build/signoff/tss/report.json
+    HANDOFF model_check: PASS 0 port checks optimistic by more than 2 ps; SS 67176 slacks compared at 12 grid points, ...
+
+Against release11
+~~~~~~~~~~~~~~~~~
+
+==========================================  =====================  ======================
+figure                                      release11 (1.1)        release20, run 2
+==========================================  =====================  ======================
+verdict (``--record``)                      SIGNOFF PASS (29)      SIGNOFF PASS (28)
+setup at SS after the tree                  +40.6 ps (run 7)       +37.1 ps
+setup at SS on the routed database          +6.1 ps, then ECO      -9.7 ps, then 2 ECO rounds
+setup, func SS (sign-off)                   +21.1 ps               +16.6 ps
+setup, shift SS (sign-off)                  +268.7 ps              +171.4 ps
+hold, SS / TT / FF (sign-off)               +33.8 / +18.5 /        +36.5 / +21.8 /
+                                            +7.62 ps               +8.07 ps
+core_clk insertion, SS / FF (own check)     321 / 204 ps           319 / 206 ps
+core_clk skew, SS / FF (own check)          45 / 33 ps             62 / 41 ps
+mac_clk insertion, skew at SS               119 ps, 15 ps          117 ps, 13 ps
+clock transition, worst tree pin, SS / FF   121.6 / 83.9 ps        104.9 / 94.6 ps
+hold buffers at FF (own check)              7.24%, 11,890          7.24%, 12,063
+SLVT share (own check)                      10.2%                  9.4%
+standard cells (Vt mix count)               120,165                122,205 (1,358 spares)
+cell area (sign-off)                        16,755 um2             16,988 um2
+utilization at the floorplan                54.04%                 54.13%
+IR drop, worst rail                         1.66% (11.6 mV, VSS)   1.66% (11.6 mV, VSS)
+slew at SS, worst pin                       0.2993 ns              0.3007 ns
+DRC markers, judged rules / stock rules     0 / 52,219             0 / 52,592
+wire length (sign-off)                      1,049,970 um           1,046,660 um
+coverage, lines / branches                  99.26% / 98.81%        99.26% / 98.81%
+mutants, all / control                      90.0% / 75%            90.0% / 95%
+power at TT (an estimate)                   113.2 mW               113.2 mW
+decisions per core cycle, bytes per mac     1, 16                  1, 16
+SRAM accesses in shift (own check)          0                      0
+spare clusters                              none                   97, every type within 23.9 um
+==========================================  =====================  ======================
+
+The setup slack in shift fell from +268.7 to +171.4 ps. Its worst path is a
+register ring read on ``ring_clk``; release 1.1's worst shift path was not
+read for this comparison, and the cause of the change was not studied, since
+the figure is far from the limit.
+
+Release run
+~~~~~~~~~~~
+
+``signoff run signoff/tss.toml -D layout=release_eco2 -D synth=... --release
+--out build/signoff/release -j 10`` started at 07:42 UTC in the same clone,
+beside ``make handoff``, and had passed lock, size, placement, structure,
+design, bench, grid, crossings, coverage, equiv and lvs when the session's
+landing window ended; it had not ended at the stop. It goes on in the next
+session in the same folder, if the machine keeps it; if not, ``make signoff``
+of 87c8042 or later rebuilds the layout first.
+

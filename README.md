@@ -8,40 +8,42 @@ each port's next frame, by deficit round-robin under BB_Credit. The MACs run on
 `mac_clk` (450 MHz), the register ring on `ring_clk` (100 MHz), and the modes
 are `func` and `shift`.
 
-![Routed layout of release 1.1 (layout release11): six SRAMs along the north edge and six along the south edge, logic in the band between](runs/tss_final_r11.png)
+![Layout of release 2.0 (layout release_eco2): six SRAMs along the north edge and six along the south edge, logic in the band between](runs/tss_final_r20.png)
 
-*Release 1.1 (layout release11), final database of run 7 (`make release-1.1` of
-f102e8b from a fresh clone), which run 8 signed off. Routing view, halved.*
+*Release 2.0 (layout release_eco2), final database of release20 run 2
+(`make signoff` of 56fd200 from a fresh clone), placement view, halved.*
 
-The documents are in doc/ (start at doc/index.rst), with the release notes and
-history of releases 1.0 and 1.1 in Symi-TSS releases. Run records are in runs/
-(runs/flow_runs.csv is the table), the sign-off configuration in signoff/.
+The documents are in doc/ (start at doc/index.rst), with each release's
+notes, known misses and figures in Symi-TSS releases. Run records are in
+runs/ (runs/flow_runs.csv is the table), the sign-off configuration in
+signoff/.
 
 ## Targets and results
 
-The figures are those of release 1.1, the current signed-off release, on
-layout release11 at commit a00742b (runs/release11.rst). The RTL on main is release
-2.0's since commit a8cc88e. Its layout (release20) is built and not yet signed off.
+The figures are release 2.0's, on layout release_eco2 of release20 run 2
+(runs/release20.rst), from `signoff run signoff/tss.toml --record` and the own
+checks at commit 87c8042. runs/release20.rst sets each against release 1.1's.
 
-| target (Symi-TSS requirements, Targets) | limit | release11 (1.1) |
+| target (Symi-TSS requirements, Targets) | limit | release 2.0 (release20 run 2) |
 |---|---|---|
-| setup at SS with 5% OCV, func and shift | 0 ps | +21.1 ps func (the context SRAM `ce_in` path), +268.7 ps shift |
-| hold at SS, TT and FF, func and shift | 0 ps | +33.8 ps SS, +18.5 ps TT, +7.62 ps FF (an SRAM write-data pin, an estimate because the SRAM has a typical view only) |
-| core_clk insertion delay, every sink, extracted (own check) | 350 ps | 321 ps at SS, 204 ps at FF, mac_clk 119 ps at SS |
-| skew among unscheduled sinks, extracted (own check) | 80 ps | 45 ps at SS and 33 ps at FF (core_clk), mac_clk 15 ps at SS |
+| setup at SS with 5% OCV, func and shift | 0 ps | +16.6 ps func (the context SRAM `ce_in` path), +171.4 ps shift (a register ring path) |
+| hold at SS, TT and FF, func and shift | 0 ps | +36.5 ps SS, +21.8 ps TT, +8.07 ps FF (scan links between flip-flops); scan inputs +31.1 ps at FF |
+| core_clk insertion delay, every sink, extracted (own check) | 350 ps | 319 ps at SS, 206 ps at FF, mac_clk 117 ps at SS |
+| skew among unscheduled sinks, extracted (own check) | 80 ps | 62 ps at SS and 41 ps at FF (core_clk), mac_clk 13 ps at SS |
 | scheduled offsets within 15 ps of target | 15 ps | none scheduled (doc/skew_schedule.rst) |
-| clock transition at every tree pin, both modes, SS and FF (own check and sign-off) | 125 ps | 121.6 ps at SS, 83.9 ps at FF (core_clk root buffer input) |
-| hold-buffer area at FF (own check) | 10% of cell area | 7.24% (11,890 buffers) |
-| SLVT share of cells (own check) | 35% | 10.2% |
-| outline and starting utilization (own check, sign-off goal) | 1.5:1, 54%, 59,890 um2 | 200.178 x 299.16 um die (59,885 um2), 54.04% at the floorplan |
-| static IR drop per rail (an estimate, 5 mW per SRAM added to its model's own power) | 3% | 1.66% worst rail (11.6 mV, VSS) |
-| slew at SS (sign-off electrical) | 0.32 ns | 0 pins over, worst 0.2993 ns |
-| DRC and routing | clean | 0 markers in the judged rules on the 126 of 630 windows that sign-off samples (52,219 more in 15 rules that stock blocks break too, not judged), router 0 markers |
+| clock transition at every tree pin, both modes, SS and FF (own check and sign-off) | 125 ps | 104.9 ps at SS (core_clk root buffer input), 94.6 ps at FF |
+| hold-buffer area at FF (own check) | 10% of cell area | 7.24% (12,063 buffers) |
+| SLVT share of cells (own check) | 35% | 9.4% |
+| outline and starting utilization (own check, sign-off goal) | 1.5:1, 54%, 59,890 um2 | 200.178 x 299.16 um die (59,885 um2), 54.13% at the floorplan |
+| static IR drop per rail (an estimate, 5 mW per SRAM added to its model's own power) | 3% | 1.66% worst rail (11.6 mV, VSS), 1.43% VDD |
+| slew at SS (sign-off electrical) | 0.32 ns | 0 pins over, worst 0.3007 ns |
+| DRC and routing | clean | 0 markers in the judged rules on the 126 of 630 windows that sign-off samples (52,592 more in 15 rules that stock blocks break too, not judged), router 0 violations |
 | line and branch coverage | 90% | 99.26% lines, 98.81% branches |
-| mutants caught | 85% | 90.0% (27 of 30), control 75% (15 of 20) |
+| mutants caught | 85% | 90.0% (27 of 30), control 95% (19 of 20) |
 | decisions per core cycle, payload bytes per mac cycle (bench) | 1, 16 | 1.000, 16.000 |
-| power, workload at TT (an estimate, as above) | | 113.2 mW (88.5 mW in the SRAMs, 24.8 mW in the cells, 1.86 mW leakage) |
+| power, workload at TT (an estimate, as above) | | 113.2 mW (88.5 mW in the SRAMs, 24.7 mW in the cells, 1.84 mW leakage) |
 | SRAM accesses while `scan_en` is high (own scan shift check) | 0 | 0 |
+| spare cells (own spare check) | every cell within 25 um of each type | 97 clusters, 1,358 cells, farthest 23.9 um |
 
 ## Releases
 
@@ -51,43 +53,42 @@ built and signed off from its own commit with its own command.
 | release | commit | layout run | verdict | what changed | command |
 |---|---|---|---|---|---|
 | 1.0 | 8f4af93 | release_r10 (runs/release_r10.rst) | SIGNOFF PASS, 27 checks with `--record`, 29 with `--release` | first release | `git checkout 8f4af93`, then `make signoff THREADS=12 BACKEND_THREADS=12` |
-| 1.1 | a00742b | release11, runs 7 and 8 (runs/release11.rst) | SIGNOFF PASS, 29 checks with `--record`, 30 with `--release`, every own check and `make handoff` pass | functional ECO on release 1.0's database: host addresses past 2^40 refused, SRAMs held in shift, early and late timing models, SRAM accesses counted by the scan shift check | `git checkout a00742b`, then `make release-1.1 THREADS=12 BACKEND_THREADS=12`, whose last step is `make release-1.1-signoff` (run alone, it signs off a built layout) |
-| 2.0 | in progress on main | release20, run 1 (runs/release20.rst), layout complete, sign-off not run to its end | **not signed off** | base respin from RTL with release 1.1's changes in the RTL and 97 spare clusters in the layout, models over a load range, CI to global placement | `make signoff THREADS=12 BACKEND_THREADS=12 SIGNOFF_ARGS=--record`, then `signoff run signoff/tss.toml --release` |
+| 1.1 | a00742b | release11, runs 7 and 8 (runs/release11.rst) | SIGNOFF PASS, 29 checks with `--record`, 30 with `--release`, every own check and `make handoff` pass | functional ECO on release 1.0's database: host addresses past 2^40 refused, SRAMs held in shift, early and late timing models | `git checkout a00742b`, then `make release-1.1 THREADS=12 BACKEND_THREADS=12` |
+| 2.0 | 87c8042 | release_eco2, release20 run 2 (runs/release20.rst) | SIGNOFF PASS, 28 checks with `--record`, every own check and `make handoff` pass; `--release` not ended at the stop | base respin from RTL with release 1.1's changes, 97 spare clusters for metal-only ECOs, models over a load range, CI to global placement | `make signoff THREADS=12 BACKEND_THREADS=12 SIGNOFF_ARGS=--record`, then `signoff run signoff/tss.toml --release` |
 
 ## Closed and open
 
-Releases 1.0 and 1.1 are signed off. Release 2.0 is **not signed off**. Its
-first step is closed: release 1.1's RTL changes, bench steps, SRAM model access
-counter and reference model change are in rtl/, tb/, rtl_models/ and model/,
-and the patch machinery is gone (commit a8cc88e, where `make sim` passes its
-twelve runs and `make model-test` its 35 tests).
+Releases 1.0 and 1.1 are signed off. Release 2.0's layout (release_eco2,
+release20 run 2) is signed off with `--record`: SIGNOFF PASS with 28 checks
+passed at commit 87c8042, every own check passes, and `make handoff`
+passes (runs/release20/handoff.txt).
+`signoff run --release` on the same layout started at 07:42 UTC on 27
+December and had not ended at the stop (runs/release20.rst), so the release
+bars of 2.0 are not yet judged.
 
-Closed for release 2.0 so far:
-- Spare cells: 97 clusters (1,358 cells) on a 34 x 17 um brick grid, created
-  after the scan stitch in the global placement hook, and the own spare check
-  (`make own-spare`), seen to fail on release11 (no spares) and on a database
-  with broken spares (runs/spare_cells.rst, on release11's global placement).
+Closed for release 2.0:
+- Release 1.1's RTL changes, bench steps, SRAM model counter and reference
+  model change in rtl/, tb/, rtl_models/ and model/ (commit a8cc88e, the RTL
+  freeze of 2.0), and three more bench steps for control mutants (95% caught).
+- Spare cells: 97 clusters (1,358 cells) placed after the scan stitch, every
+  standard cell within 23.9 um of each type, and the own spare check
+  (runs/spare_cells.rst, runs/release20/spare_check.txt).
+- Closure at every target above. Two routed-database ECO rounds close the
+  last violations; RC-bound clock-tree nets are split after the tree and on
+  the routed database, and the scan inputs get a hold margin of their own.
 - Hand-off models over 1 to 20 fF and `BUFx2` to `BUFx8` drivers, failing on
-  release 1.1's models and passing on models built from release11
-  (runs/handoff_range.rst).
-- CI in a placement variant of its own, through global placement, in 18
-  minutes (below).
-- Three bench steps for surviving control mutants (`credit_slots`,
-  `ar_turns`, `walker_pause`; control mutants 95%, up from 75%), with the rules
-  they check in the specification and the interface.
+  release 1.1's models (runs/handoff_range.rst).
+- CI in a placement variant of its own, through global placement (below).
 
-Open for release 2.0:
-- The release run (one `make signoff` from a fresh clone of 90c9145 with an
-  empty build folder) built the whole layout in 4 h 14 min, and was stopped
-  during its sign-off at the end of the session (runs/release20.rst). It goes
-  on in the next session in the same build folder. Release 2.0 therefore has
-  no sign-off, and the table above keeps release 1.1's figures. Two misses
-  stand in signoff/pending: hold -1.47 ps at FF in shift on one scan input
-  path (sign-off slack), and clock transition 135.5 ps against 125 ps at one
-  leaf buffer's input (own check). The other own checks run by hand on its
-  final layout pass (clock tree, hold buffers, Vt mix, utilization, scan
-  shift, reset, spares), and `make handoff` has not run on it.
+Open:
+- The release run was not one uninterrupted `make signoff`: its first ECO
+  round stopped on a name clash and ran again at a later commit, and its
+  sign-off, own checks and `make handoff` ran by hand as `make signoff`
+  calls them, after two stale pending rows were taken out
+  (runs/release20.rst, run 2).
 - Surviving mutants 3, 18 and 27 (as in release 1.0), and control mutant 106.
+- CI takes about 23 minutes against the 20 aimed at (below).
+- The known misses and weaknesses of each release are in Symi-TSS releases.
 
 ## Tools
 
@@ -111,7 +112,7 @@ OpenSTA, KLayout, Python 3.11, and rumur for the Murphi models (outside CI).
 | `make own-spare` | the spare check alone (`OWN_DB`, and `OWN_SPARE_STAGE=global` before detailed placement) |
 | `make size` | flip-flops and cells by unit from the flat and the unit-kept synthesis |
 | `make handoff` | stand-alone SDCs checked in a bare OpenSTA against the sign-off run, early and late Liberty models per corner characterized over 1 to 20 fF and `BUFx2` to `BUFx8` drivers and checked against the flat block (fails on a functional port more than 2 ps optimistic at any grid point), the measured skew table |
-| `make signoff` | every result from a clean checkout to GDS, the routed-database ECO and the views, then `signoff run signoff/tss.toml`, the own checks and `make handoff`, and fails if any fails (`THREADS` for placement and sign-off, `BACKEND_THREADS` for the later stages, 8 each by default) |
+| `make signoff` | every result from a clean checkout to GDS, two routed-database ECO rounds (layout `release_eco2`) and the views, then `signoff run signoff/tss.toml`, the own checks and `make handoff`, and fails if any fails (`THREADS` for placement and sign-off, `BACKEND_THREADS` for the later stages, 8 each by default) |
 
 ## CI
 
