@@ -5,10 +5,9 @@ Symi-TSS releases
 Symi-TSS is handed to chip integration as releases of the hard block ``tss``.
 A release is named by its commit, because the repository carries no tags, and
 it is built and signed off from that commit with its own command, in a fresh
-clone with an empty build folder. Releases 1.0 and 1.1 are signed off.
+clone with an empty build folder. Releases 1.0, 1.1 and 2.0 are signed off.
 Release 2.0, a respin from RTL with release 1.1's changes in the RTL and spare
-cells in the layout, is signed off with ``--record`` on layout
-release_eco2; its ``--release`` run had not ended at the last stop.
+cells in the layout, is signed off on layout release_eco2 at commit 87c8042.
 
 .. list-table::
    :header-rows: 1
@@ -369,8 +368,10 @@ SIGNOFF PASS with 28 checks passed (frozen, antenna, rebuilt, levels, faults
 and record not applicable), and every own check passed. ``make handoff`` passed: the stand-alone SDCs within 0.04 ps of the
 sign-off's slacks, and the early and late models with no functional port
 more than 2 ps optimistic anywhere in the stated range. ``signoff run
-signoff/tss.toml --release`` on the same layout started at 07:42 UTC and had
-not ended at the stop.
+signoff/tss.toml --release`` on the same layout at 87c8042 ended in SIGNOFF
+PASS with 29 checks passed, the lock and the comparison of 18 figures with
+``runs/signoff.csv`` among them (``runs/release20/signoff_release.txt``).
+``signoff/pending`` was empty.
 
 At commit 56fd200 and later, ``make signoff`` builds this layout: placement,
 the tree with its split of RC-bound nets, routing, two ECO rounds on the

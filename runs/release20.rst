@@ -479,10 +479,15 @@ Release run
 ~~~~~~~~~~~
 
 ``signoff run signoff/tss.toml -D layout=release_eco2 -D synth=... --release
---out build/signoff/release -j 10`` started at 07:42 UTC in the same clone,
-beside ``make handoff``, and had passed lock, size, placement, structure,
-design, bench, grid, crossings, coverage, equiv and lvs when the session's
-landing window ended; it had not ended at the stop. It goes on in the next
-session in the same folder, if the machine keeps it; if not, ``make signoff``
-of 87c8042 or later rebuilds the layout first.
+--out build/signoff/release -j 10`` ran in the same clone at 87c8042, beside
+``make handoff``, from 07:42 to 08:22 UTC, and ended in SIGNOFF PASS
+(``runs/release20/signoff_release.txt``)::
 
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 2176 s
+    PASS  mutants      2 of 2 items passed, 2252 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS tss: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 2.0 is commit 87c8042 on layout release_eco2. Later commits change the
+README, the run records and the release notes.

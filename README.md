@@ -54,17 +54,15 @@ built and signed off from its own commit with its own command.
 |---|---|---|---|---|---|
 | 1.0 | 8f4af93 | release_r10 (runs/release_r10.rst) | SIGNOFF PASS, 27 checks with `--record`, 29 with `--release` | first release | `git checkout 8f4af93`, then `make signoff THREADS=12 BACKEND_THREADS=12` |
 | 1.1 | a00742b | release11, runs 7 and 8 (runs/release11.rst) | SIGNOFF PASS, 29 checks with `--record`, 30 with `--release`, every own check and `make handoff` pass | functional ECO on release 1.0's database: host addresses past 2^40 refused, SRAMs held in shift, early and late timing models | `git checkout a00742b`, then `make release-1.1 THREADS=12 BACKEND_THREADS=12` |
-| 2.0 | 87c8042 | release_eco2, release20 run 2 (runs/release20.rst) | SIGNOFF PASS, 28 checks with `--record`, every own check and `make handoff` pass; `--release` not ended at the stop | base respin from RTL with release 1.1's changes, 97 spare clusters for metal-only ECOs, models over a load range, CI to global placement | `make signoff THREADS=12 BACKEND_THREADS=12 SIGNOFF_ARGS=--record`, then `signoff run signoff/tss.toml --release` |
+| 2.0 | 87c8042 | release_eco2, release20 run 2 (runs/release20.rst) | SIGNOFF PASS, 28 checks with `--record`, 29 with `--release`, every own check and `make handoff` pass | base respin from RTL with release 1.1's changes, 97 spare clusters for metal-only ECOs, models over a load range, CI to global placement | `make signoff THREADS=12 BACKEND_THREADS=12 SIGNOFF_ARGS=--record`, then `signoff run signoff/tss.toml --release` |
 
 ## Closed and open
 
-Releases 1.0 and 1.1 are signed off. Release 2.0's layout (release_eco2,
-release20 run 2) is signed off with `--record`: SIGNOFF PASS with 28 checks
-passed at commit 87c8042, every own check passes, and `make handoff`
-passes (runs/release20/handoff.txt).
-`signoff run --release` on the same layout started at 07:42 UTC on 27
-December and had not ended at the stop (runs/release20.rst), so the release
-bars of 2.0 are not yet judged.
+Releases 1.0, 1.1 and 2.0 are signed off. Release 2.0 is commit 87c8042 on
+layout release_eco2 (release20 run 2): SIGNOFF PASS with 28 checks passed
+with `--record` and 29 with `--release` (runs/release20/signoff_record.txt,
+runs/release20/signoff_release.txt), every own check passes, and `make
+handoff` passes (runs/release20/handoff.txt).
 
 Closed for release 2.0:
 - Release 1.1's RTL changes, bench steps, SRAM model counter and reference
