@@ -1285,6 +1285,19 @@ each cluster's distance to the nearest ungated clock-tree leaf net of each
 domain. It runs in CI on the global placement and in ``make signoff`` on the
 final database.
 
+After a metal-only ECO the check reads the ECO's list of the spares that it
+took into use (``used_spares.tsv`` in the variant's results, with each
+listed spare's master, function and the net of every signal pin). A listed
+spare must be connected exactly as listed, and a listed flip-flop's ``CLK``
+must be on an ungated leaf net. Every other spare is held to its ties as
+before, so a spare in use that the list leaves out fails the check. The
+distances to a spare of each type and to a leaf net are then taken over the
+free spares only, since those are what the next ECO has. The 25 um limit
+belongs to the grid as placed, so after an ECO the distance is reported and
+does not fail the check. The scan-shift check reads the ECO's amended chain
+table in place of the stitch report, and counts a spare flip-flop on a chain
+like any other scan flip-flop.
+
 A spare flip-flop that a metal-only ECO takes into use needs a clock. Its
 ``CLK`` then moves from the tie net to the nearest ungated leaf net of its
 domain. A leaf net behind a clock gate would miss edges whenever the gate is

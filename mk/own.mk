@@ -9,10 +9,13 @@ OWN_LOGS = build/flow/logs/asap7/tss/$(OWN_VARIANT)
 
 OWN_DB ?= $(OWN_RESULTS)/6_final.odb
 OWN_SCAN_DESIGN ?= $(OWN_RESULTS)/6_final.v
+# The stitch report, or after a metal-only ECO its amended chain table (release21/scan_chains.rpt in the results)
 OWN_SCAN_REPORT ?= $(OWN_REPORTS)/scan_chains.rpt
 OWN_SYNTH_NETLIST ?= $(OWN_RESULTS)/1_2_yosys.v
 OWN_FLOORPLAN_DB ?= $(OWN_RESULTS)/2_floorplan.odb
 OWN_SCHEDULE ?= flow/skew_schedule.tsv
+# Sign-off run whose extracted parasitics the clock checks take (build/signoff/tss21 for release 2.1)
+OWN_SIGNOFF ?= build/signoff/tss
 
 OWN_CHECKS := own-scan-shift own-reset-x own-clock-tree own-hold-buffers own-vt-mix own-utilization own-clock-slew own-spare
 OWN_ENV = THREADS=$(OWN_THREADS) OWN_DB=$(OWN_DB)
@@ -36,7 +39,7 @@ own-reset-x:
 	scripts/own/reset_x.sh $(OWN_SYNTH_NETLIST)
 
 own-clock-tree:
-	THREADS=$(OWN_THREADS) scripts/own/clock_tree.sh $(OWN_DB) $(OWN_SCHEDULE)
+	THREADS=$(OWN_THREADS) OWN_SIGNOFF=$(OWN_SIGNOFF) scripts/own/clock_tree.sh $(OWN_DB) $(OWN_SCHEDULE)
 
 own-hold-buffers:
 	$(OWN_ENV) OWN_LOGS=$(OWN_LOGS) scripts/own/run_tcl.sh hold_buffers
@@ -48,9 +51,12 @@ own-utilization:
 	THREADS=$(OWN_THREADS) OWN_DB=$(OWN_FLOORPLAN_DB) scripts/own/run_tcl.sh utilization
 
 own-clock-slew:
-	THREADS=$(OWN_THREADS) scripts/own/clock_slew.sh $(OWN_DB)
+	THREADS=$(OWN_THREADS) OWN_SIGNOFF=$(OWN_SIGNOFF) scripts/own/clock_slew.sh $(OWN_DB)
 
-# Spare cells of the final database; OWN_SPARE_STAGE=global for a database before detailed placement
+# Spare cells of the final database; OWN_SPARE_STAGE=global for a database before detailed placement.
+# After a metal-only ECO, OWN_SPARE_USED names its used-spare list (release21/used_spares.tsv in the
+# results); empty, every spare must be free, as in release 2.0.
 OWN_SPARE_STAGE ?= final
+OWN_SPARE_USED ?=
 own-spare:
-	$(OWN_ENV) OWN_SPARE_STAGE=$(OWN_SPARE_STAGE) scripts/own/run_tcl.sh spare_check
+	$(OWN_ENV) OWN_SPARE_STAGE=$(OWN_SPARE_STAGE) OWN_SPARE_USED=$(OWN_SPARE_USED) scripts/own/run_tcl.sh spare_check

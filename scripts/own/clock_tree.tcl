@@ -52,6 +52,7 @@ foreach clock {core_clk mac_clk} {
     # Sinks are register clock pins and SRAM clock pins
     set arrivals {}
     set macros 0
+    set spares 0
     foreach pin [all_registers -clock $clock -clock_pins] {
         set arrival [get_property $pin arrival_max_rise]
         if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
@@ -59,6 +60,10 @@ foreach clock {core_clk mac_clk} {
         }
         if {[get_property [get_cells -of_objects $pin] is_macro] || [string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
             incr macros
+        }
+        # A spare flip-flop counts once an ECO has put its CLK on the tree; on its tie it has no clock.
+        if {[string match spare_* [get_full_name [get_cells -of_objects $pin]]]} {
+            incr spares
         }
         dict set arrivals [get_full_name $pin] $arrival
     }
@@ -96,8 +101,9 @@ foreach clock {core_clk mac_clk} {
     if {$insertion > $insertion_limit} { lappend faults [format "%s insertion %.0f ps" $clock $insertion] }
     if {$skew > $skew_limit} { lappend faults [format "%s skew %.0f ps" $clock $skew] }
     if {$worst_error > $offset_tolerance} { lappend faults [format "%s offset %.0f ps from target" $clock $worst_error] }
-    lappend figures [format "%s %d sinks (%d SRAM, %d scheduled) insertion %.0f ps skew %.0f ps offset error %.0f ps" \
-        $clock [dict size $arrivals] $macros [dict size $targets] $insertion $skew $worst_error]
+    lappend figures [format "%s %d sinks (%d SRAM, %s%d scheduled) insertion %.0f ps skew %.0f ps offset error %.0f ps" \
+        $clock [dict size $arrivals] $macros [expr {$spares ? "$spares spare, " : ""}] [dict size $targets] \
+        $insertion $skew $worst_error]
 }
 close $out
 

@@ -15,10 +15,9 @@ if {![regexp {^([1-6])_} [file tail $database] -> stage]} {
 set stage_logs [lsort [glob -nocomplain -directory $logs {[1-6]_*.log}]]
 set stage_logs [lmap log $stage_logs { if {[string index [file tail $log] 0] <= $stage} { set log } else continue }]
 if {![llength $stage_logs]} { own_result $name FAIL "no stage logs up to stage $stage in $logs" }
-set needed [dict create 4 4_1_cts.log 5 5_1_grt.log]
-dict for {needed_stage log} $needed {
+foreach {needed_stage log} {4 4_1_cts.log 4 4_2_cts_repair.log 5 5_1_grt.log} {
     if {$stage >= $needed_stage && ![file readable [file join $logs $log]]} {
-        own_result $name FAIL "missing [file join $logs $log], where the flow repairs hold"
+        own_result $name FAIL "missing [file join $logs $log], a tree or route log that hold repairs are counted from"
     }
 }
 
@@ -64,6 +63,12 @@ if {$inserted > 0 && $hold_count == 0} {
 }
 if {$repairs == 0 && $hold_count > 0} {
     own_result $name FAIL "$hold_count hold<N> instances in $database, but no hold repair in the logs"
+}
+
+# An ECO variant carries its sources' repair logs. Without one of them the buffers that it
+# inserted would go uncounted, so every hold<N> in the database must be a logged insertion.
+if {$hold_count > $inserted} {
+    own_result $name FAIL "$hold_count hold<N> instances in $database, but the logs in $logs report only $inserted inserted"
 }
 
 set share [expr {100.0 * $hold_area / $standard}]

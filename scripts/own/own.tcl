@@ -57,7 +57,8 @@ proc own_read_corner {name corner} {
 }
 
 # Parasitics for the loaded database. Returns "extracted" or "estimated". A routed database gets
-# signoff's SPEF of its corner when that is newer than the database, else our own extraction with
+# signoff's SPEF of its corner (from the run folder OWN_SIGNOFF, build/signoff/tss unless set) when
+# that is newer than the database, else our own extraction with
 # the platform's RCX rules, which is kept in build/own/parasitics. ASAP7 has one rule set, so the
 # slow corner's max RC and the fast corner's min RC come from the same extraction.
 proc own_parasitics {name database corner} {
@@ -76,7 +77,8 @@ proc own_parasitics {name database corner} {
         set spef $::env(OWN_SPEF)
         own_require $name $spef
     } elseif {[file tail $database] eq "6_final.odb"} {
-        foreach candidate [glob -nocomplain build/signoff/tss/parasitics/*.spef] {
+        set signoff [expr {[info exists ::env(OWN_SIGNOFF)] && $::env(OWN_SIGNOFF) ne "" ? $::env(OWN_SIGNOFF) : "build/signoff/tss"}]
+        foreach candidate [glob -nocomplain $signoff/parasitics/*.spef] {
             if {[regexp -nocase "(^|\[^A-Za-z\])($code|$corner)(\[^A-Za-z\]|$)" [file rootname [file tail $candidate]]]
                 && [file mtime $candidate] >= [file mtime $database]} {
                 set spef $candidate

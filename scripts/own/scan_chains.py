@@ -113,7 +113,8 @@ def main():
     masters, loads, outputs, aliases, ports = netlist
     if ports is None:
         raise SystemExit("scan_chains: no scan_in port declaration in the netlist")
-    # Spare flops are on no chain by design; the spare check holds them to that.
+    # A free spare flop is on no chain, and the spare check holds it to that. One that a metal-only
+    # ECO has put on a chain is traced and counted like any other.
     flops = {name for name, master in masters.items() if SCAN_FLOP.match(master) and not name.startswith("spare_")}
 
     faults = []
@@ -155,6 +156,8 @@ def main():
             faults.append(f"chain {index}: {len(chain)} flops in the netlist, {row['length']} in the stitch report")
         elif chain and (chain[0] != row["first"] or chain[-1] != row["last"]):
             faults.append(f"chain {index}: ends {chain[0]} / {chain[-1]} differ from the stitch report")
+    spares = {name for name in chained if name.startswith("spare_")}
+    flops |= spares
     unchained = flops - chained
     if unchained:
         faults.append(f"{len(unchained)} scan flops on no chain, e.g. {sorted(unchained)[0]}")
@@ -180,8 +183,9 @@ def main():
         write_srams(arguments.sram_include, arguments.netlist, srams)
     for fault in faults:
         print(f"scan_chains: {fault}")
-    print(f"scan_chains: {len(rows)} chains, {len(chained)} of {len(flops)} scan flops, "
-          f"lengths {min(lengths)} to {max(lengths)}, {sum(inverts)} chains invert")
+    print(f"scan_chains: {len(rows)} chains, {len(chained)} of {len(flops)} scan flops"
+          + (f" ({len(spares)} spare: {', '.join(sorted(spares))})" if spares else "")
+          + f", lengths {min(lengths)} to {max(lengths)}, {sum(inverts)} chains invert")
     if arguments.sram_master:
         print(f"scan_chains: {len(srams)} {arguments.sram_master} instances")
     return 1 if faults else 0

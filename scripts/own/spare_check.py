@@ -1,4 +1,5 @@
-# Spare cells of a placed or final database (openroad -python; OWN_DB, OWN_SPARE_STAGE)
+# Spare cells of a placed or final database (openroad -python; OWN_DB, OWN_SPARE_STAGE, and
+# OWN_SPARE_USED, the used-spare list of a metal-only ECO)
 import collections
 import os
 import re
@@ -54,6 +55,27 @@ block = db.getChip().getBlock()
 dbu = block.getDbUnitsPerMicron()
 core = block.getCoreArea()
 
+# Used-spare list of a metal-only ECO: instance, master, function, pins (PIN=NET for every signal pin)
+used_list = os.environ.get("OWN_SPARE_USED", "")
+used = {}
+if used_list:
+    if not os.path.isfile(used_list) or os.path.getsize(used_list) == 0:
+        result("FAIL", f"missing input {used_list}")
+    with open(used_list) as listing:
+        entries = listing.read().splitlines()
+    if not entries or entries[0].split("\t") != ["instance", "master", "function", "pins"]:
+        result("FAIL", f"{used_list} does not begin with the header instance, master, function, pins")
+    for number, row in enumerate(entries[1:], start=2):
+        fields = row.split("\t")
+        pins = [pair.partition("=") for pair in fields[3].split()] if len(fields) == 4 else []
+        if len(fields) != 4 or not pins or any(not pin or separator != "=" for pin, separator, net in pins):
+            result("FAIL", f"unparsed line {number} of {used_list}: {row}")
+        if fields[0] in used:
+            result("FAIL", f"{fields[0]} listed twice in {used_list}")
+        used[fields[0]] = {"master": fields[1], "function": fields[2], "pins": {pin: net for pin, separator, net in pins}}
+    if not used:
+        result("FAIL", f"no spare listed in {used_list}")
+
 
 def centre(inst):
     box = inst.getBBox()
@@ -105,6 +127,32 @@ for key, functions in sorted(clusters.items()):
             if function != "sdff" and not inst.isDoNotTouch():
                 misses.append(f"{inst.getName()}: not dont_touch")
 lines.append(f"spare cells of {database} ({stage} stage): {len(clusters)} clusters, {len(spares)} cells")
+
+# used spares held to the list: every signal pin on the listed net, an empty net meaning open
+for name, entry in used.items():
+    inst = block.findInst(name)
+    match = SPARE.match(name)
+    if inst is None or not match:
+        misses.append(f"{name}: listed in {used_list}, but no spare of that name is in the database")
+        continue
+    if inst.getMaster().getName() != entry["master"]:
+        misses.append(f"{name}: {inst.getMaster().getName()}, {entry['master']} listed")
+    if match[3] != entry["function"]:
+        misses.append(f"{name}: function {entry['function']} listed, {match[3]} by name")
+    actual = {iterm.getMTerm().getName(): iterm.getNet() for iterm in signal_iterms(inst)}
+    for pin in sorted(set(actual) | set(entry["pins"])):
+        if pin not in actual:
+            misses.append(f"{name}/{pin}: listed, but {inst.getMaster().getName()} has no such signal pin")
+        elif pin not in entry["pins"]:
+            misses.append(f"{name}/{pin}: not in the list")
+        else:
+            net = actual[pin].getName() if actual[pin] is not None else ""
+            if net != entry["pins"][pin]:
+                misses.append(f"{name}/{pin}: on {net or 'no net'}, {entry['pins'][pin] or 'no net'} listed")
+if used:
+    lines.append(f"{len(used)} spares in use, held to {used_list}:")
+    lines.extend(f"  {name:28s} {entry['master']:22s} " + " ".join(f"{pin}={net}" for pin, net in sorted(entry["pins"].items()))
+                 for name, entry in used.items())
 lines.append("type   master                 count")
 for function, (master, wanted) in CLUSTER.items():
     lines.append(f"{function:6s} {master:22s} {counts[function]:5d}")
@@ -156,11 +204,16 @@ for inst in spares:
                     seen.add(other)
                     misses.append(f"{name}: overlaps {other}")
 
-# inputs on the cluster's own tie nets, outputs unloaded, ties loading only their cluster
+# inputs on the cluster's own tie nets, outputs unloaded, ties loading only their cluster (and used
+# spares, which the list holds)
+in_use = set()
 for key, functions in clusters.items():
     stem = f"spare_{key[0]}_{key[1]}_"
     for function, cells in functions.items():
         for inst in cells:
+            if inst.getName() in used:
+                continue
+            before = len(misses)
             for iterm in signal_iterms(inst):
                 net = iterm.getNet()
                 pin = f"{inst.getName()}/{iterm.getMTerm().getName()}"
@@ -178,12 +231,18 @@ for key, functions in clusters.items():
                     if net is None:
                         continue
                     for other in net.getITerms():
+                        if other.getInst().getName() in used:
+                            continue
                         if other.getInst().getName() != inst.getName() and not other.getInst().getName().startswith(stem):
                             misses.append(f"{pin}: drives {other.getInst().getName()} outside its cluster")
                     if net.getBTerms():
                         misses.append(f"{pin}: drives a port")
                 elif net is not None and (len(net.getITerms()) > 1 or net.getBTerms()):
                     misses.append(f"{pin}: output loaded ({net.getName()})")
+            if len(misses) > before:
+                in_use.add(inst.getName())
+if used:
+    misses.extend(f"{name}: in use, but not in {used_list}" for name in sorted(in_use))
 
 # clock network from each clock port: nets behind buffers and inverters, gated behind an ICG, ending
 # at register and SRAM clock pins
@@ -213,20 +272,29 @@ for clock in CLOCKS:
                     queue.append((output.getNet(), gated or master.getName().startswith("ICG")))
         if sinks and not gated:
             leaves[clock].append(net)
+# A used flip-flop's CLK belongs on an ungated leaf net, since a gated one misses edges while its gate is off.
+ungated = {net.getName(): clock for clock, nets in leaves.items() for net in nets}
 for inst in spares:
     for iterm in signal_iterms(inst):
         net = iterm.getNet()
-        if net is not None and (net.getName() in clock_nets or net.getSigType() == "CLOCK"):
-            misses.append(f"{inst.getName()}/{iterm.getMTerm().getName()}: on clock net {net.getName()}")
+        pin = f"{inst.getName()}/{iterm.getMTerm().getName()}"
+        if net is None or not (net.getName() in clock_nets or net.getSigType() == "CLOCK"):
+            continue
+        if inst.getName() in used and iterm.getMTerm().getName() == "CLK" and net.getName() in ungated:
+            lines.append(f"{pin}: on the ungated {ungated[net.getName()]} leaf net {net.getName()}")
+        elif inst.getName() in used and iterm.getMTerm().getName() == "CLK":
+            misses.append(f"{pin}: on clock net {net.getName()}, which is no ungated leaf net")
+        else:
+            misses.append(f"{pin}: on clock net {net.getName()}")
 
-# Largest distance from a standard cell to the nearest spare of each type (Manhattan, centre to
-# centre), through a grid of buckets one reach wide
+# Largest distance from a standard cell to the nearest free spare of each type (Manhattan, centre
+# to centre), through a grid of buckets one reach wide
 reach_bucket = REACH_UM
 by_type = {function: [] for function in CLUSTER if function not in TIES}
 for key, functions in clusters.items():
     for function, cells in functions.items():
         if function in by_type:
-            by_type[function].extend(centre(inst) for inst in cells)
+            by_type[function].extend(centre(inst) for inst in cells if inst.getName() not in used)
 grids = {}
 for function, points in by_type.items():
     grid = collections.defaultdict(list)
@@ -281,13 +349,18 @@ for inst in others:
             distance = float("inf")
         if distance > worst[function][0]:
             worst[function] = (distance, inst.getName())
+# The 25 um reach is the grid's rule as built. Once an ECO has used spares, the reach over the
+# free ones is reported for the next ECO and is no miss.
 lines.append("")
-lines.append(f"largest distance from any of {standard} standard cells to the nearest spare of each type (limit {REACH_UM:.0f} um); "
-             f"{off_rows} cells on no row left out")
+lines.append(f"largest distance from any of {standard} standard cells to the nearest {'free ' if used else ''}spare "
+             f"of each type (limit {REACH_UM:.0f} um{' for the grid as built' if used else ''}); {off_rows} cells on no row left out")
+over = []
 for function, (distance, name) in worst.items():
     lines.append(f"{function:6s} {distance:7.2f} um  {name}")
     if distance > REACH_UM:
-        misses.append(f"{name}: {distance:.2f} um from the nearest {function} spare, over {REACH_UM:.0f} um")
+        over.append(f"{function} {distance:.1f} um")
+        if not used:
+            misses.append(f"{name}: {distance:.2f} um from the nearest {function} spare, over {REACH_UM:.0f} um")
 
 # each cluster's distance to the nearest ungated leaf net of each domain (from its first flop to
 # the nearest pin of such a net)
@@ -302,7 +375,7 @@ lines.append("")
 lines.append("cluster  " + "  ".join(f"{clock:>9s}" for clock in CLOCKS) + "   (um to the nearest ungated leaf net)")
 farthest_leaf = {clock: 0.0 for clock in CLOCKS}
 for key, functions in sorted(clusters.items()):
-    flops = functions.get("sdff", [])
+    flops = [inst for inst in functions.get("sdff", []) if inst.getName() not in used]
     if not flops:
         continue
     x, y = centre(flops[0])
@@ -315,9 +388,15 @@ for key, functions in sorted(clusters.items()):
 lines.append("farthest " + "  ".join(f"{farthest_leaf[clock]:9.2f}" for clock in CLOCKS))
 lines.append("ungated leaf nets: " + ", ".join(f"{clock} {len(leaves[clock])}" for clock in CLOCKS))
 
-figure = (f"{len(clusters)} clusters, {len(spares)} cells; farthest standard cell from a spare type "
-          f"{max(distance for distance, name in worst.values()):.1f} um (limit {REACH_UM:.0f}); "
-          f"farthest cluster from an ungated leaf net "
+if used:
+    reach = (f"{len(used)} in use as listed in {used_list}; farthest standard cell from a free spare type "
+             f"{max(distance for distance, name in worst.values()):.1f} um "
+             + (f"(over {REACH_UM:.0f} um: {', '.join(over)})" if over else f"(within {REACH_UM:.0f} um)"))
+else:
+    reach = (f"farthest standard cell from a spare type {max(distance for distance, name in worst.values()):.1f} um "
+             f"(limit {REACH_UM:.0f})")
+figure = (f"{len(clusters)} clusters, {len(spares)} cells; {reach}; "
+          f"farthest cluster{' with a free flip-flop' if used else ''} from an ungated leaf net "
           + ", ".join(f"{clock} {farthest_leaf[clock]:.1f} um" for clock in CLOCKS)
           + f"; {len(misses)} misses; {database}")
 result("FAIL" if misses else "PASS", figure)
