@@ -9,8 +9,10 @@ review found R1 to R13. A second review of the corrected plan found S1 to S6.
 The plan of release 1.1, a functional ECO on the release 1.0 layout, was
 reviewed the same way against the landed design and found E1 to E5. The plan
 of release 2.0, a respin from RTL with spare cells, was reviewed against the
-requirements, the landed scripts and the run records and found B1 to B7. Every
-fix below is part of Symi-TSS specification and Symi-TSS interface.
+requirements, the landed scripts and the run records and found B1 to B7. The
+plan of release 2.1, a metal-only ECO on the release 2.0 layout, was reviewed
+the same way against the landed RTL, scripts and run records and found C1 to
+C6. Every fix below is part of Symi-TSS specification and Symi-TSS interface.
 
 .. list-table::
    :header-rows: 1
@@ -379,6 +381,74 @@ fix below is part of Symi-TSS specification and Symi-TSS interface.
        and the model leaves the bench uncompilable.
      - The merge takes ``rtl_models/`` with the two RTL changes.
      - The bench's twelve runs on the 2.0 RTL (``make sim`` at a8cc88e).
+   * - C1
+     - serious
+     - The flag was to join the nearest chain at its end. Every ``core_clk``
+       chain ends by the scan pins at the south edge, 150 to 220 um from
+       ``u_registers``, where the spare ``SDFHx1`` driving about 36 fF
+       reaches about 420 ps at SS, over the 320 ps slew limit. The one chain
+       that ends near ``u_registers`` is on ``ring_clk``, and a short link from
+       a ring flip-flop into a ``core_clk`` flip-flop misses hold in shift by
+       about 60 ps, which a spare inverter pair cannot mend.
+     - The flag joins a ``core_clk`` chain between two neighbouring links near
+       its cluster, both new links are checked for hold at FF in shift, and
+       Symi-TSS integration gives the chain's new length and inversion.
+     - The own scan shift check on the 2.1 layout and the sign-off's slack and
+       electrical checks in shift at SS and FF (runs/release21.rst).
+   * - C2
+     - serious
+     - ``make signoff`` at 2.1 runs the own checks on the 2.1 layout. The
+       spare check flags every used spare, the scan shift check traces against
+       the base stitch report and finds a chain one flip-flop longer, and the
+       hold-buffer check misses the variant's tree and route logs, so the
+       release run fails at its end.
+     - The ECO writes the used-spare list and the amended chain table. The
+       spare check holds used spares to the ECO's connections and the rest to
+       their ties, with reach figures over the free spares. The scan shift
+       check reads the 2.1 chain table, and the variant brings its source's
+       logs.
+     - The own checks on the 2.1 layout in ``make signoff``; the spare check
+       failing on a used spare that the list does not name
+       (runs/release21_own_checks.rst).
+   * - C3
+     - minor
+     - Every spare gate is ``dont_touch``, and OpenROAD refuses to disconnect
+       or connect a pin of such a cell, so the ECO stops at its first edit.
+     - The ECO clears ``dont_touch`` on the chosen spares only, edits them and
+       sets it again.
+     - The ECO stage's log on the rebuilt 2.0 database (runs/release21.rst).
+   * - C4
+     - minor
+     - ``u_registers`` counts completions on ``cpl_taken``, one cycle after a
+       completion is taken at the port. A flag set when a status 3 completion
+       is pushed into the queue would have a bench that holds ``cpl_ready``
+       low and expects the bit while the RTL returns 0.
+     - The flag is set by a status 3 completion taken at the port, on the
+       registered event on which ``errors`` counts it.
+     - The bench step ``host_error`` with a status 3 completion held by
+       ``cpl_ready`` (runs/release21_bench.rst).
+   * - C5
+     - minor
+     - ``axi_rst_n`` in mid-traffic ends every outstanding read as a host read
+       error, so exchanges complete with status 3 and set the flag, and the
+       planned bench step tested only MAC and ring resets.
+     - The specification states that an AXI reset sets the flag through those
+       completions and that no reset but the core reset clears it. The bench
+       adds ``axi_rst_n`` alone in mid-traffic with a read in the first cycle
+       after it ends.
+     - The bench step ``host_error`` with each reset alone
+       (runs/release21_bench.rst).
+   * - C6
+     - minor
+     - No digest of release 2.0's layout was recorded. Figures in whole um2
+       and to six significant figures would pass a rebuild with one cell moved
+       by one site, and the metal ECO would be made on a base that differs
+       from what was handed off.
+     - A digest of every instance's master, place and orientation (fill
+       included) and every wire, from release20 run 2's database, is recorded,
+       and the 2.1 run fails on any difference.
+     - The base identity step of the 2.1 release run, failing once on a
+       changed database (runs/release21_identity.rst).
 
 Budgets recomputed without a fault
 ==================================

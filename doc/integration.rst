@@ -663,7 +663,10 @@ and each stays in one clock domain, so no lockup latches are needed. Chain N
 runs from ``scan_in[N]`` to ``scan_out[N]``. The flip-flops have only a QN
 output, so a chain of odd length shifts out the complement of what went in.
 The own scan-shift check of run release_r10 shifted through every chain of the
-final netlist without a mismatch.
+final netlist without a mismatch. Release 2.1 puts its host error flag, a
+spare flip-flop, into chain 4 in metal between two neighbouring flip-flops on
+one ``core_clk`` leaf net, so that chain is one flip-flop longer and no longer
+inverts.
 
 .. list-table::
    :header-rows: 1
@@ -676,7 +679,11 @@ final netlist without a mismatch.
      - ``core_clk``
      - 702
      - as shifted in
-   * - 1 to 6, 8 to 13, 15 to 20
+   * - 4
+     - ``core_clk``
+     - 704 (703 before release 2.1)
+     - as shifted in (inverted before release 2.1)
+   * - 1 to 3, 5, 6, 8 to 13, 15 to 20
      - ``core_clk``
      - 703
      - inverted
@@ -698,12 +705,12 @@ so the RTL leaves the port unread and the final netlist of release_r10 connects
 nothing to it. It can be tied as Symi-TSS interface gives it (1 in test), and
 its value has no effect.
 
-The SRAMs' enables and write enables are not gated by ``scan_en``. While the
-chains shift, the SRAMs follow whatever the shifting registers present, so
-they are read and written at the 100 MHz shift clock and lose their contents.
-The own scan-shift simulation shows them enabled during shift. After a scan
-test the block must be reset as at power-up, and the core reset's context
-sweep writes every context idle again (Symi-TSS specification, Access rules).
+From release 1.1 the SRAMs are held while ``scan_en`` is 1, and the own
+scan-shift check counts no SRAM access during shift. Capture cycles still reach
+the SRAMs, so after a scan test the block must be reset as at power-up, and
+the core reset's context sweep writes every context idle again (Symi-TSS
+specification, Access rules). Release 1.0 read and wrote the SRAMs at the
+100 MHz shift clock.
 
 Shift power was not simulated. It is estimated from the sign-off power report
 of run release_r10 and the SRAM model, as the table shows, so every figure in it
@@ -745,7 +752,9 @@ are left out, as in the workload figure.
      -
 
 The four copies draw about 125 mW if they shift together. No IR analysis was
-run for ``shift``.
+run for ``shift``. The estimate is release 1.0's. From release 1.1 the SRAMs
+are held in shift, so the 7.5 mW of their accesses falls away, and it was not
+estimated again.
 
 
 Estimates

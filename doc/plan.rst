@@ -1412,6 +1412,78 @@ with them (commit a8cc88e). Nothing else in the RTL changed, and the RTL is
 frozen again at that commit for release 2.0.
 
 
+Release 2.1 metal-only ECO
+==========================
+
+Release 2.1 adds one read-only bit, ``status`` bit 3 ``host_error``, so that
+firmware can tell a fault of the host fabric from a bad descriptor without
+reading every completion. ``errors`` counts refusals (status 1 and 2), host
+read errors (status 3) and link resets (status 4) together. The flag is set by
+a completion with status 3 taken at the completion port, on the registered
+event on which ``errors`` counts it (``cpl_taken`` and ``cpl_taken_status`` in
+``tss``, one cycle after the completion leaves). It stays set over later
+completions of any status and is cleared only by the core reset. Symi-TSS
+interface, Registers, gives the bit and its behaviour under each reset. No
+other behaviour changes, and no new clock crossing is made, because the answer
+to the ring is already a qualified crossing.
+
+The change is made in metal alone, as a fix between base tapeouts would be.
+Every cell of release 2.0, its place and the fill stay as they are, and only
+wires and vias change. The logic is one flip-flop and fourteen gates, which fit
+the spare types of Spare cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Cells
+     - Spares (cluster)
+   * - address 0x01 decode
+     - 4 ``NAND2``, 2 ``NOR2``
+     - ``spare_2_12``, ``spare_2_11``
+   * - flag into answer bit 3
+     - ``NOR2``, ``AOI22`` with one input tied high, ``INV``
+     - ``spare_2_11``, ``spare_2_12``
+   * - status 3 taken
+     - 2 ``NOR2``, ``INV``, ``NAND2``
+     - ``spare_0_10``, ``spare_0_11``
+   * - hold and core reset (``D = rst_n & (q | set)``)
+     - ``AOI22`` with one input tied high
+     - ``spare_1_10``
+   * - flag
+     - ``SDFHx1``
+     - ``spare_1_10_sdff0``
+
+The status decode sits near ``cpl_taken_status`` at the west edge, and the
+address decode and the answer bit next to ``u_registers``. The flag's OR
+lands on the D input of ``reg_rsp_data[3]``, which adds two x1 stages to the
+ring read path. A write to ``status`` is never accepted, so its answer also
+carries the OR, as in the patched RTL.
+
+The ECO is a gate-level patch of spare types in ``eco/metal/host_error.v``,
+written from the patched RTL, with a table of the design pins that its ports
+join (``eco/metal/host_error.tsv``). ``flow/scripts/metal_eco.tcl`` finds the
+free spares, nets and pins by query, maps each patch cell to the nearest free
+spare of its type and edits only connections. Spare gates are ``dont_touch``,
+and OpenROAD refuses to change a pin of such a cell, so each chosen spare is
+released for its edit and protected again. The script fails when any cell was
+added, removed, resized or moved. The changed nets lose their wires, and an
+incremental global route and a detailed route without antenna repair follow,
+because the router's diodes would be new cells. A timing fix after the change
+may use spares only.
+
+The flag's ``CLK`` goes on the nearest ungated ``core_clk`` leaf net
+(``clknet_leaf_48_core_clk_regs``, whose nearest sink is 0.6 um away). The
+flag joins chain 4 in metal between two neighbouring links: its ``SI`` takes
+the net that fed ``SI`` of ``u_picker.port[0].picker.flag_bad[7]``, whose
+``SI`` now takes the flag's ``QN``, and its ``SE`` takes that flip-flop's
+``scan_en`` net. Both flip-flops hang on the same leaf net, so the two new
+links see the skew of one leaf. A chain end would not do, because the
+``core_clk`` chains end by the scan pins at the south edge, 150 to 220 um
+away, where the spare's output would break the slew limit. Chain 4 becomes
+704 flip-flops long, with one more inversion. The ECO writes the list of the
+spares that it used and the amended chain table, which the own checks read.
+
 Verification plan
 =================
 

@@ -13,7 +13,7 @@ METAL_ORFS = $(MAKE) --no-print-directory -f $(or $(FLOW_HOME),/opt/orfs/flow)/M
 	TSS_METAL_BINDINGS=$(CURDIR)/eco/metal/host_error.tsv TSS_METAL_PREFIX=host_error \
 	TSS_METAL_SCAN_REPORT=$(METAL_SCAN_REPORT)
 
-.PHONY: metal-eco
+.PHONY: metal-eco metal-picture
 
 # The patch takes free spares and changes only connections. Detailed routing runs without
 # antenna repair, since its diodes would be new cells, and no filler step runs, since the start's
@@ -49,3 +49,9 @@ metal-eco:
 	$(METAL_ORFS) do-finish
 	$(METAL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/metal_report.tcl RUN_LOG_NAME_STEM=6_0_metal_report
 	$(METAL_ORFS) do-gds
+
+# Picture of the used spares and their wires, for the run record
+METAL_PICTURE ?= runs/tss_metal_$(METAL_VARIANT).png
+metal-picture:
+	openroad -python -exit -no_splash scripts/metal_picture.py $(METAL_RESULTS)/6_final.odb \
+		$(METAL_RESULTS)/used_spares.tsv $(METAL_PICTURE)
