@@ -10,9 +10,11 @@ foreach corner {slow fast} {
 set used [open $::env(RESULTS_DIR)/used_spares.tsv]
 gets $used
 set outputs {}
+set flops {}
 while {[gets $used line] >= 0} {
-    set inst [lindex [split $line "\t"] 0]
+    lassign [split $line "\t"] inst master
     lappend outputs {*}[get_pins -of_objects [get_cells $inst] -filter "direction == output"]
+    if {[string match SDFH* $master]} { lappend flops $inst }
 }
 close $used
 
@@ -35,3 +37,16 @@ foreach corner {slow fast} {
 }
 close $file
 report_checks -through [lindex $outputs 0] -corner slow -format full_clock_expanded >> $report
+
+# hold of the two scan links that each used flip-flop made
+foreach flop $flops {
+    set next_si [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $flop/QN]] -filter "direction == input && name == SI"]
+    foreach corner {fast slow} {
+        set into [get_property [lindex [find_timing_paths -to [get_pins $flop/SI] -corner $corner -path_delay min] 0] slack]
+        foreach pin $next_si {
+            set out [get_property [lindex [find_timing_paths -from [get_pins $flop/QN] -to $pin -corner $corner -path_delay min] 0] slack]
+            utl::info FLW 992 [format "%s corner, hold of the scan links: into %s/SI %.1f ps, %s/QN into %s %.1f ps" \
+                $corner $flop $into $flop [get_full_name $pin] $out]
+        }
+    }
+}
