@@ -564,7 +564,11 @@ status 3.
      - ``status``
      - RO
      - 0
-     - bit 0 context sweep done, bit 1 port 0 enabled, bit 2 port 1 enabled
+     - bit 0 context sweep done, bit 1 port 0 enabled, bit 2 port 1 enabled,
+       bit 3 ``host_error`` (from release 2.1). ``host_error`` is set one
+       cycle after a completion with status 3 is taken at the completion
+       port, in the cycle in which ``errors`` counts it. It stays set over
+       later completions and every reset but the core reset, which clears it
    * - base + 0
      - ``quantum_unit``
      - RW
@@ -651,20 +655,21 @@ modes).
        completed as above. Ring accesses answer busy.
      - ``cmd_ready`` stays low for the 256-cycle context sweep. Each port
        decides no frame until it is enabled. Registers hold their reset
-       values. No completion is posted for an exchange that was live at the
-       reset.
+       values, and ``host_error`` is 0. No completion is posted for an
+       exchange that was live at the reset.
    * - ``mac_rst_n``
      - ``macN_desc_valid``, ``macN_data_valid`` low on both ports;
        ``macN_rrdy`` ignored.
      - The ports are enabled again after the flush, with credit from
        ``initial_credit``. Frames decided before the reset are never sent,
        including those that had not yet reached the FIFOs. Exchanges that
-       lost frames complete with status 4.
+       lost frames complete with status 4. Registers and ``host_error`` are
+       unchanged.
    * - ``ring_rst_n``
      - ``ring_out_frame`` and ``ring_out_data`` are 0; incoming words are
        dropped.
      - A packet whose header arrives after the node leaves reset is served.
-       Registers are unchanged.
+       Registers and ``host_error`` are unchanged.
    * - ``axi_rst_n``
      - ``axi_arvalid`` and ``axi_rready`` low, so an AR not yet taken is
        withdrawn. No new AR. The block sees the reset through its
@@ -676,6 +681,8 @@ modes).
        exceptions are a read whose last beat had been taken before the
        reset, which completed normally, a read for a released chunk (see AXI
        read master) and a read left over from a core reset.
+       ``host_error`` is not cleared, and the first of these status 3
+       completions taken at the port sets it.
 
 Each domain leaves reset on the third rising edge of its clock that samples
 its raw reset high, or the fourth when the synchronizer resolves late, and a
@@ -767,6 +774,11 @@ bank, chunk or register, or states that the order is free.
    * - counters
      - a ring read and an increment in the same cycle
      - the value before or after the increment (order free)
+   * - ``status`` bit 3
+     - a ring read and the completion event that sets ``host_error`` in the
+       same cycle
+     - 0 or 1 (order free); a read whose request reaches the registers
+       after that cycle returns 1
    * - register
      - ``ring_rst_n`` during a ring access
      - no response; a write takes effect or not (order free); the next
