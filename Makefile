@@ -9,6 +9,7 @@ include $(sort $(wildcard mk/*.mk))
 
 help:
 	@echo "make sim | model | model-test | synth | size | place | ci | signoff | views"
+	@echo "make eco-src | eco-design | eco-sim | eco-model-test | patch-synth (release 2.1, the patched copy)"
 
 # what CI runs on every landing
 ci:

@@ -29,7 +29,7 @@ diff -ruN a/tb/tss_tb.sv b/tb/tss_tb.sv
 diff -ruN a/tb/tss_tb_host_error.svh b/tb/tss_tb_host_error.svh
 --- a/tb/tss_tb_host_error.svh
 +++ b/tb/tss_tb_host_error.svh
-@@ -0,0 +1,200 @@
+@@ -0,0 +1,204 @@
 +// Host read error flag in status, included in tss_tb
 +
 +  // completions taken at the port, by status
@@ -99,10 +99,12 @@ diff -ruN a/tb/tss_tb_host_error.svh b/tb/tss_tb_host_error.svh
 +    logic [15:0] error_oxid;
 +    longint unsigned base;
 +    longint taken_before[8];
++    longint taken_at_start[8];
 +    realtime header_edge;
 +    int cycles;
 +
 +    start_step("host_error");
++    taken_at_start = taken_by_status;
 +    set_port(0, 1024, 512, 3, 256, 8);
 +    set_port(1, 2048, 1024, 3, 256, 8);
 +    reload_credit();
@@ -151,7 +153,7 @@ diff -ruN a/tb/tss_tb_host_error.svh b/tb/tss_tb_host_error.svh
 +      @(posedge core_clk);
 +      cycles++;
 +    end
-+    if (!cpl_valid)
++    if (!(cpl_valid && int'(cpl_data[19:17]) == STATUS_READ_ERROR))
 +      bench_error("host_error: no host read error completion offered while cpl_ready is held low");
 +    wait_core(40);
 +    read_host_error(0, "with a host read error completion held by cpl_ready");
@@ -227,6 +229,8 @@ diff -ruN a/tb/tss_tb_host_error.svh b/tb/tss_tb_host_error.svh
 +    read_host_error(1, "after the AXI reset's host read errors");
 +    check_port_counters(0);
 +    check_port_counters(1);
-+    $display("host_error: completions taken by status 0 to 4: %0d %0d %0d %0d %0d", taken_by_status[0],
-+             taken_by_status[1], taken_by_status[2], taken_by_status[3], taken_by_status[4]);
++    $display("host_error: completions with status 0 to 4 taken in the step: %0d, %0d, %0d, %0d, %0d",
++             taken_by_status[0] - taken_at_start[0], taken_by_status[1] - taken_at_start[1],
++             taken_by_status[2] - taken_at_start[2], taken_by_status[3] - taken_at_start[3],
++             taken_by_status[4] - taken_at_start[4]);
 +  endtask
