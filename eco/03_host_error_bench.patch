@@ -29,7 +29,7 @@ diff -ruN a/tb/tss_tb.sv b/tb/tss_tb.sv
 diff -ruN a/tb/tss_tb_host_error.svh b/tb/tss_tb_host_error.svh
 --- a/tb/tss_tb_host_error.svh
 +++ b/tb/tss_tb_host_error.svh
-@@ -0,0 +1,204 @@
+@@ -0,0 +1,206 @@
 +// Host read error flag in status, included in tss_tb
 +
 +  // completions taken at the port, by status
@@ -166,6 +166,8 @@ diff -ruN a/tb/tss_tb_host_error.svh b/tb/tss_tb_host_error.svh
 +    read_host_error(1, "after the host read error completion was taken");
 +    error_regions.delete();
 +    wait_idle(20000.0, "host_error: the held host read error");
++    check_port_counters(0);
++    check_port_counters(1);
 +
 +    // later completions of every status
 +    live_oxid = free_oxid();
