@@ -145,3 +145,34 @@ needed. Mutants 10, 20 and 21 were set aside by the tool's rule as before, and o
 mutant was proved equivalent and redrawn. The draw takes no mutant from the new flag, so the
 faults above are what shows that the bench sees it. The flag's branch and its line are
 covered.
+
+CI
+--
+
+``scripts/ci.sh`` now writes the patched copy and its design file once (step ``eco-copy``,
+``make eco-design``) and then runs the function checks on ``signoff/tss21.toml`` beside the
+copy's model tests (``make eco-model-test``). The flow part places the unchanged 2.0 base as
+before. The function part was run once by hand with four threads instead of CI's six, and the
+flow part was not run:
+
+=================================================================  ========  ==============
+Step                                                               Result    Time
+=================================================================  ========  ==============
+``eco-copy``                                                       pass      about 1 s
+``function`` (``--only lock,design,bench,coverage,mutants -j 4``)   pass      754 s
+``model-test`` (37 tests)                                          pass      18 s
+=================================================================  ========  ==============
+
+::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  design       14 of 14 items passed, 19 s
+    PASS  bench        17 of 17 items passed, 142 s
+    PASS  coverage     3 of 3 items passed, 148 s
+    PASS  mutants      2 of 2 items passed, 750 s
+
+``lock`` had nothing to compare in this worktree, which has no ``shared/lock`` beside it. The
+bench's ``rtl_simulation_s`` was 27.7 s against the 40 s limit. The longer ``reset_each``
+(73,817 cycles instead of 43,985) adds about a second to each pass over the twelve runs. We
+did not run release 2.0's function step with four threads on this machine, so the change in
+CI's time is not measured; the next ``.ci/run`` gives it.

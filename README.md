@@ -99,10 +99,11 @@ OpenSTA, KLayout, Python 3.11, and rumur for the Murphi models (outside CI).
 
 | command | what it does |
 |---|---|
-| `make ci` | what CI runs on every landing (lock, design, bench, coverage and mutants through `signoff`, the reference model's tests, CI's placement through global placement with its checks, and `signoff run --early` on that database) |
+| `make ci` | what CI runs on every landing (lock, design, bench, coverage and mutants through `signoff` on release 2.1's patched copy, the copy's reference model tests, CI's placement through global placement with its checks, and `signoff run --early` on that database) |
 | `make sim` | the twelve testbench runs on the RTL |
 | `make model` | the Murphi models (needs rumur and installs nothing) |
 | `make model-test` | the Python reference model's tests |
+| `make eco-src`, `make eco-design`, `make eco-sim`, `make eco-model-test`, `make patch-synth` | release 2.1's patched copy (the patches in eco/ applied to a copy of rtl/, rtl_models/, tb/, model/ and tests/ in build/eco/src), its design file, its twelve testbench runs (on the 2.0 RTL with `ECO_SIM_RTL=rtl`), its model tests, and its synthesis in variant `patched` |
 | `make synth`, `make floorplan`, `make place` | the flow through placement (variant `base` unless `FLOW_VARIANT` says otherwise), with the scan stitch and the spare cells after global placement |
 | `make flow-ci-place`, `make flow-check` | CI's placement (variant `ci`, to global placement), and the floorplan, scan, constraint, macro, supply and spare checks on it |
 | `make cts`, `make route`, `make final`, `make eco`, `make views` | clock tree, routing, fill and GDS, the routed-database ECO over the kept wires, and the hand-off views, on the variant that `BACKEND_VARIANT` names, started from the placement of `BACKEND_FROM` |
@@ -114,8 +115,9 @@ OpenSTA, KLayout, Python 3.11, and rumur for the Murphi models (outside CI).
 
 ## CI
 
-`make ci` runs the function checks (lock, design, bench on the RTL, coverage
-and mutants, six threads) beside the model tests, CI's own placement (variant
+`make ci` writes release 2.1's patched copy and runs the function checks on it
+(lock, design, bench, coverage and mutants, six threads) beside the copy's
+model tests, CI's own placement of the unchanged 2.0 base (variant
 `ci`, through global placement without the timing-driven and resize repairs),
 the placed-design checks on it (floorplan, scan, constraints, macros, supply
 and spares) and the early sign-off, and prints each step's time against an aim
