@@ -1423,8 +1423,8 @@ a completion with status 3 taken at the completion port, on the registered
 event on which ``errors`` counts it (``cpl_taken`` and ``cpl_taken_status`` in
 ``tss``, one cycle after the completion leaves). It stays set over later
 completions of any status and is cleared only by the core reset. Symi-TSS
-interface, Registers, gives the bit and its behaviour under each reset. No
-other behaviour changes, and no new clock crossing is made, because the answer
+interface gives the bit in Register map and its behaviour under each reset in
+Resets at the ports. No other behaviour changes, and no new clock crossing is made, because the answer
 to the ring is already a qualified crossing.
 
 The change is made in metal alone, as a fix between base tapeouts would be.
