@@ -110,7 +110,9 @@ OpenSTA, KLayout, Python 3.11, and rumur for the Murphi models (outside CI).
 | `make own-spare` | the spare check alone (`OWN_DB`, and `OWN_SPARE_STAGE=global` before detailed placement) |
 | `make size` | flip-flops and cells by unit from the flat and the unit-kept synthesis |
 | `make handoff` | stand-alone SDCs checked in a bare OpenSTA against the sign-off run, early and late Liberty models per corner characterized over 1 to 20 fF and `BUFx2` to `BUFx8` drivers and checked against the flat block (fails on a functional port more than 2 ps optimistic at any grid point), the measured skew table |
-| `make signoff` | every result from a clean checkout to GDS, two routed-database ECO rounds (layout `release_eco2`) and the views, then `signoff run signoff/tss.toml`, the own checks and `make handoff`, and fails if any fails (`THREADS` for placement and sign-off, `BACKEND_THREADS` for the later stages, 8 each by default) |
+| `make signoff` | release 2.1 from a clean checkout: release 2.0's layout rebuilt by its own commands (placement, tree, routing, two routed-database ECO rounds, layout `release_eco2`), `make base-identity`, the patched copy and its synthesis, the metal-only ECO (layout `release21`) and its views, then `signoff run signoff/tss21.toml`, the own checks and `make handoff` on `release21`, and fails if any fails (`THREADS` for placement and sign-off, `BACKEND_THREADS` for the later stages, 8 each by default). A layout stage whose inputs have the same content as when it last passed is skipped, so a stopped run goes on from the stage where it stopped, and build/stages.log gives each stage's start, end and time |
+| `make signoff-2.0` | the same rebuild of release 2.0's layout, its views, `signoff run signoff/tss.toml`, the own checks and `make handoff` on `release_eco2` |
+| `make base-identity` | the digest of the rebuilt `release_eco2` database (every instance with its master, place, orientation and status, fill and taps included, every connection, pin and wire) against release 2.0's recorded digest (runs/release20/layout_digest.txt); fails on any difference and names the parts that differ |
 
 ## CI
 
