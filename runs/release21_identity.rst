@@ -4,8 +4,8 @@ release21_identity: the base identity check on release 2.0's layout
 Release 2.1 is a metal-only ECO on release 2.0's layout, which ``make
 signoff`` rebuilds from release 2.0's sources with release 2.0's commands.
 Before the ECO, ``make base-identity`` holds the rebuilt ``release_eco2``
-database to a digest of the layout that release 2.0 signed off, since a cell
-moved by one site leaves every figure of the sign-off as it was.
+database to a digest of the layout that release 2.0 signed off, since the
+sign-off's figures alone would pass a layout with one cell moved by one site.
 
 The digest
 ----------
@@ -94,15 +94,60 @@ the line::
        _103219_ INVx1_ASAP7_75t_R 120204 147960 R0 PLACED
        _103221_ INVx1_ASAP7_75t_R 40068 118530 MX PLACED
 
+Rebuild up to the tree
+----------------------
+
+The staged ``make signoff`` was tried in this build folder on its first
+stages, with ``make release20-layout THREADS=4 BACKEND_THREADS=4`` at this
+commit, whose layout sources and scripts are those of 87c8042. Its process
+group was killed on purpose twice during synthesis, once during global
+placement and twice at the start of routing. Each stopped stage was started
+again from none of its own results, and the stages before it were skipped
+(``build/stages.log``)::
+
+    synth            stopped  2026-12-27T09:13:40Z  -       - s  found at the next start
+    synth            stopped  2026-12-27T09:14:29Z  -       - s  found at the next start
+    synth            ran      2026-12-27T09:15:02Z  2026-12-27T09:21:31Z     389 s  key 822e0073af15
+    floorplan        ran      2026-12-27T09:21:31Z  2026-12-27T09:25:46Z     255 s  key ca436e0622db
+    synth            skipped  2026-12-27T09:26:54Z  2026-12-27T09:26:54Z       0 s  key 822e0073af15 as in build/stamps/synth.sha256
+    floorplan        skipped  2026-12-27T09:26:54Z  2026-12-27T09:26:54Z       0 s  key ca436e0622db as in build/stamps/floorplan.sha256
+    place            stopped  2026-12-27T09:25:46Z  -       - s  found at the next start
+    place            ran      2026-12-27T09:26:55Z  2026-12-27T10:10:45Z    2630 s  key 1ba395882550
+    cts              ran      2026-12-27T10:10:45Z  2026-12-27T10:32:05Z    1280 s  key d5970fd4778b
+    synth            skipped  2026-12-27T10:32:18Z  2026-12-27T10:32:19Z       0 s  key 822e0073af15 as in build/stamps/synth.sha256
+    floorplan        skipped  2026-12-27T10:32:19Z  2026-12-27T10:32:19Z       0 s  key ca436e0622db as in build/stamps/floorplan.sha256
+    place            skipped  2026-12-27T10:32:19Z  2026-12-27T10:32:20Z       0 s  key 1ba395882550 as in build/stamps/place.sha256
+    cts              skipped  2026-12-27T10:32:20Z  2026-12-27T10:32:20Z       0 s  key d5970fd4778b as in build/stamps/cts.sha256
+    route            stopped  2026-12-27T10:32:05Z  -       - s  found at the next start
+
+Every database that these stages wrote has the same bytes as the one in
+release20 run 2's build folder, although run 2 ran with 12 threads and these
+with 4.
+
+====================================  ================  =========================
+file                                  sha256 (start)    stage
+====================================  ================  =========================
+``base/1_2_yosys.v``                  9ac273deab40c852  synthesis
+``base/2_floorplan.odb``              42094ec6b0bb12ba  floorplan, macros, grid
+``base/3_3_place_gp.odb``             803ecc306259cad8  global placement, scan
+                                                        stitch, spares
+``base/3_place.odb``                  367eefc5999d4a49  resize, detailed placement
+``release/4_1_cts.odb``               9ff0f8c038b665a2  clock tree
+``release/4_cts.odb``                 069c51970b547176  tree repair
+====================================  ================  =========================
+
+The scan chain report of the placement is the same file too. So release 2.0's
+layout is rebuilt exactly up to the repaired tree.
+
 Not run
 -------
 
-The check has not yet met a rebuilt database: release 2.1's release run is
-the first ``make signoff`` that rebuilds release 2.0's layout and runs it.
-Whether the rebuild gives the same layout rests on every step of the flow
-giving the same result from the same inputs and thread counts, which no run
-has shown for this block so far. Release20 run 2 ran its ECO rounds with the
-scripts of 87c8042, and its placement, tree and routing at 34f7857, whose
-layout scripts differ from 87c8042's only where a clock net that was split
-once is split again (a numbered name for the second copy, and no split in a
-second round), which the tree stage does not reach.
+The check has not yet met a rebuilt final database: release 2.1's release run
+is the first ``make signoff`` that rebuilds release 2.0's whole layout and
+runs it. Whether routing and the ECO rounds also give the same layout rests on
+each of their steps giving the same result from the same inputs and thread
+counts, which no run has shown for them so far. Release20 run 2 ran its ECO
+rounds with the scripts of 87c8042, and its placement, tree and routing at
+34f7857, whose layout scripts differ from 87c8042's only where a clock net that
+was split once is split again (a numbered name for the second copy, and no
+split in a second round), which the tree stage does not reach.
