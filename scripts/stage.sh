@@ -87,6 +87,7 @@ fi
 rm -f $stamp
 echo "$start" > $running
 for pattern in "${cleans[@]}"; do
+    [[ $pattern == build/?* ]] || { log failed "$start" "$(now)" 0 "will not remove $pattern outside build/"; exit 1; }
     rm -rf -- $pattern
 done
 
