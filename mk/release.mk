@@ -1,4 +1,5 @@
 # Release runs in stages, and the identity of the rebuilt release 2.0 layout
+
 # A stage (scripts/stage.sh) is skipped when the content of its inputs, its command line and the
 # tools are as when it last passed and its outputs exist, so a run stopped at the end of a session
 # goes on from the stage where it stopped. Each stage's inputs are the sources and settings that
@@ -15,8 +16,8 @@ stage_results = $(addprefix $(STAGE_RESULTS)/$(1)/,$(2))
 stage_files = $(foreach kind,results logs reports,$(foreach pattern,$(2),$(STAGE_WORK)/$(kind)/asap7/tss/$(1)/$(pattern)))
 stage_variant = $(foreach kind,results logs reports objects,$(STAGE_WORK)/$(kind)/asap7/tss/$(1))
 
-# Flow inputs by stage. These are release 2.0's scripts, which release 2.1 leaves as they are;
-# a script added for a later ECO is read by that ECO's stage alone.
+# Flow inputs by stage. These are release 2.0's scripts, which release 2.1 leaves as they are. A
+# script added for a later ECO is read by that ECO's stage alone.
 PLACE_INPUTS = rtl rtl_models mk/flow.mk flow/config.mk flow/constraints $(STAGE_ORFS) \
 	$(addprefix flow/scripts/,pins.tcl macros.tcl scan_swap.tcl tapcell.tcl pdn.tcl global_place_post.tcl \
 	scan_stitch.tcl spare_cells.tcl place_repair.tcl supply_connect.tcl)
