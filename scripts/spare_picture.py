@@ -1,10 +1,12 @@
 # PNG of a placed database with its spare clusters: openroad -python -exit scripts/spare_picture.py DB OUT.png
-import struct
+import os
 import sys
-import zlib
 
 import numpy
 import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from png_image import write_png  # noqa: E402
 
 SCALE = 2  # pixels per um
 BACKGROUND = (255, 255, 255)
@@ -58,12 +60,5 @@ for inst in spares:
     image[y0:y1, x0:x1] = SPARE
 
 # PNG, north up
-rows = numpy.flipud(image)
-raw = b"".join(b"\x00" + row.tobytes() for row in rows)
-chunks = []
-for kind, data in ((b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)),
-                   (b"IDAT", zlib.compress(raw, 9)), (b"IEND", b"")):
-    chunks.append(struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF))
-with open(sys.argv[2], "wb") as out:
-    out.write(b"\x89PNG\r\n\x1a\n" + b"".join(chunks))
+write_png(image, sys.argv[2])
 print(f"spare_picture: {len(spares)} spares, {width} x {height} px, {sys.argv[2]}")
