@@ -5,7 +5,8 @@ Symi-TSS releases
 Symi-TSS is handed to chip integration as releases of the hard block ``tss``.
 A release is named by its commit, because the repository carries no tags, and
 it is built and signed off from that commit with its own command, in a fresh
-clone with an empty build folder. Releases 1.0, 1.1 and 2.0 are signed off.
+clone with an empty build folder. Releases 1.0, 1.1 and 2.0 are signed off,
+and release 2.1 is in its release run.
 Release 2.0, a respin from RTL with release 1.1's changes in the RTL and spare
 cells in the layout, is signed off on layout release_eco2 at commit 87c8042.
 
@@ -31,6 +32,11 @@ cells in the layout, is signed off on layout release_eco2 at commit 87c8042.
      - release_eco2
      - ``make signoff THREADS=12 BACKEND_THREADS=12 SIGNOFF_ARGS=--record``,
        then ``signoff run signoff/tss.toml --release``
+   * - 2.1 (not signed off yet)
+     - 1e78764
+     - release21
+     - ``make signoff THREADS=12 BACKEND_THREADS=12 SIGNOFF_ARGS=--record``,
+       then ``signoff run signoff/tss21.toml --release``
 
 Each commit builds its own release only. Since commit a8cc88e the RTL, bench,
 SRAM model and reference model on main carry release 1.1's changes, and the
@@ -409,6 +415,61 @@ Known misses and weaknesses
 * The SRAM timing and power views are typical only, so paths through the
   SRAMs, power and IR drop are estimates.
 
+
+Release 2.1
+===========
+
+Release 2.1 is a metal-only ECO on release 2.0's layout (Symi-TSS
+specification, Release 2.1 metal-only ECO). It is not signed off yet: its
+release run started from a fresh clone of 1e78764 and goes on in the next
+session (``runs/release21.rst``).
+
+Changes
+-------
+
+* ``status`` bit 3 ``host_error``, read-only, set by a completion with status
+  3 taken at the completion port and cleared only by the core reset (Symi-TSS
+  interface, Register map and Resets at the ports).
+* The RTL, bench and reference model change is a set of patches in ``eco/``
+  that make applies to a copy, so that release 2.0's sources stay as they are
+  and make rebuilds release 2.0's layout. The bench step ``host_error`` runs
+  at the end of ``reset_each`` and fails on the 2.0 RTL.
+* The ECO maps a 15-cell gate-level patch of spare types onto free spares and
+  changes only wires and vias. The flag's flip-flop takes its clock from the
+  nearest ungated ``core_clk`` leaf net and joins chain 4, which becomes 704
+  flip-flops long and no longer inverts (Symi-TSS integration, Scan).
+* ``make signoff`` runs in stages keyed by their inputs' content, and checks
+  the rebuilt release 2.0 layout against the digest of release20 run 2's
+  database before the ECO.
+* CI runs its function checks on the patched copy.
+
+Build and sign-off
+------------------
+
+``make signoff THREADS=12 BACKEND_THREADS=12 SIGNOFF_ARGS=--record`` at
+1e78764 rebuilds release 2.0's layout, runs ``make base-identity``, the
+patched copy's synthesis, ``make metal-eco`` and the views of ``release21``,
+then ``signoff run signoff/tss21.toml``, the own checks and ``make handoff``.
+Development run dev21 made the ECO on a copy of release20 run 2's own
+database and passed 29 sign-off checks, failing only ``record``, which needs
+a run with ``--record``, and every own check and ``make handoff`` passed.
+
+Known misses and weaknesses
+---------------------------
+
+* Not signed off until the release run ends with SIGNOFF PASS and
+  ``signoff run signoff/tss21.toml --release`` passes.
+* The address decode sits in two clusters 28 um apart and took 107 ps of the
+  ring read path's shift margin at SS, which is now +64.8 ps.
+* After the ECO a cell can be 33.4 um from the nearest free spare of a type
+  (``NAND2``, ``NOR2``, ``AOI22``), against the 25 um of the grid as placed.
+  The next metal-only ECO near ``u_registers`` has fewer spares at hand.
+* The ECO logs which spare takes which patch cell, but not its own
+  ``dont_touch`` release and protection; the spare check on the final
+  database shows every spare gate protected.
+* ``mk/metal.mk`` and ``mk/backend.mk`` each hold the loop that reruns a
+  detailed route after DRT-1231. Sharing it would change release 2.0's
+  stage inputs, so it stays twice.
 
 Results of releases 1.0 and 1.1
 ===============================

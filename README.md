@@ -23,6 +23,8 @@ signoff/.
 The figures are release 2.0's, on layout release_eco2 of release20 run 2
 (runs/release20.rst), from `signoff run signoff/tss.toml --record` and the own
 checks at commit 87c8042. runs/release20.rst sets each against release 1.1's.
+Release 2.1 is not signed off yet, and runs/release21.rst sets its development
+run's figures against these.
 
 | target (Symi-TSS requirements, Targets) | limit | release 2.0 (release20 run 2) |
 |---|---|---|
@@ -55,8 +57,53 @@ built and signed off from its own commit with its own command.
 | 1.0 | 8f4af93 | release_r10 (runs/release_r10.rst) | SIGNOFF PASS, 27 checks with `--record`, 29 with `--release` | first release | `git checkout 8f4af93`, then `make signoff THREADS=12 BACKEND_THREADS=12` |
 | 1.1 | a00742b | release11, runs 7 and 8 (runs/release11.rst) | SIGNOFF PASS, 29 checks with `--record`, 30 with `--release`, every own check and `make handoff` pass | functional ECO on release 1.0's database: host addresses past 2^40 refused, SRAMs held in shift, early and late timing models | `git checkout a00742b`, then `make release-1.1 THREADS=12 BACKEND_THREADS=12` |
 | 2.0 | 87c8042 | release_eco2, release20 run 2 (runs/release20.rst) | SIGNOFF PASS, 28 checks with `--record`, 29 with `--release`, every own check and `make handoff` pass | base respin from RTL with release 1.1's changes, 97 spare clusters for metal-only ECOs, models over a load range, CI to global placement | `make signoff THREADS=12 BACKEND_THREADS=12 SIGNOFF_ARGS=--record`, then `signoff run signoff/tss.toml --release` |
+| 2.1 | 1e78764 | release21, release run 1 in progress (runs/release21.rst) | not signed off yet: the release run has not reached its sign-off; development run dev21 on release 2.0's layout passed 29 checks (record left for `--record`), every own check and `make handoff` | metal-only ECO on release 2.0's layout: `status` bit 3 `host_error` in 15 spare cells, only wires and vias changed | `make signoff THREADS=12 BACKEND_THREADS=12 SIGNOFF_ARGS=--record`, then `signoff run signoff/tss21.toml --release` |
 
 ## Closed and open
+
+Release 2.1 is not signed off. Its release run (`make signoff` of 1e78764
+from a fresh clone, started at 11:04 UTC on 27 December) builds release 2.0's
+layout again before the ECO and goes on in the next session in the same build
+folder. The figures above are release 2.0's. Development run dev21 made the
+same ECO on a copy of release20 run 2's database (runs/release21.rst): the
+sign-off with signoff/tss21.toml passed 29 checks, `frozen` found no change
+in the base layers, pins, outline and clock tree but the flag's flip-flop,
+and failed only `record`, which the release run's `--record` writes. Every
+own check and `make handoff` passed there. Against release_eco2 the ECO
+moves shift setup at SS from +171.4 to +64.8 ps (the ring read path through
+the new address decode), adds one `core_clk` sink (insertion and skew
+unchanged, 319 and 62 ps) and leaves every other figure of the table as it
+is.
+
+Closed for release 2.1 (on run dev21, until the release run repeats it):
+- Specification: the register and reset tables of Symi-TSS interface, the
+  release 2.1 section of Symi-TSS specification, design review rows C1 to C6.
+- The RTL, bench and model change as patches in eco/, applied to a copy
+  (runs/release21_bench.rst): the `host_error` step fails on the 2.0 RTL and
+  passes on the copy; coverage 99.26% lines and 98.82% branches, mutants
+  90% and control 95%, with 2.0's survivors and no new one.
+- The metal-only ECO (`make metal-eco`, flow/scripts/metal_eco.tcl on the
+  gate-level patch eco/metal/host_error.v), with no cell added, removed,
+  resized or moved, both new scan links holding at FF (+57.2 and +33.3 ps),
+  0 route violations, and the own checks reading its used-spare list and
+  chain table (runs/release21_own_checks.rst).
+- Base identity: release 2.0's layout digest in runs/release20/layout_digest.txt,
+  and `make base-identity`, which fails on a copy with one cell moved by one
+  site (runs/release21_identity.rst).
+- `make signoff` in stages keyed by their inputs' content, so a stopped run
+  goes on where it stopped (scripts/stage.sh, mk/release.mk).
+
+Open for release 2.1:
+- The release run, its sign-off with `--record` and `--release`, its own
+  checks and `make handoff`, and its comparison with release 2.0's digest.
+  The ECO's development run used release20 run 2's own database, whose digest
+  is the recorded one.
+- After the ECO the free spares' reach is 33.4 um (limit of the grid as
+  placed 25 um), since the ECO took the only `AOI22` of two clusters; the
+  spare check reports it without failing.
+- The address decode took 107 ps of the ring read path's shift margin, more
+  than the 70 to 100 ps that the plan allowed, because its gates sit in two
+  clusters 28 um apart.
 
 Releases 1.0, 1.1 and 2.0 are signed off. Release 2.0 is commit 87c8042 on
 layout release_eco2 (release20 run 2): SIGNOFF PASS with 28 checks passed
@@ -64,29 +111,11 @@ with `--record` and 29 with `--release` (runs/release20/signoff_record.txt,
 runs/release20/signoff_release.txt), every own check passes, and `make
 handoff` passes (runs/release20/handoff.txt).
 
-Closed for release 2.0:
-- Release 1.1's RTL changes, bench steps, SRAM model counter and reference
-  model change in rtl/, tb/, rtl_models/ and model/ (commit a8cc88e, the RTL
-  freeze of 2.0), and three more bench steps for control mutants (95% caught).
-- Spare cells: 97 clusters (1,358 cells) placed after the scan stitch, every
-  standard cell within 23.9 um of each type, and the own spare check
-  (runs/spare_cells.rst, runs/release20/spare_check.txt).
-- Closure at every target above. Two routed-database ECO rounds close the
-  last violations; RC-bound clock-tree nets are split after the tree and on
-  the routed database, and the scan inputs get a hold margin of their own.
-- Hand-off models over 1 to 20 fF and `BUFx2` to `BUFx8` drivers, failing on
-  release 1.1's models (runs/handoff_range.rst).
-- CI in a placement variant of its own, through global placement (below).
-
-Open:
-- The release run was not one uninterrupted `make signoff`: its first ECO
-  round stopped on a name clash and ran again at a later commit, and its
-  sign-off, own checks and `make handoff` ran by hand as `make signoff`
-  calls them, after two stale pending rows were taken out
-  (runs/release20.rst, run 2).
-- Surviving mutants 3, 18 and 27 (as in release 1.0), and control mutant 106.
-- CI takes about 23 minutes against the 20 aimed at (below).
-- The known misses and weaknesses of each release are in Symi-TSS releases.
+Release 2.0's changes and its known misses are in Symi-TSS releases. Still
+open from it: its release run was not one uninterrupted `make signoff`
+(runs/release20.rst, run 2), which release 2.1's release run, rebuilding
+release 2.0's layout, answers once it matches the recorded digest; and
+mutants 3, 18 and 27 and control mutant 106 survive.
 
 ## Tools
 
@@ -113,6 +142,7 @@ OpenSTA, KLayout, Python 3.11, and rumur for the Murphi models (outside CI).
 | `make handoff` | stand-alone SDCs checked in a bare OpenSTA against the sign-off run, early and late Liberty models per corner characterized over 1 to 20 fF and `BUFx2` to `BUFx8` drivers and checked against the flat block (fails on a functional port more than 2 ps optimistic at any grid point), the measured skew table |
 | `make signoff` | release 2.1 from a clean checkout: release 2.0's layout rebuilt by its own commands (placement, tree, routing, two routed-database ECO rounds, layout `release_eco2`), `make base-identity`, the patched copy and its synthesis, the metal-only ECO (layout `release21`) and its views, then `signoff run signoff/tss21.toml`, the own checks and `make handoff` on `release21`, and fails if any fails (`THREADS` for placement and sign-off, `BACKEND_THREADS` for the later stages, 8 each by default). A layout stage whose inputs have the same content as when it last passed is skipped, so a stopped run goes on from the stage where it stopped, and build/stages.log gives each stage's start, end and time |
 | `make signoff-2.0` | the same rebuild of release 2.0's layout, its views, `signoff run signoff/tss.toml`, the own checks and `make handoff` on `release_eco2` |
+| `make metal-eco`, `make metal-picture` | release 2.1's metal-only ECO on the final database of `release_eco2` (variant `release21`): the patch eco/metal/host_error.v mapped onto the nearest free spares, the incremental global route and the detailed route without antenna repair or filler step, the final report and the GDS, and the picture of the used spares and their wires |
 | `make base-identity` | the digest of the rebuilt `release_eco2` database (every instance with its master, place, orientation and status, fill and taps included, every connection, pin and wire) against release 2.0's recorded digest (runs/release20/layout_digest.txt); fails on any difference and names the parts that differ |
 
 ## CI
@@ -123,21 +153,21 @@ model tests, CI's own placement of the unchanged 2.0 base (variant
 `ci`, through global placement without the timing-driven and resize repairs),
 the placed-design checks on it (floorplan, scan, constraints, macros, supply
 and spares) and the early sign-off, and prints each step's time against an aim
-of 20 minutes. A `.ci/run` of a fresh clone of commit a2e71e9 with an empty
-HOME took these times, while the release run's detailed routing used 12 of
-the machine's 15 cores. An earlier `.ci/run` in the same session, of the same
-steps while another flow was placing, took 1,087 s (runs/ci_variant.rst).
+of 20 minutes. A `.ci/run` of a fresh clone of commit 1e78764 with an empty
+HOME took these times, while a sign-off run with eight threads shared the
+machine's 15 cores. Release 2.0's CI took 1,396 s at a2e71e9, most of it a
+slower synthesis on a busier machine (610 s).
 
 | step | time |
 |---|---|
-| function checks (beside the rest) | 693 s |
-| model tests | 40 s |
-| placement to global placement (synthesis 610 s, floorplan 144 s, global placement 291 s) | 1,126 s |
-| placed-design checks and spare check | 181 s |
-| early sign-off (beside the checks) | 230 s |
-| whole run | 1,396 s (23 min) |
+| function checks on the patched copy (beside the rest) | 593 s |
+| model tests of the patched copy | 16 s |
+| placement to global placement (synthesis 406 s, floorplan 140 s, global placement 230 s) | 807 s |
+| placed-design checks and spare check | 133 s |
+| early sign-off (beside the checks) | 175 s |
+| whole run | 998 s (17 min) |
 
-The run is over the aim by about three minutes. The rest is the flow's own
-Yosys synthesis of the full design (610 s), which must end before the placed
-checks and the early sign-off can start, and which CI cannot skip, because
-those checks judge its netlist.
+The run is within the aim. Its longest part is the flow's own Yosys
+synthesis of the full design, which must end before the placed checks and the
+early sign-off can start, and which CI cannot skip, because those checks
+judge its netlist.
