@@ -140,6 +140,19 @@ the ECO took the only ``AOI22`` of two clusters and the ``NAND2`` and
 and does not fail on it, since the limit is the base layers' and no base
 layer changes in a metal-only ECO.
 
+The ECO script stops before it edits anything when its inputs do not fit
+the database. Run on the same start with a bad input each (a scratch variant,
+since removed)::
+
+    patch cell of a type that no cluster holds (OAI21):  [ERROR FLW-0990] no free spare OAI21xp5_ASAP7_75t_L for set_taken
+    binding to a pin that does not exist:                [ERROR FLW-0990] no instance u_ring.reg_req_address\[7\]$_DFFE_PP_
+    patch port without a binding:                        [ERROR FLW-0990] patch port status_n2 has no binding
+
+Its last guard, which fails when a cell was added, removed, resized or moved
+in the session, cannot be reached from its inputs and was not seen to fail.
+The sign-off's ``frozen`` check and its goals judge the same from the
+database.
+
 The picture ``runs/tss_metal_release21.png`` shows the used spares (red) and
 their routed wires (by layer) over the cells around them, from this run's
 final database (``make metal-picture``).
