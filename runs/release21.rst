@@ -87,8 +87,11 @@ against the synthesis of the patched RTL (535 of 535 outputs and 15,671 of
 15,671 registers' next states, the spare flip-flop among them, in ``func``),
 and ``gatesim`` ran the twelve runs on the final
 netlist, the ``host_error`` step at the end of ``reset_each`` among them. All
-eight own checks passed (``runs/release21/own_checks_dev21.txt``), and
-``make handoff HANDOFF_VARIANT=release21`` is in the table below.
+eight own checks passed (``runs/release21/own_checks_dev21.txt``). ``make
+handoff HANDOFF_VARIANT=release21`` passed: the stand-alone SDCs within
+0.03 ps of the sign-off's slacks, and no functional port of the early and late
+models more than 2 ps optimistic over 1 to 20 fF and ``BUFx2`` to ``BUFx8``
+drivers (``runs/release21/handoff_dev21.txt``).
 
 .. list-table::
    :header-rows: 1
