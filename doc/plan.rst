@@ -1573,7 +1573,14 @@ The testbench has these runs, each selected by ``+test=NAME``.
      - the two figures above, and the known limits printed without a bound
    * - ``reset_each``
      - each reset alone in mid-traffic, and each at its minimum length with
-       an access on every port it concerns at the edge where it ends
+       an access on every port it concerns at the edge where it ends. From
+       release 2.1 the run ends with the step ``host_error``: an AXI error
+       response sets ``status`` bit 3, completions with status 1, 2 and 4
+       leave it clear, a status 3 completion held by ``cpl_ready`` sets it
+       only once taken, and it survives later completions and the MAC, ring
+       and AXI resets alone in mid-traffic (the AXI reset setting it through
+       its status 3 completions) until the core reset clears it, each with a
+       read of ``status`` in the first cycle after the reset ends
    * - ``reset_min``
      - the 15 combinations of the four resets at the minimum length, from a
        random state. From release 1.1 the run ends with the step
@@ -1677,7 +1684,7 @@ or AR while the core is in reset, and a frame sent without BB_Credit.
        busy, and takes the same OX_IDs again. An AXI reset with reads
        outstanding ends their exchanges with status 3.
    * - An access in the first cycle after each reset ends
-     - ``reset_each``, last four steps
+     - ``reset_each``, steps six to nine
      - Ring reset: a header that reaches the node at the edge that ends the
        reset is answered. MAC reset: no valid at the three edges that end the
        reset, and the first descriptor after the flush is taken with the MAC
@@ -1689,6 +1696,12 @@ or AR while the core is in reset, and a frame sent without BB_Credit.
        edge is dropped (credit at rest equals ``initial_credit``), a header
        at the next ``ring_clk`` edge reads the reset value, and the waiting
        descriptor is taken in the first cycle of ``cmd_ready``.
+   * - ``host_error`` under each reset alone (from release 2.1)
+     - ``reset_each``, step ``host_error``
+     - The flag stays set through a MAC, a ring and an AXI reset in
+       mid-traffic and reads 1 in the first cycle after each ends, the AXI
+       reset setting it again through its status 3 completions. A core reset
+       clears it, and it reads 0 in the first cycle after that reset ends.
    * - Each reset at its minimum length, alone and together, from a random
        state
      - ``reset_min``
