@@ -166,10 +166,24 @@ Release run 1
 Started at 11:04:38 UTC on 27 December from a fresh clone of commit 1e78764
 in /var/cache/tss-r21 (``git clone``, the limits folder copied beside it,
 ``build/`` absent), as ``make signoff THREADS=12 BACKEND_THREADS=12
-SIGNOFF_ARGS=--record``. Its stage log (``build/stages.log``) so far::
+SIGNOFF_ARGS=--record``. Its stage log (``build/stages.log``) at this
+session's end::
 
     make             started  2026-12-27T11:04:38Z  commit 1e78764, THREADS=12 BACKEND_THREADS=12
     synth            ran      2026-12-27T11:04:39Z  2026-12-27T11:11:24Z     405 s  key 434562f27171
     floorplan        ran      2026-12-27T11:11:24Z  2026-12-27T11:15:33Z     249 s  key 3fa82d648cde
+    place            ran      2026-12-27T11:15:33Z  2026-12-27T11:56:31Z    2458 s  key 79feb1f878da
+    cts              ran      2026-12-27T11:56:32Z  2026-12-27T12:14:37Z    1085 s  key b31adec98b03
+    route            ran      2026-12-27T12:14:37Z  2026-12-27T13:18:30Z    3833 s  key a1e09b2db882
+    final            ran      2026-12-27T13:18:30Z  2026-12-27T13:22:51Z     261 s  key c63d51d8229c
+    eco1             ran      2026-12-27T13:22:51Z  2026-12-27T14:11:46Z    2935 s  key 9da97469ea5d
 
-The run goes on in the next session in the same clone and build folder.
+Each database that the run had finished was compared by sha256 with the same
+file of release20 run 2's build folder: ``1_2_yosys.v``, ``2_floorplan.odb``,
+``3_place.odb``, ``4_cts.odb``, ``5_route.odb`` and ``6_final.odb`` of
+``release`` and ``6_final.odb`` of ``release_eco`` are byte-identical to run
+2's. ECO round 1 met the same DRT-1231 stop as run 2 and routed again once.
+ECO round 2 (``eco2``) had started at 14:11:46 and was stopped with the
+session, before its end. The run goes on in the next session in the same
+clone and build folder, where the stages above are skipped and ``eco2`` runs
+again from its start.

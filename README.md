@@ -64,7 +64,8 @@ built and signed off from its own commit with its own command.
 Release 2.1 is not signed off. Its release run (`make signoff` of 1e78764
 from a fresh clone, started at 11:04 UTC on 27 December) builds release 2.0's
 layout again before the ECO and goes on in the next session in the same build
-folder. The figures above are release 2.0's. Development run dev21 made the
+folder. Its databases through ECO round 1 are byte-identical to release20
+run 2's. The figures above are release 2.0's. Development run dev21 made the
 same ECO on a copy of release20 run 2's database (runs/release21.rst): the
 sign-off with signoff/tss21.toml passed 29 checks, `frozen` found no change
 in the base layers, pins, outline and clock tree but the flag's flip-flop,
