@@ -394,7 +394,10 @@ C6. Every fix below is part of Symi-TSS specification and Symi-TSS interface.
        its cluster, both new links are checked for hold at FF in shift, and
        Symi-TSS integration gives the chain's new length and inversion.
      - The own scan shift check on the 2.1 layout and the sign-off's slack and
-       electrical checks in shift at SS and FF (runs/release21.rst).
+       electrical checks in shift at SS and FF (runs/release21.rst). In
+       release21 run 2 the flag joined chain 4 between two flip-flops on its
+       clock leaf net, the links held by +57.2 and +33.3 ps at FF, and the scan
+       shift check passed with chain 4 at 704 flip-flops.
    * - C2
      - serious
      - ``make signoff`` at 2.1 runs the own checks on the 2.1 layout. The
@@ -409,14 +412,18 @@ C6. Every fix below is part of Symi-TSS specification and Symi-TSS interface.
        logs.
      - The own checks on the 2.1 layout in ``make signoff``; the spare check
        failing on a used spare that the list does not name
-       (runs/release21_own_checks.rst).
+       (runs/release21_own_checks.rst). All eight passed in release21 run 2
+       (runs/release21/own_checks.txt).
    * - C3
      - minor
      - Every spare gate is ``dont_touch``, and OpenROAD refuses to disconnect
        or connect a pin of such a cell, so the ECO stops at its first edit.
      - The ECO clears ``dont_touch`` on the chosen spares only, edits them and
        sets it again.
-     - The ECO stage's log on the rebuilt 2.0 database (runs/release21.rst).
+     - The ECO stage's log on the rebuilt 2.0 database (runs/release21.rst),
+       and the spare check, which found every spare gate ``dont_touch`` after
+       it in release21 run 2. The release and the protection are not logged
+       one by one.
    * - C4
      - minor
      - ``u_registers`` counts completions on ``cpl_taken``, one cycle after a
@@ -448,7 +455,8 @@ C6. Every fix below is part of Symi-TSS specification and Symi-TSS interface.
        included) and every wire, from release20 run 2's database, is recorded,
        and the 2.1 run fails on any difference.
      - The base identity step of the 2.1 release run, failing once on a
-       changed database (runs/release21_identity.rst).
+       changed database (runs/release21_identity.rst). In release21 run 2 it
+       found the recorded layout (726f01c8d85a36a5).
 
 Budgets recomputed without a fault
 ==================================

@@ -5,8 +5,8 @@ Symi-TSS releases
 Symi-TSS is handed to chip integration as releases of the hard block ``tss``.
 A release is named by its commit, because the repository carries no tags, and
 it is built and signed off from that commit with its own command, in a fresh
-clone with an empty build folder. Releases 1.0, 1.1 and 2.0 are signed off,
-and release 2.1 is in its release run.
+clone with an empty build folder. Releases 1.0, 1.1, 2.0 and 2.1 are signed
+off.
 Release 2.0, a respin from RTL with release 1.1's changes in the RTL and spare
 cells in the layout, is signed off on layout release_eco2 at commit 87c8042.
 
@@ -32,7 +32,7 @@ cells in the layout, is signed off on layout release_eco2 at commit 87c8042.
      - release_eco2
      - ``make signoff THREADS=12 BACKEND_THREADS=12 SIGNOFF_ARGS=--record``,
        then ``signoff run signoff/tss.toml --release``
-   * - 2.1 (not signed off yet)
+   * - 2.1
      - 1e78764
      - release21
      - ``make signoff THREADS=12 BACKEND_THREADS=12 SIGNOFF_ARGS=--record``,
@@ -391,9 +391,14 @@ Known misses and weaknesses
   round stopped on a name clash of the clock-net split and ran again at a
   later commit, and its sign-off, own checks and ``make handoff`` ran by
   hand, as ``make signoff`` calls them, after two stale pending rows were
-  taken out (runs/release20.rst, run 2).
+  taken out (runs/release20.rst, run 2). Release 2.1's release run rebuilt
+  this layout with ``make signoff`` at 1e78764, each database byte-identical
+  to run 2's and the layout digest equal to the recorded one
+  (``runs/release21.rst``, run 2).
 * ``make eco`` always starts again from its source database, so a stopped
-  ``make signoff`` cannot go on past the ECO without redoing both rounds.
+  ``make signoff`` at 87c8042 cannot go on past the ECO without redoing both
+  rounds. From 1e78764 on, ``make signoff`` skips each stage whose inputs'
+  content is unchanged, the ECO rounds included.
 * The tree stage's split parts a net's loads in two by place, and on
   ``delaynet_11_core_clk`` it left six far loads on the driver, so the routed
   ECO had to split the net again, after its own timing repair. A split
@@ -420,9 +425,8 @@ Release 2.1
 ===========
 
 Release 2.1 is a metal-only ECO on release 2.0's layout (Symi-TSS
-specification, Release 2.1 metal-only ECO). It is not signed off yet: its
-release run started from a fresh clone of 1e78764 and goes on in the next
-session (``runs/release21.rst``).
+specification, Release 2.1 metal-only ECO), signed off on layout release21
+at commit 1e78764 (``runs/release21.rst``).
 
 Changes
 -------
@@ -450,15 +454,28 @@ Build and sign-off
 1e78764 rebuilds release 2.0's layout, runs ``make base-identity``, the
 patched copy's synthesis, ``make metal-eco`` and the views of ``release21``,
 then ``signoff run signoff/tss21.toml``, the own checks and ``make handoff``.
-Development run dev21 made the ECO on a copy of release20 run 2's own
-database and passed 29 sign-off checks, failing only ``record``, which needs
-a run with ``--record``, and every own check and ``make handoff`` passed.
+The release run started from a fresh clone with an empty build folder at
+11:04 UTC on 27 December, stopped with its session in ECO round 2, and went
+on at 14:30 in the same clone and build folder, where the seven finished
+stages were skipped; it ended at 16:17 with exit 0 (``runs/release21.rst``,
+runs 1 and 2; 4 h 53 min of stages). Every database of release 2.0 that it
+rebuilt is byte-identical to release20 run 2's, and ``make base-identity``
+found the recorded layout digest. The ECO's final database is
+byte-identical to development run dev21's.
+
+``signoff run signoff/tss21.toml --record`` on it ended in SIGNOFF PASS
+with 29 checks passed (antenna, rebuilt, levels, faults and record not
+applicable): ``frozen`` read no change in the base layers, pins, pin order,
+outline and clock tree but the flag's flip-flop, and the goals 0 cells
+added, removed, resized or moved. Every own check and ``make handoff``
+passed. ``signoff run signoff/tss21.toml --release`` on the same layout in
+the same clone ended in SIGNOFF PASS with 30 checks passed, the lock and
+the comparison of 16 figures with ``runs/signoff.csv`` (18 items) among them
+(``runs/release21/signoff_release.txt``). ``signoff/pending`` was empty.
 
 Known misses and weaknesses
 ---------------------------
 
-* Not signed off until the release run ends with SIGNOFF PASS and
-  ``signoff run signoff/tss21.toml --release`` passes.
 * The address decode sits in two clusters 28 um apart and took 107 ps of the
   ring read path's shift margin at SS, which is now +64.8 ps.
 * After the ECO a cell can be 33.4 um from the nearest free spare of a type
@@ -470,6 +487,11 @@ Known misses and weaknesses
 * ``mk/metal.mk`` and ``mk/backend.mk`` each hold the loop that reruns a
   detailed route after DRT-1231. Sharing it would change release 2.0's
   stage inputs, so it stays twice.
+* Mutants 3, 18 and 27 and control mutant 106 survive on the patched copy,
+  as on release 2.0; the ``host_error`` step added no survivor.
+* The release run spans two sessions, since its stages take 4 h 53 min at 12
+  threads on this machine; ``runs/release21/stages.txt`` gives each stage's
+  time and where run 1 stopped.
 
 Results of releases 1.0 and 1.1
 ===============================

@@ -14,6 +14,13 @@ run before it lands, so the run goes on in the next session in the same
 clone and build folder, and the stages that ended are skipped there
 (``scripts/stage.sh``).
 
+Result: the release run ran as runs 1 and 2 below and ended with exit 0.
+Its rebuilt release 2.0 layout is byte-identical to release20 run 2's, the
+ECO's layout is byte-identical to development run dev21's, and
+``signoff run signoff/tss21.toml`` gave SIGNOFF PASS with ``--record`` (29
+passed) and with ``--release`` (30 passed). Every own check and ``make
+handoff`` passed.
+
 Development run dev21
 ---------------------
 
@@ -99,7 +106,7 @@ drivers (``runs/release21/handoff_dev21.txt``).
 
    * - Figure
      - release_eco2 (release 2.0)
-     - release21, run dev21
+     - release21, release run 2 (the same in run dev21)
    * - setup at SS, func and shift
      - +16.6 ps, +171.4 ps
      - +16.4 ps, +64.8 ps
@@ -109,6 +116,9 @@ drivers (``runs/release21/handoff_dev21.txt``).
    * - ``core_clk`` insertion and skew at SS (own check)
      - 319 ps, 62 ps (14,772 sinks)
      - 319 ps, 62 ps (14,773 sinks, the flag's flip-flop among them)
+   * - ``core_clk`` insertion and skew at FF (own check)
+     - 206 ps, 41 ps
+     - 206 ps, 40 ps
    * - clock transition, worst tree pin at SS (own check)
      - 104.9 ps
      - 104.9 ps
@@ -187,3 +197,122 @@ ECO round 2 (``eco2``) had started at 14:11:46 and was stopped with the
 session, before its end. The run goes on in the next session in the same
 clone and build folder, where the stages above are skipped and ``eco2`` runs
 again from its start.
+
+Release run 2
+-------------
+
+The same command ran again at 14:30:49 UTC in the same clone and build
+folder. The stage log (``runs/release21/stages.txt``, the whole
+``build/stages.log`` that ``scripts/stage.sh`` wrote, at the run's end) marks the stage that the session's end
+had stopped, skips the seven stages whose inputs' content was unchanged, and
+runs the rest::
+
+    make             started  2026-12-27T14:30:49Z  commit 1e78764, THREADS=12 BACKEND_THREADS=12
+    synth            skipped  2026-12-27T14:30:50Z  2026-12-27T14:30:50Z       0 s  key 434562f27171 as in build/stamps/synth.sha256
+    ...                         (floorplan, place, cts, route, final and eco1 skipped alike)
+    eco2             stopped  2026-12-27T14:11:46Z  -       - s  found at the next start
+    eco2             ran      2026-12-27T14:30:54Z  2026-12-27T14:58:41Z    1667 s  key 04c9ec165a4b
+    base-identity    ran      2026-12-27T14:58:41Z  2026-12-27T14:59:17Z      36 s  key 92855b884316
+    patched          ran      2026-12-27T14:59:17Z  2026-12-27T15:03:41Z     264 s  key 29e84e37605e
+    metal-eco        ran      2026-12-27T15:03:41Z  2026-12-27T15:24:17Z    1236 s  key 19dad34bf991
+    views21          ran      2026-12-27T15:24:17Z  2026-12-27T15:29:08Z     291 s  key 2175164b3fac
+    signoff21        ran      2026-12-27T15:29:08Z  2026-12-27T16:00:05Z    1857 s  key 3fcefc62c527
+    own-checks21     ran      2026-12-27T16:00:05Z  2026-12-27T16:08:35Z     510 s  key 779661e725ea
+    handoff21        ran      2026-12-27T16:08:35Z  2026-12-27T16:17:04Z     509 s  key 5fbd45e52634
+
+``make signoff`` ended at 16:17:04 with exit 0. The stages that ran took
+3 h 7 min in run 1 and 1 h 46 min in run 2, 4 h 53 min together, besides
+the part of ``eco2`` that run 1 lost at its stop (from 14:11:46 to the
+session's end).
+
+Base identity
+~~~~~~~~~~~~~
+
+``6_final.odb`` of ``release_eco2`` after ECO round 2 is byte-identical to
+release20 run 2's (sha256 ``a71fd8bef251b52c...``), and ``make
+base-identity`` read it as the recorded layout::
+
+    layout_digest: same layout as runs/release20/layout_digest.txt (726f01c8d85a36a5)
+
+Its GDS has the same length as release20 run 2's and the same records but 246
+``BGNLIB`` and ``BGNSTR`` records, which carry the time of writing. So every
+database of release 2.0 through ``release_eco2``, rebuilt by ``make signoff``
+at 1e78764 from a fresh clone, is the layout that release 2.0 handed off.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+``make metal-eco BACKEND_THREADS=12`` (stage ``metal-eco``) took the same
+15 spares as run dev21 (``runs/release21/used_spares.tsv``, written by
+``flow/scripts/metal_eco.tcl``, equals ``used_spares_dev21.tsv``), with the same lines from
+``logs/asap7/tss/release21/6_0_metal.log``::
+
+    [INFO FLW-0980] patch: 15 cells, 20 ports
+    [INFO FLW-0981] flag: spare_1_10_sdff0 (6.2 um from its wanted place)
+    [INFO FLW-0983] clock: clknet_leaf_48_core_clk_regs, a sink 0.6 um from the flip-flop
+    [INFO FLW-0986] chain 4 gains spare_1_10_sdff0
+    [INFO FLW-0987] 41 nets changed, 26 wires removed
+
+Detailed routing took 14 min 14 s at 12 threads, went from 208 violations
+in its first pass to 0 in its fourth, and ``check_antennas`` found 0 net and
+0 pin violations. ``6_0_metal_report.log``::
+
+    [INFO FLW-0991] slow corner, setup: worst through the spares 64.8 ps, design 16.4 ps
+    [INFO FLW-0991] slow corner, hold: worst through the spares 77.6 ps, design 36.5 ps
+    [INFO FLW-0991] fast corner, setup: worst through the spares 639.5 ps, design 320.2 ps
+    [INFO FLW-0991] fast corner, hold: worst through the spares 33.3 ps, design 8.1 ps
+    [INFO FLW-0992] fast corner, hold of the scan links: into spare_1_10_sdff0/SI 57.2 ps, spare_1_10_sdff0/QN into u_picker.port[0].picker.flag_bad[7]$_DFF_P_/SI 33.3 ps
+
+The final database is byte-identical to run dev21's (sha256
+``e282ad96dc5123de...``), although dev21 routed at 8 threads and this run at
+12; its digest (``runs/release21/layout_digest.txt``, written by
+``scripts/own/layout_digest.py``) is ``layout 19ef567aa0016d99``, the same as
+dev21's. Its GDS differs from dev21's only in the same time records. ``make
+metal-picture`` on it wrote a picture byte-identical to
+``runs/tss_metal_release21.png``.
+
+Sign-off, own checks and hand-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/tss21.toml -D layout=release21 -j 12 --out
+build/signoff/tss21 --record`` (stage ``signoff21``) ended in SIGNOFF PASS
+(``runs/release21/signoff_record.txt``) and wrote the 16 ``tss21`` rows of
+``runs/signoff.csv``::
+
+    PASS  frozen       6 of 6 items passed, 395 s
+            note: clock_tree: frozen.except allows 1 changes
+    PASS  equiv        6 of 6 items passed, 855 s
+    PASS  gatesim      24 of 24 items passed, 1406 s
+    PASS  mutants      2 of 2 items passed, 1442 s
+    PASS  drc          3 of 3 items passed, 1573 s
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS tss21: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``frozen`` read 0 changes in ``base_layers``, ``pins``, ``pin_order``,
+``outline`` and ``clock_tree`` (the flag's flip-flop excepted), and the goals
+0 cells added, removed, resized and moved, with 42 nets rerouted. Every line
+but ``record`` and the paths of the mutant notes is as in run dev21
+(``signoff_dev21.txt``). The eight own checks passed with the same lines
+as on dev21 (``runs/release21/own_checks.txt``), and ``make handoff`` passed
+with the stand-alone SDCs within 0.03 ps of the sign-off's slacks and no
+model port more than 2 ps optimistic (``runs/release21/handoff.txt``).
+
+Release sign-off
+~~~~~~~~~~~~~~~~
+
+``signoff run signoff/tss21.toml -D layout=release21 --release --out
+build/signoff/release -j 12`` ran in the same clone at 1e78764, with the 16
+``tss21`` rows that ``--record`` had written into its ``runs/signoff.csv``
+(the rows committed to main after it), from 16:17 to 16:46 UTC, and ended in
+SIGNOFF PASS (``runs/release21/signoff_release.txt``)::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  frozen       6 of 6 items passed, 333 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS tss21: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``signoff/pending`` was empty. Release 2.1 is commit 1e78764 on layout
+release21. Later commits change the README, the run records and the release
+notes.

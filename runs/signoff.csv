@@ -15,6 +15,22 @@ tss,setup_slack_ns,0.016596
 tss,synth_cells,107536
 tss,timed_endpoints,67402
 tss,wire_length_um,1.04666e+06
+tss21,bench_cycles,49573
+tss21,bench_decisions_per_cycle,1
+tss21,bench_payload_bytes_per_mac_cycle,16
+tss21,cell_area_um2,16988
+tss21,core_area_um2,58811.3
+tss21,die_area_um2,59885.3
+tss21,excepted_endpoints,2556
+tss21,exceptions,20
+tss21,hold_slack_ns,0.008072
+tss21,max_delays_ns,6.25
+tss21,period_ns,1.25
+tss21,power_mw,113.24
+tss21,setup_slack_ns,0.01643
+tss21,synth_cells,107251
+tss21,timed_endpoints,67406
+tss21,wire_length_um,1.04716e+06
 tss_eco,bench_cycles,49573
 tss_eco,bench_decisions_per_cycle,1
 tss_eco,bench_payload_bytes_per_mac_cycle,16

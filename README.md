@@ -11,7 +11,10 @@ are `func` and `shift`.
 ![Layout of release 2.0 (layout release_eco2): six SRAMs along the north edge and six along the south edge, logic in the band between](runs/tss_final_r20.png)
 
 *Release 2.0 (layout release_eco2), final database of release20 run 2
-(`make signoff` of 56fd200 from a fresh clone), placement view, halved.*
+(`make signoff` of 56fd200 from a fresh clone), placement view, halved.
+Release 2.1 (layout release21) keeps every cell and its place; its used
+spares and new wires are in runs/tss_metal_release21.png, from the final
+database of release21 run 2.*
 
 The documents are in doc/ (start at doc/index.rst), with each release's
 notes, known misses and figures in Symi-TSS releases. Run records are in
@@ -20,32 +23,33 @@ signoff/.
 
 ## Targets and results
 
-The figures are release 2.0's, on layout release_eco2 of release20 run 2
-(runs/release20.rst), from `signoff run signoff/tss.toml --record` and the own
-checks at commit 87c8042. runs/release20.rst sets each against release 1.1's.
-Release 2.1 is not signed off yet, and runs/release21.rst sets its development
-run's figures against these.
+The figures are release 2.1's, on layout release21 of its release run
+(runs/release21.rst, run 2), from `signoff run signoff/tss21.toml --record`,
+the own checks and `make handoff` of `make signoff` at commit 1e78764.
+runs/release21.rst sets each against release 2.0's (release_eco2, release20
+run 2); the last column gives release 2.0's figure where it differs.
 
-| target (Symi-TSS requirements, Targets) | limit | release 2.0 (release20 run 2) |
-|---|---|---|
-| setup at SS with 5% OCV, func and shift | 0 ps | +16.6 ps func (the context SRAM `ce_in` path), +171.4 ps shift (a register ring path) |
-| hold at SS, TT and FF, func and shift | 0 ps | +36.5 ps SS, +21.8 ps TT, +8.07 ps FF (scan links between flip-flops); scan inputs +31.1 ps at FF |
-| core_clk insertion delay, every sink, extracted (own check) | 350 ps | 319 ps at SS, 206 ps at FF, mac_clk 117 ps at SS |
-| skew among unscheduled sinks, extracted (own check) | 80 ps | 62 ps at SS and 41 ps at FF (core_clk), mac_clk 13 ps at SS |
-| scheduled offsets within 15 ps of target | 15 ps | none scheduled (doc/skew_schedule.rst) |
-| clock transition at every tree pin, both modes, SS and FF (own check and sign-off) | 125 ps | 104.9 ps at SS (core_clk root buffer input), 94.6 ps at FF |
-| hold-buffer area at FF (own check) | 10% of cell area | 7.24% (12,063 buffers) |
-| SLVT share of cells (own check) | 35% | 9.4% |
-| outline and starting utilization (own check, sign-off goal) | 1.5:1, 54%, 59,890 um2 | 200.178 x 299.16 um die (59,885 um2), 54.13% at the floorplan |
-| static IR drop per rail (an estimate, 5 mW per SRAM added to its model's own power) | 3% | 1.66% worst rail (11.6 mV, VSS), 1.43% VDD |
-| slew at SS (sign-off electrical) | 0.32 ns | 0 pins over, worst 0.3007 ns |
-| DRC and routing | clean | 0 markers in the judged rules on the 126 of 630 windows that sign-off samples (52,592 more in 15 rules that stock blocks break too, not judged), router 0 violations |
-| line and branch coverage | 90% | 99.26% lines, 98.81% branches |
-| mutants caught | 85% | 90.0% (27 of 30), control 95% (19 of 20) |
-| decisions per core cycle, payload bytes per mac cycle (bench) | 1, 16 | 1.000, 16.000 |
-| power, workload at TT (an estimate, as above) | | 113.2 mW (88.5 mW in the SRAMs, 24.7 mW in the cells, 1.84 mW leakage) |
-| SRAM accesses while `scan_en` is high (own scan shift check) | 0 | 0 |
-| spare cells (own spare check) | every cell within 25 um of each type | 97 clusters, 1,358 cells, farthest 23.9 um |
+| target (Symi-TSS requirements, Targets) | limit | release 2.1 (release21, release run 2) | release 2.0, where it differs |
+|---|---|---|---|
+| setup at SS with 5% OCV, func and shift | 0 ps | +16.4 ps func (the context SRAM `ce_in` path), +64.8 ps shift (the register ring read path through the new address decode) | +16.6 ps, +171.4 ps |
+| hold at SS, TT and FF, func and shift | 0 ps | +36.5 ps SS, +21.8 ps TT, +8.07 ps FF (scan links between flip-flops); the flag's two scan links +57.2 and +33.3 ps at FF | |
+| core_clk insertion delay, every sink, extracted (own check) | 350 ps | 319 ps at SS, 206 ps at FF (14,773 sinks, the flag's flip-flop among them), mac_clk 117 ps at SS | 14,772 sinks |
+| skew among unscheduled sinks, extracted (own check) | 80 ps | 62 ps at SS and 40 ps at FF (core_clk), mac_clk 13 ps at SS | 41 ps at FF |
+| scheduled offsets within 15 ps of target | 15 ps | none scheduled (doc/skew_schedule.rst) | |
+| clock transition at every tree pin, both modes, SS and FF (own check and sign-off) | 125 ps | 104.9 ps at SS (core_clk root buffer input), 94.6 ps at FF | |
+| hold-buffer area at FF (own check) | 10% of cell area | 7.24% (12,063 buffers) | |
+| SLVT share of cells (own check) | 35% | 9.4% | |
+| outline and starting utilization (own check, sign-off goal) | 1.5:1, 54%, 59,890 um2 | 200.178 x 299.16 um die (59,885 um2), 54.13% at the floorplan | |
+| no cell added, removed, resized or moved (sign-off goals of release 2.1, `frozen`) | 0 | 0, 0, 0, 0; base layers, pins, outline and clock tree unchanged but the flag's flip-flop; 42 nets rerouted | |
+| static IR drop per rail (an estimate, 5 mW per SRAM added to its model's own power) | 3% | 1.66% worst rail (11.6 mV, VSS), 1.43% VDD | |
+| slew at SS (sign-off electrical) | 0.32 ns | 0 pins over, worst 0.3007 ns | |
+| DRC and routing | clean | 0 markers in the judged rules on the 126 of 630 windows that sign-off samples (52,440 more in 15 rules that stock blocks break too, not judged), router 0 violations | 52,592 not judged |
+| line and branch coverage | 90% | 99.26% lines, 98.82% branches | 98.81% branches |
+| mutants caught | 85% | 90.0% (27 of 30), control 95% (19 of 20) | |
+| decisions per core cycle, payload bytes per mac cycle (bench) | 1, 16 | 1.000, 16.000 | |
+| power, workload at TT (an estimate, as above) | | 113.2 mW (88.5 mW in the SRAMs, 24.7 mW in the cells, 1.84 mW leakage) | |
+| SRAM accesses while `scan_en` is high (own scan shift check) | 0 | 0 (24 chains, 15,671 flip-flops, chain 4 704 long) | 15,670 flip-flops |
+| spare cells (own spare check) | every cell within 25 um of each type | 97 clusters, 1,358 cells, 15 in use; farthest cell from a free spare of a type 33.4 um, reported and not judged after a metal-only ECO | 23.9 um, none in use |
 
 ## Releases
 
@@ -57,66 +61,55 @@ built and signed off from its own commit with its own command.
 | 1.0 | 8f4af93 | release_r10 (runs/release_r10.rst) | SIGNOFF PASS, 27 checks with `--record`, 29 with `--release` | first release | `git checkout 8f4af93`, then `make signoff THREADS=12 BACKEND_THREADS=12` |
 | 1.1 | a00742b | release11, runs 7 and 8 (runs/release11.rst) | SIGNOFF PASS, 29 checks with `--record`, 30 with `--release`, every own check and `make handoff` pass | functional ECO on release 1.0's database: host addresses past 2^40 refused, SRAMs held in shift, early and late timing models | `git checkout a00742b`, then `make release-1.1 THREADS=12 BACKEND_THREADS=12` |
 | 2.0 | 87c8042 | release_eco2, release20 run 2 (runs/release20.rst) | SIGNOFF PASS, 28 checks with `--record`, 29 with `--release`, every own check and `make handoff` pass | base respin from RTL with release 1.1's changes, 97 spare clusters for metal-only ECOs, models over a load range, CI to global placement | `make signoff THREADS=12 BACKEND_THREADS=12 SIGNOFF_ARGS=--record`, then `signoff run signoff/tss.toml --release` |
-| 2.1 | 1e78764 | release21, release run 1 in progress (runs/release21.rst) | not signed off yet: the release run has not reached its sign-off; development run dev21 on release 2.0's layout passed 29 checks (record left for `--record`), every own check and `make handoff` | metal-only ECO on release 2.0's layout: `status` bit 3 `host_error` in 15 spare cells, only wires and vias changed | `make signoff THREADS=12 BACKEND_THREADS=12 SIGNOFF_ARGS=--record`, then `signoff run signoff/tss21.toml --release` |
+| 2.1 | 1e78764 | release21, release run of two parts (runs/release21.rst) | SIGNOFF PASS, 29 checks with `--record`, 30 with `--release`, every own check and `make handoff` pass | metal-only ECO on release 2.0's layout: `status` bit 3 `host_error` in 15 spare cells, only wires and vias changed | `make signoff THREADS=12 BACKEND_THREADS=12 SIGNOFF_ARGS=--record`, then `signoff run signoff/tss21.toml --release` |
 
 ## Closed and open
 
-Release 2.1 is not signed off. Its release run (`make signoff` of 1e78764
-from a fresh clone, started at 11:04 UTC on 27 December) builds release 2.0's
-layout again before the ECO and goes on in the next session in the same build
-folder. Its databases through ECO round 1 are byte-identical to release20
-run 2's. The figures above are release 2.0's. Development run dev21 made the
-same ECO on a copy of release20 run 2's database (runs/release21.rst): the
-sign-off with signoff/tss21.toml passed 29 checks, `frozen` found no change
-in the base layers, pins, outline and clock tree but the flag's flip-flop,
-and failed only `record`, which the release run's `--record` writes. Every
-own check and `make handoff` passed there. Against release_eco2 the ECO
-moves shift setup at SS from +171.4 to +64.8 ps (the ring read path through
-the new address decode), adds one `core_clk` sink (insertion and skew
-unchanged, 319 and 62 ps) and leaves every other figure of the table as it
-is.
+Release 2.1 is signed off: commit 1e78764 on layout release21, from one
+`make signoff THREADS=12 BACKEND_THREADS=12 SIGNOFF_ARGS=--record` of a fresh
+clone that ran over two sessions in the same build folder (runs/release21.rst,
+runs 1 and 2), then `signoff run signoff/tss21.toml --release`. SIGNOFF PASS
+with 29 checks passed with `--record` and 30 with `--release`
+(runs/release21/signoff_record.txt, runs/release21/signoff_release.txt),
+every own check passes (runs/release21/own_checks.txt), and `make handoff`
+passes (runs/release21/handoff.txt).
 
-Closed for release 2.1 (on run dev21, until the release run repeats it):
+Closed for release 2.1:
 - Specification: the register and reset tables of Symi-TSS interface, the
   release 2.1 section of Symi-TSS specification, design review rows C1 to C6.
 - The RTL, bench and model change as patches in eco/, applied to a copy
   (runs/release21_bench.rst): the `host_error` step fails on the 2.0 RTL and
   passes on the copy; coverage 99.26% lines and 98.82% branches, mutants
   90% and control 95%, with 2.0's survivors and no new one.
+- Base identity: the release run rebuilt release 2.0's layout byte for byte
+  (every database through `release_eco2` equal to release20 run 2's), and
+  `make base-identity` read it as the recorded digest
+  (runs/release20/layout_digest.txt); the step fails on a copy with one cell
+  moved by one site (runs/release21_identity.rst). This is also the proof
+  that release 2.0 rebuilds with `make signoff`.
 - The metal-only ECO (`make metal-eco`, flow/scripts/metal_eco.tcl on the
-  gate-level patch eco/metal/host_error.v), with no cell added, removed,
-  resized or moved, both new scan links holding at FF (+57.2 and +33.3 ps),
-  0 route violations, and the own checks reading its used-spare list and
+  gate-level patch eco/metal/host_error.v): 15 spares, no cell added,
+  removed, resized or moved, both new scan links holding at FF (+57.2 and
+  +33.3 ps), 0 route and 0 antenna violations; its layout digest is in
+  runs/release21/layout_digest.txt and its picture in
+  runs/tss_metal_release21.png. The own checks read its used-spare list and
   chain table (runs/release21_own_checks.rst).
-- Base identity: release 2.0's layout digest in runs/release20/layout_digest.txt,
-  and `make base-identity`, which fails on a copy with one cell moved by one
-  site (runs/release21_identity.rst).
-- `make signoff` in stages keyed by their inputs' content, so a stopped run
-  goes on where it stopped (scripts/stage.sh, mk/release.mk).
+- `make signoff` in stages keyed by their inputs' content: the run stopped
+  at the end of a session in ECO round 2 went on in the next one from that
+  stage (runs/release21/stages.txt).
 
-Open for release 2.1:
-- The release run, its sign-off with `--record` and `--release`, its own
-  checks and `make handoff`, and its comparison with release 2.0's digest.
-  The ECO's development run used release20 run 2's own database, whose digest
-  is the recorded one.
+Open for release 2.1, as weaknesses:
 - After the ECO the free spares' reach is 33.4 um (limit of the grid as
   placed 25 um), since the ECO took the only `AOI22` of two clusters; the
   spare check reports it without failing.
 - The address decode took 107 ps of the ring read path's shift margin, more
   than the 70 to 100 ps that the plan allowed, because its gates sit in two
   clusters 28 um apart.
+- Mutants 3, 18 and 27 and control mutant 106 survive, as in release 2.0.
 
-Releases 1.0, 1.1 and 2.0 are signed off. Release 2.0 is commit 87c8042 on
-layout release_eco2 (release20 run 2): SIGNOFF PASS with 28 checks passed
-with `--record` and 29 with `--release` (runs/release20/signoff_record.txt,
-runs/release20/signoff_release.txt), every own check passes, and `make
-handoff` passes (runs/release20/handoff.txt).
-
-Release 2.0's changes and its known misses are in Symi-TSS releases. Still
-open from it: its release run was not one uninterrupted `make signoff`
-(runs/release20.rst, run 2), which release 2.1's release run, rebuilding
-release 2.0's layout, answers once it matches the recorded digest; and
-mutants 3, 18 and 27 and control mutant 106 survive.
+Releases 1.0, 1.1 and 2.0 are signed off; their changes and known misses
+are in Symi-TSS releases. Release 2.0 is commit 87c8042 on layout
+release_eco2 (release20 run 2), built with its own command from that commit.
 
 ## Tools
 
