@@ -147,21 +147,21 @@ model tests, CI's own placement of the unchanged 2.0 base (variant
 `ci`, through global placement without the timing-driven and resize repairs),
 the placed-design checks on it (floorplan, scan, constraints, macros, supply
 and spares) and the early sign-off, and prints each step's time against an aim
-of 20 minutes. A `.ci/run` of a fresh clone of commit 1e78764 with an empty
-HOME took these times, while a sign-off run with eight threads shared the
-machine's 15 cores. Release 2.0's CI took 1,396 s at a2e71e9, most of it a
-slower synthesis on a busier machine (610 s).
+of 20 minutes. A `.ci/run` of a fresh clone of commit e1b2dff (release 2.1's
+records on 1e78764's sources) with an empty HOME, on an otherwise idle
+machine, took these times. The same run of 1e78764 beside an eight-thread
+sign-off took 998 s, and release 2.0's CI took 1,396 s at a2e71e9.
 
 | step | time |
 |---|---|
-| function checks on the patched copy (beside the rest) | 593 s |
-| model tests of the patched copy | 16 s |
-| placement to global placement (synthesis 406 s, floorplan 140 s, global placement 230 s) | 807 s |
-| placed-design checks and spare check | 133 s |
-| early sign-off (beside the checks) | 175 s |
-| whole run | 998 s (17 min) |
+| function checks on the patched copy (beside the rest) | 411 s |
+| model tests of the patched copy | 13 s |
+| placement to global placement (synthesis 279 s, floorplan 72 s, global placement 121 s) | 481 s |
+| placed-design checks and spare check | 100 s |
+| early sign-off (beside the checks) | 128 s |
+| whole run | 622 s (10 min 22 s) |
 
-The run is within the aim. Its longest part is the flow's own Yosys
-synthesis of the full design, which must end before the placed checks and the
+The run is within the aim. Its longest step is CI's placement, most of it
+the flow's own Yosys synthesis of the full design, which must end before the placed checks and the
 early sign-off can start, and which CI cannot skip, because those checks
 judge its netlist.
