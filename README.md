@@ -32,7 +32,7 @@ run 2); the last column gives release 2.0's figure where it differs.
 | target (Symi-TSS requirements, Targets) | limit | release 2.1 (release21, release run 2) | release 2.0, where it differs |
 |---|---|---|---|
 | setup at SS with 5% OCV, func and shift | 0 ps | +16.4 ps func (the context SRAM `ce_in` path), +64.8 ps shift (the register ring read path through the new address decode) | +16.6 ps, +171.4 ps |
-| hold at SS, TT and FF, func and shift | 0 ps | +36.5 ps SS, +21.8 ps TT, +8.07 ps FF (scan links between flip-flops); the flag's two scan links +57.2 and +33.3 ps at FF | |
+| hold at SS, TT and FF, func and shift | 0 ps | +36.5 ps SS, +21.8 ps TT, +8.07 ps FF (scan links between flip-flops); the flag's two scan links +57.2 and +33.3 ps at FF (the ECO stage's own timing report) | |
 | core_clk insertion delay, every sink, extracted (own check) | 350 ps | 319 ps at SS, 206 ps at FF (14,773 sinks, the flag's flip-flop among them), mac_clk 117 ps at SS | 14,772 sinks |
 | skew among unscheduled sinks, extracted (own check) | 80 ps | 62 ps at SS and 40 ps at FF (core_clk), mac_clk 13 ps at SS | 41 ps at FF |
 | scheduled offsets within 15 ps of target | 15 ps | none scheduled (doc/skew_schedule.rst) | |
