@@ -34,8 +34,8 @@ VIEWS_FILES = tss.gds tss.lef tss.v tss_func.sdc tss_shift.sdc tss_slow.lib tss_
 RELEASE_VARIANT ?= release
 RELEASE_LAYOUT = $(RELEASE_VARIANT)_eco2
 
-.PHONY: release20-layout
-release20-layout:
+.PHONY: release-layout
+release-layout:
 	$(STAGE) synth -k "$(STAGE_TOOLS)" -i "$(PLACE_INPUTS)" \
 		-o "$(call stage_results,base,1_synth.odb 1_synth.sdc 1_2_yosys.v)" \
 		-c "$(call stage_files,base,1_* synth_*) $(call stage_results,base,mem*.json clock_period.txt) \

@@ -1,7 +1,7 @@
 # Symi-TSS register file and ring node
 from formats import (
     PORTS, RING_PACKET_WORDS, RING_STATUS_BAD, RING_STATUS_BUSY, RING_STATUS_OK,
-    RING_WORD_RESPONSE_DATA, RING_WORD_RESPONSE_STATUS, RING_WORD_WRITE_DATA, RingHeader,
+    RING_WORD_RESPONSE_DATA, RING_WORD_RESPONSE_STATUS, RING_WORD_WRITE_DATA, STATUS_READ_ERROR, RingHeader,
 )
 
 REGISTER_ID = 0x00
@@ -67,10 +67,16 @@ class RegisterFile:
         self.sweep_done = False
         self.port_enabled = [False] * PORTS
         self.credit = [0] * PORTS
+        self.host_error = False
 
     def reset(self):
         for registers in self.ports:
             registers.reset()
+        self.host_error = False
+
+    def completion_taken(self, status):
+        if status == STATUS_READ_ERROR:
+            self.host_error = True
 
     def _decode(self, address):
         for port, base in enumerate(PORT_BASES):
@@ -83,6 +89,7 @@ class RegisterFile:
             return ID_VALUE, RING_STATUS_OK
         if address == REGISTER_STATUS:
             value = int(self.sweep_done) | (int(self.port_enabled[0]) << 1) | (int(self.port_enabled[1]) << 2)
+            value |= int(self.host_error) << 3
             return value, RING_STATUS_OK
         port, name = self._decode(address)
         if name is None:

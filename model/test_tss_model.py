@@ -271,6 +271,26 @@ class RegisterTests(unittest.TestCase):
         registers.reset()
         self.assertEqual(registers.read(0x14), (8, 1))
 
+    def test_host_error_bit(self):
+        registers = RegisterFile()
+        others = (STATUS_DONE, STATUS_REFUSED_LIVE, STATUS_REFUSED_BAD, STATUS_LINK_RESET)
+        self.assertEqual(registers.read(0x01), (0, 1))
+        for status in others:
+            registers.completion_taken(status)
+        self.assertEqual(registers.read(0x01), (0, 1))
+        registers.completion_taken(STATUS_READ_ERROR)
+        self.assertEqual(registers.read(0x01), (8, 1))
+        for status in others:
+            registers.completion_taken(status)
+        self.assertEqual(registers.read(0x01), (8, 1))
+
+        # status is read-only: a write is refused and answers the value, flag included
+        self.assertEqual(registers.write(0x01, 0), (8, 3))
+        self.assertEqual(registers.write(0x01, 0xFFFF), (8, 3))
+        self.assertEqual(registers.read(0x01), (8, 1))
+        registers.reset()
+        self.assertEqual(registers.read(0x01), (0, 1))
+
     def test_ring_node(self):
         registers = RegisterFile()
         in_reset = [False]
@@ -709,6 +729,63 @@ class ResetTests(unittest.TestCase):
         self.assertEqual(statuses, {0x51: STATUS_READ_ERROR, 0x52: STATUS_READ_ERROR, 0x53: STATUS_DONE})
         self.assertEqual([record.desc.oxid for record in model.frames[1]], [0x53])
         self.assertFalse(any(chunk.busy for chunk in model.chunks))
+
+    def host_error(self, model):
+        value, status = model.read_register(0x01)
+        self.assertEqual(status, 1)
+        return value >> 3 & 1
+
+    def test_host_error_over_resets(self):
+        held = [False]
+        timing = Timing(read_response=lambda address: 2 if address == 0xE_0000_0600 else 0,
+                        cpl_ready=lambda cycle: not held[0])
+        model = TssModel(timing=timing)
+
+        # refusals and link resets leave it clear
+        model.submit(Command(0x0C01, 0, 1, 0xC_0000_0000, 30000))
+        model.submit(Command(0x0C01, 0, 1, 0xC_1000_0000, 100), 50)
+        model.submit(Command(0x0C02, 1, 0, 0xC_2000_0000, 100), 50)
+        model.schedule_reset("mac", 900)
+        model.run()
+        self.assertEqual({completion.status for _, completion in model.completions},
+                         {STATUS_REFUSED_LIVE, STATUS_REFUSED_BAD, STATUS_LINK_RESET})
+        self.assertEqual(self.host_error(model), 0)
+
+        # a host read error held at the port sets it only when taken
+        held[0] = True
+        model.submit(Command(0x0C03, 0, 1, 0xE_0000_0000, 4096), model.cycle)
+        while not model.completion_queue:
+            model.run(until_cycle=model.cycle + 50)
+        model.run(until_cycle=model.cycle + 100)
+        self.assertEqual(self.host_error(model), 0)
+        held[0] = False
+        model.run()
+        self.assertEqual(model.completions[-1][1].status, STATUS_READ_ERROR)
+        self.assertEqual(self.host_error(model), 1)
+
+        # later completions and a mac, ring or AXI reset in mid-traffic keep it
+        for n, kind in enumerate(("mac", "ring", "axi")):
+            model.submit(Command(0x0C10 + n, n % 2, 1, 0xD_0000_0000 + n * 0x100000, 20000), model.cycle)
+            model.schedule_reset(kind, model.cycle + 300)
+            model.run(until_cycle=model.cycle + 302)
+            self.assertEqual(self.host_error(model), 1, kind)
+            model.run()
+            self.assertEqual(self.host_error(model), 1, kind)
+
+        # the core reset clears it
+        model.submit(Command(0x0C20, 0, 1, 0xD_1000_0000, 20000), model.cycle)
+        model.schedule_reset("core", model.cycle + 300)
+        model.run()
+        self.assertEqual(self.host_error(model), 0)
+
+        # an AXI reset with reads outstanding sets it through its status 3 completions
+        first = len(model.completions)
+        model.submit(Command(0x0C21, 0, 1, 0x8_0000_0000, 6000), model.cycle)
+        model.submit(Command(0x0C22, 1, 1, 0x8_0010_0000, 6000), model.cycle)
+        model.schedule_reset("axi", model.cycle + 60)
+        model.run()
+        self.assertEqual({completion.status for _, completion in model.completions[first:]}, {STATUS_READ_ERROR})
+        self.assertEqual(self.host_error(model), 1)
 
     def test_ring_reset_keeps_registers(self):
         model = TssModel()

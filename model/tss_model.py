@@ -499,6 +499,7 @@ class TssModel:
         if self.completion_queue and self.timing.completion_ready(self.cycle):
             completion = self.completion_queue.popleft()
             self.completions.append((self.cycle, completion))
+            self.registers.completion_taken(completion.status)
 
     # intake
 

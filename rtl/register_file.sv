@@ -73,6 +73,7 @@ module register_file
   logic [31:0] frames [PORTS];
   logic [15:0] completions [PORTS];
   logic [15:0] errors [PORTS];
+  logic        host_error;
 
   always_comb begin
     readable = 1'b1;
@@ -80,7 +81,7 @@ module register_file
     if (reg_req_addr == 8'h00) begin
       read_value = 16'h7551;
     end else if (reg_req_addr == 8'h01) begin
-      read_value = {13'd0, port_enable, sweep_done};
+      read_value = {12'd0, host_error, port_enable, sweep_done};
     end else if (port_register) begin
       case (offset)
         4'd0: read_value = 16'(cfg_quantum_unit[port]);
@@ -219,6 +220,15 @@ module register_file
           errors[p] <= errors[p] + 1'b1;
         end
       end
+    end
+  end
+
+  // host read error flag, cleared only by the core reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      host_error <= 1'b0;
+    end else if (cpl_push_valid && cpl_push_ready && (cpl_push_status == CPL_READ_ERROR)) begin
+      host_error <= 1'b1;
     end
   end
 

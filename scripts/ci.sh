@@ -39,22 +39,18 @@ place() {
 
 rm -f build/ci/*.status build/ci/*.time
 
-# release 2.1's patched copy and its design file, made once before the two jobs read them
-step eco-copy make --no-print-directory eco-design
-
 # function and flow side by side: 6 threads for the function checks, 8 for the flow
-# function: lock, design description, bench, coverage and mutants on the patched copy
+# function: lock, design description, bench, coverage and mutants
 (
-  step function signoff run signoff/tss21.toml --only lock,design,bench,coverage,mutants -j 6 \
+  step function signoff run signoff/tss.toml --only lock,design,bench,coverage,mutants -j 6 \
     --out build/signoff/ci-function
 ) &
 function_job=$!
 
-# reference model of the patched copy, then CI's placement of the unchanged 2.0 base through
-# global placement; on that database the floorplan, scan, constraint and spare checks (one
-# thread) beside the early sign-off (seven)
+# reference model, then CI's placement through global placement; on that database the
+# floorplan, scan, constraint and spare checks (one thread) beside the early sign-off (seven)
 (
-  step model-test make --no-print-directory eco-model-test
+  step model-test make --no-print-directory model-test
   step place place
   if [[ $(cat build/ci/place.status) == pass ]]; then
     step flow make --no-print-directory flow-check THREADS=1 &
@@ -76,7 +72,7 @@ passed=0
 failed=0
 failures=""
 echo "step times:"
-for name in eco-copy function model-test place flow early; do
+for name in function model-test place flow early; do
   printf "  %-12s %6s s  %s\n" $name "$(cat build/ci/$name.time 2>/dev/null || echo -)" \
     "$(cat build/ci/$name.status 2>/dev/null || echo FAIL)"
   if [[ $(cat build/ci/$name.status 2>/dev/null) == pass ]]; then
