@@ -243,6 +243,27 @@ module context_store
     end
   end
 
+  // Clock enables of the banks, decoded from the requests without the grants, because each
+  // bank's clock gate takes its enable ahead of the macro's ce. Each is a superset of its ce:
+  // every grant needs its request, a drained write needs its offer, and the sweep needs neither.
+  logic [CLIENTS-1:0] client_request;
+  logic [BANKS-1:0]   client_banks;
+  logic [BANKS-1:0]   bank_clock_enable;
+
+  assign client_request = {in_rd_valid, cu_rd_valid, ws_rd_valid[1], ws_rd_valid[0]};
+
+  always_comb begin
+    client_banks = '0;
+    for (int i = 0; i < CLIENTS; i++) begin
+      if (client_request[i]) begin
+        client_banks = client_banks | client_bank[i];
+      end
+    end
+  end
+
+  assign bank_clock_enable = {BANKS{!sweep_done}} | (pk_rd_valid ? picker_bank : '0) | client_banks
+                           | (drain_any ? drain_bank : '0);
+
   logic [BANKS-1:0][127:0] bank_rdata;
 
   for (genvar b = 0; b < BANKS; b++) begin : bank
@@ -271,13 +292,14 @@ module context_store
     end
 
     sram_256x128 ram (
-      .clk         (clk),
-      .test_enable (scan_en),
-      .ce          (ce),
-      .we          (!sweep_done | write),
-      .addr        (addr),
-      .wdata       (drain_data),
-      .rdata       (bank_rdata[b])
+      .clk          (clk),
+      .test_enable  (scan_en),
+      .clock_enable (bank_clock_enable[b]),
+      .ce           (ce),
+      .we           (!sweep_done | write),
+      .addr         (addr),
+      .wdata        (drain_data),
+      .rdata        (bank_rdata[b])
     );
   end
 

@@ -288,13 +288,14 @@ module payload_buffer (
     end
 
     sram_256x128 u_bank (
-      .clk         (clk),
-      .test_enable (scan_en),
-      .ce          (bank_ce_q[b]),
-      .we          (bank_we_q[b]),
-      .addr        (bank_addr_q[b]),
-      .wdata       (bank_wdata_q[b]),
-      .rdata       (bank_rdata[b])
+      .clk          (clk),
+      .test_enable  (scan_en),
+      .clock_enable (bank_ce_q[b]),
+      .ce           (bank_ce_q[b]),
+      .we           (bank_we_q[b]),
+      .addr         (bank_addr_q[b]),
+      .wdata        (bank_wdata_q[b]),
+      .rdata        (bank_rdata[b])
     );
   end
 
