@@ -60,18 +60,7 @@ eco:
 	cp $(ECO_SOURCE)/6_final.spef $(BACKEND_RESULTS)/6_0_eco_start.spef
 	$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -s $(BACKEND_RESULTS)/5_1_grt.odb
-	# A pin without access point (DRT-1231) stops the route: its net loses its wire, and the
-	# route runs again, at most three times.
-	for round in 1 2 3 4; do \
-		$(BACKEND_ORFS) do-5_2_route && break; \
-		sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(BACKEND_LOGS)/5_2_route.log \
-			> $(BACKEND_RESULTS)/5_2_route_no_access.txt; \
-		test -s $(BACKEND_RESULTS)/5_2_route_no_access.txt || exit 1; \
-		cp $(BACKEND_LOGS)/5_2_route.log $(BACKEND_LOGS)/5_2_route_try$$round.log; \
-		$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_access$$round \
-			TSS_ECO_NO_ACCESS=$(BACKEND_RESULTS)/5_2_route_no_access.txt || exit 1; \
-	done
-	test $(BACKEND_RESULTS)/5_2_route.odb -nt $(BACKEND_RESULTS)/5_1_grt.odb
+	scripts/route_retry.sh $(BACKEND_RESULTS) $(BACKEND_LOGS) 6_0_eco_access $(BACKEND_ORFS)
 	$(BACKEND_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish
 	$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_swap.tcl RUN_LOG_NAME_STEM=6_0_swap
 	test -s $(BACKEND_RESULTS)/6_1_fill.odb -a $(BACKEND_RESULTS)/6_1_fill.odb -nt $(BACKEND_RESULTS)/6_final.odb

@@ -23,7 +23,7 @@ PLACE_INPUTS = rtl rtl_models mk/flow.mk flow/config.mk flow/constraints $(STAGE
 	scan_stitch.tcl spare_cells.tcl place_repair.tcl supply_connect.tcl)
 BACKEND_INPUTS = mk/backend.mk flow/config.mk flow/backend.mk flow/constraints flow/skew_schedule.tsv $(STAGE_ORFS) \
 	$(addprefix flow/scripts/,cts_prepare.tcl cts_repair.tcl skew_trim.tcl sram_clock.tcl eco_procs.tcl)
-ECO_INPUTS = $(BACKEND_INPUTS) flow/scripts/eco.tcl flow/scripts/eco_swap.tcl
+ECO_INPUTS = $(BACKEND_INPUTS) flow/scripts/eco.tcl flow/scripts/eco_swap.tcl scripts/route_retry.sh
 VIEWS_INPUTS = mk/backend.mk flow/constraints flow/scripts/final_views.tcl scripts/own/own.tcl
 FINAL_FILES = 6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.sdc 6_final.spef 6_final.v 6_final.gds
 VIEWS_FILES = tss.gds tss.lef tss.v tss_func.sdc tss_shift.sdc tss_slow.lib tss_fast.lib tss_slow.spef tss_fast.spef
