@@ -29,6 +29,18 @@ export TSS_SKEW_SCHEDULE = $(TSS_ROOT)/flow/skew_schedule.tsv
 export SETUP_SLACK_MARGIN = 40
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
+# Scan links read within 10.7 ps of their extracted hold at FF on release 2.1 (99 in 100), so
+# they are repaired to less than HOLD_SLACK_MARGIN, which stays for functional endpoints. Global
+# route and the ECO repair what is left on better parasitics.
+export TSS_SCAN_LINK_HOLD_MARGIN = 10
+# Hold endpoints up to this much short of their margin try a slower Vt before a buffer. On
+# release 2.1's tree, 302 swaps (244 of them launch flip-flops, LVT to RVT) left 3 of 443
+# functional endpoints under 25 ps, at unchanged setup.
+export TSS_HOLD_VT_NEED = 20
+# Power recovery after the tree and in the ECO slows only paths that keep this much setup
+# slack: the tree's repair margin, and in the ECO its own setup margin for the second round.
+export TSS_RECOVER_POWER = 100
+export TSS_RECOVER_SETUP_MARGIN = 40
 
 # Global route
 # Signal nets on M2 to M7 (MIN_ROUTING_LAYER and MAX_ROUTING_LAYER above); M8 and M9 carry only
@@ -47,6 +59,7 @@ export TSS_ECO_SETUP_MARGIN = 15
 export TSS_ECO_HOLD_MARGIN = 8
 export TSS_ECO_SLEW_MARGIN = 5
 export TSS_ECO_CAP_MARGIN = 5
+export TSS_ECO_RECOVER_SETUP_MARGIN = 15
 # Scan inputs get a hold margin of their own, since their input delay's reference register is
 # chosen anew in each timing session (eco_procs.tcl); release20 run 1 missed by 1.5 ps there.
 export TSS_ECO_SCAN_HOLD_MARGIN = 25

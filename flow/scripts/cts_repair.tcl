@@ -44,14 +44,34 @@ repair_timing_helper -setup
 
 # Hold is repaired with the platform's delay cells too, which its dont-use list bars. Scan links
 # between leaf groups need more hold than one buffer gives, and a delay cell does it in one.
-# Two passes, since a pass visits each endpoint once.
+# Two passes each, since a pass visits each endpoint once.
 unset_dont_use [get_lib_cells */HB*]
+
+# Functional endpoints first, at the flow's margin. The scan flops' CLK to SI checks are off for
+# these passes alone, since scan links get a smaller margin of their own: their hold here read
+# within 10.7 ps of the extracted figure for 99% of them on release 2.1, against 24 ps at
+# D pins and 33 ps at SRAM inputs.
+# Endpoints a little short of the margin first get a slower Vt on their shortest path
+# (eco_procs.tcl), which costs no area.
+set scan_flops [get_lib_cells */SDFH*]
+set_disable_timing -from CLK -to SI $scan_flops
+tss_hold_vt_swap $::env(HOLD_SLACK_MARGIN) $::env(SETUP_SLACK_MARGIN) $::env(TSS_HOLD_VT_NEED)
 repair_timing_helper -hold
 repair_timing_helper -hold
+unset_disable_timing -from CLK -to SI $scan_flops
+
+# scan links
+tss_hold_vt_swap $::env(TSS_SCAN_LINK_HOLD_MARGIN) $::env(SETUP_SLACK_MARGIN) $::env(TSS_HOLD_VT_NEED)
+repair_timing_helper -hold -hold_margin $::env(TSS_SCAN_LINK_HOLD_MARGIN)
+repair_timing_helper -hold -hold_margin $::env(TSS_SCAN_LINK_HOLD_MARGIN)
+
 # scan inputs: a hold margin of their own (eco_procs.tcl), as the ECO gives them again on the
 # routed database
 tss_scan_hold $::env(TSS_ECO_SCAN_HOLD_MARGIN) $::env(TSS_ECO_SCAN_HOLD_CELL)
 set_dont_use [get_lib_cells */HB*]
+
+# power recovery on paths with slack (eco_procs.tcl)
+tss_recover_power $::env(TSS_RECOVER_SETUP_MARGIN) $::env(TSS_RECOVER_POWER)
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement

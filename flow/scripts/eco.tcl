@@ -42,6 +42,12 @@ proc report_corners {when} {
 report_corners "routed"
 
 # cells and connections before the ECO
+# A cell's master is kept without its Vt, since the kit's Vt flavours of a cell have the same
+# pins: a Vt swap keeps its wires.
+proc footprint {master} {
+    regsub {_ASAP7_75t_(SL|L|R)$} [$master getName] {} name
+    return $name
+}
 proc net_terms {net} {
     set terms [lmap bterm [$net getBTerms] { $bterm getName }]
     foreach iterm [$net getITerms] {
@@ -52,7 +58,7 @@ proc net_terms {net} {
 remove_fillers
 set cells_before [dict create]
 foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    dict set cells_before [$inst getName] [list [footprint [$inst getMaster]] {*}[$inst getLocation] [$inst getOrient]]
 }
 set nets_before [dict create]
 foreach net [$block getNets] {
@@ -116,6 +122,9 @@ repair_timing -hold -hold_margin $::env(TSS_ECO_HOLD_MARGIN) -setup_margin 0 -ve
 tss_scan_hold $::env(TSS_ECO_SCAN_HOLD_MARGIN) $::env(TSS_ECO_SCAN_HOLD_CELL)
 set_dont_use [get_lib_cells */HB*]
 
+# power recovery on paths with slack (eco_procs.tcl)
+tss_recover_power $::env(TSS_ECO_RECOVER_SETUP_MARGIN) $::env(TSS_RECOVER_POWER)
+
 # clock transition: tree nets over the target are split (eco_procs.tcl)
 # This comes after timing repair: the split nets lose their extracted parasitics in this session,
 # and repair would judge the tree from pin loads alone. A split moves its far loads' clock by some
@@ -130,7 +139,7 @@ report_corners "repaired"
 # legalize only new and resized cells
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [footprint [$inst getMaster]]} {
         if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
     }
 }
@@ -144,12 +153,12 @@ foreach inst [$block getInsts] {
 set changed_cells [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    set now [list [footprint [$inst getMaster]] {*}[$inst getLocation] [$inst getOrient]]
     if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $now} {
         dict set changed_cells $name 1
     }
 }
-utl::info FLW 972 "[dict size $changed_cells] cells added, resized or moved"
+utl::info FLW 972 "[dict size $changed_cells] cells added, resized or moved (Vt swaps not counted)"
 
 # wires of changed nets
 # A net whose pins changed or moved loses its wire, and detailed routing routes it again. Every

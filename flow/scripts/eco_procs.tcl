@@ -171,3 +171,108 @@ proc tss_scan_hold {margin cell} {
     utl::info FLW 976 "Inserted $inserted hold buffers on scan inputs, [llength $left] paths still under $margin ps"
     return $inserted
 }
+
+# Standard-cell area, SLVT share and standard-cell leakage at the slow corner, for the log
+proc tss_cell_figures {when} {
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set area 0.0
+    set cells 0
+    set slvt 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![string match CORE* [$master getType]]} continue
+        if {[$master getType] eq "CORE_WELLTAP" || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+        incr cells
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+        if {[string match *_75t_SL [$master getName]]} { incr slvt }
+    }
+    # design_power lists internal, switching, leakage and total power of the whole design, then of
+    # the sequential, combinational, clock, macro and pad groups
+    set power [sta::design_power [sta::find_scene slow]]
+    set leakage [expr {[lindex $power 2] - [lindex $power 18]}]
+    utl::info FLW 946 [format "%s: %d standard cells, %.1f um2, SLVT %.1f%%, leakage %.1f uW at the slow corner" \
+        $when $cells $area [expr {100.0 * $slvt / $cells}] [expr {$leakage * 1e6}]]
+}
+
+# Power recovery on paths with slack
+# repair_timing -recover_power slows only paths with positive setup slack and keeps no margin of
+# its own, so every clock's setup uncertainty is raised by the margin while it runs and put back
+# after. The values are read back from the session's constraints.
+proc tss_recover_power {margin percent} {
+    set sdc [file join $::env(RESULTS_DIR) recover_power.sdc]
+    write_sdc -no_timestamp $sdc
+    set file [open $sdc]
+    set settings {}
+    while {[gets $file line] >= 0} {
+        if {[regexp {^set_clock_uncertainty -setup ([-0-9.eE+]+) (.+)$} $line -> value objects]} {
+            lappend settings [list $value $objects]
+        }
+    }
+    close $file
+    file delete $sdc
+    if {![llength $settings]} { utl::error FLW 947 "no setup uncertainty to raise for the power recovery" }
+    foreach setting $settings {
+        lassign $setting value objects
+        eval set_clock_uncertainty -setup [expr {$value + $margin}] $objects
+    }
+    tss_cell_figures "before power recovery"
+    repair_timing -recover_power $percent -verbose
+    foreach setting $settings {
+        lassign $setting value objects
+        eval set_clock_uncertainty -setup $value $objects
+    }
+    tss_cell_figures "after power recovery"
+}
+
+# Hold by a slower Vt
+# A functional endpoint a few ps short of the hold margin gets the cells of its shortest path,
+# from the launch flip-flop on, moved to the next slower Vt while every path through them keeps
+# the setup margin and a share for the swap. A swap costs no area and an HB4xp67 at least
+# 0.102 um2, so the buffer repair after it has fewer endpoints to mend.
+proc tss_hold_vt_swap {hold_margin setup_margin need_limit} {
+    set slower {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
+
+    # A path end lives only until the next search, so each path's output pins are read first.
+    set candidates {}
+    foreach path [find_timing_paths -path_delay min -sort_by_slack -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max $hold_margin] {
+        if {$hold_margin - [get_property $path slack] > $need_limit} continue
+        set start [get_full_name [get_property $path startpoint]]
+        set on_data 0
+        set outputs {}
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_full_name $pin] eq $start} { set on_data 1 }
+            if {$on_data && [get_property $pin direction] eq "output"} { lappend outputs [get_full_name $pin] }
+        }
+        lappend candidates $outputs
+    }
+
+    set swapped [dict create]
+    foreach outputs $candidates {
+        foreach name $outputs {
+            set pin [get_pins $name]
+            set cell [get_cells -of_objects $pin]
+            set cell_name [get_full_name $cell]
+            if {[dict exists $swapped $cell_name]} continue
+            set master [get_property $cell ref_name]
+            set target [string map $slower $master]
+            if {$target eq $master || [[ord::get_db] findMaster $target] eq "NULL"} continue
+            if {[[sta::sta_to_db_inst $cell] isDoNotTouch]} continue
+            # A slower Vt adds about a fifth of the cell's delay, allowed for here with 20 ps.
+            if {[get_property $pin slack_max] < $setup_margin + 20.0} continue
+            replace_cell $cell_name $target
+            # replace_cell leaves the cell's nets without parasitics, and the next cell's setup
+            # slack would read too good without them.
+            foreach net [get_nets -quiet -of_objects [get_pins -of_objects [get_cells $cell_name]]] {
+                est::estimate_parasitic_net $net
+            }
+            dict set swapped $cell_name $master
+            utl::info FLW 948 "$cell_name $master to $target"
+        }
+    }
+    utl::info FLW 945 "[dict size $swapped] cells moved to a slower Vt on the shortest paths of\
+        [llength $candidates] endpoints under $hold_margin ps"
+    return [dict size $swapped]
+}
