@@ -16,7 +16,7 @@ ci:
 	bash scripts/ci.sh
 
 # The block from a clean checkout: synthesis, placement, tree, routing and finish, two ECO rounds
-# on the routed database (layout release_eco2), its views, then the sign-off run, the project's own
+# on the routed database (layout release30), its views, then the sign-off run, the project's own
 # checks and the hand-off checks. A layout stage that fails stops the run. Every check runs, and any
 # failure fails the target. Stages whose inputs are unchanged since they passed are skipped
 # (mk/release.mk), and build/stages.log gets a line for each stage.

@@ -1,7 +1,7 @@
 # Hand-off checks on a final layout: stand-alone SDC per mode and its slack in a bare sta against
 # a sign-off run, early and late Liberty models characterized from the flat block and checked in a
 # one-cell wrapper against it, and the measured table of the skew schedule
-HANDOFF_VARIANT ?= release_eco2
+HANDOFF_VARIANT ?= release30
 HANDOFF_RESULTS ?= build/flow/results/asap7/tss/$(HANDOFF_VARIANT)
 HANDOFF_VIEWS ?= build/flow/views/$(HANDOFF_VARIANT)
 # a sign-off run's report.json, or its folder while the run is still going

@@ -1,18 +1,19 @@
 # Own sign-off checks: targets that the signoff command does not measure
 # Each check takes its database or netlist from a variable, so that it can run on an earlier stage
 # (make own-vt-mix OWN_DB=build/flow/results/asap7/tss/base/3_place.odb).
-OWN_VARIANT ?= $(or $(FLOW_VARIANT),base)
+# release 3.0's final layout, placed in the base variant
+OWN_VARIANT ?= release30
 OWN_THREADS ?= 4
 OWN_RESULTS = build/flow/results/asap7/tss/$(OWN_VARIANT)
-OWN_REPORTS = build/flow/reports/asap7/tss/$(OWN_VARIANT)
 OWN_LOGS = build/flow/logs/asap7/tss/$(OWN_VARIANT)
+OWN_BASE = build/flow/results/asap7/tss/base
 
 OWN_DB ?= $(OWN_RESULTS)/6_final.odb
 OWN_SCAN_DESIGN ?= $(OWN_RESULTS)/6_final.v
 # The stitch report, or after a metal-only ECO its amended chain table (release21/scan_chains.rpt in the results)
-OWN_SCAN_REPORT ?= $(OWN_REPORTS)/scan_chains.rpt
-OWN_SYNTH_NETLIST ?= $(OWN_RESULTS)/1_2_yosys.v
-OWN_FLOORPLAN_DB ?= $(OWN_RESULTS)/2_floorplan.odb
+OWN_SCAN_REPORT ?= build/flow/reports/asap7/tss/base/scan_chains.rpt
+OWN_SYNTH_NETLIST ?= $(OWN_BASE)/1_2_yosys.v
+OWN_FLOORPLAN_DB ?= $(OWN_BASE)/2_floorplan.odb
 OWN_SCHEDULE ?= flow/skew_schedule.tsv
 # Sign-off run whose extracted parasitics the clock checks take (build/signoff/tss21 for release 2.1)
 OWN_SIGNOFF ?= build/signoff/tss

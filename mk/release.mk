@@ -1,4 +1,4 @@
-# Release runs in stages, and the identity of the rebuilt release 2.0 layout
+# Release runs in stages, and the identity of a layout against a recorded digest
 
 # A stage (scripts/stage.sh) is skipped when the content of its inputs, its command line and the
 # tools are as when it last passed and its outputs exist, so a run stopped at the end of a session
@@ -16,8 +16,7 @@ stage_results = $(addprefix $(STAGE_RESULTS)/$(1)/,$(2))
 stage_files = $(foreach kind,results logs reports,$(foreach pattern,$(2),$(STAGE_WORK)/$(kind)/asap7/tss/$(1)/$(pattern)))
 stage_variant = $(foreach kind,results logs reports objects,$(STAGE_WORK)/$(kind)/asap7/tss/$(1))
 
-# Flow inputs by stage. These are release 2.0's scripts, which release 2.1 leaves as they are. A
-# script added for a later ECO is read by that ECO's stage alone.
+# Flow inputs by stage. A script added for a metal-only ECO is read by that ECO's stage alone.
 PLACE_INPUTS = rtl rtl_models mk/flow.mk flow/config.mk flow/constraints $(STAGE_ORFS) \
 	$(addprefix flow/scripts/,pins.tcl macros.tcl scan_swap.tcl tapcell.tcl pdn.tcl global_place_post.tcl \
 	scan_stitch.tcl spare_cells.tcl place_repair.tcl supply_connect.tcl)
@@ -28,11 +27,12 @@ VIEWS_INPUTS = mk/backend.mk flow/constraints flow/scripts/final_views.tcl scrip
 FINAL_FILES = 6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.sdc 6_final.spef 6_final.v 6_final.gds
 VIEWS_FILES = tss.gds tss.lef tss.v tss_func.sdc tss_shift.sdc tss_slow.lib tss_fast.lib tss_slow.spef tss_fast.spef
 
-# Release 2.0's layout, by release 2.0's commands and thread counts: the base placement, the tree,
-# routing and finish of RELEASE_VARIANT, then two ECO rounds on the routed database. Each ECO
-# round starts again from its source's final database.
-RELEASE_VARIANT ?= release
-RELEASE_LAYOUT = $(RELEASE_VARIANT)_eco2
+# Release 3.0's layout: the base placement, the tree, routing and finish of RELEASE_VARIANT, then
+# two ECO rounds on the routed database, the first in RELEASE_ECO1 and the second giving the final
+# layout RELEASE_LAYOUT. Each ECO round starts again from its source's final database.
+RELEASE_LAYOUT ?= release30
+RELEASE_VARIANT = $(RELEASE_LAYOUT)_route
+RELEASE_ECO1 = $(RELEASE_LAYOUT)_eco1
 
 .PHONY: release-layout
 release-layout:
@@ -60,20 +60,21 @@ release-layout:
 		-- $(MAKE) --no-print-directory final BACKEND_VARIANT=$(RELEASE_VARIANT) BACKEND_THREADS=$(BACKEND_THREADS)
 	$(STAGE) eco1 -k "$(STAGE_TOOLS)" -i "$(ECO_INPUTS) $(call stage_results,$(RELEASE_VARIANT),$(FINAL_FILES)) \
 			$(STAGE_WORK)/logs/asap7/tss/$(RELEASE_VARIANT)/[45]_*.log" \
-		-o "$(call stage_results,$(RELEASE_VARIANT)_eco,$(FINAL_FILES))" -c "$(call stage_variant,$(RELEASE_VARIANT)_eco)" \
+		-o "$(call stage_results,$(RELEASE_ECO1),$(FINAL_FILES))" -c "$(call stage_variant,$(RELEASE_ECO1))" \
 		-- $(MAKE) --no-print-directory eco BACKEND_FROM=base ECO_FROM=$(RELEASE_VARIANT) \
-			BACKEND_VARIANT=$(RELEASE_VARIANT)_eco BACKEND_THREADS=$(BACKEND_THREADS)
-	$(STAGE) eco2 -k "$(STAGE_TOOLS)" -i "$(ECO_INPUTS) $(call stage_results,$(RELEASE_VARIANT)_eco,$(FINAL_FILES)) \
-			$(STAGE_WORK)/logs/asap7/tss/$(RELEASE_VARIANT)_eco/[456]_*.log" \
+			BACKEND_VARIANT=$(RELEASE_ECO1) BACKEND_THREADS=$(BACKEND_THREADS)
+	$(STAGE) eco2 -k "$(STAGE_TOOLS)" -i "$(ECO_INPUTS) $(call stage_results,$(RELEASE_ECO1),$(FINAL_FILES)) \
+			$(STAGE_WORK)/logs/asap7/tss/$(RELEASE_ECO1)/[456]_*.log" \
 		-o "$(call stage_results,$(RELEASE_LAYOUT),$(FINAL_FILES))" -c "$(call stage_variant,$(RELEASE_LAYOUT))" \
-		-- $(MAKE) --no-print-directory eco ECO_FROM=$(RELEASE_VARIANT)_eco BACKEND_VARIANT=$(RELEASE_LAYOUT) \
+		-- $(MAKE) --no-print-directory eco ECO_FROM=$(RELEASE_ECO1) BACKEND_VARIANT=$(RELEASE_LAYOUT) \
 			TSS_ECO_CLOCK_SLEW_TARGET= BACKEND_THREADS=$(BACKEND_THREADS)
 
 # Base identity: the digest of a layout (every instance with its master, place, orientation and
-# status, fill and taps included, every connection, pin and wire) against the digest recorded
-# from release 2.0's own release run. IDENTITY_REFERENCE names a folder of the recorded
-# database's listings, when at hand, for a short diff of the first differing lines.
-IDENTITY_DB ?= $(STAGE_RESULTS)/$(RELEASE_LAYOUT)/6_final.odb
+# status, fill and taps included, every connection, pin and wire) against a recorded digest, by
+# default release 2.0's layout against the digest of its own release run. IDENTITY_REFERENCE
+# names a folder of the recorded database's listings, when at hand, for a short diff of the first
+# differing lines.
+IDENTITY_DB ?= $(STAGE_RESULTS)/release_eco2/6_final.odb
 IDENTITY_RECORD ?= runs/release20/layout_digest.txt
 IDENTITY_OUT ?= build/identity/$(notdir $(patsubst %/,%,$(dir $(IDENTITY_DB))))
 IDENTITY_REFERENCE ?=
