@@ -15,10 +15,20 @@ OWN_SCAN_REPORT ?= build/flow/reports/asap7/tss/base/scan_chains.rpt
 OWN_SYNTH_NETLIST ?= $(OWN_BASE)/1_2_yosys.v
 OWN_FLOORPLAN_DB ?= $(OWN_BASE)/2_floorplan.odb
 OWN_SCHEDULE ?= flow/skew_schedule.tsv
-# Sign-off run whose extracted parasitics the clock checks take (build/signoff/tss21 for release 2.1)
+# Sign-off run whose extracted parasitics the clock checks take and whose power report cell_power
+# reads (build/signoff/tss21 for release 2.1)
 OWN_SIGNOFF ?= build/signoff/tss
 
-OWN_CHECKS := own-scan-shift own-reset-x own-clock-tree own-hold-buffers own-vt-mix own-utilization own-clock-slew own-spare
+# Release 3.0's bars: standard-cell power at TT on the workload, hold-buffer area, the SRAM clock
+# gates that the clock checks must find, and the reach of the mac_clk and ring_clk spare flip-flops
+# to an ungated leaf net of their domain
+OWN_CELL_POWER_MW ?= 22.2
+OWN_HOLD_AREA_UM2 ?= 615
+OWN_SRAM_GATES ?= 12
+OWN_SPARE_LEAF_UM ?= 40
+
+OWN_CHECKS := own-scan-shift own-reset-x own-clock-tree own-hold-buffers own-vt-mix own-utilization own-clock-slew \
+	own-spare own-cell-power
 OWN_ENV = THREADS=$(OWN_THREADS) OWN_DB=$(OWN_DB)
 
 .PHONY: own-checks $(OWN_CHECKS)
@@ -30,7 +40,7 @@ own-checks:
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \
 	cat $(addprefix build/own/,scan_shift/summary.txt reset_x/summary.txt clock_tree.txt hold_buffers.txt \
-		vt_mix.txt utilization.txt clock_slew.txt spare_check.txt) > build/own/summary.txt 2>/dev/null; \
+		vt_mix.txt utilization.txt clock_slew.txt spare_check.txt cell_power.txt) > build/own/summary.txt 2>/dev/null; \
 	exit $$status
 
 own-scan-shift:
@@ -40,10 +50,11 @@ own-reset-x:
 	scripts/own/reset_x.sh $(OWN_SYNTH_NETLIST)
 
 own-clock-tree:
-	THREADS=$(OWN_THREADS) OWN_SIGNOFF=$(OWN_SIGNOFF) scripts/own/clock_tree.sh $(OWN_DB) $(OWN_SCHEDULE)
+	THREADS=$(OWN_THREADS) OWN_SIGNOFF=$(OWN_SIGNOFF) OWN_SRAM_GATES=$(OWN_SRAM_GATES) \
+		scripts/own/clock_tree.sh $(OWN_DB) $(OWN_SCHEDULE)
 
 own-hold-buffers:
-	$(OWN_ENV) OWN_LOGS=$(OWN_LOGS) scripts/own/run_tcl.sh hold_buffers
+	$(OWN_ENV) OWN_LOGS=$(OWN_LOGS) OWN_HOLD_AREA_UM2=$(OWN_HOLD_AREA_UM2) scripts/own/run_tcl.sh hold_buffers
 
 own-vt-mix:
 	$(OWN_ENV) scripts/own/run_tcl.sh vt_mix
@@ -52,7 +63,7 @@ own-utilization:
 	THREADS=$(OWN_THREADS) OWN_DB=$(OWN_FLOORPLAN_DB) scripts/own/run_tcl.sh utilization
 
 own-clock-slew:
-	THREADS=$(OWN_THREADS) OWN_SIGNOFF=$(OWN_SIGNOFF) scripts/own/clock_slew.sh $(OWN_DB)
+	THREADS=$(OWN_THREADS) OWN_SIGNOFF=$(OWN_SIGNOFF) OWN_SRAM_GATES=$(OWN_SRAM_GATES) scripts/own/clock_slew.sh $(OWN_DB)
 
 # Spare cells of the final database; OWN_SPARE_STAGE=global for a database before detailed placement.
 # After a metal-only ECO, OWN_SPARE_USED names its used-spare list (release21/used_spares.tsv in the
@@ -60,4 +71,10 @@ own-clock-slew:
 OWN_SPARE_STAGE ?= final
 OWN_SPARE_USED ?=
 own-spare:
-	$(OWN_ENV) OWN_SPARE_STAGE=$(OWN_SPARE_STAGE) OWN_SPARE_USED=$(OWN_SPARE_USED) scripts/own/run_tcl.sh spare_check
+	$(OWN_ENV) OWN_SPARE_STAGE=$(OWN_SPARE_STAGE) OWN_SPARE_USED=$(OWN_SPARE_USED) OWN_SPARE_LEAF_UM=$(OWN_SPARE_LEAF_UM) \
+		scripts/own/run_tcl.sh spare_check
+
+# Standard-cell power of the sign-off run on this layout: power_mw less macro_power_mw, and the
+# same from its power report by instance
+own-cell-power:
+	$(OWN_ENV) OWN_SIGNOFF=$(OWN_SIGNOFF) OWN_CELL_POWER_MW=$(OWN_CELL_POWER_MW) python3 scripts/own/cell_power.py

@@ -1,5 +1,5 @@
 # Slew at every clock-tree pin against the SDC's clock-path limit, one corner and mode
-# (openroad; OWN_DB, OWN_CORNER slow or fast, OWN_MODE func or shift)
+# (openroad; OWN_DB, OWN_CORNER slow or fast, OWN_MODE func or shift, OWN_SRAM_GATES)
 source [file join [file dirname [info script]] own.tcl]
 set corner [expr {[info exists ::env(OWN_CORNER)] ? $::env(OWN_CORNER) : ""}]
 set mode [expr {[info exists ::env(OWN_MODE)] ? $::env(OWN_MODE) : ""}]
@@ -7,6 +7,8 @@ set name clock_slew_${mode}_$corner
 if {$corner ni {slow fast} || $mode ni {func shift}} {
     own_result $name FAIL "OWN_CORNER must be slow or fast and OWN_MODE func or shift"
 }
+set expected_gates [own_env $name OWN_SRAM_GATES]
+if {![string is integer -strict $expected_gates]} { own_result $name FAIL "OWN_SRAM_GATES is '$expected_gates', not a count" }
 set database [own_env $name OWN_DB]
 own_require $name $database
 set sdc [expr {[info exists ::env(OWN_SDC_DIR)] ? $::env(OWN_SDC_DIR) : "flow/constraints"}]/tss_$mode.sdc
@@ -66,6 +68,7 @@ set out [open [file join $::own_dir clock_slew_${mode}_$corner.tsv] w]
 puts $out "clock\tpin\tslew_ps\tlimit_ps"
 set faults {}
 set figures {}
+set tree_slews [dict create]
 foreach limit $::own_limits {
     set value ""
     foreach word $limit {
@@ -84,6 +87,7 @@ foreach limit $::own_limits {
         foreach pin $pins {
             set slew [tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
             puts $out [format "%s\t%s\t%.1f\t%s" [get_name $clock] [get_full_name $pin] $slew $value]
+            dict set tree_slews [own_plain [get_full_name $pin]] [list [get_name $clock] $slew $value]
             if {$slew > $value} { incr over }
             if {$slew > $worst} {
                 set worst $slew
@@ -95,6 +99,50 @@ foreach limit $::own_limits {
     }
 }
 close $out
+
+# SRAM clock gates: transition at the gate's clock input and output and at the SRAM pin
+set out [open [file join $::own_dir clock_slew_${mode}_${corner}_sram_gates.tsv] w]
+puts $out "gate\tclock\tclk_ps\tgclk_ps\tsram_pin\tsram_pin_ps\tlimit_ps\tmiss"
+set gates 0
+set misses {}
+set worst 0.0
+set worst_pin ""
+set srams [own_sram_gates]
+foreach row $srams {
+    lassign $row sram_pin gate buffers miss
+    set slews {}
+    set clock ""
+    set value ""
+    if {$gate ne ""} {
+        foreach pin [list $gate/CLK $gate/GCLK $sram_pin] {
+            if {![dict exists $tree_slews [own_plain $pin]]} {
+                set miss "$pin on no clock tree"
+                break
+            }
+            lassign [dict get $tree_slews [own_plain $pin]] clock slew value
+            lappend slews [format %.1f $slew]
+            if {$slew > $worst} {
+                set worst $slew
+                set worst_pin $pin
+            }
+        }
+    }
+    if {$gate ne "" && $miss eq ""} {
+        incr gates
+    } else {
+        lappend misses "$sram_pin: [expr {$gate eq "" ? $miss : "$gate, $miss"}]"
+    }
+    lassign [concat $slews {"" "" ""}] clk_slew gclk_slew sram_slew
+    puts $out [join [list $gate $clock $clk_slew $gclk_slew $sram_pin $sram_slew $value $miss] "\t"]
+}
+close $out
+if {[llength $srams] != $expected_gates || $gates != $expected_gates} {
+    set fault [format "%d SRAM clock gates on %d SRAMs, %d expected" $gates [llength $srams] $expected_gates]
+    if {[llength $misses]} { append fault " (first miss: [lindex $misses 0])" }
+    lappend faults $fault
+}
+if {$gates} { lappend figures [format "%d SRAM clock gates worst %.1f ps at %s" $gates $worst $worst_pin] }
+
 if {$parasitics ne "extracted"} { lappend faults "parasitics estimated, the database is not routed" }
 
 set figure "[join $figures {; }] ($parasitics, $database)"

@@ -1,5 +1,5 @@
 # Insertion delay, skew and scheduled offsets of core_clk and mac_clk at one corner
-# (openroad; OWN_DB, OWN_CORNER slow or fast, OWN_SCHEDULE, optional OWN_SPEF)
+# (openroad; OWN_DB, OWN_CORNER slow or fast, OWN_SCHEDULE, OWN_SRAM_GATES, optional OWN_SPEF)
 source [file join [file dirname [info script]] own.tcl]
 set corner [expr {[info exists ::env(OWN_CORNER)] ? $::env(OWN_CORNER) : ""}]
 set name clock_tree_$corner
@@ -7,6 +7,8 @@ if {$corner ni {slow fast}} { own_result $name FAIL "OWN_CORNER must be slow or 
 set insertion_limit 350.0
 set skew_limit 80.0
 set offset_tolerance 15.0
+set expected_gates [own_env $name OWN_SRAM_GATES]
+if {![string is integer -strict $expected_gates]} { own_result $name FAIL "OWN_SRAM_GATES is '$expected_gates', not a count" }
 
 set database [own_env $name OWN_DB]
 own_require $name $database
@@ -46,6 +48,7 @@ puts $out "clock\tpin\tarrival_ps\tscheduled_target_ps\toffset_ps"
 set faults {}
 set figures {}
 set matched [dict create]
+set sink_arrivals [dict create]
 foreach clock {core_clk mac_clk} {
     if {![llength [get_clocks -quiet $clock]]} { own_result $name FAIL "$sdc defines no $clock" }
 
@@ -66,6 +69,7 @@ foreach clock {core_clk mac_clk} {
             incr spares
         }
         dict set arrivals [get_full_name $pin] $arrival
+        dict set sink_arrivals [own_plain [get_full_name $pin]] [list $clock $arrival]
     }
     if {![dict size $arrivals]} { own_result $name FAIL "no sinks on $clock" }
 
@@ -106,6 +110,44 @@ foreach clock {core_clk mac_clk} {
         $insertion $skew $worst_error]
 }
 close $out
+
+# SRAM clock gates and the insertion delay at the SRAM pins behind them
+set out [open [file join $::own_dir clock_tree_${corner}_sram_gates.tsv] w]
+puts $out "sram_pin\tgate\tbuffers_to_pin\tclock\tarrival_ps\tmiss"
+set gates 0
+set misses {}
+set gated_arrivals {}
+set srams [own_sram_gates]
+foreach row $srams {
+    lassign $row pin gate buffers miss
+    set clock ""
+    set arrival ""
+    if {[dict exists $sink_arrivals [own_plain $pin]]} {
+        lassign [dict get $sink_arrivals [own_plain $pin]] clock arrival
+    }
+    if {$gate ne "" && $clock ne "core_clk"} {
+        set miss "not a core_clk sink"
+    }
+    if {$gate ne "" && $miss eq ""} {
+        incr gates
+        lappend gated_arrivals $arrival
+    } else {
+        lappend misses "$pin: [expr {$gate eq "" ? $miss : "$gate, $miss"}]"
+    }
+    puts $out [join [list $pin $gate [join $buffers " "] $clock [expr {$arrival eq "" ? "" : [format %.1f $arrival]}] $miss] "\t"]
+}
+close $out
+if {[llength $srams] != $expected_gates || $gates != $expected_gates} {
+    set fault [format "%d SRAM clock gates on %d SRAMs, %d expected" $gates [llength $srams] $expected_gates]
+    if {[llength $misses]} { append fault " (first miss: [lindex $misses 0])" }
+    lappend faults $fault
+}
+set insertion_gated [expr {$gates ? [tcl::mathfunc::max {*}$gated_arrivals] : 0.0}]
+if {$insertion_gated > $insertion_limit} { lappend faults [format "SRAM insertion through a gate %.0f ps" $insertion_gated] }
+if {$gates} {
+    lappend figures [format "%d SRAM clock gates, insertion at their SRAMs %.0f to %.0f ps" $gates \
+        [tcl::mathfunc::min {*}$gated_arrivals] $insertion_gated]
+}
 
 foreach row $schedule {
     if {![dict exists $matched [lindex $row 0]]} { lappend faults "schedule row [lindex $row 0] matches no sink" }

@@ -1,7 +1,10 @@
-# Hold-buffer area against the standard-cell area (openroad; OWN_DB and OWN_LOGS, the flow's log folder)
+# Hold-buffer area against the standard-cell area and the release's bar (openroad; OWN_DB, OWN_LOGS,
+# the flow's log folder, and OWN_HOLD_AREA_UM2)
 source [file join [file dirname [info script]] own.tcl]
 set name hold_buffers
 set limit_pct 10.0
+set limit_area [own_env $name OWN_HOLD_AREA_UM2]
+if {![string is double -strict $limit_area]} { own_result $name FAIL "OWN_HOLD_AREA_UM2 is '$limit_area', not a number" }
 
 set database [own_env $name OWN_DB]
 set logs [own_env $name OWN_LOGS]
@@ -73,6 +76,6 @@ if {$hold_count > $inserted} {
 
 set share [expr {100.0 * $hold_area / $standard}]
 set proof [expr {$repairs ? "$repairs hold repair runs logged, $inserted buffers inserted" : "no hold repair logged up to stage $stage"}]
-set figure [format "%.2f%% (%d buffers, %.1f of %.0f um2 standard-cell area; %s), limit %.0f%%, %s" \
-    $share $hold_count $hold_area $standard $proof $limit_pct $database]
-own_result $name [expr {$share < $limit_pct ? "PASS" : "FAIL"}] $figure
+set figure [format "%.1f um2 in %d buffers, %.2f%% of %.0f um2 standard-cell area (%s), limits %g um2 and %.0f%%, %s" \
+    $hold_area $hold_count $share $standard $proof $limit_area $limit_pct $database]
+own_result $name [expr {$share < $limit_pct && $hold_area <= $limit_area ? "PASS" : "FAIL"}] $figure

@@ -116,3 +116,62 @@ proc own_read_sdc {sdc} {
     read_sdc $sdc
     dict for {variable value} $saved { set ::$variable $value }
 }
+
+# SRAM clock gates: for every macro clock pin, the clock gate in the macro's own wrapper whose GCLK
+# drives it through the branch buffers. Gives one row a macro: macro clock pin, gate (or ""),
+# buffers from the gate to the pin, and what was found instead of a gate.
+proc own_sram_gates {} {
+    set rows {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set pin [$inst findITerm clk]
+        if {$pin eq "NULL"} continue
+        set wrapper [regsub {\.[^.]*$} [$inst getName] ""]
+        set net [$pin getNet]
+        set buffers {}
+        set gate ""
+        set miss ""
+        while {$gate eq "" && $miss eq ""} {
+            if {$net eq "NULL"} {
+                set miss "an unconnected pin"
+                break
+            }
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver $iterm }
+            }
+            if {$driver eq "" && [llength [$net getBTerms]]} {
+                set miss "no gate up to the port [[lindex [$net getBTerms] 0] getName]"
+                break
+            }
+            if {$driver eq ""} {
+                set miss "[$net getName], driven by no cell"
+                break
+            }
+            set cell [$driver getInst]
+            set master [[$cell getMaster] getName]
+            if {[string match ICG* $master]} {
+                set gate $cell
+            } elseif {[string match BUF* $master] && [llength $buffers] < 32} {
+                lappend buffers [$cell getName]
+                set net [[$cell findITerm A] getNet]
+            } else {
+                set miss "[$cell getName] ($master)"
+            }
+        }
+        if {$gate ne "" && ![string equal -length [string length $wrapper.] $wrapper. [$gate getName]]} {
+            set miss "[$gate getName], a gate outside the wrapper $wrapper"
+            set gate ""
+        } elseif {$gate ne "" && ![llength $buffers]} {
+            set miss "[$gate getName] driving the pin itself, with no branch buffer"
+            set gate ""
+        }
+        lappend rows [list "[$inst getName]/clk" [expr {$gate eq "" ? "" : [$gate getName]}] [lreverse $buffers] $miss]
+    }
+    return $rows
+}
+
+# pin names with the escapes of the netlist taken out, for look-ups across odb and sta
+proc own_plain {name} {
+    return [string map {\\ {}} $name]
+}

@@ -1,5 +1,5 @@
-# Spare cells of a placed or final database (openroad -python; OWN_DB, OWN_SPARE_STAGE, and
-# OWN_SPARE_USED, the used-spare list of a metal-only ECO)
+# Spare cells of a placed or final database (openroad -python; OWN_DB, OWN_SPARE_STAGE,
+# OWN_SPARE_USED, the used-spare list of a metal-only ECO, and OWN_SPARE_LEAF_UM at the final stage)
 import collections
 import os
 import re
@@ -11,6 +11,7 @@ NAME = "spare_check"
 OUT = os.environ.get("OWN_DIR", "build/own")
 REACH_UM = 25.0
 CLOCKS = ("core_clk", "mac_clk", "ring_clk")
+LEAF_CLOCKS = ("mac_clk", "ring_clk")
 CLUSTER = {
     "sdff": ("SDFHx1_ASAP7_75t_L", 2),
     "nand": ("NAND2x1_ASAP7_75t_L", 2),
@@ -47,6 +48,12 @@ database = os.environ.get("OWN_DB", "")
 stage = os.environ.get("OWN_SPARE_STAGE", "final")
 if stage not in ("global", "final"):
     result("FAIL", f"OWN_SPARE_STAGE is '{stage}', not global or final")
+leaf_limit = None
+if stage == "final":
+    try:
+        leaf_limit = float(os.environ.get("OWN_SPARE_LEAF_UM", ""))
+    except ValueError:
+        result("FAIL", f"OWN_SPARE_LEAF_UM is '{os.environ.get('OWN_SPARE_LEAF_UM', '')}', not a distance in um")
 if not database or not os.path.isfile(database) or os.path.getsize(database) == 0:
     result("FAIL", f"missing input {database or '(none named)'}")
 db = odb.dbDatabase.create()
@@ -386,6 +393,41 @@ for key, functions in sorted(clusters.items()):
         figures.append(f"{distance:9.2f}")
     lines.append(f"{key[0]:3d}_{key[1]:<3d}  " + "  ".join(figures))
 lines.append("farthest " + "  ".join(f"{farthest_leaf[clock]:9.2f}" for clock in CLOCKS))
+
+# The spare flip-flops of a domain are those that an ECO on its logic would take: the nearest free
+# one to each of its registers. Each must lie near an ungated leaf net of the domain, so that its
+# clock wire stays short. The leaf nets exist only once the tree is built, so the limit applies to
+# the final stage alone.
+free_flops = [centre(inst) + (inst.getName(),) for functions in clusters.values()
+              for inst in functions.get("sdff", []) if inst.getName() not in used and inst.getName() not in in_use]
+registers = {clock: [] for clock in LEAF_CLOCKS}
+for inst in others:
+    if not SEQUENTIAL.match(inst.getMaster().getName()):
+        continue
+    clock_pin = inst.findITerm("CLK")
+    net = clock_pin.getNet() if clock_pin is not None else None
+    if net is not None and clock_nets.get(net.getName()) in registers:
+        registers[clock_nets[net.getName()]].append(centre(inst))
+lines.append("")
+lines.append(f"spare flip-flops nearest the registers of each domain, to the nearest ungated leaf net of it"
+             + (f" (limit {leaf_limit:g} um)" if leaf_limit is not None else " (no limit before the tree)"))
+domain_leaf = {}
+for clock in LEAF_CLOCKS:
+    if not registers[clock] or not free_flops:
+        misses.append(f"{clock}: {len(registers[clock])} registers, {len(free_flops)} free spare flip-flops")
+        domain_leaf[clock] = (float("inf"), "", 0)
+        continue
+    nearest_flops = {}
+    for x, y in registers[clock]:
+        fx, fy, name = min(free_flops, key=lambda flop: abs(flop[0] - x) + abs(flop[1] - y))
+        nearest_flops[name] = (fx, fy)
+    distances = sorted((min((abs(px - fx) + abs(py - fy) for px, py in leaf_pins[clock]), default=float("inf")), name)
+                       for name, (fx, fy) in nearest_flops.items())
+    for distance, name in distances:
+        lines.append(f"{clock:9s} {name:24s} {distance:7.2f} um")
+        if leaf_limit is not None and distance > leaf_limit:
+            misses.append(f"{name}: {distance:.2f} um from an ungated {clock} leaf net, over {leaf_limit:g} um")
+    domain_leaf[clock] = (distances[-1][0], distances[-1][1], len(distances))
 lines.append("ungated leaf nets: " + ", ".join(f"{clock} {len(leaves[clock])}" for clock in CLOCKS))
 
 if used:
@@ -396,7 +438,9 @@ else:
     reach = (f"farthest standard cell from a spare type {max(distance for distance, name in worst.values()):.1f} um "
              f"(limit {REACH_UM:.0f})")
 figure = (f"{len(clusters)} clusters, {len(spares)} cells; {reach}; "
-          f"farthest cluster{' with a free flip-flop' if used else ''} from an ungated leaf net "
-          + ", ".join(f"{clock} {farthest_leaf[clock]:.1f} um" for clock in CLOCKS)
+          f"farthest cluster{' with a free flip-flop' if used else ''} from an ungated core_clk leaf net "
+          f"{farthest_leaf['core_clk']:.1f} um; "
+          + ", ".join(f"{domain_leaf[clock][2]} {clock} spare flip-flops within {domain_leaf[clock][0]:.1f} um" for clock in LEAF_CLOCKS)
+          + f" of an ungated leaf net of their domain (limit {f'{leaf_limit:g} um' if leaf_limit is not None else 'after the tree'})"
           + f"; {len(misses)} misses; {database}")
 result("FAIL" if misses else "PASS", figure)
