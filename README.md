@@ -122,35 +122,35 @@ OpenSTA, KLayout, Python 3.11, and rumur for the Murphi models (outside CI).
 
 | command | what it does |
 |---|---|
-| `make ci` | what CI runs on every landing (lock, design, bench, coverage and mutants through `signoff` on release 2.1's patched copy, the copy's reference model tests, CI's placement through global placement with its checks, and `signoff run --early` on that database) |
+| `make ci` | what CI runs on every landing (lock, design, bench, coverage and mutants through `signoff` on the RTL, the reference model tests, CI's placement through global placement with its checks, and `signoff run --early` on that database) |
 | `make sim` | the twelve testbench runs on the RTL |
 | `make model` | the Murphi models (needs rumur and installs nothing) |
 | `make model-test` | the Python reference model's tests |
-| `make eco-src`, `make eco-design`, `make eco-sim`, `make eco-model-test`, `make patch-synth` | release 2.1's patched copy (the patches in eco/ applied to a copy of rtl/, rtl_models/, tb/, model/ and tests/ in build/eco/src), its design file, its twelve testbench runs (on the 2.0 RTL with `ECO_SIM_RTL=rtl`), its model tests, and its synthesis in variant `patched` |
 | `make synth`, `make floorplan`, `make place` | the flow through placement (variant `base` unless `FLOW_VARIANT` says otherwise), with the scan stitch and the spare cells after global placement |
 | `make flow-ci-place`, `make flow-check` | CI's placement (variant `ci`, to global placement), and the floorplan, scan, constraint, macro, supply and spare checks on it |
 | `make cts`, `make route`, `make final`, `make eco`, `make views` | clock tree, routing, fill and GDS, the routed-database ECO over the kept wires, and the hand-off views, on the variant that `BACKEND_VARIANT` names, started from the placement of `BACKEND_FROM` |
-| `make own-checks` | the project's own checks (scan shift with SRAM accesses, four-state reset, clock tree figures, hold buffers, Vt mix, utilization, clock transition, spare cells) |
+| `make own-checks` | the project's own checks on the layout that `OWN_VARIANT` names (`release30` by default): scan shift with SRAM accesses, four-state reset, clock tree figures with the twelve SRAM clock gates, hold buffers, Vt mix, utilization, clock transition with the SRAM clock gates, spare cells, and standard-cell power from the sign-off run in `OWN_SIGNOFF`. Release 3.0's bars are make variables: `OWN_CELL_POWER_MW=22.2` (power at TT on the workload, less the SRAMs' share), `OWN_HOLD_AREA_UM2=615` (beside the 10% share), `OWN_SRAM_GATES=12`, and `OWN_SPARE_LEAF_UM=40` (the `mac_clk` and `ring_clk` spare flip-flops to an ungated leaf net of their domain, after the tree) |
 | `make own-spare` | the spare check alone (`OWN_DB`, and `OWN_SPARE_STAGE=global` before detailed placement) |
 | `make size` | flip-flops and cells by unit from the flat and the unit-kept synthesis |
 | `make handoff` | stand-alone SDCs checked in a bare OpenSTA against the sign-off run, early and late Liberty models per corner characterized over 1 to 20 fF and `BUFx2` to `BUFx8` drivers and checked against the flat block (fails on a functional port more than 2 ps optimistic at any grid point), the measured skew table |
-| `make signoff` | release 2.1 from a clean checkout: release 2.0's layout rebuilt by its own commands (placement, tree, routing, two routed-database ECO rounds, layout `release_eco2`), `make base-identity`, the patched copy and its synthesis, the metal-only ECO (layout `release21`) and its views, then `signoff run signoff/tss21.toml`, the own checks and `make handoff` on `release21`, and fails if any fails (`THREADS` for placement and sign-off, `BACKEND_THREADS` for the later stages, 8 each by default). A layout stage whose inputs have the same content as when it last passed is skipped, so a stopped run goes on from the stage where it stopped, and build/stages.log gives each stage's start, end and time |
-| `make signoff-2.0` | the same rebuild of release 2.0's layout, its views, `signoff run signoff/tss.toml`, the own checks and `make handoff` on `release_eco2` |
-| `make metal-eco`, `make metal-picture` | release 2.1's metal-only ECO on the final database of `release_eco2` (variant `release21`): the patch eco/metal/host_error.v mapped onto the nearest free spares, the incremental global route and the detailed route without antenna repair or filler step, the final report and the GDS, and the picture of the used spares and their wires |
-| `make base-identity` | the digest of the rebuilt `release_eco2` database (every instance with its master, place, orientation and status, fill and taps included, every connection, pin and wire) against release 2.0's recorded digest (runs/release20/layout_digest.txt); fails on any difference and names the parts that differ |
+| `make signoff` | release 3.0 from a clean checkout, built from its RTL: synthesis, placement, tree, routing and finish (variant `release30_route`), two routed-database ECO rounds (`release30_eco1`, then the final layout `release30`) and its views, then `signoff run signoff/tss.toml`, the own checks and `make handoff` on `release30`, and fails if any fails (`THREADS` for placement and sign-off, `BACKEND_THREADS` for the later stages, 8 each by default). A layout stage whose inputs have the same content as when it last passed is skipped, so a stopped run goes on from the stage where it stopped, and build/stages.log gives each stage's start, end and time |
+| `make metal-eco`, `make metal-picture` | release 2.1's metal-only ECO flow, kept for the next one: a patch of spare types (eco/metal/host_error.v) mapped onto the nearest free spares of a final database (`METAL_FROM`, release 2.0's `release_eco2` by default), the incremental global route and the detailed route without antenna repair or filler step, the final report and the GDS, and the picture of the used spares and their wires |
+| `make base-identity` | the digest of a final database (`IDENTITY_DB`, release 2.0's `release_eco2` by default; every instance with its master, place, orientation and status, fill and taps included, every connection, pin and wire) against a recorded digest (`IDENTITY_RECORD`, release 2.0's runs/release20/layout_digest.txt by default); fails on any difference and names the parts that differ |
 
 ## CI
 
-`make ci` writes release 2.1's patched copy and runs the function checks on it
-(lock, design, bench, coverage and mutants, six threads) beside the copy's
-model tests, CI's own placement of the unchanged 2.0 base (variant
-`ci`, through global placement without the timing-driven and resize repairs),
-the placed-design checks on it (floorplan, scan, constraints, macros, supply
-and spares) and the early sign-off, and prints each step's time against an aim
-of 20 minutes. A `.ci/run` of a fresh clone of commit e1b2dff (release 2.1's
-records on 1e78764's sources) with an empty HOME, on an otherwise idle
-machine, took these times. The same run of 1e78764 beside an eight-thread
-sign-off took 998 s, and release 2.0's CI took 1,396 s at a2e71e9.
+`make ci` runs the function checks on the RTL (lock, design, bench, coverage
+and mutants through `signoff run signoff/tss.toml --only`, six threads) beside
+the reference model tests, CI's own placement of the design (variant `ci`,
+through global placement without the timing-driven and resize repairs), the
+placed-design checks on it (floorplan, scan, constraints, macros, supply and
+spares) and the early sign-off, and prints each step's time against an aim of
+20 minutes. Release 3.0's CI has not been timed yet. The times below are
+release 2.1's, from a `.ci/run` of a fresh clone of commit e1b2dff with an
+empty HOME on an otherwise idle machine, when the function checks ran on the
+patched copy and the placement was of the unchanged 2.0 base. The same run of
+1e78764 beside an eight-thread sign-off took 998 s, and release 2.0's CI took
+1,396 s at a2e71e9.
 
 | step | time |
 |---|---|
@@ -161,7 +161,7 @@ sign-off took 998 s, and release 2.0's CI took 1,396 s at a2e71e9.
 | early sign-off (beside the checks) | 128 s |
 | whole run | 622 s (10 min 22 s) |
 
-The run is within the aim. Its longest step is CI's placement, most of it
+That run was within the aim. Its longest step was CI's placement, most of it
 the flow's own Yosys synthesis of the full design, which must end before the placed checks and the
 early sign-off can start, and which CI cannot skip, because those checks
 judge its netlist.
