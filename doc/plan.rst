@@ -632,6 +632,116 @@ posts the completion. Completions from intake (refusals) and from
 context_update share the completion queue.
 
 
+Memories
+========
+
+The block holds twelve single-port SRAMs of 256 x 128 bits, eight in
+context_store and four in payload_buffer. Each is the kit's
+``fakeram_256x128`` macro (16.72 x 84 um, signal pins on one long edge on M4)
+inside the wrapper ``sram_256x128``, which is the only module that names the
+macro. A read returns its word on ``rdata`` in the cycle after the access. In
+other cycles ``rdata`` is undefined (the simulation model drives it unknown
+after a clock edge without an access), and no unit relies on it. The kit gives
+the macro a typical
+view only, so SRAM timing carries a 10% derate both ways at every corner, and
+every figure that rests on an SRAM is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Port of ``sram_256x128``
+     - Bits
+     - Use
+   * - ``clk``
+     - 1
+     - ``core_clk``
+   * - ``test_enable``
+     - 1
+     - ``scan_en``, which opens the clock gate and holds the macro (see Shift
+       below)
+   * - ``clock_enable``
+     - 1
+     - enable of the macro's clock gate, from release 3.0
+   * - ``ce``, ``we``
+     - 1 each
+     - access, and write when ``we`` is 1
+   * - ``addr``
+     - 8
+     - row
+   * - ``wdata``, ``rdata``
+     - 128 each
+     - write data and read data
+
+SRAM clock gates
+----------------
+
+The SRAM model charges 1.345 pJ of clock energy on each clock edge, 2.69 pJ a
+cycle, whether or not ``ce_in`` is high. At 800 MHz that is 2.69 pJ x 800 MHz
+= 2.15 mW for each macro and 25.8 mW for the twelve, the largest part of the
+model's own power (Release 3.0 power and area recovery). From release 3.0
+``sram_256x128`` clocks its macro through a ``clock_gate`` whose enable is
+``clock_enable`` and whose test enable is ``test_enable``. A macro then sees a
+clock edge only in the cycles that may need one.
+
+The gate latches its enable while the clock is low and passes the next rising
+edge only if the enable was high. A missed access is silent. Without the
+clock edge the macro neither reads nor writes, and ``rdata`` keeps the word it
+held, so the testbench sees a miss only when that stale word or the lost write
+happens to matter. ``clock_enable`` must therefore follow these rules:
+
+* It is high in every cycle in which ``ce`` can be high. A superset is
+  allowed and costs only the clock energy of the extra edges.
+* It comes from a register or from a decode that settles early in the cycle.
+  The gate sits ahead of the branch buffer in the SRAM's clock branch (Clock
+  tree and skew schedule), so its clock arrives earlier than the macro's, and
+  the enable has less of the cycle than ``ce_in``. The path into ``ce_in`` is
+  already the block's worst setup path (+16.4 ps at SS in the sign-off of
+  layout release21).
+* It is high in every cycle of the context sweep after a core reset, the
+  first cycle included. An enable register cleared by the reset would miss
+  the sweep's write to row 0 of all eight context banks, and the simulation
+  model's zero-filled memories would still pass every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 46 36
+
+   * - Banks
+     - ``clock_enable``
+     - Why it covers ``ce``
+   * - payload_buffer, four banks
+     - ``bank_ce_q``, the registered bank enable, which is also the bank's
+       ``ce``
+     - equal to ``ce``
+   * - context_store, eight banks
+     - decoded from the requests before arbitration: every bank while the
+       sweep runs, the bank of the picker lane's read request, the banks of
+       the four shared-lane requests, and the bank of the queued write that
+       is offered for draining
+     - every grant needs its request, a drained write needs its offer, and
+       the sweep needs neither
+
+The context enable leaves the arbiter out of its path, which keeps it early.
+The price is an open gate on a bank whose request is refused in that cycle.
+
+``sram_256x128`` asserts at every rising edge of ``clk`` that an access (the
+macro's ``ce_in`` high) comes with ``clock_enable`` high. The assertion runs
+in every RTL simulation, so each of the testbench's runs checks it, but only
+for the traffic that the run makes. The formal proof of the enables (``make
+formal``) proves the same implication on context_store and payload_buffer
+over all their inputs. The netlist carries no assertion.
+
+Shift
+-----
+
+In ``shift``, ``test_enable`` (``scan_en``) is 1. It opens every SRAM clock
+gate and holds ``ce_in`` at 0 (Scan), so each macro sees every shift clock
+edge and is never accessed, as before release 3.0, and the SRAM checks of the
+scan-shift check are unchanged. In capture cycles ``scan_en`` is 0, and the
+gate follows ``clock_enable`` as in ``func``.
+
+
 Clocks, resets and modes
 ========================
 
@@ -1367,6 +1477,33 @@ SS), and two other SRAM branches of 150 and 170 um came within 10 ps of it.
 An SRAM clock buffer is therefore fed from a tree net at most 120 um away. The SDC of each mode sets the limit with ``set_max_transition
 -clock_path``, so the timer and the sign-off read it too.
 
+SRAM clock branches
+-------------------
+
+The tree builder would give the macros a tree of their own, so each SRAM
+clock pin is taken off ``core_clk`` before the tree is built and gets a branch
+of its own afterwards. From release 3.0 the branch runs from its feed, an
+ungated ``core_clk`` tree net, into the SRAM's clock gate (Memories), which is
+placed beside the macro in the channel that the macro's pins face, and from
+the gate through the branch buffer to the macro's ``clk``.
+
+The gate cannot drive the pin itself. The wrapper names ``ICGx1`` only, and
+the flow's dont-use list holds ``ICG*``, so no repair can size it up. In the
+SS Liberty table its output rises in 268 ps into 23 fF, and about 290 ps into
+the macro's 25 fF clock pin before any wire, against the 125 ps limit. The
+branch buffer therefore drives the pin, and the gate drives only the buffer's
+input over a short wire. At 3 to 6 fF and input transitions of 40 to 80 ps
+the gate's delay is 31 to 49 ps at SS.
+
+The SRAM clock script takes the gate's ``CLK`` as the input of the branch and
+picks the feed whose arrival brings the macro pin nearest the register mean,
+with the gate's delay inside the branch. The SRAM pins have been clocked with
+the registers since release 1.0 (Skew schedule), so the gate's delay is won
+back by taking the feed one level nearer the root where needed, and the pin
+stays under the 350 ps cap. The 120 um rule above applies to the wire from the feed to the gate. The own
+clock-tree and clock transition checks list the twelve gates on the SRAM clock
+paths.
+
 
 Scan
 ====
@@ -1756,4 +1893,5 @@ testbench on RTL and netlists, coverage, mutants, equivalence, clock-domain
 crossings, timing in both modes at SS and FF, the layout checks and IR drop.
 The project's scripts cover a scan shift simulation through every chain, a
 short four-state simulation with no unknown control output after reset, and
-the targets that sign-off does not measure.
+the targets that sign-off does not measure. From release 3.0 the formal proof
+of the enables covers the SRAM clock enables (Memories).
