@@ -1531,7 +1531,21 @@ step of run ``reset_min`` shows it on the RTL for the context SRAMs, and the
 scan-shift check, which counts SRAM accesses while ``scan_en`` is 1, shows it
 on the netlist for all twelve. The change adds one gate at each
 ``ce_in`` and no flip-flop, so the chains stay those of release 1.0. Release
-1.0 reads and writes the SRAMs in shift.
+1.0 reads and writes the SRAMs in shift. The SRAM clock gates of release 3.0
+are open in shift (Memories).
+
+From release 3.0 the chains are still stitched by location at global
+placement, where CI's placed-design check holds them, and after the clock tree
+their links are re-ordered so that each chain runs from later to earlier clock
+arrival, within a leaf net first. A link whose capture flip-flop is clocked
+later than its launch flip-flop loses the skew from its hold slack, and the
+reversed link gains it. With 40 ps of skew the order moves a short link's
+hold at FF by 80 ps, from about +5 ps, which is under the flow's 20 ps hold
+margin and gets buffers, to about +85 ps. These two figures are estimates,
+and the analysis of release 3.0 measures the scan links by class. Shift setup
+at 10 ns is not at risk in either order. The chains stay in their domains, balanced and
+at most 800 flip-flops long, and Symi-TSS integration gives their lengths and
+inversions.
 
 
 RTL freeze
@@ -1547,6 +1561,15 @@ reason is the review of release 1.1, whose bench steps ``address_range`` and
 counter of the SRAM simulation model and the reference model's change came in
 with them (commit a8cc88e). Nothing else in the RTL changed, and the RTL is
 frozen again at that commit for release 2.0.
+
+Release 3.0 lifts the freeze once more, for two kinds of change. The
+``host_error`` flag of release 2.1 moves from its patches into
+``register_file``, with its bench step and the reference model's change
+(commit 00085cc). Clock gates come in where they save power: the SRAM clock
+gates (commit 347d125, Memories), and gates on flip-flop groups where the
+analysis of release 3.0 shows a saving, each with its reason in the run
+record. The testbench is the one that signed off release 2.1 and is locked
+for the whole release, so no power or area target can weaken it.
 
 
 Release 2.1 metal-only ECO
@@ -1620,6 +1643,170 @@ links see the skew of one leaf. A chain end would not do, because the
 away, where the spare's output would break the slew limit. Chain 4 becomes
 704 flip-flops long, with one more inversion. The ECO writes the list of the
 spares that it used and the amended chain table, which the own checks read.
+
+
+Release 3.0 power and area recovery
+===================================
+
+Release 3.0 is a respin from RTL for the chip's next base tapeout. It starts
+from release 2.1's function, with the ``host_error`` flag now in the RTL
+(RTL freeze), and recovers power and area. The function, the ports, the
+clocks, the modes and the outline's rules do not change, and every target of
+the requirements stays met.
+
+Where the power and area are
+----------------------------
+
+The sign-off of layout release21 gives 113.2 mW at TT on the workload
+(``power_mw``). It is an estimate, because most of it rests on the SRAM model
+and on the 5 mW that sign-off adds to each SRAM.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Part
+     - Power
+     - Made of
+   * - twelve SRAMs
+     - 88.5 mW
+     - 60.0 mW added by sign-off, and 28.5 mW of the SRAM model's own: its
+       clock energy (25.8 mW, Memories), 1.55 mW of leakage and the rest on
+       its pins
+   * - standard cells
+     - 24.7 mW
+     - clock tree 8.7 mW, flip-flops 9.8 mW, logic 6.2 mW
+
+The same layout has 16,988 um2 of standard cells (``cell_area_um2``). Its own
+hold-buffer check counts 12,063 hold buffers of 1,229.9 um2, about three for
+every four of its 15,671 flip-flops. The SRAM inputs are one large class of
+hold endpoints: 1,656 pins (12 x 138 of address, ``ce_in``, ``we_in`` and
+write data) with a hold time of 50 ps at every corner in the macro's
+typical-only view. The flow's dont-use list bars the kit's hold buffers
+(``HB*xp67``, through ``*xp*_ASAP7*``), so hold is repaired with chains of
+ordinary buffers.
+
+The job starts with an analysis of layout release21, or of the first 3.0
+trial layout if release21's build is gone, recorded in runs/. It gives the
+power by group at TT on the workload, each SRAM's accesses per cycle in the
+workload (from the SRAM simulation model or the ``ce_in`` activity of the
+power run, per instance), the share of flip-flops behind a clock gate in each
+unit with each gate's enable activity, the hold-repaired endpoints by class
+(scan input, functional D, SRAM input, port) with their buffers, buffer area
+and clock arrivals at FF, and the cell area by class. A lever below is taken
+only where the analysis shows its saving.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 18 50
+
+   * - Target
+     - Bar
+     - Reason
+   * - standard-cell power at TT on the workload (own figure, the sign-off
+       power report's total less the SRAMs' share)
+     - at most 22.2 mW
+     - 10% below release 2.1's 24.7 mW. This is the judged recovery, since
+       it does not rest on the SRAM model
+   * - power at TT on the workload (sign-off ``power_mw``, an estimate)
+     - at most 101.9 mW
+     - 10% below 113.2 mW. Each SRAM clock gate can save up to 2.15 mW of
+       the model's clock energy, so the gates alone may give the 11.3 mW,
+       a saving that a real macro gating its own clock on ``ce`` would not
+       show. The release 3.0 run record therefore gives the SRAM part and
+       the cell part apart
+   * - standard-cell area (sign-off ``cell_area_um2``)
+     - at most 16,140 um2
+     - 5% below 16,988 um2
+   * - hold-buffer area (own hold-buffer check)
+     - at most 615 um2
+     - half of 1,229.9 um2. It is an area, not a count, so that one delay
+       cell in place of a chain of buffers counts as the saving it is
+   * - every target of the requirements
+     - as in release 2.1
+     - at SS, TT and FF, in ``func`` and ``shift``
+   * - function
+     - release 2.1's
+     - the locked testbench passes on the RTL and the netlist, with coverage
+       of at least 90% and at least 85% of mutants caught
+
+These bars are goals of the release's sign-off configuration and own checks,
+not limits. A bar that three different, well-founded attempts miss stays in
+``signoff/pending`` with its best figure and cause.
+
+Levers
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Lever
+     - Decision
+   * - SRAM clock gates
+     - A clock gate in each SRAM's clock branch, with an early enable that
+       covers every access (Memories, and Clock tree and skew schedule, SRAM
+       clock branches). A macro saves 2.15 mW on the model for every cycle
+       in which its enable is low, so the saving follows from the enables'
+       activity in the workload. measured saving: see the release 3.0 run
+       record
+   * - scan-link order after the tree
+     - The links of each chain are re-ordered after the tree, from later to
+       earlier clock arrival (Scan), so that scan inputs need fewer hold
+       buffers. measured saving: see the release 3.0 run record
+   * - hold at the SRAM inputs
+     - The analysis decides, with a written reason, between a scheduled late
+       offset on launch registers that have setup room, a single slower cell
+       or a kit hold buffer in place of a chain of buffers (if its pin access
+       routes cleanly), and a smaller margin where the sign-off's hold already
+       has room. measured saving: see the release 3.0 run record
+   * - functional hold on short paths
+     - A launch cell is sized or given a slower Vt where that costs less than
+       a hold buffer. measured saving: see the release 3.0 run record
+   * - ``recover_power`` and slower Vt
+     - ``repair_timing -recover_power`` runs on paths with slack after the
+       tree and after the routed-database ECO, with a setup margin kept for
+       the ECO rounds, and a slower Vt is taken where the slack allows. Repair
+       buffers that the analysis shows to be unneeded are not inserted. Each
+       run records what it took. measured saving: see the release 3.0 run
+       record
+   * - clock gates on flip-flop groups
+     - A unit whose registers hold their value in most cycles but sit on an
+       ungated leaf net gets a gate behind the ``clock_gate`` wrapper, where
+       the analysis shows an enable activity low enough to save power after
+       the gate's own. measured saving: see the release 3.0 run record
+   * - base flow findings of releases 2.0 and 2.1
+     - The tree stage's split leaves no driver with far loads, so the
+       routed-database ECO splits no net again. The ``mac_clk`` and
+       ``ring_clk`` spare flip-flops lie within 40 um of an ungated leaf net
+       of their domain (268.5 and 272.3 um on release20). Every standard cell
+       lies within 25 um of a free spare of each type, as in release 2.0. The
+       retry after DRT-1231 is kept in one place. measured saving: see the
+       release 3.0 run record
+
+Layout and release run
+----------------------
+
+The floorplan, the SRAM placement, the pins, the power grid and the spare
+grid stay those of release 2.0 unless the analysis gives a reason. The flag
+adds one flip-flop and about fifteen gates, so the utilization at the
+floorplan stays 54% within one point, and the outline stays 200.178 x
+299.16 um. With the core's 58,811 um2 at 53% to 55% and the macros'
+16,854 um2 taken off, that window holds floorplan cells of 14,316 to
+15,492 um2. If the recovery moves the synthesized area out of it, the
+outline is derived again at 54% and 1.5:1.
+
+The release run is one ``make signoff`` of the 3.0 commit from a fresh clone
+with an empty build folder, started early in a session, and the ``--release``
+run after it. No rebuild of release 2.0 or 2.1 is needed. Releases 2.0 and
+2.1 are built from their own commits with their own commands (Symi-TSS
+releases). The metal-only ECO scripts stay for the next metal-only ECO on
+3.0. The lock's pending list has the one row ``*``, so the project may list
+any miss, and it keeps its misses in ``signoff/pending`` alone.
+
 
 Verification plan
 =================
