@@ -12,7 +12,10 @@ of release 2.0, a respin from RTL with spare cells, was reviewed against the
 requirements, the landed scripts and the run records and found B1 to B7. The
 plan of release 2.1, a metal-only ECO on the release 2.0 layout, was reviewed
 the same way against the landed RTL, scripts and run records and found C1 to
-C6. Every fix below is part of Symi-TSS specification and Symi-TSS interface.
+C6. The plan of release 3.0, a respin from RTL that recovers power and area,
+was reviewed against the landed RTL, scripts, Liberty views and run records
+and found D1 to D8. Every fix below is part of Symi-TSS specification and
+Symi-TSS interface. A covering run marked open has not been made yet.
 
 .. list-table::
    :header-rows: 1
@@ -458,6 +461,94 @@ C6. Every fix below is part of Symi-TSS specification and Symi-TSS interface.
        changed database (runs/release21_identity.rst). In release21 run 2 it
        found the recorded layout (726f01c8d85a36a5).
 
+   * - D1
+     - serious
+     - The SRAM clock script takes every macro ``clk`` pin off its net before
+       the tree and feeds it from a new buffer on a net that reaches
+       ``core_clk`` through buffers alone. A clock gate inside
+       ``sram_256x128`` is then left driving nothing, the macro runs ungated
+       and no power is saved. Letting the gate drive the pin fails instead:
+       ``ICGx1`` is the only gate that the wrapper names, ``ICG*`` is
+       dont-use, and its output reaches about 290 ps of transition at SS into
+       the 25 fF pin, against 125 ps.
+     - Each branch runs from a tree feed into the gate, placed beside the
+       macro, and through the branch buffer to ``clk``. The script places the
+       gate, takes its ``CLK`` as the branch input and aims the pin at the
+       register mean with the gate's delay counted in the branch. The clock
+       checks list the twelve gates.
+     - The own clock-tree and clock transition checks on the 3.0 layout with
+       the gates on the SRAM clock paths, and the SRAM part of the power
+       against release 2.1's: release 3.0 run (open).
+   * - D2
+     - serious
+     - With its clock gated off, the macro keeps its last read word, so the
+       testbench catches only the misses whose stale word or lost write
+       matters, and equivalence and the RTL check compare with an RTL that
+       carries the same miss. An enable register cleared by the core reset
+       misses the sweep's first write, to row 0 of all eight context banks,
+       and the zero-filled simulation memories still pass every run.
+     - The wrapper takes ``ce`` and the enable and asserts in every RTL run
+       that an access comes with the enable. The formal proof of the enables
+       shows the same on context_store and payload_buffer. The enable is high
+       in every cycle of the sweep, the first included.
+     - The assertion and the formal proof, each seen to fail once on an
+       enable that misses an access, and the twelve testbench runs on the RTL
+       and the netlist: release 3.0 run (open).
+   * - D3
+     - serious
+     - A miss listed in a pending list beside a locked testbench that has no
+       pending list of its own is held against an empty locked list, so every
+       landing that lists a miss fails ``lock``.
+     - The lock's pending list has the one row ``*``. The project keeps its
+       misses in one list, ``signoff/pending``.
+     - ``signoff run --only lock`` on the first landing that lists a miss:
+       release 3.0 run (open).
+   * - D4
+     - serious
+     - Ordering each chain in the direction of later capture makes every
+       link one whose capture flip-flop is clocked after its launch
+       flip-flop. At FF with 40 ps of skew such a link has about +5 ps of
+       hold against the flow's 20 ps margin, so every link gets buffers,
+       where the reverse order gives about +85 ps.
+     - Each chain runs from later to earlier clock arrival, within a leaf net
+       first. Shift setup at 10 ns has room in either order.
+     - Hold buffers on scan inputs by class before and after, in the
+       analysis record, and the own scan shift check: release 3.0 run (open).
+   * - D5
+     - serious
+     - Stitching the chains only after the tree breaks CI, whose variant stops
+       at global placement, where the placed-design check fails on chains
+       that are not stitched.
+     - The chains are stitched at global placement as before, and only their
+       links are re-ordered after the tree.
+     - CI's placed-design check on the 3.0 commit: release 3.0 run (open).
+   * - D6
+     - minor
+     - The SRAM simulation model keeps one access count summed over all
+       twelve instances, so it gives no access rate for each SRAM.
+     - Counts for each instance from the simulation model, or each macro's
+       ``ce_in`` activity from the power run.
+     - The analysis record's table of SRAM accesses: release 3.0 run (open).
+   * - D7
+     - minor
+     - The split of the cells' power into clock tree, flip-flops and logic
+       (8.8, 9.8 and 6.1 mW) is release 1.0's, while release 2.1's cells
+       draw 24.7 mW in all.
+     - The split is measured on release 2.1 first, and the cell power bar is
+       10% below 24.7 mW, 22.2 mW.
+     - The analysis record: release 3.0 run (open). The sign-off of layout
+       release21 gives 8.7, 9.8 and 6.2 mW.
+   * - D8
+     - minor
+     - On the SRAM model's clock energy, the SRAM clock gates alone can bring
+       the total to its 101.9 mW bar, a saving that a macro which gates its
+       own clock on ``ce`` would not show, so a total bar would judge the
+       model rather than the design.
+     - The standard-cell power is the judged recovery bar. The total is a
+       goal reported as an estimate, with its SRAM and cell parts apart.
+     - The sign-off goals and the own cell power figure in the release
+       record: release 3.0 run (open).
+
 Budgets recomputed without a fault
 ==================================
 
@@ -470,3 +561,15 @@ did not hold. The first synthesis gave 109,157 cells, about twice the estimate
 (run flow_r1), and the outline was derived from it, as the fixes of R11 and R13
 provide. Symi-TSS specification, Sizes and margins, Block size, gives the
 cause.
+
+The review of release 3.0 also found that the SRAM inputs, 1,656 pins (12 x
+138) with a hold time of 50 ps at every corner, are a large class of hold
+endpoints for which the plan named no lever. The hold bar is therefore set on
+hold-buffer area, and the SRAM inputs get a decision of their own from the
+analysis (Symi-TSS specification, Release 3.0 power and area recovery). It
+found no fault in the SRAM power figures (2.69 pJ a cycle, 25.8 mW of clock
+energy for twelve macros, 1.55 mW of leakage, 60 mW added by sign-off), in the
+need for an early enable at the gate, in the payload banks' registered enable,
+which is exact, in the SRAMs' behaviour in shift, in the 5% area bar, in the
+outline's utilization window against the locked die area, or in the room for
+a gate in each SRAM clock branch under the 350 ps cap.
