@@ -8,6 +8,16 @@ read port and ring node. This document lists what the chip needs to know to
 place, connect, time and power the block. Ports and registers are specified in
 Symi-TSS interface.
 
+Release 3.0 is a respin from RTL that recovers power and area and leaves the
+ports, clocks, resets and registers as they are (Symi-TSS specification,
+Release 3.0 power and area recovery). Two of its changes reach the chip. Each
+SRAM is clocked through a clock gate inside the block, which ``scan_en`` opens
+in ``shift``, so the SRAM clock-pin arrivals under Clocks and the power under
+Power and IR drop will change. The scan chains are re-ordered after the clock
+tree, so the chain table under Scan will change in order and possibly in
+length and inversion. Its figures, and every other figure below, stay those of
+the release that each one names until the release 3.0 layout is measured.
+
 
 Views
 =====
