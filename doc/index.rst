@@ -12,8 +12,9 @@ ports, built as one hard macro in ASAP7 at 800 MHz. Its documents are:
    * - Document
      - Content
    * - Symi-TSS specification
-     - the design, its rules and units, resets and modes, sizes and margins,
-       floorplan, clocking and the verification plan
+     - the design, its rules and units, memories, resets and modes, sizes
+       and margins, floorplan, clocking, the plans of releases 2.1 and 3.0 and
+       the verification plan
    * - Symi-TSS interface
      - every port, format and register, and the outcome where requests meet
    * - Symi-TSS integration
