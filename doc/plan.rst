@@ -1677,12 +1677,12 @@ and on the 5 mW that sign-off adds to each SRAM.
      - 24.7 mW
      - clock tree 8.7 mW, flip-flops 9.8 mW, logic 6.2 mW
 
-The same layout has 16,988 um2 of standard cells (``cell_area_um2``). Its own
-hold-buffer check counts 12,063 hold buffers of 1,229.9 um2, about three for
-every four of its 15,671 flip-flops. The SRAM inputs are one large class of
-hold endpoints: 1,656 pins (12 x 138 of address, ``ce_in``, ``we_in`` and
-write data) with a hold time of 50 ps at every corner in the macro's
-typical-only view. The flow's dont-use list bars the kit's hold buffers
+The same sign-off gives 16,988 um2 of standard cells (``cell_area_um2``). The
+own hold-buffer check of release21 run 2 counts 12,063 hold buffers of
+1,229.9 um2 among them, about three for every four of the 15,671 flip-flops.
+The SRAM inputs form one large class of hold endpoints, 1,656 pins (12 x 138
+of address, ``ce_in``, ``we_in`` and write data) with a hold time of 50 ps at
+every corner in the macro's typical-only view. The flow's dont-use list bars the kit's hold buffers
 (``HB*xp67``, through ``*xp*_ASAP7*``), so hold is repaired with chains of
 ordinary buffers.
 
@@ -1749,43 +1749,54 @@ Levers
    * - SRAM clock gates
      - A clock gate in each SRAM's clock branch, with an early enable that
        covers every access (Memories, and Clock tree and skew schedule, SRAM
-       clock branches). A macro saves 2.15 mW on the model for every cycle
-       in which its enable is low, so the saving follows from the enables'
-       activity in the workload. measured saving: see the release 3.0 run
-       record
+       clock branches). A macro saves the model's 2.69 pJ of clock energy in
+       every cycle in which its enable is low, up to 2.15 mW, so the saving
+       follows from the enables' activity in the workload.
+
+       measured saving: see the release 3.0 run record
    * - scan-link order after the tree
      - The links of each chain are re-ordered after the tree, from later to
        earlier clock arrival (Scan), so that scan inputs need fewer hold
-       buffers. measured saving: see the release 3.0 run record
+       buffers.
+
+       measured saving: see the release 3.0 run record
    * - hold at the SRAM inputs
      - The analysis decides, with a written reason, between a scheduled late
        offset on launch registers that have setup room, a single slower cell
        or a kit hold buffer in place of a chain of buffers (if its pin access
        routes cleanly), and a smaller margin where the sign-off's hold already
-       has room. measured saving: see the release 3.0 run record
+       has room.
+
+       measured saving: see the release 3.0 run record
    * - functional hold on short paths
      - A launch cell is sized or given a slower Vt where that costs less than
-       a hold buffer. measured saving: see the release 3.0 run record
+       a hold buffer.
+
+       measured saving: see the release 3.0 run record
    * - ``recover_power`` and slower Vt
      - ``repair_timing -recover_power`` runs on paths with slack after the
        tree and after the routed-database ECO, with a setup margin kept for
        the ECO rounds, and a slower Vt is taken where the slack allows. Repair
        buffers that the analysis shows to be unneeded are not inserted. Each
-       run records what it took. measured saving: see the release 3.0 run
-       record
+       run records what it took.
+
+       measured saving: see the release 3.0 run record
    * - clock gates on flip-flop groups
      - A unit whose registers hold their value in most cycles but sit on an
        ungated leaf net gets a gate behind the ``clock_gate`` wrapper, where
        the analysis shows an enable activity low enough to save power after
-       the gate's own. measured saving: see the release 3.0 run record
+       the gate's own.
+
+       measured saving: see the release 3.0 run record
    * - base flow findings of releases 2.0 and 2.1
      - The tree stage's split leaves no driver with far loads, so the
        routed-database ECO splits no net again. The ``mac_clk`` and
        ``ring_clk`` spare flip-flops lie within 40 um of an ungated leaf net
        of their domain (268.5 and 272.3 um on release20). Every standard cell
        lies within 25 um of a free spare of each type, as in release 2.0. The
-       retry after DRT-1231 is kept in one place. measured saving: see the
-       release 3.0 run record
+       retry after DRT-1231 is kept in one place.
+
+       measured saving: see the release 3.0 run record
 
 Layout and release run
 ----------------------
