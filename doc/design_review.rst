@@ -496,9 +496,9 @@ Symi-TSS interface. A covering run marked open has not been made yet.
        and the netlist: release 3.0 run (open).
    * - D3
      - serious
-     - A miss listed in a pending list beside a locked testbench that has no
-       pending list of its own is held against an empty locked list, so every
-       landing that lists a miss fails ``lock``.
+     - When the locked testbench carries no pending list, the lock check
+       holds the project's listed misses against an empty locked list, so
+       every landing that lists a miss fails ``lock``.
      - The lock's pending list has the one row ``*``. The project keeps its
        misses in one list, ``signoff/pending``.
      - ``signoff run --only lock`` on the first landing that lists a miss:
