@@ -1682,9 +1682,15 @@ own hold-buffer check of release21 run 2 counts 12,063 hold buffers of
 1,229.9 um2 among them, about three for every four of the 15,671 flip-flops.
 The SRAM inputs form one large class of hold endpoints, 1,656 pins (12 x 138
 of address, ``ce_in``, ``we_in`` and write data) with a hold time of 50 ps at
-every corner in the macro's typical-only view. The flow's dont-use list bars the kit's hold buffers
-(``HB*xp67``, through ``*xp*_ASAP7*``), so hold is repaired with chains of
-ordinary buffers.
+every corner in the macro's typical-only view. The flow's dont-use list bars
+the kit's hold buffers (``HB*xp67``) everywhere but in the tree stage's hold
+repair, which frees them, so nearly every hold-repaired endpoint has one
+``HB4xp67`` (12,033 of the 12,063 buffers, runs/analysis_r21.rst). The
+analysis puts 11,321 of them (1,154 um2) on scan links, 545 on functional D
+pins and 189 on SRAM inputs. A scan link loses hold against the flow's 20 ps
+margin, not against the tree's skew: the bare link slack at FF is about 22 ps
+within a leaf and about 8 ps between leaves, and 95% of links see less than
+10 ps of skew either way.
 
 The job starts with an analysis of layout release21, or of the first 3.0
 trial layout if release21's build is gone, recorded in runs/. It gives the
