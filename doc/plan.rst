@@ -632,6 +632,116 @@ posts the completion. Completions from intake (refusals) and from
 context_update share the completion queue.
 
 
+Memories
+========
+
+The block holds twelve single-port SRAMs of 256 x 128 bits, eight in
+context_store and four in payload_buffer. Each is the kit's
+``fakeram_256x128`` macro (16.72 x 84 um, signal pins on one long edge on M4)
+inside the wrapper ``sram_256x128``, which is the only module that names the
+macro. A read returns its word on ``rdata`` in the cycle after the access. In
+other cycles ``rdata`` is undefined (the simulation model drives it unknown
+after a clock edge without an access), and no unit relies on it. The kit gives
+the macro a typical
+view only, so SRAM timing carries a 10% derate both ways at every corner, and
+every figure that rests on an SRAM is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Port of ``sram_256x128``
+     - Bits
+     - Use
+   * - ``clk``
+     - 1
+     - ``core_clk``
+   * - ``test_enable``
+     - 1
+     - ``scan_en``, which opens the clock gate and holds the macro (see Shift
+       below)
+   * - ``clock_enable``
+     - 1
+     - enable of the macro's clock gate, from release 3.0
+   * - ``ce``, ``we``
+     - 1 each
+     - access, and write when ``we`` is 1
+   * - ``addr``
+     - 8
+     - row
+   * - ``wdata``, ``rdata``
+     - 128 each
+     - write data and read data
+
+SRAM clock gates
+----------------
+
+The SRAM model charges 1.345 pJ of clock energy on each clock edge, 2.69 pJ a
+cycle, whether or not ``ce_in`` is high. At 800 MHz that is 2.69 pJ x 800 MHz
+= 2.15 mW for each macro and 25.8 mW for the twelve, the largest part of the
+model's own power (Release 3.0 power and area recovery). From release 3.0
+``sram_256x128`` clocks its macro through a ``clock_gate`` whose enable is
+``clock_enable`` and whose test enable is ``test_enable``. A macro then sees a
+clock edge only in the cycles that may need one.
+
+The gate latches its enable while the clock is low and passes the next rising
+edge only if the enable was high. A missed access is silent. Without the
+clock edge the macro neither reads nor writes, and ``rdata`` keeps the word it
+held, so the testbench sees a miss only when that stale word or the lost write
+happens to matter. ``clock_enable`` must therefore follow these rules:
+
+* It is high in every cycle in which ``ce`` can be high. A superset is
+  allowed and costs only the clock energy of the extra edges.
+* It comes from a register or from a decode that settles early in the cycle.
+  The gate sits ahead of the branch buffer in the SRAM's clock branch (Clock
+  tree and skew schedule), so its clock arrives earlier than the macro's, and
+  the enable has less of the cycle than ``ce_in``. The path into ``ce_in`` is
+  already the block's worst setup path (+16.4 ps at SS in the sign-off of
+  layout release21).
+* It is high in every cycle of the context sweep after a core reset, the
+  first cycle included. An enable register cleared by the reset would miss
+  the sweep's write to row 0 of all eight context banks, and the simulation
+  model's zero-filled memories would still pass every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 46 36
+
+   * - Banks
+     - ``clock_enable``
+     - Why it covers ``ce``
+   * - payload_buffer, four banks
+     - ``bank_ce_q``, the registered bank enable, which is also the bank's
+       ``ce``
+     - equal to ``ce``
+   * - context_store, eight banks
+     - decoded from the requests before arbitration: every bank while the
+       sweep runs, the bank of the picker lane's read request, the banks of
+       the four shared-lane requests, and the bank of the queued write that
+       is offered for draining
+     - every grant needs its request, a drained write needs its offer, and
+       the sweep needs neither
+
+The context enable leaves the arbiter out of its path, which keeps it early.
+The price is an open gate on a bank whose request is refused in that cycle.
+
+``sram_256x128`` asserts at every rising edge of ``clk`` that an access (the
+macro's ``ce_in`` high) comes with ``clock_enable`` high. The assertion runs
+in every RTL simulation, so each of the testbench's runs checks it, but only
+for the traffic that the run makes. The formal proof of the enables (``make
+formal``) proves the same implication on context_store and payload_buffer
+over all their inputs. The netlist carries no assertion.
+
+Shift
+-----
+
+In ``shift``, ``test_enable`` (``scan_en``) is 1. It opens every SRAM clock
+gate and holds ``ce_in`` at 0 (Scan), so each macro sees every shift clock
+edge and is never accessed, as before release 3.0, and the SRAM checks of the
+scan-shift check are unchanged. In capture cycles ``scan_en`` is 0, and the
+gate follows ``clock_enable`` as in ``func``.
+
+
 Clocks, resets and modes
 ========================
 
@@ -1367,6 +1477,33 @@ SS), and two other SRAM branches of 150 and 170 um came within 10 ps of it.
 An SRAM clock buffer is therefore fed from a tree net at most 120 um away. The SDC of each mode sets the limit with ``set_max_transition
 -clock_path``, so the timer and the sign-off read it too.
 
+SRAM clock branches
+-------------------
+
+The tree builder would give the macros a tree of their own, so each SRAM
+clock pin is taken off ``core_clk`` before the tree is built and gets a branch
+of its own afterwards. From release 3.0 the branch runs from its feed, an
+ungated ``core_clk`` tree net, into the SRAM's clock gate (Memories), which is
+placed beside the macro in the channel that the macro's pins face, and from
+the gate through the branch buffer to the macro's ``clk``.
+
+The gate cannot drive the pin itself. The wrapper names ``ICGx1`` only, and
+the flow's dont-use list holds ``ICG*``, so no repair can size it up. In the
+SS Liberty table its output rises in 268 ps into 23 fF, and about 290 ps into
+the macro's 25 fF clock pin before any wire, against the 125 ps limit. The
+branch buffer therefore drives the pin, and the gate drives only the buffer's
+input over a short wire. At 3 to 6 fF and input transitions of 40 to 80 ps
+the gate's delay is 31 to 49 ps at SS.
+
+The SRAM clock script takes the gate's ``CLK`` as the input of the branch and
+picks the feed whose arrival brings the macro pin nearest the register mean,
+with the gate's delay inside the branch. The SRAM pins have been clocked with
+the registers since release 1.0 (Skew schedule), so the gate's delay is won
+back by taking the feed one level nearer the root where needed, and the pin
+stays under the 350 ps cap. The 120 um rule above applies to the wire from the feed to the gate. The own
+clock-tree and clock transition checks list the twelve gates on the SRAM clock
+paths.
+
 
 Scan
 ====
@@ -1394,7 +1531,21 @@ step of run ``reset_min`` shows it on the RTL for the context SRAMs, and the
 scan-shift check, which counts SRAM accesses while ``scan_en`` is 1, shows it
 on the netlist for all twelve. The change adds one gate at each
 ``ce_in`` and no flip-flop, so the chains stay those of release 1.0. Release
-1.0 reads and writes the SRAMs in shift.
+1.0 reads and writes the SRAMs in shift. The SRAM clock gates of release 3.0
+are open in shift (Memories).
+
+From release 3.0 the chains are still stitched by location at global
+placement, where CI's placed-design check holds them, and after the clock tree
+their links are re-ordered so that each chain runs from later to earlier clock
+arrival, within a leaf net first. A link whose capture flip-flop is clocked
+later than its launch flip-flop loses the skew from its hold slack, and the
+reversed link gains it. With 40 ps of skew the order moves a short link's
+hold at FF by 80 ps, from about +5 ps, which is under the flow's 20 ps hold
+margin and gets buffers, to about +85 ps. These two figures are estimates,
+and the analysis of release 3.0 measures the scan links by class. Shift setup
+at 10 ns is not at risk in either order. The chains stay in their domains, balanced and
+at most 800 flip-flops long, and Symi-TSS integration gives their lengths and
+inversions.
 
 
 RTL freeze
@@ -1410,6 +1561,15 @@ reason is the review of release 1.1, whose bench steps ``address_range`` and
 counter of the SRAM simulation model and the reference model's change came in
 with them (commit a8cc88e). Nothing else in the RTL changed, and the RTL is
 frozen again at that commit for release 2.0.
+
+Release 3.0 lifts the freeze once more, for two kinds of change. The
+``host_error`` flag of release 2.1 moves from its patches into
+``register_file``, with its bench step and the reference model's change
+(commit 00085cc). Clock gates come in where they save power: the SRAM clock
+gates (commit 347d125, Memories), and gates on flip-flop groups where the
+analysis of release 3.0 shows a saving, each with its reason in the run
+record. The testbench is the one that signed off release 2.1 and is locked
+for the whole release, so no power or area target can weaken it.
 
 
 Release 2.1 metal-only ECO
@@ -1483,6 +1643,187 @@ links see the skew of one leaf. A chain end would not do, because the
 away, where the spare's output would break the slew limit. Chain 4 becomes
 704 flip-flops long, with one more inversion. The ECO writes the list of the
 spares that it used and the amended chain table, which the own checks read.
+
+
+Release 3.0 power and area recovery
+===================================
+
+Release 3.0 is a respin from RTL for the chip's next base tapeout. It starts
+from release 2.1's function, with the ``host_error`` flag now in the RTL
+(RTL freeze), and recovers power and area. The function, the ports, the
+clocks, the modes and the outline's rules do not change, and every target of
+the requirements stays met.
+
+Where the power and area are
+----------------------------
+
+The sign-off of layout release21 gives 113.2 mW at TT on the workload
+(``power_mw``). It is an estimate, because most of it rests on the SRAM model
+and on the 5 mW that sign-off adds to each SRAM.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Part
+     - Power
+     - Made of
+   * - twelve SRAMs
+     - 88.5 mW
+     - 60.0 mW added by sign-off, and 28.5 mW of the SRAM model's own: its
+       clock energy (25.8 mW, Memories), 1.55 mW of leakage and the rest on
+       its pins
+   * - standard cells
+     - 24.7 mW
+     - clock tree 8.7 mW, flip-flops 9.8 mW, logic 6.2 mW
+
+The same sign-off gives 16,988 um2 of standard cells (``cell_area_um2``). The
+own hold-buffer check of release21 run 2 counts 12,063 hold buffers of
+1,229.9 um2 among them, about three for every four of the 15,671 flip-flops.
+The SRAM inputs form one large class of hold endpoints, 1,656 pins (12 x 138
+of address, ``ce_in``, ``we_in`` and write data) with a hold time of 50 ps at
+every corner in the macro's typical-only view. The flow's dont-use list bars
+the kit's hold buffers (``HB*xp67``) everywhere but in the tree stage's hold
+repair, which frees them, so nearly every hold-repaired endpoint has one
+``HB4xp67`` (12,033 of the 12,063 buffers, runs/analysis_r21.rst). The
+analysis puts 11,321 of them (1,154 um2) on scan links, 545 on functional D
+pins and 189 on SRAM inputs. A scan link loses hold against the flow's 20 ps
+margin, not against the tree's skew: the bare link slack at FF is about 22 ps
+within a leaf and about 8 ps between leaves, and 95% of links see less than
+10 ps of skew either way.
+
+The job starts with an analysis of layout release21, or of the first 3.0
+trial layout if release21's build is gone, recorded in runs/. It gives the
+power by group at TT on the workload, each SRAM's accesses per cycle in the
+workload (from the SRAM simulation model or the ``ce_in`` activity of the
+power run, per instance), the share of flip-flops behind a clock gate in each
+unit with each gate's enable activity, the hold-repaired endpoints by class
+(scan input, functional D, SRAM input, port) with their buffers, buffer area
+and clock arrivals at FF, and the cell area by class. A lever below is taken
+only where the analysis shows its saving.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 18 50
+
+   * - Target
+     - Bar
+     - Reason
+   * - standard-cell power at TT on the workload (own figure, the sign-off
+       power report's total less the SRAMs' share)
+     - at most 22.2 mW
+     - 10% below release 2.1's 24.7 mW. This is the judged recovery, since
+       it does not rest on the SRAM model
+   * - power at TT on the workload (sign-off ``power_mw``, an estimate)
+     - at most 101.9 mW
+     - 10% below 113.2 mW. Each SRAM clock gate can save up to 2.15 mW of
+       the model's clock energy, so the gates alone may give the 11.3 mW,
+       a saving that a real macro gating its own clock on ``ce`` would not
+       show. The release 3.0 run record therefore gives the SRAM part and
+       the cell part apart
+   * - standard-cell area (sign-off ``cell_area_um2``)
+     - at most 16,140 um2
+     - 5% below 16,988 um2
+   * - hold-buffer area (own hold-buffer check)
+     - at most 615 um2
+     - half of 1,229.9 um2. It is an area, not a count, so that one delay
+       cell in place of a chain of buffers counts as the saving it is
+   * - every target of the requirements
+     - as in release 2.1
+     - at SS, TT and FF, in ``func`` and ``shift``
+   * - function
+     - release 2.1's
+     - the locked testbench passes on the RTL and the netlist, with coverage
+       of at least 90% and at least 85% of mutants caught
+
+These bars are goals of the release's sign-off configuration and own checks,
+not limits. A bar that three different, well-founded attempts miss stays in
+``signoff/pending`` with its best figure and cause.
+
+Levers
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Lever
+     - Decision
+   * - SRAM clock gates
+     - A clock gate in each SRAM's clock branch, with an early enable that
+       covers every access (Memories, and Clock tree and skew schedule, SRAM
+       clock branches). A macro saves the model's 2.69 pJ of clock energy in
+       every cycle in which its enable is low, up to 2.15 mW, so the saving
+       follows from the enables' activity in the workload.
+
+       measured saving: see the release 3.0 run record
+   * - scan-link order after the tree
+     - The links of each chain are re-ordered after the tree, from later to
+       earlier clock arrival (Scan), so that scan inputs need fewer hold
+       buffers.
+
+       measured saving: see the release 3.0 run record
+   * - hold at the SRAM inputs
+     - The analysis decides, with a written reason, between a scheduled late
+       offset on launch registers that have setup room, a single slower cell
+       or a kit hold buffer in place of a chain of buffers (if its pin access
+       routes cleanly), and a smaller margin where the sign-off's hold already
+       has room.
+
+       measured saving: see the release 3.0 run record
+   * - functional hold on short paths
+     - A launch cell is sized or given a slower Vt where that costs less than
+       a hold buffer.
+
+       measured saving: see the release 3.0 run record
+   * - ``recover_power`` and slower Vt
+     - ``repair_timing -recover_power`` runs on paths with slack after the
+       tree and after the routed-database ECO, with a setup margin kept for
+       the ECO rounds, and a slower Vt is taken where the slack allows. Repair
+       buffers that the analysis shows to be unneeded are not inserted. Each
+       run records what it took.
+
+       measured saving: see the release 3.0 run record
+   * - clock gates on flip-flop groups
+     - A unit whose registers hold their value in most cycles but sit on an
+       ungated leaf net gets a gate behind the ``clock_gate`` wrapper, where
+       the analysis shows an enable activity low enough to save power after
+       the gate's own.
+
+       measured saving: see the release 3.0 run record
+   * - base flow findings of releases 2.0 and 2.1
+     - The tree stage's split leaves no driver with far loads, so the
+       routed-database ECO splits no net again. The ``mac_clk`` and
+       ``ring_clk`` spare flip-flops lie within 40 um of an ungated leaf net
+       of their domain (268.5 and 272.3 um on release20). Every standard cell
+       lies within 25 um of a free spare of each type, as in release 2.0. The
+       retry after DRT-1231 is kept in one place.
+
+       measured saving: see the release 3.0 run record
+
+Layout and release run
+----------------------
+
+The floorplan, the SRAM placement, the pins, the power grid and the spare
+grid stay those of release 2.0 unless the analysis gives a reason. The flag
+adds one flip-flop and about fifteen gates, so the utilization at the
+floorplan stays 54% within one point, and the outline stays 200.178 x
+299.16 um. With the core's 58,811 um2 at 53% to 55% and the macros'
+16,854 um2 taken off, that window holds floorplan cells of 14,316 to
+15,492 um2. If the recovery moves the synthesized area out of it, the
+outline is derived again at 54% and 1.5:1.
+
+The release run is one ``make signoff`` of the 3.0 commit from a fresh clone
+with an empty build folder, started early in a session, and the ``--release``
+run after it. No rebuild of release 2.0 or 2.1 is needed. Releases 2.0 and
+2.1 are built from their own commits with their own commands (Symi-TSS
+releases). The metal-only ECO scripts stay for the next metal-only ECO on
+3.0. The lock's pending list has the one row ``*``, so the project may list
+any miss, and it keeps its misses in ``signoff/pending`` alone.
+
 
 Verification plan
 =================
@@ -1756,4 +2097,5 @@ testbench on RTL and netlists, coverage, mutants, equivalence, clock-domain
 crossings, timing in both modes at SS and FF, the layout checks and IR drop.
 The project's scripts cover a scan shift simulation through every chain, a
 short four-state simulation with no unknown control output after reset, and
-the targets that sign-off does not measure.
+the targets that sign-off does not measure. From release 3.0 the formal proof
+of the enables covers the SRAM clock enables (Memories).
