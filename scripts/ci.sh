@@ -40,10 +40,11 @@ place() {
 rm -f build/ci/*.status build/ci/*.time
 
 # function and flow side by side: 6 threads for the function checks, 8 for the flow
-# function: lock, design description, bench, coverage and mutants
+# function: lock, design description, bench, coverage and mutants, then the SRAM clock enable proofs
 (
   step function signoff run signoff/tss.toml --only lock,design,bench,coverage,mutants -j 6 \
     --out build/signoff/ci-function
+  step formal make --no-print-directory formal
 ) &
 function_job=$!
 
@@ -72,7 +73,7 @@ passed=0
 failed=0
 failures=""
 echo "step times:"
-for name in function model-test place flow early; do
+for name in function formal model-test place flow early; do
   printf "  %-12s %6s s  %s\n" $name "$(cat build/ci/$name.time 2>/dev/null || echo -)" \
     "$(cat build/ci/$name.status 2>/dev/null || echo FAIL)"
   if [[ $(cat build/ci/$name.status 2>/dev/null) == pass ]]; then
