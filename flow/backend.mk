@@ -18,6 +18,10 @@ export TSS_SRAM_CLOCK_MAX_WIRE = 120
 export TSS_SRAM_CLOCK_REPEATER_DELAY = 20
 export TSS_SKEW_TRIM_BUFFER = BUFx2_ASAP7_75t_SL
 export TSS_SKEW_WINDOW ?= 30
+# Scan links may capture this much later than they launch (fast corner) where that keeps them
+# short (scan_order.tcl). On release 2.1's tree before repair, links between two leaf nets had a
+# median hold slack at FF of 7 to 10 ps with up to 5 ps of such lateness and -1 ps with 5 to 10 ps.
+export TSS_SCAN_ORDER_WINDOW = 5
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(TSS_CLOCK_BUFFER) \
 	-root_buf $(TSS_CLOCK_BUFFER) -apply_ndr none -balance_levels \
 	-macro_clustering_size 8 -macro_clustering_max_diameter 40

@@ -22,6 +22,10 @@ source $::env(TSS_ROOT)/flow/scripts/eco_procs.tcl
 utl::info FLW 978 "[tss_split_clock_nets $::env(TSS_CTS_CLOCK_SLEW_TARGET)] clock nets split"
 estimate_parasitics -placement
 
+# scan links in the order of the tree's arrivals
+source $::env(TSS_ROOT)/flow/scripts/scan_order.tcl
+estimate_parasitics -placement
+
 # The port budgets count from the mean register arrival, which the branches above moved.
 read_sdc $::env(TSS_FLOW_SDC)
 estimate_parasitics -placement
@@ -60,6 +64,7 @@ global_connect
 estimate_parasitics -placement
 report_corners "after repair"
 report_tns -digits 1
+source $::env(TSS_ROOT)/flow/scripts/cts_report.tcl
 
 orfs_write_db $::env(RESULTS_DIR)/4_cts.odb
 orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc
