@@ -38,7 +38,7 @@ signoff: signoff-start
 		-D synth=build/flow/results/asap7/tss/base/1_2_yosys.v -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(STAGE) own-checks -a -- $(MAKE) --no-print-directory own-checks OWN_VARIANT=$(RELEASE_LAYOUT) \
 		OWN_THREADS=$(OWN_THREADS) OWN_SYNTH_NETLIST=build/flow/results/asap7/tss/base/1_2_yosys.v \
-		OWN_FLOORPLAN_DB=$(BASE_FLOORPLAN) OWN_SCAN_REPORT=build/flow/reports/asap7/tss/base/scan_chains.rpt || status=1; \
+		OWN_FLOORPLAN_DB=$(BASE_FLOORPLAN) || status=1; \
 	$(STAGE) handoff -a -- $(MAKE) --no-print-directory handoff HANDOFF_VARIANT=$(RELEASE_LAYOUT) \
 		HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_SIGNOFF=build/signoff/tss/report.json || status=1; \
 	exit $$status

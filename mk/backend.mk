@@ -51,6 +51,9 @@ eco:
 	# The hold-buffer check reads every repair's log, so the source's tree and route logs come along.
 	cp $(BACKEND_WORK)/logs/asap7/tss/$(ECO_FROM)/4_*.log $(BACKEND_WORK)/logs/asap7/tss/$(ECO_FROM)/5_1_grt.log \
 		$(BACKEND_LOGS)/
+	# The chain table of the tree stage's re-order comes along for the scan shift check.
+	mkdir -p $(BACKEND_WORK)/reports/asap7/tss/$(BACKEND_VARIANT)
+	cp $(BACKEND_WORK)/reports/asap7/tss/$(ECO_FROM)/scan_chains.rpt $(BACKEND_WORK)/reports/asap7/tss/$(BACKEND_VARIANT)/
 	# A second round on an ECO variant brings its source's ECO logs along, under the source's name.
 	for log in $(BACKEND_WORK)/logs/asap7/tss/$(ECO_FROM)/6_0_eco*.log; do \
 		test ! -e $$log || cp $$log $(BACKEND_LOGS)/6_0_$(ECO_FROM)_$$(basename $$log | cut -c5-); \

@@ -9,7 +9,9 @@ OWN_LOGS = build/flow/logs/asap7/tss/$(OWN_VARIANT)
 
 OWN_DB ?= $(OWN_RESULTS)/6_final.odb
 OWN_SCAN_DESIGN ?= $(OWN_RESULTS)/6_final.v
-# The stitch report, or after a metal-only ECO its amended chain table (release21/scan_chains.rpt in the results)
+# The variant's chain table: the stitch report of a placed variant, the table that the tree stage
+# writes after its re-order (carried into the ECO variants), or after a metal-only ECO its amended
+# chain table (release21/scan_chains.rpt in the results)
 OWN_SCAN_REPORT ?= $(OWN_REPORTS)/scan_chains.rpt
 OWN_SYNTH_NETLIST ?= $(OWN_RESULTS)/1_2_yosys.v
 OWN_FLOORPLAN_DB ?= $(OWN_RESULTS)/2_floorplan.odb

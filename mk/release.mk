@@ -22,7 +22,8 @@ PLACE_INPUTS = rtl rtl_models mk/flow.mk flow/config.mk flow/constraints $(STAGE
 	$(addprefix flow/scripts/,pins.tcl macros.tcl scan_swap.tcl tapcell.tcl pdn.tcl global_place_post.tcl \
 	scan_stitch.tcl spare_cells.tcl place_repair.tcl supply_connect.tcl)
 BACKEND_INPUTS = mk/backend.mk flow/config.mk flow/backend.mk flow/constraints flow/skew_schedule.tsv $(STAGE_ORFS) \
-	$(addprefix flow/scripts/,cts_prepare.tcl cts_repair.tcl skew_trim.tcl sram_clock.tcl eco_procs.tcl)
+	$(addprefix flow/scripts/,cts_prepare.tcl cts_repair.tcl skew_trim.tcl sram_clock.tcl eco_procs.tcl clock_split.tcl \
+	scan_order.tcl cts_report.tcl)
 ECO_INPUTS = $(BACKEND_INPUTS) flow/scripts/eco.tcl flow/scripts/eco_swap.tcl
 VIEWS_INPUTS = mk/backend.mk flow/constraints flow/scripts/final_views.tcl scripts/own/own.tcl
 FINAL_FILES = 6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.sdc 6_final.spef 6_final.v 6_final.gds
@@ -49,7 +50,8 @@ release-layout:
 		-c "$(call stage_files,base,3_* scan_chains.rpt)" \
 		-- $(MAKE) --no-print-directory place FLOW_VARIANT=base THREADS=$(THREADS)
 	$(STAGE) cts -k "$(STAGE_TOOLS)" -i "$(BACKEND_INPUTS) $(call stage_results,base,3_place.odb 3_place.sdc)" \
-		-o "$(call stage_results,$(RELEASE_VARIANT),4_cts.odb 4_cts.sdc)" -c "$(call stage_variant,$(RELEASE_VARIANT))" \
+		-o "$(call stage_results,$(RELEASE_VARIANT),4_cts.odb 4_cts.sdc) $(STAGE_WORK)/reports/asap7/tss/$(RELEASE_VARIANT)/scan_chains.rpt" \
+		-c "$(call stage_variant,$(RELEASE_VARIANT))" \
 		-- $(MAKE) --no-print-directory cts BACKEND_FROM=base BACKEND_VARIANT=$(RELEASE_VARIANT) BACKEND_THREADS=$(BACKEND_THREADS)
 	$(STAGE) route -k "$(STAGE_TOOLS)" -i "$(BACKEND_INPUTS) $(call stage_results,$(RELEASE_VARIANT),4_cts.odb 4_cts.sdc)" \
 		-o "$(call stage_results,$(RELEASE_VARIANT),5_route.odb 5_route.sdc)" \
@@ -59,13 +61,15 @@ release-layout:
 		-o "$(call stage_results,$(RELEASE_VARIANT),$(FINAL_FILES))" -c "$(call stage_files,$(RELEASE_VARIANT),6_*)" \
 		-- $(MAKE) --no-print-directory final BACKEND_VARIANT=$(RELEASE_VARIANT) BACKEND_THREADS=$(BACKEND_THREADS)
 	$(STAGE) eco1 -k "$(STAGE_TOOLS)" -i "$(ECO_INPUTS) $(call stage_results,$(RELEASE_VARIANT),$(FINAL_FILES)) \
-			$(STAGE_WORK)/logs/asap7/tss/$(RELEASE_VARIANT)/[45]_*.log" \
-		-o "$(call stage_results,$(RELEASE_VARIANT)_eco,$(FINAL_FILES))" -c "$(call stage_variant,$(RELEASE_VARIANT)_eco)" \
+			$(STAGE_WORK)/logs/asap7/tss/$(RELEASE_VARIANT)/[45]_*.log $(STAGE_WORK)/reports/asap7/tss/$(RELEASE_VARIANT)/scan_chains.rpt" \
+		-o "$(call stage_results,$(RELEASE_VARIANT)_eco,$(FINAL_FILES)) $(STAGE_WORK)/reports/asap7/tss/$(RELEASE_VARIANT)_eco/scan_chains.rpt" \
+		-c "$(call stage_variant,$(RELEASE_VARIANT)_eco)" \
 		-- $(MAKE) --no-print-directory eco BACKEND_FROM=base ECO_FROM=$(RELEASE_VARIANT) \
 			BACKEND_VARIANT=$(RELEASE_VARIANT)_eco BACKEND_THREADS=$(BACKEND_THREADS)
 	$(STAGE) eco2 -k "$(STAGE_TOOLS)" -i "$(ECO_INPUTS) $(call stage_results,$(RELEASE_VARIANT)_eco,$(FINAL_FILES)) \
-			$(STAGE_WORK)/logs/asap7/tss/$(RELEASE_VARIANT)_eco/[456]_*.log" \
-		-o "$(call stage_results,$(RELEASE_LAYOUT),$(FINAL_FILES))" -c "$(call stage_variant,$(RELEASE_LAYOUT))" \
+			$(STAGE_WORK)/logs/asap7/tss/$(RELEASE_VARIANT)_eco/[456]_*.log $(STAGE_WORK)/reports/asap7/tss/$(RELEASE_VARIANT)_eco/scan_chains.rpt" \
+		-o "$(call stage_results,$(RELEASE_LAYOUT),$(FINAL_FILES)) $(STAGE_WORK)/reports/asap7/tss/$(RELEASE_LAYOUT)/scan_chains.rpt" \
+		-c "$(call stage_variant,$(RELEASE_LAYOUT))" \
 		-- $(MAKE) --no-print-directory eco ECO_FROM=$(RELEASE_VARIANT)_eco BACKEND_VARIANT=$(RELEASE_LAYOUT) \
 			TSS_ECO_CLOCK_SLEW_TARGET= BACKEND_THREADS=$(BACKEND_THREADS)
 

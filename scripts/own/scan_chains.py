@@ -88,11 +88,15 @@ def read_report(path):
         fields = line.split()
         if not fields or fields[0] == "chain":
             continue
-        match = re.match(r"^(\d+)\s+(\S+)\s+(\d+)\s+(\S+)\s+/\s+(\S+)\s*$", line)
+        # The stitch report has no inversion column; the re-ordered chain table has one.
+        match = re.match(r"^(\d+)\s+(\S+)\s+(\d+)\s+(?:([01])\s+)?(\S+)\s+/\s+(\S+)\s*$", line)
         if not match:
             raise SystemExit(f"scan_chains: unparsed line in {path}: {line.rstrip()}")
         rows.append({"index": int(match.group(1)), "clock": match.group(2), "length": int(match.group(3)),
-                     "first": plain(match.group(4)), "last": plain(match.group(5))})
+                     "inverts": None if match.group(4) is None else int(match.group(4)),
+                     "first": plain(match.group(5)), "last": plain(match.group(6))})
+    if len({row["inverts"] is None for row in rows}) > 1:
+        raise SystemExit(f"scan_chains: {path} gives the inversion of some chains only")
     if not rows:
         raise SystemExit(f"scan_chains: no chains in {path}")
     return rows
@@ -156,6 +160,8 @@ def main():
             faults.append(f"chain {index}: {len(chain)} flops in the netlist, {row['length']} in the stitch report")
         elif chain and (chain[0] != row["first"] or chain[-1] != row["last"]):
             faults.append(f"chain {index}: ends {chain[0]} / {chain[-1]} differ from the stitch report")
+        if row["inverts"] is not None and row["inverts"] != invert:
+            faults.append(f"chain {index}: inverts {invert} in the netlist, {row['inverts']} in the chain table")
     spares = {name for name in chained if name.startswith("spare_")}
     flops |= spares
     unchained = flops - chained
@@ -185,7 +191,8 @@ def main():
         print(f"scan_chains: {fault}")
     print(f"scan_chains: {len(rows)} chains, {len(chained)} of {len(flops)} scan flops"
           + (f" ({len(spares)} spare: {', '.join(sorted(spares))})" if spares else "")
-          + f", lengths {min(lengths)} to {max(lengths)}, {sum(inverts)} chains invert")
+          + f", lengths {min(lengths)} to {max(lengths)}, {sum(inverts)} chains invert"
+          + (" as the chain table gives" if rows[0]["inverts"] is not None else ""))
     if arguments.sram_master:
         print(f"scan_chains: {len(srams)} {arguments.sram_master} instances")
     return 1 if faults else 0
