@@ -58,10 +58,8 @@ export TSS_ECO_SCAN_HOLD_CELL = HB1xp67_ASAP7_75t_R
 # Tree nets whose loads see more than this are split; the limit is 125 ps, and the flow's
 # extraction read release20's worst tree pin within 0.2 ps of the sign-off's.
 export TSS_ECO_CLOCK_SLEW_TARGET = 110
-# The same split after the tree, on the placement estimate, before the tree repair. Routed, the
-# release 2.0 tree nets read up to 1.32 times their estimate (clknet_leaf_9_core_clk 65.7 to
-# 86.7 ps, delaynet_11_core_clk 104.7 to 132.8 ps), so the estimate is held to 110 / 1.32.
-export TSS_CTS_CLOCK_SLEW_TARGET = 80
+# The same split after the tree, on the placement estimate, before the tree repair
+export TSS_CTS_CLOCK_SLEW_TARGET = 100
 # Liberty's 320 ps less 10: the new route of release_r8_eco put one 72-load net 3.7 ps over.
 export TSS_ECO_SLEW_TARGET = 310
 

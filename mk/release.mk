@@ -22,7 +22,7 @@ PLACE_INPUTS = rtl rtl_models mk/flow.mk flow/config.mk flow/constraints $(STAGE
 	$(addprefix flow/scripts/,pins.tcl macros.tcl scan_swap.tcl tapcell.tcl pdn.tcl global_place_post.tcl \
 	scan_stitch.tcl spare_cells.tcl place_repair.tcl supply_connect.tcl)
 BACKEND_INPUTS = mk/backend.mk flow/config.mk flow/backend.mk flow/constraints flow/skew_schedule.tsv $(STAGE_ORFS) \
-	$(addprefix flow/scripts/,cts_prepare.tcl cts_repair.tcl skew_trim.tcl sram_clock.tcl eco_procs.tcl clock_split.tcl \
+	$(addprefix flow/scripts/,cts_prepare.tcl cts_repair.tcl skew_trim.tcl sram_clock.tcl eco_procs.tcl \
 	scan_order.tcl cts_report.tcl)
 ECO_INPUTS = $(BACKEND_INPUTS) flow/scripts/eco.tcl flow/scripts/eco_swap.tcl
 VIEWS_INPUTS = mk/backend.mk flow/constraints flow/scripts/final_views.tcl scripts/own/own.tcl

@@ -14,9 +14,15 @@ if {$::env(TSS_SKEW_WINDOW) > 0} {
 }
 source $::env(TSS_ROOT)/flow/scripts/sram_clock.tcl
 
-# RC-bound tree nets split, then the scan links re-ordered by clock arrival
+# RC-bound tree nets are split here, before the timing repair, so that the repair sees the tree as
+# it will be routed (release20 run 1: two core_clk delay-buffer nets reached 135.7 and 130.2 ps at
+# their far loads after routing). The placement estimate reads shorter wires than the router
+# lays, so the target here is under the ECO's. The copies are legalized with the repair's cells.
 source $::env(TSS_ROOT)/flow/scripts/eco_procs.tcl
-source $::env(TSS_ROOT)/flow/scripts/clock_split.tcl
+utl::info FLW 978 "[tss_split_clock_nets $::env(TSS_CTS_CLOCK_SLEW_TARGET)] clock nets split"
+estimate_parasitics -placement
+
+# scan links in the order of the tree's arrivals
 source $::env(TSS_ROOT)/flow/scripts/scan_order.tcl
 estimate_parasitics -placement
 
