@@ -77,15 +77,33 @@ proc port_net {bterm} {
     return $net
 }
 
-# Pin that takes a chain's last QN: the input of the buffer at the scan_out port, or the port
-proc port_driver_input {bterm} {
+# Pin that takes a chain's last QN: the input of a buffer that drives the scan_out port alone.
+# Repair can leave the port on a net that also carries logic (a buffer of the last flop's QN, or
+# the QN net itself); the port then gets a buffer of its own at its pin.
+proc port_driver_input {block bterm} {
     set net [$bterm getNet]
+    set driver ""
+    set loads 0
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-            return [[$iterm getInst] findITerm A]
-        }
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
     }
-    return ""
+    if {$driver ne "" && !$loads && [string match BUF* [[$driver getMaster] getName]]} {
+        return [$driver findITerm A]
+    }
+    set master [[ord::get_db] findMaster $::env(TSS_SCAN_IN_BUFFER)]
+    set stem [string map {[ _ ] ""} [$bterm getName]]
+    set buffer [odb::dbInst_create $block $master "${stem}_output"]
+    set port_net [odb::dbNet_create $block "${stem}_port"]
+    $bterm disconnect
+    $bterm connect $port_net
+    [$buffer findITerm Y] connect $port_net
+    set box [$bterm getBBox]
+    set core [$block getCoreArea]
+    $buffer setLocation [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$box xMin]))}] \
+        [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$box yMin]))}]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 1010 "[$bterm getName] gets its own buffer, since its net [$net getName] carries logic too"
+    return [$buffer findITerm A]
 }
 
 # A net left without loads by the re-order: repeaters that served only the old link go with it.
@@ -259,11 +277,9 @@ set tails [dict create]
 set old_nets {}
 foreach chain $chains {
     lassign $chain index clock flops
-    set out_port [$block findBTerm "scan_out\[$index\]"]
-    set tail_pin [port_driver_input $out_port]
+    set tail_pin [port_driver_input $block [$block findBTerm "scan_out\[$index\]"]]
     dict set tails $index $tail_pin
-    set end [expr {$tail_pin eq "" ? $out_port : $tail_pin}]
-    lappend old_nets [[$end getNet] getName]
+    if {[$tail_pin getNet] ne "NULL"} { lappend old_nets [[$tail_pin getNet] getName] }
     foreach inst $flops {
         lappend old_nets [[[$inst findITerm SI] getNet] getName]
         [$inst findITerm SI] disconnect
@@ -277,8 +293,7 @@ foreach chain $chains {
         set previous [[$inst findITerm QN] getNet]
     }
     set tail_pin [dict get $tails $index]
-    if {$tail_pin eq ""} { set tail_pin [$block findBTerm "scan_out\[$index\]"] }
-    $tail_pin disconnect
+    if {[$tail_pin getNet] ne "NULL"} { $tail_pin disconnect }
     $tail_pin connect $previous
 }
 foreach name [lsort -unique $old_nets] { remove_dead $block [$block findNet $name] }

@@ -58,21 +58,59 @@ proc clock_driver {pin} {
     return [get_pins -quiet -of_objects $net -filter "direction == output"]
 }
 
+# A buffer taken out hands its loads to its input net; the record allows it to be put back.
 proc remove_clock_buffer {block name} {
     set inst [$block findInst $name]
     set in_net [[$inst findITerm A] getNet]
     set out_net [[$inst findITerm Y] getNet]
+    set loads {}
     foreach iterm [$out_net getITerms] {
         if {[$iterm getInst] eq $inst} continue
+        lappend loads [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
         $iterm disconnect
         $iterm connect $in_net
     }
+    set record [list $name [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
+        [$in_net getName] [$out_net getName] $loads]
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $out_net
+    return $record
 }
 
+proc restore_clock_buffer {block record} {
+    lassign $record name master location orient in_net out_net loads
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $out_net]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect [$block findNet $in_net]
+    [$inst findITerm Y] connect $net
+    foreach load $loads {
+        set iterm [[$block findInst [lindex $load 0]] findITerm [lindex $load 1]]
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+# worst transition at the loads of a net
+proc load_transition {net_name} {
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+# A net that takes the loads of a buffer taken out must stay under the tree stage's clock split
+# target, or the buffer goes back. In release 2.0, delaybuf_10_core_clk was taken out and its
+# eight leaf buffers joined delaynet_11_core_clk, which then drove eleven loads up to 115 um away:
+# the split after the tree left eight of them at 104.7 ps, and the routed-database ECO split it
+# again at 132.8 ps.
 set block [ord::get_db_block]
 set pulled_count 0
+set kept {}
 foreach clock {core_clk mac_clk} {
     for {set round 0} {$round < 6} {incr round} {
         set groups [leaf_groups $clock]
@@ -113,7 +151,7 @@ foreach clock {core_clk mac_clk} {
             foreach upper [dict get $above $name] {
                 if {$upper in $removed} { set skip 1 }
             }
-            if {$skip} continue
+            if {$skip || $name in $kept} continue
             lassign [dict get $lowest $name] mean output input
             set delay [expr {[get_property $output arrival_max_rise] - [get_property $input arrival_max_rise]}]
             if {$mean - $delay < $floor} continue
@@ -122,9 +160,22 @@ foreach clock {core_clk mac_clk} {
         utl::info FLW 962 [format "%s pull-in round %d: floor %.1f ps, %d delay buffers, %d taken out" \
             $clock $round $floor [dict size $lowest] [llength $removed]]
         if {![llength $removed]} break
-        foreach name $removed { remove_clock_buffer $block $name }
-        incr pulled_count [llength $removed]
+        set records [lmap name $removed { remove_clock_buffer $block $name }]
         estimate_parasitics -placement
+        set restored 0
+        foreach net_name [lsort -unique [lmap record $records { lindex $record 4 }]] {
+            set transition [load_transition $net_name]
+            if {$transition <= $::env(TSS_CTS_CLOCK_SLEW_TARGET)} continue
+            foreach record [lsearch -all -inline -index 4 $records $net_name] {
+                restore_clock_buffer $block $record
+                lappend kept [lindex $record 0]
+                incr restored
+                utl::info FLW 964 [format "%s put back: %s would see %.1f ps at its loads" \
+                    [lindex $record 0] $net_name $transition]
+            }
+        }
+        if {$restored} { estimate_parasitics -placement }
+        incr pulled_count [expr {[llength $removed] - $restored}]
     }
 }
 utl::info FLW 963 "$pulled_count builder delay buffers taken out"
