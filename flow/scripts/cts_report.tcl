@@ -3,6 +3,51 @@
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
+# SRAM clock branches at the slow corner
+# Each pin against the mean of the register clock pins, the transition at the gate's input and
+# output and at the pin, and the setup slack of the gate's enable, whose check is at the gate's
+# CLK, ahead of the pin by the gate and the branch buffer.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+set sum 0.0
+set count 0
+foreach pin [all_registers -clock core_clk -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+}
+set register_mean [expr {$sum / $count}]
+utl::info FLW 1013 [format "core_clk register mean %.1f ps at the slow corner" $register_mean]
+set enable_paths {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set buffer [net_driver [[$inst findITerm clk] getNet]]
+    set gate [expr {$buffer eq "" ? "" : [net_driver [[$buffer findITerm A] getNet]]}]
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+        utl::error FLW 1014 "[$inst getName]/clk is not behind a branch buffer and a clock gate"
+    }
+    set clk [get_pins [$inst getName]/clk]
+    set gate_name [$gate getName]
+    set arrival [get_property $clk arrival_max_rise]
+    utl::info FLW 1015 [format "%s clk at %.1f ps (%+.1f ps from the mean), gate %s CLK %.1f ps, transitions gate in %.1f ps, out %.1f ps, pin %.1f ps" \
+        [$inst getName] $arrival [expr {$arrival - $register_mean}] $gate_name \
+        [get_property [get_pins $gate_name/CLK] arrival_max_rise] [get_property [get_pins $gate_name/CLK] slew_max] \
+        [get_property [get_pins $gate_name/GCLK] slew_max] [get_property $clk slew_max]]
+    if {$arrival > 350.0} { utl::warn FLW 1016 "[$inst getName]/clk arrives over the 350 ps insertion cap" }
+    lappend enable_paths $gate_name
+}
+foreach gate_name $enable_paths {
+    set path [lindex [find_timing_paths -to [get_pins $gate_name/ENA] -corner slow -path_delay max] 0]
+    if {$path eq ""} { utl::error FLW 1017 "$gate_name/ENA has no setup check" }
+    utl::info FLW 1018 [format "%s/ENA setup slack %.1f ps at the slow corner, from %s" $gate_name \
+        [get_property $path slack] [get_full_name [get_property $path startpoint]]]
+}
+
 # Hold buffers by class
 # Each buffer that the hold repair added (hold<N>) takes the class of the endpoints that its chain
 # of hold buffers feeds: a scan input (SI), an SRAM input, an output port, or a flop's functional

@@ -1,9 +1,11 @@
 # SRAM clock branches over the built tree (sourced by cts_repair.tcl)
-# cts_prepare.tcl takes the SRAM clock pins off core_clk before the tree is built, since the tree
-# builder would give them a macro tree of their own. Here each pin gets a buffer of its own beside
-# it, fed from the ungated tree net whose arrival brings the pin to the register mean plus its
-# scheduled offset (flow/skew_schedule.tsv). Arrivals are read at the slow corner on placement
-# parasitics, and the choice is corrected from the measured arrival a few times.
+# Each SRAM is clocked through its own clock gate, which cts_prepare.tcl took off core_clk before
+# the tree was built. The branch becomes tree feed, gate beside the macro, branch buffer, macro clk:
+# ICGx1 alone would give the 25 fF pin about 290 ps of transition at SS against the 125 ps limit.
+# The feed is the ungated tree net whose arrival brings the pin, with the gate's delay inside the
+# branch, to the register mean plus its scheduled offset (flow/skew_schedule.tsv). Arrivals are
+# read at the slow corner on placement parasitics, and the choice is corrected from the measured
+# arrival a few times.
 
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -75,21 +77,41 @@ foreach inst [$block getInsts] {
 if {![llength $feeds]} { utl::error FLW 951 "no buffer on the ungated core_clk tree" }
 utl::info FLW 952 "[llength $feeds] tree nets can feed an SRAM clock buffer"
 
-# one buffer beside each unconnected SRAM clock pin, in the channel that the pin faces
+# Each SRAM's gate and branch buffer beside its clk pin, in the channel that the pin faces. The
+# gate is the clock gate whose GCLK net drives the pin; its CLK is still off the tree.
 set srams {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set pin [$inst findITerm clk]
-    if {[$pin getNet] ne "NULL"} continue
+    set gated [$pin getNet]
+    set gate ""
+    if {$gated ne "NULL"} {
+        foreach iterm [$gated getITerms] {
+            if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                set gate [$iterm getInst]
+            }
+        }
+    }
+    if {$gate eq ""} { utl::error FLW 956 "[$inst getName]/clk is driven by no clock gate" }
+    if {[[$gate findITerm CLK] getNet] ne "NULL"} {
+        utl::error FLW 957 "[$gate getName] is on a clock net; cts_prepare.tcl takes the SRAM gates off"
+    }
+
     set pin_box [$pin getBBox]
     set body [$inst getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+    set gate_width [expr {[[$gate getMaster] getWidth] / $dbu}]
     if {abs($pin_x - [$body xMin] / $dbu) < abs($pin_x - [$body xMax] / $dbu)} {
         set x [expr {[$body xMin] / $dbu - 3.0}]
+        set gate_x [expr {$x - 1.0 - $gate_width}]
     } else {
         set x [expr {[$body xMax] / $dbu + 2.0}]
+        set gate_x [expr {$x + [$sram_buffer getWidth] / $dbu + 1.0}]
     }
+    $gate setLocation [expr {round($gate_x * $dbu)}] [expr {round($pin_y * $dbu)}]
+    $gate setPlacementStatus PLACED
+
     set name "[$inst getName]_clkbuf"
     regsub -all {[^A-Za-z0-9_]} $name _ name
     set buffer [odb::dbInst_create $block $sram_buffer $name]
@@ -97,17 +119,20 @@ foreach inst [$block getInsts] {
     $buffer setPlacementStatus PLACED
     set branch [odb::dbNet_create $block "${name}_net"]
     $branch setSigType CLOCK
+    [$buffer findITerm A] connect $gated
     [$buffer findITerm Y] connect $branch
+    $pin disconnect
     $pin connect $branch
-    lappend srams [list [$inst getName] $buffer $x $pin_y]
+    lappend srams [list [$inst getName] $gate $buffer $gate_x $pin_y]
 }
-utl::info FLW 953 "[llength $srams] SRAM clock buffers placed"
+utl::info FLW 953 "[llength $srams] SRAM clock gates placed, each with its branch buffer"
 
 # Feed whose estimated arrival at the SRAM is nearest the target. The estimate is the feed's
-# arrival, an Elmore delay of the M5 wire to the buffer, and the buffer with its own short wire
-# (correction, corrected after each measurement). A branch longer than TSS_SRAM_CLOCK_MAX_WIRE
-# gets a repeater halfway, since a 210 um branch reached 152 ps at the buffer's input at SS,
-# over the 125 ps clock transition limit; the estimate then has two half wires and the repeater.
+# arrival, an Elmore delay of the M5 wire to the gate, and the gate and branch buffer with their
+# short wires (correction, corrected after each measurement). A branch longer than
+# TSS_SRAM_CLOCK_MAX_WIRE gets a repeater halfway, since a 210 um branch reached 152 ps at its end
+# at SS, over the 125 ps clock transition limit; the estimate then has two half wires and the
+# repeater.
 proc branch_delay {length} {
     set wire [expr {0.5 * 19.3 * 0.1716e-3}]
     if {$length <= $::env(TSS_SRAM_CLOCK_MAX_WIRE)} { return [expr {$wire * $length * $length}] }
@@ -138,7 +163,7 @@ proc inside_macro {x y} {
     return 0
 }
 
-# Halfway point of a shortest path from the feed to the buffer outside the SRAMs: the straight
+# Halfway point of a shortest path from the feed to the gate outside the SRAMs: the straight
 # midpoint, else the middle of one of the two L-shaped paths
 proc halfway {feed_x feed_y x y} {
     set dx [expr {$x - $feed_x}]
@@ -156,11 +181,11 @@ proc halfway {feed_x feed_y x y} {
     return [lindex $x_first]
 }
 
-# feed the buffer straight, or through its repeater on a long branch
+# feed the gate straight, or through its repeater on a long branch
 proc connect_branch {block sram feed} {
-    lassign $sram name buffer x y
+    lassign $sram name gate buffer x y
     lassign $feed net arrival feed_x feed_y
-    set input [$buffer findITerm A]
+    set input [$gate findITerm CLK]
     if {[$input getNet] ne "NULL"} { $input disconnect }
     set repeater [$block findInst "[$buffer getName]_repeater"]
     if {$repeater ne "NULL"} {
@@ -194,14 +219,15 @@ foreach inst [$block getInsts] {
 }
 
 set mean [register_mean $schedule]
-set corrections [lrepeat [llength $srams] 25.0]
+# The gate and the branch buffer take about 60 ps at SS.
+set corrections [lrepeat [llength $srams] 60.0]
 set best_feeds [lrepeat [llength $srams] ""]
 set best_errors [lrepeat [llength $srams] 1e9]
 set chosen [lrepeat [llength $srams] ""]
 for {set round 0} {$round < 5} {incr round} {
     set index 0
     foreach sram $srams {
-        lassign $sram name buffer x y
+        lassign $sram name gate buffer x y
         set target [expr {$mean + [scheduled_offset $name/clk $schedule]}]
         lset chosen $index [best_feed $feeds $x $y $target [lindex $corrections $index]]
         connect_branch $block $sram [lindex $chosen $index]
@@ -212,7 +238,7 @@ for {set round 0} {$round < 5} {incr round} {
     set worst 0.0
     set index 0
     foreach sram $srams {
-        lassign $sram name buffer x y
+        lassign $sram name gate buffer x y
         set target [expr {$mean + [scheduled_offset $name/clk $schedule]}]
         set error [expr {[pin_arrival $name/clk] - $target}]
         if {abs($error) > $worst} { set worst [expr {abs($error)}] }
@@ -236,15 +262,11 @@ foreach sram $srams {
 estimate_parasitics -placement
 set mean [register_mean $schedule]
 foreach sram $srams {
-    lassign $sram name buffer x y
+    lassign $sram name gate buffer x y
     set target [expr {$mean + [scheduled_offset $name/clk $schedule]}]
-    set slew [get_property [get_pins [$buffer getName]/A] slew_max_rise]
     set repeater [$block findInst "[$buffer getName]_repeater"]
-    if {$repeater ne "NULL"} {
-        set slew [expr {max($slew, [get_property [get_pins [$repeater getName]/A] slew_max_rise])}]
-    }
-    set head [expr {$repeater eq "NULL" ? $buffer : $repeater}]
-    utl::info FLW 954 [format "%s clk at %.1f ps, target %.1f ps, fed from %s%s, %.1f ps slew on the branch" \
-        $name [pin_arrival $name/clk] $target [[[$head findITerm A] getNet] getName] \
-        [expr {$repeater eq "NULL" ? "" : " through a repeater"}] $slew]
+    set head [expr {$repeater eq "NULL" ? $gate : $repeater}]
+    set feed [[[$head findITerm [expr {$repeater eq "NULL" ? "CLK" : "A"}]] getNet] getName]
+    utl::info FLW 954 [format "%s clk at %.1f ps, target %.1f ps, fed from %s%s" \
+        $name [pin_arrival $name/clk] $target $feed [expr {$repeater eq "NULL" ? "" : " through a repeater"}]]
 }
