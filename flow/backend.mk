@@ -6,9 +6,10 @@ export TSS_SCAN_CHAINS = 24
 export VERILOG_TOP_PARAMS = SCAN_CHAINS 24
 
 # Clock tree
-# The tree is built on M5 clock wires with the SRAM clock pins held off it. A session of its own
-# then gives each SRAM clock pin a buffer fed from the tree (sram_clock.tcl), reads the SDC again
-# over the built tree and repairs, so the stock repair after the tree is off. The ICG clock pins
+# The tree is built on M5 clock wires with the SRAM clock gates held off it. A session of its own
+# then gives each SRAM a branch from the tree through its gate and a buffer (sram_clock.tcl),
+# re-orders the scan links by clock arrival (scan_order.tcl), reads the SDC again over the built
+# tree and repairs, so the stock repair after the tree is off. The ICG clock pins
 # form the builder's macro tree: clusters of at most 8 within 40 um keep its wires short.
 export PRE_CTS_TCL = $(TSS_ROOT)/flow/scripts/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -97,6 +97,8 @@ proc port_driver_input {block bterm} {
     $bterm disconnect
     $bterm connect $port_net
     [$buffer findITerm Y] connect $port_net
+    # A logic net that kept the port's name would be written as the port in a netlist.
+    if {[$net getName] eq [$bterm getName]} { $net rename "${stem}_logic" }
     set box [$bterm getBBox]
     set core [$block getCoreArea]
     $buffer setLocation [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$box xMin]))}] \
