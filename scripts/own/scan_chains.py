@@ -192,7 +192,7 @@ def main():
     print(f"scan_chains: {len(rows)} chains, {len(chained)} of {len(flops)} scan flops"
           + (f" ({len(spares)} spare: {', '.join(sorted(spares))})" if spares else "")
           + f", lengths {min(lengths)} to {max(lengths)}, {sum(inverts)} chains invert"
-          + (" as the chain table gives" if rows[0]["inverts"] is not None else ""))
+          + (", inversion checked against the chain table" if rows[0]["inverts"] is not None else ""))
     if arguments.sram_master:
         print(f"scan_chains: {len(srams)} {arguments.sram_master} instances")
     return 1 if faults else 0
