@@ -15,10 +15,18 @@ export PRE_CTS_TCL = $(TSS_ROOT)/flow/scripts/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TSS_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
 export TSS_SRAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_SL
-export TSS_SRAM_CLOCK_MAX_WIRE = 120
+# A longer SRAM branch gets a repeater halfway, so that no branch hangs more than this much wire
+# on its feed net (run r30b: two branches of 97 and 107 um took clknet_leaf_8_core_clk to 90.6 ps
+# at its loads on the estimate).
+export TSS_SRAM_CLOCK_MAX_WIRE = 60
 export TSS_SRAM_CLOCK_REPEATER_DELAY = 20
 export TSS_SKEW_TRIM_BUFFER = BUFx2_ASAP7_75t_SL
 export TSS_SKEW_WINDOW ?= 30
+# A tree net that takes the loads of a delay buffer taken out by the skew trim stays under this at
+# its loads on the placement estimate. Routed, release 2.0's tree nets read up to 1.32 times their
+# estimate (clknet_leaf_9_core_clk 65.7 to 86.7 ps), and the routed-database ECO splits a net over
+# 110 ps.
+export TSS_PULL_IN_SLEW_TARGET = 80
 # Scan links may capture this much later than they launch (fast corner) where that keeps them
 # short (scan_order.tcl). On release 2.1's tree before repair, links between two leaf nets had a
 # median hold slack at FF of 7 to 10 ps with up to 5 ps of such lateness and -1 ps with 5 to 10 ps.

@@ -48,6 +48,27 @@ foreach gate_name $enable_paths {
         [get_property $path slack] [get_full_name [get_property $path startpoint]]]
 }
 
+# Tree nets over the pull-in target at their loads, which routed could pass the ECO's split target
+set over 0
+set worst_net ""
+set worst_transition 0.0
+foreach net [tss_tree_nets] {
+    set transition 0.0
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        set transition [expr {max($transition, [get_property $pin slew_max])}]
+    }
+    if {$transition > $worst_transition} {
+        set worst_transition $transition
+        set worst_net [get_full_name $net]
+    }
+    if {$transition > $::env(TSS_PULL_IN_SLEW_TARGET)} {
+        incr over
+        utl::warn FLW 1019 [format "%s: %.1f ps at its loads on the estimate" [get_full_name $net] $transition]
+    }
+}
+utl::info FLW 1019 [format "%d tree nets over %s ps at their loads; worst %s, %.1f ps" \
+    $over $::env(TSS_PULL_IN_SLEW_TARGET) $worst_net $worst_transition]
+
 # Hold buffers by class
 # Each buffer that the hold repair added (hold<N>) takes the class of the endpoints that its chain
 # of hold buffers feeds: a scan input (SI), an SRAM input, an output port, or a flop's functional

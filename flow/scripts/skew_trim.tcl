@@ -103,8 +103,8 @@ proc load_transition {net_name} {
     return $worst
 }
 
-# A net that takes the loads of a buffer taken out must stay under the tree stage's clock split
-# target, or the buffer goes back. In release 2.0, delaybuf_10_core_clk was taken out and its
+# A net that takes the loads of a buffer taken out must stay under TSS_PULL_IN_SLEW_TARGET at its
+# loads, or the buffer goes back. In release 2.0, delaybuf_10_core_clk was taken out and its
 # eight leaf buffers joined delaynet_11_core_clk, which then drove eleven loads up to 115 um away:
 # the split after the tree left eight of them at 104.7 ps, and the routed-database ECO split it
 # again at 132.8 ps.
@@ -165,7 +165,7 @@ foreach clock {core_clk mac_clk} {
         set restored 0
         foreach net_name [lsort -unique [lmap record $records { lindex $record 4 }]] {
             set transition [load_transition $net_name]
-            if {$transition <= $::env(TSS_CTS_CLOCK_SLEW_TARGET)} continue
+            if {$transition <= $::env(TSS_PULL_IN_SLEW_TARGET)} continue
             foreach record [lsearch -all -inline -index 4 $records $net_name] {
                 restore_clock_buffer $block $record
                 lappend kept [lindex $record 0]
