@@ -6,12 +6,15 @@ OWN_VARIANT ?= release30
 OWN_THREADS ?= 4
 OWN_RESULTS = build/flow/results/asap7/tss/$(OWN_VARIANT)
 OWN_LOGS = build/flow/logs/asap7/tss/$(OWN_VARIANT)
+OWN_REPORTS = build/flow/reports/asap7/tss/$(OWN_VARIANT)
 OWN_BASE = build/flow/results/asap7/tss/base
 
 OWN_DB ?= $(OWN_RESULTS)/6_final.odb
 OWN_SCAN_DESIGN ?= $(OWN_RESULTS)/6_final.v
-# The stitch report, or after a metal-only ECO its amended chain table (release21/scan_chains.rpt in the results)
-OWN_SCAN_REPORT ?= build/flow/reports/asap7/tss/base/scan_chains.rpt
+# The variant's chain table: the stitch report of a placed variant, the table that the tree stage
+# writes after its re-order (carried into the ECO variants), or after a metal-only ECO its amended
+# chain table (release21/scan_chains.rpt in the results)
+OWN_SCAN_REPORT ?= $(OWN_REPORTS)/scan_chains.rpt
 OWN_SYNTH_NETLIST ?= $(OWN_BASE)/1_2_yosys.v
 OWN_FLOORPLAN_DB ?= $(OWN_BASE)/2_floorplan.odb
 OWN_SCHEDULE ?= flow/skew_schedule.tsv
