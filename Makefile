@@ -16,7 +16,7 @@ ci:
 	bash scripts/ci.sh
 
 # The block from a clean checkout: synthesis, placement, tree, routing and finish, two ECO rounds
-# on the routed database (layout release_eco2), its views, then the sign-off run, the project's own
+# on the routed database (layout release30), its views, then the sign-off run, the project's own
 # checks and the hand-off checks. A layout stage that fails stops the run. Every check runs, and any
 # failure fails the target. Stages whose inputs are unchanged since they passed are skipped
 # (mk/release.mk), and build/stages.log gets a line for each stage.
@@ -38,7 +38,7 @@ signoff: signoff-start
 		-D synth=build/flow/results/asap7/tss/base/1_2_yosys.v -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(STAGE) own-checks -a -- $(MAKE) --no-print-directory own-checks OWN_VARIANT=$(RELEASE_LAYOUT) \
 		OWN_THREADS=$(OWN_THREADS) OWN_SYNTH_NETLIST=build/flow/results/asap7/tss/base/1_2_yosys.v \
-		OWN_FLOORPLAN_DB=$(BASE_FLOORPLAN) OWN_SCAN_REPORT=build/flow/reports/asap7/tss/base/scan_chains.rpt || status=1; \
+		OWN_FLOORPLAN_DB=$(BASE_FLOORPLAN) || status=1; \
 	$(STAGE) handoff -a -- $(MAKE) --no-print-directory handoff HANDOFF_VARIANT=$(RELEASE_LAYOUT) \
 		HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_SIGNOFF=build/signoff/tss/report.json || status=1; \
 	exit $$status
