@@ -50,10 +50,10 @@ export TSS_SCAN_LINK_HOLD_MARGIN = 10
 # release 2.1's tree, 302 swaps (244 of them launch flip-flops, LVT to RVT) left 3 of 443
 # functional endpoints under 25 ps, at unchanged setup.
 export TSS_HOLD_VT_NEED = 20
-# Power recovery after the tree and in the ECO slows only paths that keep this much setup
-# slack: the tree's repair margin, and in the ECO its own setup margin for the second round.
-export TSS_RECOVER_POWER = 100
-export TSS_RECOVER_SETUP_MARGIN = 40
+# Power recovery after the tree and in the ECO moves a cell to a slower Vt where every path
+# through it keeps the setup margin (SETUP_SLACK_MARGIN, or TSS_ECO_SETUP_MARGIN in the ECO) and
+# this much more, for the other swaps on the same path.
+export TSS_RECOVER_VT_SHARE = 60
 
 # Global route
 # Signal nets on M2 to M7 (MIN_ROUTING_LAYER and MAX_ROUTING_LAYER above); M8 and M9 carry only
@@ -72,7 +72,6 @@ export TSS_ECO_SETUP_MARGIN = 15
 export TSS_ECO_HOLD_MARGIN = 8
 export TSS_ECO_SLEW_MARGIN = 5
 export TSS_ECO_CAP_MARGIN = 5
-export TSS_ECO_RECOVER_SETUP_MARGIN = 15
 # Scan inputs get a hold margin of their own, since their input delay's reference register is
 # chosen anew in each timing session (eco_procs.tcl); release20 run 1 missed by 1.5 ps there.
 export TSS_ECO_SCAN_HOLD_MARGIN = 25

@@ -46,6 +46,16 @@ set_dont_use $::env(DONT_USE_CELLS)
 repair_design_helper
 repair_timing_helper -setup
 
+# Power recovery by a slower Vt (eco_procs.tcl), ahead of the hold repair, since the slower
+# paths need less hold delay and setup is repaired again after the swaps
+# repair_timing -recover_power was tried here (trial r2) and left 587 nets over the slew limit,
+# whose repair took 952 buffers, more area than it had taken back.
+tss_recover_vt $::env(SETUP_SLACK_MARGIN) $::env(TSS_RECOVER_VT_SHARE)
+estimate_parasitics -placement
+repair_design_helper
+repair_timing_helper -setup
+tss_cell_figures "after Vt recovery"
+
 # Hold is repaired with the platform's delay cells too, which its dont-use list bars. Scan links
 # between leaf groups need more hold than one buffer gives, and a delay cell does it in one.
 # Two passes each, since a pass visits each endpoint once.
@@ -74,8 +84,6 @@ repair_timing_helper -hold -hold_margin $::env(TSS_SCAN_LINK_HOLD_MARGIN)
 tss_scan_hold $::env(TSS_ECO_SCAN_HOLD_MARGIN) $::env(TSS_ECO_SCAN_HOLD_CELL)
 set_dont_use [get_lib_cells */HB*]
 
-# power recovery on paths with slack (eco_procs.tcl)
-tss_recover_power $::env(TSS_RECOVER_SETUP_MARGIN) $::env(TSS_RECOVER_POWER)
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement

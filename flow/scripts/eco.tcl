@@ -115,15 +115,16 @@ foreach bterm [$block getBTerms] {
 
 # slew, capacitance, setup and hold
 repair_design -slew_margin $::env(TSS_ECO_SLEW_MARGIN) -cap_margin $::env(TSS_ECO_CAP_MARGIN)
+# Power recovery by a slower Vt (eco_procs.tcl) ahead of the setup and hold repairs. A swap keeps
+# the cell's pins, so the source's parasitics stay valid for its nets.
+tss_recover_vt $::env(TSS_ECO_SETUP_MARGIN) $::env(TSS_RECOVER_VT_SHARE)
 repair_timing -setup -setup_margin $::env(TSS_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+tss_cell_figures "after Vt recovery"
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $::env(TSS_ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 # scan inputs: a hold margin of their own (eco_procs.tcl)
 tss_scan_hold $::env(TSS_ECO_SCAN_HOLD_MARGIN) $::env(TSS_ECO_SCAN_HOLD_CELL)
 set_dont_use [get_lib_cells */HB*]
-
-# power recovery on paths with slack (eco_procs.tcl)
-tss_recover_power $::env(TSS_ECO_RECOVER_SETUP_MARGIN) $::env(TSS_RECOVER_POWER)
 
 # clock transition: tree nets over the target are split (eco_procs.tcl)
 # This comes after timing repair: the split nets lose their extracted parasitics in this session,

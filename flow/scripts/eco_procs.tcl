@@ -195,34 +195,35 @@ proc tss_cell_figures {when} {
         $when $cells $area [expr {100.0 * $slvt / $cells}] [expr {$leakage * 1e6}]]
 }
 
-# Power recovery on paths with slack
-# repair_timing -recover_power slows only paths with positive setup slack and keeps no margin of
-# its own, so every clock's setup uncertainty is raised by the margin while it runs and put back
-# after. The values are read back from the session's constraints.
-proc tss_recover_power {margin percent} {
-    set sdc [file join $::env(RESULTS_DIR) recover_power.sdc]
-    write_sdc -no_timestamp $sdc
-    set file [open $sdc]
-    set settings {}
-    while {[gets $file line] >= 0} {
-        if {[regexp {^set_clock_uncertainty -setup ([-0-9.eE+]+) (.+)$} $line -> value objects]} {
-            lappend settings [list $value $objects]
+# Power recovery by a slower Vt
+# Every cell whose outputs keep the margin and a share for the swap on every path through them, and
+# whose output transition leaves room, moves to the next slower Vt, all in one batch. Footprint
+# and pins stay, so no cell moves and a routed wire stays valid. The caller repairs setup after
+# it, which takes back the few swaps that a path with many of them cannot carry.
+proc tss_recover_vt {margin share} {
+    set slower {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
+    tss_cell_figures "before Vt recovery"
+    set candidates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {_ASAP7_75t_(SL|L)$} $master] || [$inst isDoNotTouch]} continue
+        set target [string map $slower $master]
+        if {[[ord::get_db] findMaster $target] eq "NULL"} continue
+        set fits 1
+        set outputs 0
+        foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+            incr outputs
+            set slack [get_property $pin slack_max]
+            # Clock tree cells and unconstrained outputs have no finite slack and stay.
+            if {$slack < $margin + $share || $slack > 1e6 || [get_property $pin slew_max] > 250.0} { set fits 0 }
         }
+        if {$fits && $outputs} { lappend candidates [list [$inst getName] $target] }
     }
-    close $file
-    file delete $sdc
-    if {![llength $settings]} { utl::error FLW 947 "no setup uncertainty to raise for the power recovery" }
-    foreach setting $settings {
-        lassign $setting value objects
-        eval set_clock_uncertainty -setup [expr {$value + $margin}] $objects
+    foreach candidate $candidates {
+        replace_cell {*}$candidate
     }
-    tss_cell_figures "before power recovery"
-    repair_timing -recover_power $percent -verbose
-    foreach setting $settings {
-        lassign $setting value objects
-        eval set_clock_uncertainty -setup $value $objects
-    }
-    tss_cell_figures "after power recovery"
+    utl::info FLW 949 "[llength $candidates] cells moved to a slower Vt with at least [expr {$margin + $share}] ps of setup slack"
+    return [llength $candidates]
 }
 
 # Hold by a slower Vt
