@@ -50,9 +50,8 @@ export TSS_SCAN_LINK_HOLD_MARGIN = 10
 # release 2.1's tree, 302 swaps (244 of them launch flip-flops, LVT to RVT) left 3 of 443
 # functional endpoints under 25 ps, at unchanged setup.
 export TSS_HOLD_VT_NEED = 20
-# Power recovery after the tree and in the ECO moves a cell to a slower Vt where every path
-# through it keeps the setup margin (SETUP_SLACK_MARGIN, or TSS_ECO_SETUP_MARGIN in the ECO) and
-# this much more, for the other swaps on the same path.
+# Power recovery after the tree moves a cell to a slower Vt where every path through it keeps
+# SETUP_SLACK_MARGIN and this much more, for the other swaps on the same path.
 export TSS_RECOVER_VT_SHARE = 60
 
 # Global route

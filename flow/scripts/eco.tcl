@@ -114,12 +114,11 @@ foreach bterm [$block getBTerms] {
 }
 
 # slew, capacitance, setup and hold
+# Power recovery runs at the tree only. Tried here on release 2.1's routed database, 32,659 Vt swaps
+# and the setup repair after them read +15.0 ps at SS in this session, also with the SPEF read
+# again after the swaps, where the result read -16.2 ps on the same SPEF in a session of its own.
 repair_design -slew_margin $::env(TSS_ECO_SLEW_MARGIN) -cap_margin $::env(TSS_ECO_CAP_MARGIN)
-# Power recovery by a slower Vt (eco_procs.tcl) ahead of the setup and hold repairs. A swap keeps
-# the cell's pins, so the source's parasitics stay valid for its nets.
-tss_recover_vt $::env(TSS_ECO_SETUP_MARGIN) $::env(TSS_RECOVER_VT_SHARE)
 repair_timing -setup -setup_margin $::env(TSS_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
-tss_cell_figures "after Vt recovery"
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $::env(TSS_ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 # scan inputs: a hold margin of their own (eco_procs.tcl)
