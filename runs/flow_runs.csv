@@ -28,3 +28,8 @@ release11,final (sign-off),21.1,0,,,7.6,0,0,16766,120165,"run 8: make release-1.
 release20,final (ECO; sign-off stopped),15.1,,,,,,,,122106,"run 1: make signoff of 90c9145 from a fresh clone, THREADS=12; layout and views in 4 h 14 min; 97 spare clusters; after the tree setup +40.8 ps and hold +39.3/+17.6 ps; routed -8.3 ps setup and -0.7 ps hold before the ECO (22 cells, 52 nets), +15.1 ps in the ECO's own timing; router 0 violations; own checks by hand pass; sign-off stopped at the end of the session"
 release20,final (two ECO rounds; sign-off),16.6,0,,,8.1,0,0,16988,122205,"run 2: make signoff of 34f7857 (56fd200 from the ECO on) from a fresh clone, THREADS=12; tree stage split 2 clock nets; routed -9.7 ps setup, ECO round 1 (81 cells, 1 net split) and round 2 (8 scan-input delay cells); router 0 violations; layout at 4 h 20 min; SIGNOFF PASS with --record (28 passed) at 87c8042; own checks and make handoff pass; SIGNOFF PASS with --release (29 passed)"
 release21,final (metal-only ECO; sign-off),16.4,0,,,8.1,0,0,16988,122205,"runs 1 and 2: make signoff of 1e78764 from a fresh clone, THREADS=12, over two sessions (4 h 53 min of stages); release 2.0 rebuilt byte-identical and its digest matched; ECO in 15 spares, 41 nets, 0 cells changed, router 0 violations; SIGNOFF PASS with --record (29 passed), own checks and make handoff pass; SIGNOFF PASS with --release (30 passed)"
+repair_r1,clock tree,28.3,,,,5.9,,,16063,113442,"release 2.1's placement, first repair changes (scan-link hold margin 10 ps, Vt swaps for hold, recover_power stopped after 2,903 cells); 2,876 hold buffers (293.4 um2); runs/repair_recovery.rst"
+repair_r2,clock tree,0.7,,,,8.3,,,15796,111873,"3.0 placement with main's re-order at 4117de3; repair_timing -recover_power over all endpoints left 587 nets over the slew limit and 0.7 ps on a set_max_delay crossing; 854 hold buffers; runs/repair_recovery.rst"
+repair_r2b,clock tree,36.7,,,,8.1,,,15903,112106,"3.0 placement, this branch's tree repair with the Vt recovery; 1,029 hold buffers (104.9 um2); SLVT 2.5%; runs/repair_recovery.rst"
+repair_r2b,global route,29.3,,,,3.3,0,,15927,112228,"850 endpoints repaired under the 40 ps setup margin, 3 hold buffers; 18 min 25 s at 4 threads"
+repair_r3,clock tree,38.9,,,,15.6,,,16913,122036,"as repair_r2b with the scan-link margin at 20 ps and no Vt swaps (main's repair): 11,017 hold buffers (1,124.4 um2)"
