@@ -197,9 +197,9 @@ proc tss_cell_figures {when} {
 
 # Power recovery by a slower Vt
 # Every cell whose outputs keep the margin and a share for the swap on every path through them, and
-# whose output transition leaves room, moves to the next slower Vt, all in one batch. Footprint
-# and pins stay, so no cell moves and a routed wire stays valid. The caller repairs setup after
-# it, which takes back the few swaps that a path with many of them cannot carry.
+# whose output transition leaves room, moves to the next slower Vt, all in one batch, except the
+# clock network's cells. Footprint and pins stay, so no cell moves. The caller repairs setup
+# after it, which takes back the few swaps that a path with many of them cannot carry.
 proc tss_recover_vt {margin share} {
     set slower {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
     tss_cell_figures "before Vt recovery"
@@ -213,8 +213,10 @@ proc tss_recover_vt {margin share} {
         set outputs 0
         foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
             incr outputs
+            # The clock network keeps its cells: the tree was built and balanced with them, and its
+            # pins carry the slack of the paths that they clock.
+            if {[sta::is_clock $pin]} { set fits 0 }
             set slack [get_property $pin slack_max]
-            # Clock tree cells and unconstrained outputs have no finite slack and stay.
             if {$slack < $margin + $share || $slack > 1e6 || [get_property $pin slew_max] > 250.0} { set fits 0 }
         }
         if {$fits && $outputs} { lappend candidates [list [$inst getName] $target] }
@@ -254,6 +256,7 @@ proc tss_hold_vt_swap {hold_margin setup_margin need_limit} {
     foreach outputs $candidates {
         foreach name $outputs {
             set pin [get_pins $name]
+            if {[sta::is_clock $pin]} continue
             set cell [get_cells -of_objects $pin]
             set cell_name [get_full_name $cell]
             if {[dict exists $swapped $cell_name]} continue
