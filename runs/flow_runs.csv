@@ -30,6 +30,8 @@ release20,final (two ECO rounds; sign-off),16.6,0,,,8.1,0,0,16988,122205,"run 2:
 release21,final (metal-only ECO; sign-off),16.4,0,,,8.1,0,0,16988,122205,"runs 1 and 2: make signoff of 1e78764 from a fresh clone, THREADS=12, over two sessions (4 h 53 min of stages); release 2.0 rebuilt byte-identical and its digest matched; ECO in 15 spares, 41 nets, 0 cells changed, router 0 violations; SIGNOFF PASS with --record (29 passed), own checks and make handoff pass; SIGNOFF PASS with --release (30 passed)"
 repair_r1,clock tree,28.3,,,,5.9,,,16063,113442,"release 2.1's placement, first repair changes (scan-link hold margin 10 ps, Vt swaps for hold, recover_power stopped after 2,903 cells); 2,876 hold buffers (293.4 um2); runs/repair_recovery.rst"
 repair_r2,clock tree,0.7,,,,8.3,,,15796,111873,"3.0 placement with main's re-order at 4117de3; repair_timing -recover_power over all endpoints left 587 nets over the slew limit and 0.7 ps on a set_max_delay crossing; 854 hold buffers; runs/repair_recovery.rst"
-repair_r2b,clock tree,36.7,,,,8.1,,,15903,112106,"3.0 placement, this branch's tree repair with the Vt recovery; 1,029 hold buffers (104.9 um2); SLVT 2.5%; runs/repair_recovery.rst"
+repair_r2b,clock tree,36.7,,,,8.1,,,15903,112106,"3.0 placement, tree repair with the first Vt recovery, which also swapped the clock network's cells; 1,029 hold buffers (104.9 um2); SLVT 2.5%; runs/repair_recovery.rst"
 repair_r2b,global route,29.3,,,,3.3,0,,15927,112228,"850 endpoints repaired under the 40 ps setup margin, 3 hold buffers; 18 min 25 s at 4 threads"
 repair_r3,clock tree,38.9,,,,15.6,,,16913,122036,"as repair_r2b with the scan-link margin at 20 ps and no Vt swaps (main's repair): 11,017 hold buffers (1,124.4 um2)"
+repair_r2c,clock tree,36.1,,,,7.8,,,15875,111834,"3.0 placement, this branch's tree repair (Vt recovery without the clock network); 757 hold buffers (77.2 um2); SLVT 6.5%; own clock_tree check fails as on repair_r3 (core_clk insertion 406 ps, skew 86 ps at SS, estimated); runs/repair_recovery.rst"
+repair_r2c,global route,23.5,,,,6.2,0,,15902,111972,"770 endpoints repaired under the 40 ps setup margin, no hold violation at margin 0; 18 min 4 s at 4 threads"

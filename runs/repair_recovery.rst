@@ -13,12 +13,14 @@ made here on the same layout, read only: ``release21/6_final.odb`` with
 sign-off's ``FF.spef`` (run ``tss21``), and the tree-stage database
 ``release/4_cts.odb`` with placement parasitics.
 
-Result: on the 3.0 placement with main's re-ordered scan links, the tree
-stage of this branch (trial r2b) leaves 1,029 hold buffers (104.9 um2,
-against 1,227.8 um2 at release 2.1's tree), 15,903 um2 of standard cells
-(16,981.4) and 2.5% SLVT (9.3%), and global route after it met setup and
-hold at both corners on its own parasitics. No trial was routed in detail
-or signed off, so every figure here rests on placement or global route
+Result: on the 3.0 placement with the re-ordered scan links, the tree stage
+of this branch (trial r2c) leaves 757 hold buffers (77.2 um2, against
+1,227.8 um2 at release 2.1's tree), 15,875 um2 of standard cells (16,981.4)
+and 6.5% SLVT (9.3%), and global route after it meets setup and hold at
+both corners on its own parasitics, with 7 ps less setup at SS than release
+2.1 there. On release 2.1's tree the same repair takes the cells' power at
+TT on the workload from 24.37 to 23.80 mW. No trial was routed in detail or
+signed off, so every figure here rests on placement or global route
 parasitics.
 
 Hold buffers of release 2.1
@@ -77,7 +79,8 @@ delay, and the branch script aims the pin at the register mean with that
 delay inside. On the tree of trial r2b (below, placement parasitics at FF)
 the SRAM clock pins arrive at 200.2 to 227.8 ps, and the class has 17 hold
 buffers (1.7 um2), again all on ``u_payload.g_bank[2]``, with at least
-20.9 ps of hold slack on every SRAM input.
+20.9 ps of hold slack on every SRAM input. Its tree is r2c's, whose SRAM
+inputs were not measured again.
 
 Hold margins
 ------------
@@ -129,9 +132,9 @@ swapped cell's nets again before it reads the next cell's slack.
 
 In trial r1, without the Vt recovery below, it swapped 575 cells on the
 functional endpoints and 5,582 on the scan links. With the recovery ahead of
-it (trial r2b) nearly every cell with setup room is RVT already, and it found
-5 cells for each pass, so the short functional paths that are left take
-buffers (658 at the tree in r2b).
+it (trial r2c) nearly every cell with setup room is RVT already, and it found
+1 and 4 cells, so the short functional paths that are left take buffers (511
+at the tree in r2c).
 
 Power recovery
 --------------
@@ -156,30 +159,45 @@ back here, and the flow does not use it.
 In its place ``tss_recover_vt`` (``eco_procs.tcl``) moves every cell whose
 outputs have at least the setup margin and ``TSS_RECOVER_VT_SHARE`` (60 ps)
 of setup slack on every path, and less than 250 ps of transition, to the next
-slower Vt in one batch. The clock tree's cells have no finite slack and stay.
-A swap keeps the cell's footprint and pins, so nothing moves. Setup and slew
+slower Vt in one batch. The clock network's cells stay (``sta::is_clock`` on
+each output), because the tree was built and balanced with them. A swap
+keeps the cell's footprint and pins, so nothing moves. Setup and slew
 are repaired after it, which swaps back the few cells that a path with many
 swaps cannot carry. It runs at the tree ahead of the hold repair, because the
 slower paths need less hold delay. On release 2.1's tree (a session of its
 own with the recovery and the repairs after it):
 
-==========================  ================  ================
-                            before            after
-==========================  ================  ================
-standard cells              122,151           122,225
-standard-cell area          16,981.4 um2      16,992.9 um2
-SLVT share                  9.3%              2.0%
-leakage at SS               1,921.6 uW        555.6 uW
-setup at SS, worst          33.9 ps           40.0 ps
-slew violations             0                 0
-==========================  ================  ================
+=================================  ================  ================
+                                   before            after
+=================================  ================  ================
+standard cells                     122,151           122,222
+standard-cell area                 16,981.4 um2      16,992.8 um2
+SLVT share                         9.3%              3.9%
+cells' leakage at SS               1,921.6 uW        1,203.2 uW
+cells' power at TT, workload       24.37 mW          23.80 mW
+flip-flops' power at TT            9.82 mW           9.47 mW
+setup at SS, worst                 33.9 ps           37.9 ps
+hold at SS and FF, worst           45.5, 17.2 ps     34.7, 13.0 ps
+=================================  ================  ================
 
-It swapped 32,976 cells, the setup repair took 932 of them back to a faster
-Vt, upsized 25 and added 71 buffers, all in 344 s. The standard cells leak
-0.295 mW at TT on release 2.1 (analysis record), about a seventh of their
-leakage at SS, so the saving at TT is some 0.2 mW. The hold at FF on that
-database fell from 17.2 to 1.5 ps, because the setup repair's faster cells
-came after its hold repair, which is why the flow recovers ahead of hold.
+It swapped 30,276 cells, most of them LVT flip-flops to RVT, and the repairs
+after it took part of that back, in 416 s. The power at TT comes from
+``scripts/tree_power.tcl``, which reads sign-off's workload activity of
+release 2.1 by pin name onto the database with placement parasitics (24.37
+mW here against sign-off's 24.74 mW on the routed layout). The saving, 0.57
+mW, is mostly the flip-flops' internal power, and leakage is a small part.
+Setup was repaired after the swaps, so its faster cells came after this
+database's hold repair and the hold fell, which is why the flow recovers
+ahead of hold.
+
+The first version of the procedure judged the clock network by slack alone.
+Clock pins carry the slack of the paths that they clock, so in trial r2b it
+moved the tree's 1,608 ``BUFx12f`` and 2,545 skew trim buffers from SLVT to
+LVT and 191 clock gates to RVT. On release 2.1's tree that version gave 23.03
+mW at TT (the tree's power from 8.63 to 7.82 mW) and 2.0% SLVT, but it
+changes the tree's insertion delay and skew, which belong to the tree's own
+scripts, so the clock network is now left alone. A tree built in LVT where
+the insertion delay allows would save about 0.8 mW.
 
 We also ran the Vt recovery in the routed-database ECO, with the ECO's 15 ps
 setup margin, on release 2.1's routed ``release`` database and its final
@@ -235,7 +253,7 @@ placement with 0.8 um of largest displacement). The grid already meets the
 40 um, the extra clusters would need a second naming scheme in the spare
 check and the metal-only ECO script, and so the script was left out of the
 flow. After the tree on the 3.0 placement the spare check finds them within
-12.7 um and 7.1 um (trial r2b below).
+12.7 um and 7.1 um (trial r2c below).
 
 DRT-1231 retry
 --------------
@@ -256,7 +274,7 @@ Trials
 
 Each trial ran ``make cts BACKEND_FROM=<placement> BACKEND_VARIANT=<name>
 BACKEND_THREADS=4`` in this build folder on a copy of a placed database
-(rows ``repair_r1`` to ``repair_r3`` of ``runs/flow_runs.csv``).
+(the ``repair_r`` rows of ``runs/flow_runs.csv``).
 Release 2.1's figures are from its own tree and global route databases
 (``release/4_cts.odb``, ``release/5_1_grt.odb``), read with the same
 scripts, so that the placement estimates and the global route parasitics are
@@ -271,69 +289,78 @@ taken alike.
   ``base/3_place.odb``), main's tree scripts of 4117de3 with the SRAM clock
   gates and the scan-link re-order, and ``recover_power`` over all endpoints
   (see above).
-* r2b: as r2 with the Vt recovery in its place, the flow of this branch.
-  Global route ran after it (``do-5_1_grt`` with ``HOLD_SLACK_MARGIN=0``, as
-  ``make route`` runs it).
+* r2b: as r2 with the Vt recovery in its place, in its first version, which
+  also swapped the clock network's cells. Global route ran after it
+  (``do-5_1_grt`` with ``HOLD_SLACK_MARGIN=0``, as ``make route`` runs it).
+* r2c: as r2b with the clock network left alone, the flow of this branch,
+  followed by global route.
 * r3: as r2b with this branch's levers turned off on the command line
   (``TSS_SCAN_LINK_HOLD_MARGIN=20``, no Vt swaps for hold, no Vt recovery),
   which repairs as main does, to show what the re-order gives alone.
 
 At the tree (placement parasitics, after ``cts_repair.tcl``):
 
-=============================  ===========  =========  =========  =========
-                               release 2.1  r1         r3         r2b
-=============================  ===========  =========  =========  =========
-hold buffers                   12,031       2,876      11,017     1,029
-hold-buffer area, um2          1,227.8      293.4      1,124.4    104.9
-standard-cell area, um2        16,981.4     16,062.9   16,913     15,903
-SLVT share                     9.3%         10.4%      12.4%      2.5%
-setup at SS, worst             37.1 ps      28.3 ps    38.9 ps    36.7 ps
-hold at SS, worst              45.5 ps      10.4 ps    45.4 ps    27.2 ps
-setup at FF, worst             360.0 ps     364.3 ps   353.9 ps   336.0 ps
-hold at FF, worst              17.2 ps      5.9 ps     15.6 ps    8.1 ps
-=============================  ===========  =========  =========  =========
+=========================  ===========  ========  ========  ========  ========
+                           release 2.1  r1        r3        r2b       r2c
+=========================  ===========  ========  ========  ========  ========
+hold buffers               12,031       2,876     11,017    1,029     757
+hold-buffer area, um2      1,227.8      293.4     1,124.4   104.9     77.2
+standard-cell area, um2    16,981.4     16,062.9  16,913    15,903    15,875
+SLVT share                 9.3%         10.4%     12.4%     2.5%      6.5%
+setup at SS, worst         37.1 ps      28.3 ps   38.9 ps   36.7 ps   36.1 ps
+hold at SS, worst          45.5 ps      10.4 ps   45.4 ps   27.2 ps   35.0 ps
+setup at FF, worst         360.0 ps     364.3 ps  353.9 ps  336.0 ps  334.1 ps
+hold at FF, worst          17.2 ps      5.9 ps    15.6 ps   8.1 ps    7.8 ps
+=========================  ===========  ========  ========  ========  ========
 
 In r3 the functional passes inserted 842 buffers and the scan links 10,175
 at the 20 ps margin, so the re-order alone leaves most scan links under the
-margin. In r2b the scan links took 369 and the functional endpoints 658.
-By the pins that they feed, r2b's buffers are 371 on scan inputs (37.8
+margin. In r2c the functional endpoints took 511 and the scan links 244. On
+r2b, by the pins that they feed, the buffers were 371 on scan inputs (37.8
 um2), 353 on ``D`` pins (36.0 um2), 288 on logic gates (29.4 um2) and 17 on
-SRAM inputs (1.7 um2). A fresh session on r2b's tree database reads the same
+SRAM inputs (1.7 um2). A fresh session on r2b's tree database read the same
 setup and hold at SS (36.7 and 27.2 ps) as the flow's own report, with no
 slew or capacitance violation.
 
-The own checks on r2b's tree database (``scripts/own/run_tcl.sh`` with the
+The own checks on r2c's tree database (``scripts/own/run_tcl.sh`` with the
 3.0 bars)::
 
-    OWN hold_buffers: PASS 104.9 um2 in 1029 buffers, 0.66% of 15903 um2 standard-cell area
-        (5 hold repair runs logged, 1029 buffers inserted), limits 615 um2 and 10%
-    OWN vt_mix: PASS SLVT 2.5% of 112106 standard cells (LVT 15044, RVT 94222, SLVT 2840; ...), limit 35%
+    OWN hold_buffers: PASS 77.2 um2 in 757 buffers, 0.49% of 15875 um2 standard-cell area
+        (5 hold repair runs logged, 757 buffers inserted), limits 615 um2 and 10%
+    OWN vt_mix: PASS SLVT 6.5% of 111834 standard cells (LVT 10943, RVT 93662, SLVT 7229; ...), limit 35%
     OWN spare_check: PASS 97 clusters, 1358 cells; farthest standard cell from a spare type 23.8 um
         (limit 25); farthest cluster from an ungated core_clk leaf net 90.8 um; 16 mac_clk spare
         flip-flops within 12.7 um, 2 ring_clk spare flip-flops within 7.1 um of an ungated leaf net
         of their domain (limit 40 um); 0 misses
 
+The clock tree check fails on the tree databases of both r2c and r3, with the
+same figures, so the repair of this branch does not cause it: ``core_clk``
+insertion 406 ps and skew 85 to 86 ps at SS on placement parasitics, and the
+SRAM pins through their gates at 346 to 406 ps, against 350 ps and 80 ps.
+The check also fails any database that is not routed.
+
 At global route (global route parasitics):
 
-=============================  ==============  ==============
-                               release 2.1     r2b
-=============================  ==============  ==============
-standard-cell area             16,985.1 um2    15,927.4 um2
-SLVT share                     9.4%            2.8%
-cells' leakage at SS           1,927.5 uW      627.5 uW
-setup at SS, worst             30.3 ps         29.3 ps
-hold at SS, worst              34.6 ps         21.7 ps
-setup at FF, worst             310.2 ps        308.1 ps
-hold at FF, worst              11.4 ps         3.3 ps
-overflow                       0               0
-=============================  ==============  ==============
+=============================  ==============  ==============  ==============
+                               release 2.1     r2b             r2c
+=============================  ==============  ==============  ==============
+standard-cell area             16,985.1 um2    15,927.4 um2    15,902.2 um2
+SLVT share                     9.4%            2.8%            6.7%
+cells' leakage at SS           1,927.5 uW      627.5 uW        1,420.0 uW
+setup at SS, worst             30.3 ps         29.3 ps         23.5 ps
+hold at SS, worst              34.6 ps         21.7 ps         28.0 ps
+setup at FF, worst             310.2 ps        308.1 ps        289.9 ps
+hold at FF, worst              11.4 ps         3.3 ps          6.2 ps
+overflow                       0               0               0
+=============================  ==============  ==============  ==============
 
-Global route on r2b repaired 850 endpoints under the 40 ps setup margin
-(270 Vt swaps, 33 upsized cells, 21 buffers) against 89 on release 2.1,
-because the Vt recovery leaves many paths just above the margin on the
-placement estimate. It added 3 hold buffers at margin 0. The hold at FF of
-3.3 ps is below the ECO's 8 ps margin, so the ECO will add some hold buffers
-on the extracted parasitics, which r2b did not reach.
+Global route on r2c repaired 770 endpoints under the 40 ps setup margin (277
+Vt swaps, 22 upsized cells, 36 buffers) against 89 on release 2.1, because
+the Vt recovery leaves many paths just above the margin on the placement
+estimate, and it found no hold violation at margin 0. Its setup at SS on
+global route parasitics is 23.5 ps against release 2.1's 30.3 ps, and its
+hold at FF 6.2 ps against 11.4 ps, below the ECO's 8 ps margin, so the ECO
+will add some hold buffers on the extracted parasitics.
 
 Not run, and open
 -----------------
@@ -344,13 +371,16 @@ Not run, and open
   at TT on the workload for 3.0. The ECO ran as one session on release 2.1's
   database, without the routes after it.
 * The cell power bar (22.2 mW) is not measured here. Release 2.1's hold
-  buffers draw 0.22 mW at TT on the workload and the cells leak 0.295 mW
-  (analysis record), so the levers of this record can give at most about
-  0.4 mW of the 2.5 mW that the bar needs.
-* Hold at FF after global route is 3.3 ps on r2b, against 11.4 ps on release
-  2.1, because of the 10 ps scan-link margin. The ECO's 8 ps margin on the
-  extracted parasitics will add hold buffers, and sign-off hold at TT and in
+  buffers draw 0.22 mW at TT on the workload (analysis record) and the Vt
+  recovery gives about 0.6 mW on release 2.1's tree, so the levers of this
+  record give under 1 mW of the 2.5 mW that the bar needs.
+* Hold at FF after global route is 6.2 ps on r2c, against 11.4 ps on release
+  2.1, because of the 10 ps scan-link margin, and setup at SS 23.5 ps against
+  30.3 ps. Release 2.1 went from 30.3 ps at global route to 16.4 ps at
+  sign-off, so 3.0 may come closer to zero there. Sign-off hold at TT and in
   shift was not estimated.
+* The cells' power at TT was measured on release 2.1's tree only, since the
+  3.0 netlist's pins do not match release 2.1's workload activity by name.
 * ``repair_timing -recover_power`` was not tried with a percentage of the
   endpoints, nor with its slew damage repaired by buffers on a routed
   database.
