@@ -15,10 +15,9 @@ export PRE_CTS_TCL = $(TSS_ROOT)/flow/scripts/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TSS_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
 export TSS_SRAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_SL
-# A longer SRAM branch gets a repeater halfway, so that no branch hangs more than this much wire
-# on its feed net (run r30b: two branches of 97 and 107 um took clknet_leaf_8_core_clk to 90.6 ps
-# at its loads on the estimate).
-export TSS_SRAM_CLOCK_MAX_WIRE = 60
+# A longer SRAM branch gets a repeater halfway. At 60 um (run r30c) every branch took one, and the
+# feed choice then left two SRAM pins 25.6 and 15.1 ps after the register mean, one at 341.6 ps.
+export TSS_SRAM_CLOCK_MAX_WIRE = 120
 export TSS_SRAM_CLOCK_REPEATER_DELAY = 20
 export TSS_SKEW_TRIM_BUFFER = BUFx2_ASAP7_75t_SL
 export TSS_SKEW_WINDOW ?= 30
