@@ -27,8 +27,9 @@ export TSS_SKEW_WINDOW ?= 30
 # 110 ps.
 export TSS_PULL_IN_SLEW_TARGET = 80
 # Scan links may capture this much later than they launch (fast corner) where that keeps them
-# short (scan_order.tcl). On release 2.1's tree before repair, links between two leaf nets had a
-# median hold slack at FF of 7 to 10 ps with up to 5 ps of such lateness and -1 ps with 5 to 10 ps.
+# short (scan_order.tcl). On release 2.1's built tree, before skew trim and repair, links between
+# two leaf nets had a median hold slack at FF of 7 to 10 ps with up to 5 ps of such lateness, and
+# -1 ps with 5 to 10 ps (runs/cts_gates_scan.rst).
 export TSS_SCAN_ORDER_WINDOW = 5
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(TSS_CLOCK_BUFFER) \
 	-root_buf $(TSS_CLOCK_BUFFER) -apply_ndr none -balance_levels \

@@ -28,3 +28,6 @@ release11,final (sign-off),21.1,0,,,7.6,0,0,16766,120165,"run 8: make release-1.
 release20,final (ECO; sign-off stopped),15.1,,,,,,,,122106,"run 1: make signoff of 90c9145 from a fresh clone, THREADS=12; layout and views in 4 h 14 min; 97 spare clusters; after the tree setup +40.8 ps and hold +39.3/+17.6 ps; routed -8.3 ps setup and -0.7 ps hold before the ECO (22 cells, 52 nets), +15.1 ps in the ECO's own timing; router 0 violations; own checks by hand pass; sign-off stopped at the end of the session"
 release20,final (two ECO rounds; sign-off),16.6,0,,,8.1,0,0,16988,122205,"run 2: make signoff of 34f7857 (56fd200 from the ECO on) from a fresh clone, THREADS=12; tree stage split 2 clock nets; routed -9.7 ps setup, ECO round 1 (81 cells, 1 net split) and round 2 (8 scan-input delay cells); router 0 violations; layout at 4 h 20 min; SIGNOFF PASS with --record (28 passed) at 87c8042; own checks and make handoff pass; SIGNOFF PASS with --release (29 passed)"
 release21,final (metal-only ECO; sign-off),16.4,0,,,8.1,0,0,16988,122205,"runs 1 and 2: make signoff of 1e78764 from a fresh clone, THREADS=12, over two sessions (4 h 53 min of stages); release 2.0 rebuilt byte-identical and its digest matched; ECO in 15 spares, 41 nets, 0 cells changed, router 0 violations; SIGNOFF PASS with --record (29 passed), own checks and make handoff pass; SIGNOFF PASS with --release (30 passed)"
+dev21,clock tree (release 2.1 placement),,,,,,,,,,"cae7723 at 4 threads: clock split repeated at 80 ps climbed to clknet_0_core_clk; a scan_out port buffer shared with FIFO logic was moved by the scan re-order (-517.2 ps setup at SS); both fixed (runs/cts_gates_scan.rst)"
+r30d,clock tree (release 3.0 placement),40.7,0,,,17.1,,,16879,121687,"9df8934 at 4 threads: gated SRAM branches (pins -9.1 to +12.7 ps from a 312.7 ps register mean at SS, ENA setup +226.5 ps worst), scan chains re-ordered, pull-in held to 80 ps; 10,669 hold buffers (1,088.9 um2); slack from the 4_2_cts_repair log, area and cells from 4_cts.odb without taps and macros"
+r30n,clock tree (release 3.0 placement),41.0,0,,,17.4,,,17011,123085,"r30d without the scan re-order: 12,158 hold buffers (1,240.7 um2), 11,377 on scan inputs against r30d's 9,919"
