@@ -24,7 +24,6 @@ estimate_parasitics -placement
 
 # scan links in the order of the tree's arrivals
 source $::env(TSS_ROOT)/flow/scripts/scan_order.tcl
-estimate_parasitics -placement
 
 # The port budgets count from the mean register arrival, which the branches above moved.
 read_sdc $::env(TSS_FLOW_SDC)
