@@ -104,7 +104,7 @@ proc port_driver_input {block bterm} {
     $buffer setLocation [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$box xMin]))}] \
         [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$box yMin]))}]
     $buffer setPlacementStatus PLACED
-    utl::info FLW 1010 "[$bterm getName] gets its own buffer, since its net [$net getName] carries logic too"
+    utl::info FLW 1010 "[$bterm getName] gets a buffer of its own, off [$net getName]"
     return [$buffer findITerm A]
 }
 
