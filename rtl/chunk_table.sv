@@ -182,6 +182,8 @@ module chunk_table (
     logic        release_free;
     logic        place_clk;
     logic        length_clk;
+    logic        fill_clk;
+    logic [3:0]  fill_q;
     logic [10:0] xid_q;
     logic [19:0] off_q;
     logic [9:0]  len_q;
@@ -305,13 +307,18 @@ module chunk_table (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (alloc) begin
-        fill_slot_q[i] <= alloc_slot;
-      end else if (beat_here) begin
-        fill_slot_q[i] <= fill_slot_q[i] + 4'd1;
-      end
+    clock_gate u_fill_gate (
+      .clk         (clk),
+      .enable      (alloc || beat_here),
+      .test_enable (scan_en),
+      .gated_clk   (fill_clk)
+    );
+
+    always_ff @(posedge fill_clk) begin
+      fill_q <= alloc ? alloc_slot : fill_q + 4'd1;
     end
+
+    assign fill_slot_q[i] = fill_q;
 
     // exchange and offset change only at allocation, the length also at truncation
     clock_gate u_place_gate (

@@ -10,6 +10,7 @@ module completion_queue #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // producers
   input  logic [1:0]       cpl_push_valid,
@@ -38,8 +39,19 @@ module completion_queue #(
   assign second_slot = kept + COUNT_W'(cpl_push_valid[0]);
   assign count_next = {1'b0, kept} + (COUNT_W + 1)'(cpl_push_valid[0]) + (COUNT_W + 1)'(cpl_push_valid[1]);
 
-  // shift on pop, then append in producer order
-  always_ff @(posedge clk) begin
+  // Shift on pop, then append in producer order. The entries change only on a push or a
+  // pop, and a pop needs a head, so the gate opens on pushes and head_valid and leaves
+  // cpl_ready, a late input, to the entries' own conditions.
+  logic entry_clk;
+
+  clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (head_valid | (cpl_push_valid != 2'b00)),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
     for (int i = 0; i < DEPTH; i++) begin
       if (cpl_push_valid[0] && COUNT_W'(i) == kept) begin
         entry_data[i] <= cpl_push_data[0];

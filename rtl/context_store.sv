@@ -452,25 +452,49 @@ module context_store
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+  // Entry clock gates. The update lane's valid comes from the read data, too late for a
+  // gate, so its entry's gate opens on every update lane read return instead and the
+  // load condition stays on the flops.
+  logic update_writes;
+
+  assign update_writes = shared_data_valid & (shared_data_client[2] | shared_data_client[3]);
+
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
+    logic             entry_clk;
+    logic             entry_open;
+    logic [XID_W-1:0] xid_q;
+    logic [BANKS-1:0] bank_q;
+    context_t         data_q;
+
+    assign entry_open = (write_valid[0] & write_target[0][i]) | (write_valid[1] & write_target[1][i])
+                      | (update_writes & write_target[2][i]);
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_open),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
       for (int w = WRITERS - 1; w >= 0; w--) begin
         if (write_valid[w] && write_target[w][i]) begin
-          entry_xid[i] <= write_xid[w];
-          entry_bank[i] <= BANKS'(1) << context_bank(write_xid[w]);
-          entry_data[i] <= write_data[w];
+          xid_q <= write_xid[w];
+          bank_q <= BANKS'(1) << context_bank(write_xid[w]);
+          data_q <= write_data[w];
         end
       end
     end
+
+    assign entry_xid[i] = xid_q;
+    assign entry_bank[i] = bank_q;
+    assign entry_data[i] = data_q;
   end
 
   // Ready counts the entries plus every write that can arrive now, and it is
   // registered. Writes start only while it is high and arrive one cycle later,
   // three at most per cycle, so the queue holds READY_LIMIT + 6 entries at most.
-  logic               update_writes;
   logic [COUNT_W-1:0] projected;
-
-  assign update_writes = shared_data_valid & (shared_data_client[2] | shared_data_client[3]);
 
   always_comb begin
     projected = COUNT_W'(pk_wr_valid[0]) + COUNT_W'(pk_wr_valid[1]) + COUNT_W'(update_writes);
@@ -504,6 +528,8 @@ module context_store
       end
       assert (!(cu_wr_valid && in_wr_valid))
         else $error("update lane wrote twice");
+      assert (!(write_valid[2] && !update_writes))
+        else $error("update lane wrote with its entry gate closed");
       assert (!(!sweep_done && (pk_wr_valid != '0 || cu_wr_valid || in_wr_valid)))
         else $error("write during the sweep");
     end

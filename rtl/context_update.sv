@@ -13,6 +13,7 @@ module context_update
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              scan_en,
 
   // sequence closes from credit return
   input  logic [PORTS-1:0]                  close_valid,
@@ -282,15 +283,36 @@ module context_update
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < PORTS; p++) begin
-      if (left_valid[p] && left_ready[p]) begin
-        left_entry_port[left_free_index] <= p[0];
-        left_entry_xid[left_free_index] <= left_xid[p];
-        left_entry_close[left_free_index] <= left_close[p];
-        left_entry_mark[left_free_index] <= left_mark[p];
-      end
+  logic left_take;
+
+  assign left_take = (left_valid[0] & left_ready[0]) | (left_valid[1] & left_ready[1]);
+
+  for (genvar i = 0; i < LEFT_ENTRIES; i++) begin : g_left
+    logic             left_clk;
+    logic             port_q;
+    logic [XID_W-1:0] xid_q;
+    logic             close_q;
+    logic [5:0]       mark_q;
+
+    clock_gate u_left_gate (
+      .clk         (clk),
+      .enable      (left_take && left_free_index == LEFT_W'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (left_clk)
+    );
+
+    // port 0 goes first, port 1 is ready only while port 0 is not valid
+    always_ff @(posedge left_clk) begin
+      port_q <= !left_valid[0];
+      xid_q <= left_valid[0] ? left_xid[0] : left_xid[1];
+      close_q <= left_valid[0] ? left_close[0] : left_close[1];
+      mark_q <= left_valid[0] ? left_mark[0] : left_mark[1];
     end
+
+    assign left_entry_port[i] = port_q;
+    assign left_entry_xid[i] = xid_q;
+    assign left_entry_close[i] = close_q;
+    assign left_entry_mark[i] = mark_q;
   end
 
   // modify the context read back

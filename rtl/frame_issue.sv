@@ -111,10 +111,17 @@ module frame_issue
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (dec_valid) begin
-      decision <= dec_frame;
-    end
+  logic decision_clk;
+
+  clock_gate decision_gate (
+    .clk         (core_clk),
+    .enable      (dec_valid),
+    .test_enable (test_enable),
+    .gated_clk   (decision_clk)
+  );
+
+  always_ff @(posedge decision_clk) begin
+    decision <= dec_frame;
   end
 
   // descriptor FIFO
@@ -171,10 +178,22 @@ module frame_issue
 
   assign head_job = jobs[job_head];
 
-  always_ff @(posedge core_clk) begin
-    if (decision_valid) begin
-      jobs[job_tail] <= {decision.xid, decision.desc.ro[19:4], decision.desc.length_m1[10:4]};
+  for (genvar j = 0; j < JOBS; j++) begin : job
+    logic job_clk;
+    job_t job_q;
+
+    clock_gate gate (
+      .clk         (core_clk),
+      .enable      (decision_valid && (job_tail == ($clog2(JOBS))'(j))),
+      .test_enable (test_enable),
+      .gated_clk   (job_clk)
+    );
+
+    always_ff @(posedge job_clk) begin
+      job_q <= {decision.xid, decision.desc.ro[19:4], decision.desc.length_m1[10:4]};
     end
+
+    assign jobs[j] = job_q;
   end
 
   always_ff @(posedge core_clk) begin

@@ -9,6 +9,7 @@ module intake
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic                    sweep_done,
 
   // front-end processor
@@ -137,10 +138,24 @@ module intake
     end
   end
 
+  // descriptor register
+  logic command_take;
+  logic command_clk;
+
+  assign command_take = phase == IDLE && cmd_valid && ready_q;
+
+  clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (command_take),
+    .test_enable (scan_en),
+    .gated_clk   (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    command <= command_t'(cmd_data);
+  end
+
   always_ff @(posedge clk) begin
-    if (phase == IDLE && cmd_valid && ready_q) begin
-      command <= command_t'(cmd_data);
-    end
     if (phase == CHECK) begin
       refuse_status <= CPL_REFUSED_BAD;
     end

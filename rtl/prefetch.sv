@@ -153,6 +153,7 @@ module prefetch
     ) u_walker (
       .clk              (clk),
       .rst_n            (core_rst_n_sync),
+      .scan_en          (scan_en),
       .cfg_quantum_unit (cfg_quantum_unit[p]),
       .cfg_max_frame    (cfg_max_frame[p]),
       .cfg_seq_limit    (cfg_seq_limit[p]),

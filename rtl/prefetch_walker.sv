@@ -10,6 +10,7 @@ module prefetch_walker
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic [11:0]       cfg_quantum_unit,
   input  logic [11:0]       cfg_max_frame,
   input  logic [8:0]        cfg_seq_limit,
@@ -100,10 +101,20 @@ module prefetch_walker
 
   always_ff @(posedge clk) begin
     recent_xid_q <= {recent_xid_q[0], dec_frame.xid};
-    if (dec_valid) begin
-      last_dec_xid_q <= dec_frame.xid;
-      last_dec_end_q <= dec_end;
-    end
+  end
+
+  logic last_dec_clk;
+
+  clock_gate u_last_dec_gate (
+    .clk         (clk),
+    .enable      (dec_valid),
+    .test_enable (scan_en),
+    .gated_clk   (last_dec_clk)
+  );
+
+  always_ff @(posedge last_dec_clk) begin
+    last_dec_xid_q <= dec_frame.xid;
+    last_dec_end_q <= dec_end;
   end
 
   // Releases. A visit end goes out at once. An exchange seen with the error bit in one of the
@@ -199,15 +210,35 @@ module prefetch_walker
     end
   end
 
-  always_ff @(posedge clk) begin
+  // An error is found only while a held register shows one, so that gate opens on the
+  // sampled flags and the deeper load condition stays on the flops.
+  logic pending_error_clk;
+  logic sent_error_clk;
+
+  clock_gate u_pending_error_gate (
+    .clk         (clk),
+    .enable      (held_error_q != 3'b000),
+    .test_enable (scan_en),
+    .gated_clk   (pending_error_clk)
+  );
+
+  always_ff @(posedge pending_error_clk) begin
     if (pending_error_load) begin
       pending_error_xid_q <= error_xid;
       pending_error_ro_q <= error_end;
     end
-    if (pending_error_issue) begin
-      sent_error_xid_q <= pending_error_xid_q;
-      sent_error_ro_q <= pending_error_ro_q;
-    end
+  end
+
+  clock_gate u_sent_error_gate (
+    .clk         (clk),
+    .enable      (pending_error_issue),
+    .test_enable (scan_en),
+    .gated_clk   (sent_error_clk)
+  );
+
+  always_ff @(posedge sent_error_clk) begin
+    sent_error_xid_q <= pending_error_xid_q;
+    sent_error_ro_q <= pending_error_ro_q;
   end
 
   // The release leaves here one cycle after its decision and reaches the chunk table state at
@@ -263,6 +294,9 @@ module prefetch_walker
   // that gave its start may be dropped or truncated.
   logic abort;
   logic evaluating;
+  logic ctx_usable;
+
+  assign ctx_usable = ctx_q.state inside {STATE_ACTIVE, STATE_IN_VISIT} && ctx_q.port == PORT[0] && !ctx_q.error;
 
   assign evaluating = state_q inside {WALK_EVAL_CHECK, WALK_EVAL_SUM, WALK_EVAL_START, WALK_EVAL_TARGET,
                                       WALK_BLOCK, WALK_LENGTH, WALK_BURST, WALK_REQUEST};
@@ -411,7 +445,6 @@ module prefetch_walker
           end else if (pending_hit) begin
             state_q <= WALK_FETCH;
           end else if (|held_hit) begin
-            ctx_q <= held_copy;
             dec_seen_q <= dec_here || dec_recent;
             state_q <= WALK_EVAL_CHECK;
             if (is_head) begin
@@ -429,7 +462,6 @@ module prefetch_walker
             if (disturbed_q || pending_hit || |held_hit) begin
               state_q <= WALK_FETCH;
             end else begin
-              ctx_q <= ws_rd_data;
               dec_seen_q <= dec_here || dec_recent;
               state_q <= WALK_EVAL_CHECK;
             end
@@ -441,7 +473,7 @@ module prefetch_walker
         WALK_EVAL_CHECK: begin
           if (abort) begin
             state_q <= WALK_FETCH;
-          end else if (!(ctx_q.state inside {STATE_ACTIVE, STATE_IN_VISIT}) || ctx_q.port != PORT[0] || ctx_q.error) begin
+          end else if (!ctx_usable) begin
             if (is_head) begin
               pause_head_q <= xid_q;
               state_q <= WALK_PAUSE;
@@ -449,10 +481,6 @@ module prefetch_walker
               state_q <= WALK_HEAD;
             end
           end else begin
-            quantum_q <= {12'd0, ctx_q.weight} * {4'd0, cfg_quantum_unit};
-            visit_cap_q <= ctx_q.remaining < sequence_bytes_q ? ctx_q.remaining : sequence_bytes_q;
-            exchange_end_q <= {1'b0, ctx_q.ro} + ctx_q.remaining;
-            tail_hit_q <= tail_hit;
             state_q <= WALK_EVAL_SUM;
           end
         end
@@ -461,8 +489,6 @@ module prefetch_walker
           if (abort) begin
             state_q <= WALK_FETCH;
           end else begin
-            visit_bytes_q <= {2'd0, ctx_q.deficit, 4'd0} + (ctx_q.state == STATE_ACTIVE ? {1'b0, quantum_q} : 17'd0);
-            tail_end_q <= {1'b0, tail_off} + {11'd0, tail_len};
             tail_found_q <= |tail_hit_q;
             state_q <= WALK_EVAL_START;
           end
@@ -472,8 +498,6 @@ module prefetch_walker
           if (abort) begin
             state_q <= WALK_FETCH;
           end else begin
-            visit_q <= visit_cap_q < {4'd0, visit_bytes_q} ? visit_cap_q : {4'd0, visit_bytes_q};
-            start_q <= (tail_found_q && tail_end_q > {1'b0, ctx_q.ro}) ? tail_end_q : {1'b0, ctx_q.ro};
             state_q <= WALK_EVAL_TARGET;
           end
         end
@@ -482,7 +506,6 @@ module prefetch_walker
           if (abort) begin
             state_q <= WALK_FETCH;
           end else begin
-            target_q <= {1'b0, ctx_q.ro} + visit_q;
             state_q <= WALK_BLOCK;
           end
         end
@@ -494,9 +517,6 @@ module prefetch_walker
             xid_q <= ctx_q.link;
             state_q <= WALK_FETCH;
           end else begin
-            block_pos_q <= {ctx_q.base[2:0], 6'd0} + start_q[8:0];
-            left_q <= exchange_end_q - start_q;
-            addr_low_q <= 16'(({1'b0, ctx_q.base[13:0], 6'd0} + {1'b0, start_q[19:0]}) >> 5);
             state_q <= WALK_LENGTH;
           end
         end
@@ -505,8 +525,6 @@ module prefetch_walker
           if (abort) begin
             state_q <= WALK_FETCH;
           end else begin
-            length_q <= left_q < {11'd0, block_room} ? left_q[9:0] : block_room;
-            addr_high_q <= ctx_q.base[33:14] + {19'd0, addr_low_q[20]};
             state_q <= WALK_BURST;
           end
         end
@@ -515,8 +533,6 @@ module prefetch_walker
           if (abort) begin
             state_q <= WALK_FETCH;
           end else begin
-            burst_len_q <= last_slot - block_pos_q[8:5];
-            chunk_end_q <= start_q + {11'd0, length_q};
             state_q <= WALK_REQUEST;
           end
         end
@@ -525,8 +541,6 @@ module prefetch_walker
           if (abort || request_stale) begin
             state_q <= WALK_FETCH;
           end else if (commit) begin
-            start_q <= chunk_end_q;
-            tail_hit_q <= 16'd1 << pick_q;
             tail_found_q <= 1'b1;
             lap_allocated_q <= 1'b1;
             state_q <= WALK_BLOCK;
@@ -545,6 +559,162 @@ module prefetch_walker
         end
       endcase
     end
+  end
+
+  // Staging registers, each group behind a gate that opens exactly when the walk above loads it
+  logic ctx_from_held;
+  logic ctx_from_store;
+  logic check_load;
+  logic sum_load;
+  logic start_load;
+  logic target_load;
+  logic block_load;
+  logic length_load;
+  logic burst_load;
+  logic request_load;
+
+  assign ctx_from_held = rst_n && state_q == WALK_FETCH && !(is_head && lap_started_q && !lap_allocated_q)
+                       && !pending_hit && |held_hit;
+  assign ctx_from_store = rst_n && state_q == WALK_READ && ws_rd_data_valid && !(disturbed_q || pending_hit || |held_hit);
+  assign check_load = rst_n && state_q == WALK_EVAL_CHECK && !abort && ctx_usable;
+  assign sum_load = rst_n && state_q == WALK_EVAL_SUM && !abort;
+  assign start_load = rst_n && state_q == WALK_EVAL_START && !abort;
+  assign target_load = rst_n && state_q == WALK_EVAL_TARGET && !abort;
+  assign block_load = rst_n && state_q == WALK_BLOCK && !abort && !(start_q >= target_q);
+  assign length_load = rst_n && state_q == WALK_LENGTH && !abort;
+  assign burst_load = rst_n && state_q == WALK_BURST && !abort;
+  assign request_load = rst_n && commit;
+
+  logic ctx_clk;
+  logic check_clk;
+  logic tail_hit_clk;
+  logic sum_clk;
+  logic visit_clk;
+  logic start_clk;
+  logic target_clk;
+  logic block_clk;
+  logic length_clk;
+  logic burst_clk;
+
+  clock_gate u_ctx_gate (
+    .clk         (clk),
+    .enable      (ctx_from_held || ctx_from_store),
+    .test_enable (scan_en),
+    .gated_clk   (ctx_clk)
+  );
+
+  always_ff @(posedge ctx_clk) begin
+    ctx_q <= state_q == WALK_FETCH ? held_copy : ws_rd_data;
+  end
+
+  clock_gate u_check_gate (
+    .clk         (clk),
+    .enable      (check_load),
+    .test_enable (scan_en),
+    .gated_clk   (check_clk)
+  );
+
+  always_ff @(posedge check_clk) begin
+    quantum_q <= {12'd0, ctx_q.weight} * {4'd0, cfg_quantum_unit};
+    visit_cap_q <= ctx_q.remaining < sequence_bytes_q ? ctx_q.remaining : sequence_bytes_q;
+    exchange_end_q <= {1'b0, ctx_q.ro} + ctx_q.remaining;
+  end
+
+  clock_gate u_tail_hit_gate (
+    .clk         (clk),
+    .enable      (check_load || request_load),
+    .test_enable (scan_en),
+    .gated_clk   (tail_hit_clk)
+  );
+
+  always_ff @(posedge tail_hit_clk) begin
+    tail_hit_q <= state_q == WALK_REQUEST ? 16'd1 << pick_q : tail_hit;
+  end
+
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (sum_load),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    visit_bytes_q <= {2'd0, ctx_q.deficit, 4'd0} + (ctx_q.state == STATE_ACTIVE ? {1'b0, quantum_q} : 17'd0);
+    tail_end_q <= {1'b0, tail_off} + {11'd0, tail_len};
+  end
+
+  clock_gate u_visit_gate (
+    .clk         (clk),
+    .enable      (start_load),
+    .test_enable (scan_en),
+    .gated_clk   (visit_clk)
+  );
+
+  always_ff @(posedge visit_clk) begin
+    visit_q <= visit_cap_q < {4'd0, visit_bytes_q} ? visit_cap_q : {4'd0, visit_bytes_q};
+  end
+
+  clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (start_load || request_load),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    if (state_q == WALK_REQUEST) begin
+      start_q <= chunk_end_q;
+    end else begin
+      start_q <= (tail_found_q && tail_end_q > {1'b0, ctx_q.ro}) ? tail_end_q : {1'b0, ctx_q.ro};
+    end
+  end
+
+  clock_gate u_target_gate (
+    .clk         (clk),
+    .enable      (target_load),
+    .test_enable (scan_en),
+    .gated_clk   (target_clk)
+  );
+
+  always_ff @(posedge target_clk) begin
+    target_q <= {1'b0, ctx_q.ro} + visit_q;
+  end
+
+  clock_gate u_block_gate (
+    .clk         (clk),
+    .enable      (block_load),
+    .test_enable (scan_en),
+    .gated_clk   (block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
+    block_pos_q <= {ctx_q.base[2:0], 6'd0} + start_q[8:0];
+    left_q <= exchange_end_q - start_q;
+    addr_low_q <= 16'(({1'b0, ctx_q.base[13:0], 6'd0} + {1'b0, start_q[19:0]}) >> 5);
+  end
+
+  clock_gate u_length_gate (
+    .clk         (clk),
+    .enable      (length_load),
+    .test_enable (scan_en),
+    .gated_clk   (length_clk)
+  );
+
+  always_ff @(posedge length_clk) begin
+    length_q <= left_q < {11'd0, block_room} ? left_q[9:0] : block_room;
+    addr_high_q <= ctx_q.base[33:14] + {19'd0, addr_low_q[20]};
+  end
+
+  clock_gate u_burst_gate (
+    .clk         (clk),
+    .enable      (burst_load),
+    .test_enable (scan_en),
+    .gated_clk   (burst_clk)
+  );
+
+  always_ff @(posedge burst_clk) begin
+    burst_len_q <= last_slot - block_pos_q[8:5];
+    chunk_end_q <= start_q + {11'd0, length_q};
   end
 
   always_ff @(posedge clk) begin

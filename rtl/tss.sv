@@ -232,6 +232,7 @@ module tss #(
   intake u_intake (
     .clk              (core_clk),
     .rst_n            (core_rst_n_sync),
+    .scan_en          (scan_en),
     .sweep_done       (sweep_done),
     .cmd_valid        (cmd_valid),
     .cmd_ready        (cmd_ready),
@@ -345,6 +346,7 @@ module tss #(
   context_update u_ctx_update (
     .clk              (core_clk),
     .rst_n            (core_rst_n_sync),
+    .scan_en          (scan_en),
     .close_valid      (close_valid),
     .close_xid        (close_xid),
     .close_last       (close_last),
@@ -382,6 +384,7 @@ module tss #(
   completion_queue u_cpl_queue (
     .clk            (core_clk),
     .rst_n          (core_rst_n_sync),
+    .scan_en        (scan_en),
     .cpl_push_valid (cpl_push_valid),
     .cpl_push_data  (cpl_push_data),
     .cpl_push_ready (cpl_push_ready),
