@@ -19,6 +19,7 @@ module chunk_table (
   input  logic [4:0]          alloc_word,
   input  logic [3:0]          alloc_slot,
   input  logic [31:0]         alloc_clear_tail,
+  input  logic [31:0]         alloc_open,
 
   // release per port
   input  logic [1:0]          release_valid,
@@ -307,15 +308,21 @@ module chunk_table (
       end
     end
 
+    // The gate opens on alloc_open, a superset of alloc that comes earlier, so the load
+    // condition stays on the flops.
     clock_gate u_fill_gate (
       .clk         (clk),
-      .enable      (alloc || beat_here),
+      .enable      (alloc_open[i] || beat_here),
       .test_enable (scan_en),
       .gated_clk   (fill_clk)
     );
 
     always_ff @(posedge fill_clk) begin
-      fill_q <= alloc ? alloc_slot : fill_q + 4'd1;
+      if (alloc) begin
+        fill_q <= alloc_slot;
+      end else if (beat_here) begin
+        fill_q <= fill_q + 4'd1;
+      end
     end
 
     assign fill_slot_q[i] = fill_q;
@@ -369,6 +376,8 @@ module chunk_table (
         if (alloc) begin
           assert (state_q[i] == CHUNK_FREE)
             else $error("chunk %0d allocated while in use", i);
+          assert (alloc_open[i])
+            else $error("chunk %0d allocated with its fill slot gate closed", i);
         end
         if (beat_here) begin
           assert (busy_q[i])

@@ -130,6 +130,7 @@ module prefetch
 
   // walkers
   logic [1:0]           ar_req_valid;
+  logic [1:0]           ar_req_open;
   logic [1:0]           ar_req_grant;
   logic [1:0][4:0]      ar_req_id;
   logic [1:0][39:0]     ar_req_addr;
@@ -179,6 +180,7 @@ module prefetch
       .release_ro       (release_ro[p]),
       .release_error    (release_error[p]),
       .ar_req_valid     (ar_req_valid[p]),
+      .ar_req_open      (ar_req_open[p]),
       .ar_req_grant     (ar_req_grant[p]),
       .ar_req_id        (ar_req_id[p]),
       .ar_req_addr      (ar_req_addr[p]),
@@ -214,6 +216,12 @@ module prefetch
 
   // chunk table
   logic [31:0] alloc_clear_tail;
+  logic [31:0] alloc_open;
+
+  // Chunks that a read can take this cycle, from the walkers' registers without the abort and
+  // the AR turn, for the chunk table's fill slot gates; each request names a chunk of its port.
+  assign alloc_open[15:0] = (ar_load_ready && ar_req_open[0]) ? 16'd1 << ar_req_id[0][3:0] : 16'd0;
+  assign alloc_open[31:16] = (ar_load_ready && ar_req_open[1]) ? 16'd1 << ar_req_id[1][3:0] : 16'd0;
 
   always_comb begin
     alloc_clear_tail = 32'd0;
@@ -234,6 +242,7 @@ module prefetch
     .alloc_word       (walk_alloc_word[ar_select]),
     .alloc_slot       (walk_alloc_slot[ar_select]),
     .alloc_clear_tail (alloc_clear_tail),
+    .alloc_open       (alloc_open),
     .release_valid    (release_valid),
     .release_xid      (release_xid),
     .release_ro       (release_ro),

@@ -48,6 +48,7 @@ module prefetch_walker
 
   // read request, allocated when granted
   output logic              ar_req_valid,
+  output logic              ar_req_open,
   input  logic              ar_req_grant,
   output logic [4:0]        ar_req_id,
   output logic [39:0]       ar_req_addr,
@@ -404,6 +405,7 @@ module prefetch_walker
 
   assign request_stale = !tail_found_q && dec_seen_q;
   assign ar_req_valid = state_q == WALK_REQUEST && pick_valid_q && !abort && !request_stale;
+  assign ar_req_open = state_q == WALK_REQUEST && pick_valid_q;
   assign commit = ar_req_valid && ar_req_grant;
 
   assign ar_req_id = {PORT[0], pick_q};
