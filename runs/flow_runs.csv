@@ -28,3 +28,5 @@ release11,final (sign-off),21.1,0,,,7.6,0,0,16766,120165,"run 8: make release-1.
 release20,final (ECO; sign-off stopped),15.1,,,,,,,,122106,"run 1: make signoff of 90c9145 from a fresh clone, THREADS=12; layout and views in 4 h 14 min; 97 spare clusters; after the tree setup +40.8 ps and hold +39.3/+17.6 ps; routed -8.3 ps setup and -0.7 ps hold before the ECO (22 cells, 52 nets), +15.1 ps in the ECO's own timing; router 0 violations; own checks by hand pass; sign-off stopped at the end of the session"
 release20,final (two ECO rounds; sign-off),16.6,0,,,8.1,0,0,16988,122205,"run 2: make signoff of 34f7857 (56fd200 from the ECO on) from a fresh clone, THREADS=12; tree stage split 2 clock nets; routed -9.7 ps setup, ECO round 1 (81 cells, 1 net split) and round 2 (8 scan-input delay cells); router 0 violations; layout at 4 h 20 min; SIGNOFF PASS with --record (28 passed) at 87c8042; own checks and make handoff pass; SIGNOFF PASS with --release (29 passed)"
 release21,final (metal-only ECO; sign-off),16.4,0,,,8.1,0,0,16988,122205,"runs 1 and 2: make signoff of 1e78764 from a fresh clone, THREADS=12, over two sessions (4 h 53 min of stages); release 2.0 rebuilt byte-identical and its digest matched; ECO in 15 spares, 41 nets, 0 cells changed, router 0 violations; SIGNOFF PASS with --record (29 passed), own checks and make handoff pass; SIGNOFF PASS with --release (30 passed)"
+flop_clock_gates,detailed placement,10.4,0,483.7,4070.7,2.2,,,14897,103622,"make synth floorplan place FLOW_VARIANT=base THREADS=4 at 266ae6d with 82 new flip-flop clock gates; 418ed1b's RTL placed the same way: +25.6 ps setup, +2.9 ps hold at FF, 15010 um2, 105382 cells; every new enable at least +318.5 ps at SS (runs/flop_clock_gates.rst)"
+flop_clock_gates,global placement (CI),-374.5,-86727.9,513.1,4146.5,,,,,,"make flow-ci-place THREADS=4 at 266ae6d; 418ed1b's RTL with CI's settings: -316.2 ps, -61828.4 ps; worst new enable +50.0 ps from the unbuffered core reset net; make flow-check passes"
