@@ -218,8 +218,9 @@ module prefetch
   logic [31:0] alloc_clear_tail;
   logic [31:0] alloc_open;
 
-  // Chunks that a read can take this cycle, from the walkers' registers without the abort and
-  // the AR turn, for the chunk table's fill slot gates; each request names a chunk of its port.
+  // Chunks that a read can take this cycle, for the chunk table's fill slot gates. They come
+  // from the walkers' registers without the abort and the AR turn, and each walker's request
+  // names a chunk of its own port.
   assign alloc_open[15:0] = (ar_load_ready && ar_req_open[0]) ? 16'd1 << ar_req_id[0][3:0] : 16'd0;
   assign alloc_open[31:16] = (ar_load_ready && ar_req_open[1]) ? 16'd1 << ar_req_id[1][3:0] : 16'd0;
 
