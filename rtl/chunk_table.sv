@@ -19,6 +19,7 @@ module chunk_table (
   input  logic [4:0]          alloc_word,
   input  logic [3:0]          alloc_slot,
   input  logic [31:0]         alloc_clear_tail,
+  input  logic [31:0]         alloc_open,
 
   // release per port
   input  logic [1:0]          release_valid,
@@ -182,6 +183,8 @@ module chunk_table (
     logic        release_free;
     logic        place_clk;
     logic        length_clk;
+    logic        fill_clk;
+    logic [3:0]  fill_q;
     logic [10:0] xid_q;
     logic [19:0] off_q;
     logic [9:0]  len_q;
@@ -305,13 +308,24 @@ module chunk_table (
       end
     end
 
-    always_ff @(posedge clk) begin
+    // The gate opens on alloc_open, a superset of alloc that comes earlier, so the load
+    // condition stays on the flops.
+    clock_gate u_fill_gate (
+      .clk         (clk),
+      .enable      (alloc_open[i] || beat_here),
+      .test_enable (scan_en),
+      .gated_clk   (fill_clk)
+    );
+
+    always_ff @(posedge fill_clk) begin
       if (alloc) begin
-        fill_slot_q[i] <= alloc_slot;
+        fill_q <= alloc_slot;
       end else if (beat_here) begin
-        fill_slot_q[i] <= fill_slot_q[i] + 4'd1;
+        fill_q <= fill_q + 4'd1;
       end
     end
+
+    assign fill_slot_q[i] = fill_q;
 
     // exchange and offset change only at allocation, the length also at truncation
     clock_gate u_place_gate (
@@ -362,6 +376,8 @@ module chunk_table (
         if (alloc) begin
           assert (state_q[i] == CHUNK_FREE)
             else $error("chunk %0d allocated while in use", i);
+          assert (alloc_open[i])
+            else $error("chunk %0d allocated with its fill slot gate closed", i);
         end
         if (beat_here) begin
           assert (busy_q[i])

@@ -31,3 +31,5 @@ release21,final (metal-only ECO; sign-off),16.4,0,,,8.1,0,0,16988,122205,"runs 1
 dev21,clock tree (release 2.1 placement),,,,,,,,,,"cae7723 at 4 threads: clock split repeated at 80 ps climbed to clknet_0_core_clk; a scan_out port buffer shared with FIFO logic was moved by the scan re-order (-517.2 ps setup at SS); both fixed (runs/cts_gates_scan.rst)"
 r30d,clock tree (release 3.0 placement),40.7,0,,,17.1,,,16879,121687,"9df8934 at 4 threads: gated SRAM branches (pins -9.1 to +12.7 ps from a 312.7 ps register mean at SS, ENA setup +226.5 ps worst), scan chains re-ordered, pull-in held to 80 ps; 10,669 hold buffers (1,088.9 um2); slack from the 4_2_cts_repair log, area and cells from 4_cts.odb without taps and macros"
 r30n,clock tree (release 3.0 placement),41.0,0,,,17.4,,,17011,123085,"r30d without the scan re-order: 12,158 hold buffers (1,240.7 um2), 11,377 on scan inputs against r30d's 9,919"
+flop_clock_gates,detailed placement,10.4,0,483.7,4070.7,2.2,,,14897,103622,"make synth floorplan place FLOW_VARIANT=base THREADS=4 at 266ae6d with 82 new flip-flop clock gates; 418ed1b's RTL placed the same way: +25.6 ps setup, +2.9 ps hold at FF, 15010 um2, 105382 cells; every new enable at least +318.5 ps at SS (runs/flop_clock_gates.rst)"
+flop_clock_gates,global placement (CI),-374.5,-86727.9,513.1,4146.5,,,,,,"make flow-ci-place THREADS=4 at 266ae6d; 418ed1b's RTL with CI's settings: -316.2 ps, -61828.4 ps; worst new enable +50.0 ps from the unbuffered core reset net; make flow-check passes"
