@@ -42,6 +42,18 @@ export TSS_SKEW_SCHEDULE = $(TSS_ROOT)/flow/skew_schedule.tsv
 export SETUP_SLACK_MARGIN = 40
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
+# Scan links read within 10.7 ps of their extracted hold at FF on release 2.1 (99 in 100), so
+# they are repaired to less than HOLD_SLACK_MARGIN, which stays for functional endpoints. Global
+# route and the ECO repair what is left on better parasitics.
+export TSS_SCAN_LINK_HOLD_MARGIN = 10
+# Hold endpoints up to this much short of their margin try a slower Vt before a buffer. On
+# release 2.1's tree, 302 swaps (244 of them launch flip-flops, LVT to RVT) left 3 of 443
+# functional endpoints under 25 ps, at unchanged setup.
+export TSS_HOLD_VT_NEED = 20
+# Power recovery after the tree and in the ECO moves a cell to a slower Vt where every path
+# through it keeps the setup margin (SETUP_SLACK_MARGIN, or TSS_ECO_SETUP_MARGIN in the ECO) and
+# this much more, for the other swaps on the same path.
+export TSS_RECOVER_VT_SHARE = 60
 
 # Global route
 # Signal nets on M2 to M7 (MIN_ROUTING_LAYER and MAX_ROUTING_LAYER above); M8 and M9 carry only

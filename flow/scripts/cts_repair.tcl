@@ -45,16 +45,44 @@ set_dont_use $::env(DONT_USE_CELLS)
 repair_design_helper
 repair_timing_helper -setup
 
+# Power recovery by a slower Vt (eco_procs.tcl), ahead of the hold repair, since the slower
+# paths need less hold delay and setup is repaired again after the swaps
+# repair_timing -recover_power was tried here (trial r2) and left 587 nets over the slew limit,
+# whose repair took 952 buffers, more area than it had taken back.
+tss_recover_vt $::env(SETUP_SLACK_MARGIN) $::env(TSS_RECOVER_VT_SHARE)
+estimate_parasitics -placement
+repair_design_helper
+repair_timing_helper -setup
+tss_cell_figures "after Vt recovery"
+
 # Hold is repaired with the platform's delay cells too, which its dont-use list bars. Scan links
 # between leaf groups need more hold than one buffer gives, and a delay cell does it in one.
-# Two passes, since a pass visits each endpoint once.
+# Two passes each, since a pass visits each endpoint once.
 unset_dont_use [get_lib_cells */HB*]
+
+# Functional endpoints first, at the flow's margin. The scan flops' CLK to SI checks are off for
+# these passes alone, since scan links get a smaller margin of their own: their hold here read
+# within 10.7 ps of the extracted figure for 99% of them on release 2.1, against 24 ps at
+# D pins and 33 ps at SRAM inputs.
+# Endpoints a little short of the margin first get a slower Vt on their shortest path
+# (eco_procs.tcl), which costs no area.
+set scan_flops [get_lib_cells */SDFH*]
+set_disable_timing -from CLK -to SI $scan_flops
+tss_hold_vt_swap $::env(HOLD_SLACK_MARGIN) $::env(SETUP_SLACK_MARGIN) $::env(TSS_HOLD_VT_NEED)
 repair_timing_helper -hold
 repair_timing_helper -hold
+unset_disable_timing -from CLK -to SI $scan_flops
+
+# scan links
+tss_hold_vt_swap $::env(TSS_SCAN_LINK_HOLD_MARGIN) $::env(SETUP_SLACK_MARGIN) $::env(TSS_HOLD_VT_NEED)
+repair_timing_helper -hold -hold_margin $::env(TSS_SCAN_LINK_HOLD_MARGIN)
+repair_timing_helper -hold -hold_margin $::env(TSS_SCAN_LINK_HOLD_MARGIN)
+
 # scan inputs: a hold margin of their own (eco_procs.tcl), as the ECO gives them again on the
 # routed database
 tss_scan_hold $::env(TSS_ECO_SCAN_HOLD_MARGIN) $::env(TSS_ECO_SCAN_HOLD_CELL)
 set_dont_use [get_lib_cells */HB*]
+
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement

@@ -42,6 +42,12 @@ proc report_corners {when} {
 report_corners "routed"
 
 # cells and connections before the ECO
+# A cell's master is kept without its Vt, since the kit's Vt flavours of a cell have the same
+# pins: a Vt swap keeps its wires.
+proc footprint {master} {
+    regsub {_ASAP7_75t_(SL|L|R)$} [$master getName] {} name
+    return $name
+}
 proc net_terms {net} {
     set terms [lmap bterm [$net getBTerms] { $bterm getName }]
     foreach iterm [$net getITerms] {
@@ -52,7 +58,7 @@ proc net_terms {net} {
 remove_fillers
 set cells_before [dict create]
 foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    dict set cells_before [$inst getName] [list [footprint [$inst getMaster]] {*}[$inst getLocation] [$inst getOrient]]
 }
 set nets_before [dict create]
 foreach net [$block getNets] {
@@ -109,7 +115,11 @@ foreach bterm [$block getBTerms] {
 
 # slew, capacitance, setup and hold
 repair_design -slew_margin $::env(TSS_ECO_SLEW_MARGIN) -cap_margin $::env(TSS_ECO_CAP_MARGIN)
+# Power recovery by a slower Vt (eco_procs.tcl) ahead of the setup and hold repairs. A swap keeps
+# the cell's pins, so the source's parasitics stay valid for its nets.
+tss_recover_vt $::env(TSS_ECO_SETUP_MARGIN) $::env(TSS_RECOVER_VT_SHARE)
 repair_timing -setup -setup_margin $::env(TSS_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+tss_cell_figures "after Vt recovery"
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $::env(TSS_ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 # scan inputs: a hold margin of their own (eco_procs.tcl)
@@ -130,7 +140,7 @@ report_corners "repaired"
 # legalize only new and resized cells
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [footprint [$inst getMaster]]} {
         if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
     }
 }
@@ -144,12 +154,12 @@ foreach inst [$block getInsts] {
 set changed_cells [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    set now [list [footprint [$inst getMaster]] {*}[$inst getLocation] [$inst getOrient]]
     if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $now} {
         dict set changed_cells $name 1
     }
 }
-utl::info FLW 972 "[dict size $changed_cells] cells added, resized or moved"
+utl::info FLW 972 "[dict size $changed_cells] cells added, resized or moved (Vt swaps not counted)"
 
 # wires of changed nets
 # A net whose pins changed or moved loses its wire, and detailed routing routes it again. Every
