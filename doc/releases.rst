@@ -6,7 +6,7 @@ Symi-TSS is handed to chip integration as releases of the hard block ``tss``.
 A release is named by its commit, because the repository carries no tags, and
 it is built and signed off from that commit with its own command, in a fresh
 clone with an empty build folder. Releases 1.0, 1.1, 2.0 and 2.1 are signed
-off.
+off, and release 3.0 is in development.
 Release 2.0, a respin from RTL with release 1.1's changes in the RTL and spare
 cells in the layout, is signed off on layout release_eco2 at commit 87c8042.
 
@@ -492,6 +492,39 @@ Known misses and weaknesses
 * The release run spans two sessions, since its stages take 4 h 53 min at 12
   threads on this machine; ``runs/release21/stages.txt`` gives each stage's
   time and where run 1 stopped.
+
+Release 3.0 (in development)
+============================
+
+Release 3.0 is a respin from RTL that folds release 2.1's host error flag
+into the RTL and recovers power and area (Symi-TSS specification, Release
+3.0 power and area recovery). It is not released: no 3.0 layout has been
+routed through the ECO rounds or signed off, and its release run has not
+started.
+
+Changes so far
+--------------
+
+* The flag, its reference model change and its bench step are in the RTL,
+  the model and the testbench, and the patch copy of 2.1 has left main. The
+  testbench is release 2.1's, locked.
+* Every SRAM is clocked through its own clock gate, with an enable that
+  covers every access (asserted in the wrapper, proved by ``make formal``).
+* 82 clock gates on flip-flop groups that hold most cycles.
+* After the tree, scan links are re-ordered by leaf and arrival, hold is
+  repaired by class (scan links at a 10 ps margin after a slower Vt on the
+  launch flip-flop), and power is recovered by a slower Vt on paths with
+  setup room.
+* ``make signoff`` builds the block from its RTL (layout ``release30``), with
+  the release's goals in ``signoff/tss.toml`` and its bars in the own checks.
+
+Known misses and weaknesses so far
+----------------------------------
+
+* No sign-off figure of 3.0 exists yet (development runs in
+  ``runs/dev30.rst`` end at the tree and global route).
+* Mutant survivors 3 (new), 4, 18 and 28, and control survivor 105, under
+  the locked testbench.
 
 Results of releases 1.0 and 1.1
 ===============================

@@ -23,7 +23,8 @@ signoff/.
 
 ## Targets and results
 
-The figures are release 2.1's, on layout release21 of its release run
+Release 3.0 has no signed-off layout yet (see Closed and open), so the
+figures are release 2.1's, on layout release21 of its release run
 (runs/release21.rst, run 2), from `signoff run signoff/tss21.toml --record`,
 the own checks and `make handoff` of `make signoff` at commit 1e78764.
 runs/release21.rst sets each against release 2.0's (release_eco2, release20
@@ -62,8 +63,73 @@ built and signed off from its own commit with its own command.
 | 1.1 | a00742b | release11, runs 7 and 8 (runs/release11.rst) | SIGNOFF PASS, 29 checks with `--record`, 30 with `--release`, every own check and `make handoff` pass | functional ECO on release 1.0's database: host addresses past 2^40 refused, SRAMs held in shift, early and late timing models | `git checkout a00742b`, then `make release-1.1 THREADS=12 BACKEND_THREADS=12` |
 | 2.0 | 87c8042 | release_eco2, release20 run 2 (runs/release20.rst) | SIGNOFF PASS, 28 checks with `--record`, 29 with `--release`, every own check and `make handoff` pass | base respin from RTL with release 1.1's changes, 97 spare clusters for metal-only ECOs, models over a load range, CI to global placement | `make signoff THREADS=12 BACKEND_THREADS=12 SIGNOFF_ARGS=--record`, then `signoff run signoff/tss.toml --release` |
 | 2.1 | 1e78764 | release21, release run of two parts (runs/release21.rst) | SIGNOFF PASS, 29 checks with `--record`, 30 with `--release`, every own check and `make handoff` pass | metal-only ECO on release 2.0's layout: `status` bit 3 `host_error` in 15 spare cells, only wires and vias changed | `make signoff THREADS=12 BACKEND_THREADS=12 SIGNOFF_ARGS=--record`, then `signoff run signoff/tss21.toml --release` |
+| 3.0 | not released | none yet; development runs dev30a and dev30b (runs/dev30.rst) | not signed off | respin from RTL with 2.1's flag in the RTL: SRAM clock gates, clock gates on flip-flop groups, scan links re-ordered after the tree, hold repair by class, power recovery by a slower Vt | `make signoff THREADS=12 BACKEND_THREADS=12 SIGNOFF_ARGS=--record`, then `signoff run signoff/tss.toml --release` |
 
 ## Closed and open
+
+Release 3.0, the power and area recovery respin, is in development and not
+signed off. Its release run (one `make signoff` of the 3.0 commit from a
+fresh clone, then `signoff run signoff/tss.toml --release`) has not started.
+Its targets stand in Symi-TSS specification, Release 3.0 power and area
+recovery, and as goals in signoff/tss.toml and bars of the own checks.
+
+Closed for release 3.0 so far:
+- Release 2.1's host error flag, reference model change and bench step are
+  in rtl/, model/ and tb/ (tb/ equals the locked 2.1 testbench), and the
+  patch copy of 2.1 has left main. On the 3.0 RTL with every gate below,
+  CI's `signoff run --only lock,design,bench,coverage,mutants` passes:
+  99.27% lines, 98.83% branches, mutants 86.7% (26 of 30) and control 95%
+  (19 of 20), and the 37 model tests pass.
+- The analysis of release 2.1's layout (runs/analysis_r21.rst, `make
+  analysis`): the cells draw 24.74 mW, of which the tree 8.65 and the
+  flip-flops 9.82; 8,189 flip-flops sit on ungated leaves; 94% of the 12,063
+  hold buffers are single `HB4xp67` cells on scan links, lost against the
+  20 ps repair margin rather than the skew.
+- SRAM clock gates (design review D1, D2): each macro is clocked through a
+  `clock_gate` in `sram_256x128`, whose assertion that an access comes with
+  the enable holds in all twelve runs; `make formal` proves the same
+  implication on `context_store` and `payload_buffer` from reset and from any
+  state, and three bad enables fail both (runs/sram_clock_gate_enable.rst).
+  The tree stage places each gate beside its macro with a branch buffer
+  after it (runs/cts_gates_scan.rst).
+- 82 clock gates on flip-flop groups that hold most cycles, 3,246 flip-flops,
+  expected to save about 5.0 mW at the workload's enable duties, an estimate
+  from the measured duties (runs/flop_clock_gates.rst).
+- Scan links re-ordered after the tree, a leaf's flip-flops together and from
+  later to earlier arrival, with the chain table the scan shift check reads;
+  hold repair by class, with scan links at a 10 ps margin after a slower Vt
+  on the launch flip-flop. On development run dev30b's tree: 917 hold buffers
+  (93.5 um2) against release 2.1's 12,031 at the same stage (runs/dev30.rst).
+- Release 3.0's goals (`power_mw` at most 101.9, `cell_area_um2` at most
+  16,140) in signoff/tss.toml, and own checks for standard-cell power (22.2
+  mW), hold-buffer area (615 um2), the twelve SRAM clock gates and the mac and
+  ring spare flip-flops, each seen to fail on release 2.1 or a doctored input
+  (runs/own_checks_r30.rst). `make signoff` builds 3.0 from its RTL.
+- The specification's Memories section and release 3.0 section, and design
+  review rows D1 to D8.
+
+Open for release 3.0:
+- No 3.0 layout has been routed through the ECO rounds or signed off, so
+  standard-cell power, `power_mw`, `cell_area_um2` and the hold-buffer area
+  have no sign-off figure yet, and every requirement target is still to be
+  shown on a 3.0 layout (runs/dev30.rst ends at the tree and global route).
+- The power recovery by a slower Vt (flow/scripts/eco_procs.tcl,
+  `tss_recover_vt`), which replaced `repair_timing -recover_power` after
+  dev30b showed that step eating the setup margin and leaving 677 slew misses,
+  has run only on release 2.1's tree.
+- The mac_clk and ring_clk spare flip-flops are still placed by release 2.0's
+  spare script; the own check measures the nearest free spare flip-flop to
+  each register of the domain, which release 2.1 already meets (14.4 and 15.2
+  um), while the plan's figure of about 270 um is the farthest cluster.
+- The metal-only ECO scripts still default to release 2.0's layout and chain
+  table, and `metal_eco.tcl` does not write the new inversion column of the
+  chain table when it adds a flip-flop.
+- Mutant survivors 3 (new: `u_ctx_update.g_left[3].close_q` stuck at 0, a
+  left-head entry that only `reset_min` fills, with no sequence open), 4, 18
+  and 28, and control survivor 105 (release 2.1's 3, 18, 27 and 106,
+  renumbered by the edited text). The bench is locked, so they stay listed.
+- `make formal-bad` timed out at 300 s in 2 of 6 runs on the queued-write
+  case under load; it is a manual check.
 
 Release 2.1 is signed off: commit 1e78764 on layout release21, from one
 `make signoff THREADS=12 BACKEND_THREADS=12 SIGNOFF_ARGS=--record` of a fresh
