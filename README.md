@@ -214,23 +214,20 @@ reference model tests, CI's own placement of the design (variant `ci`,
 through global placement without the timing-driven and resize repairs), the
 placed-design checks on it (floorplan, scan, constraints, macros, supply and
 spares) and the early sign-off, and prints each step's time against an aim of
-20 minutes. Release 3.0's CI has not been timed yet. The times below are
-release 2.1's, from a `.ci/run` of a fresh clone of commit e1b2dff with an
-empty HOME on an otherwise idle machine, when the function checks ran on the
-patched copy and the placement was of the unchanged 2.0 base. The same run of
-1e78764 beside an eight-thread sign-off took 998 s, and release 2.0's CI took
-1,396 s at a2e71e9.
+20 minutes. The times below are from a `.ci/run` of a fresh clone of commit
+deae8f7 with an empty HOME, which ran beside an eight-thread detailed route of
+development run dev30b, so they are longer than on an idle machine.
 
 | step | time |
 |---|---|
-| function checks on the patched copy (beside the rest) | 411 s |
-| model tests of the patched copy | 13 s |
-| placement to global placement (synthesis 279 s, floorplan 72 s, global placement 121 s) | 481 s |
-| placed-design checks and spare check | 100 s |
-| early sign-off (beside the checks) | 128 s |
-| whole run | 622 s (10 min 22 s) |
+| function checks on the RTL (beside the rest) | 551 s |
+| SRAM clock enable proofs | 7 s |
+| model tests | 16 s |
+| placement to global placement (synthesis 330 s, floorplan 106 s, global placement 210 s) | 658 s |
+| placed-design checks and spare check | 137 s |
+| early sign-off (beside the checks) | 157 s |
+| whole run | 831 s (13 min 51 s) |
 
-That run was within the aim. Its longest step was CI's placement, most of it
-the flow's own Yosys synthesis of the full design, which must end before the placed checks and the
-early sign-off can start, and which CI cannot skip, because those checks
-judge its netlist.
+All six steps passed, within the aim. The longest step is CI's placement,
+most of it the flow's own Yosys synthesis of the full design, which must end
+before the placed checks and the early sign-off can start.
