@@ -64,10 +64,64 @@ Neither run overflowed: dev30a used 26.10% of the routing resources and
 dev30b 26.11% (``GRT-0096`` reports, 0 overflow on every layer), against
 25.9% in release_r8.
 
+Detailed route, final and a partial sign-off of dev30b
+------------------------------------------------------
+
+dev30b went on through ``make route`` (detailed route 51 min, 0 violations,
+0 antenna violations) and ``make final`` (218 s), without the ECO rounds.
+``signoff run signoff/tss.toml -D layout=dev30b --only
+placement,power,parasitics,slack,clocks,electrical,goals -j 8`` then judged
+that routed database before any ECO. Its lines::
+
+    PASS  placement    4 of 4 items passed, 40 s
+    FAIL  electrical   11 of 13 items passed, 567 s
+            fail slew/func/SS: 12 pins over; worst place14021/A 0.3627 ns (at most 0.32), place14022/A 0.3626 ns (at most 0.32)
+    PASS  parasitics   3 of 3 items passed, 569 s
+    FAIL  slack        33 of 36 items passed, 571 s
+            fail setup/func/SS: -0.008335 ns (at least 0), u_picker.port[0].picker.next_xid[2]$_DFF_P_/QN to u_ctx_store.bank[0].ram.ram/addr_in[4]; 20 of 33301 endpoints miss, by 0.05375 ns in all
+            fail hold/func/FF: -0.001132 ns (at least 0), u_cpl_queue.cpl_data[17]$_DFFE_PP_/QN to cpl_taken_status[0]$_DFF_P_/D; 2 of 33226 endpoints miss, by 0.001989 ns in all
+    PASS  power        5 of 5 items passed, 626 s
+
+These misses are of the kind that the routed-database ECO rounds mend:
+release 2.0's routed database read -9.7 ps of setup before its ECO
+(runs/release20.rst). The setup miss is the picker's read address into a
+context bank, and the worst slew misses are at the inputs of two placement
+repair buffers (``place14021``, ``place14022``).
+
+Sign-off's power table (``power/instances.tsv``, TT, workload
+``test=workload,seed=1``) gives the first measured figures of the release 3.0
+levers. They are an estimate, as every SRAM-dependent figure is, and they
+are for a layout before its ECO rounds.
+
+==========================================  ===================  ==============  ==========
+figure                                      release 2.1          dev30b          3.0 bar
+==========================================  ===================  ==============  ==========
+standard-cell power (mW)                    24.74                19.25           22.2
+SRAM model's own power (mW)                 28.50                8.62
+SRAMs with sign-off's 5 mW each (mW)        88.50                68.62
+power at TT on the workload (mW)            113.24               87.86           101.9
+standard-cell area (um2, own count)         16,988               15,941          16,140
+hold buffers (um2, own count)               1,229.9              93.6            615
+==========================================  ===================  ==============  ==========
+
+The cell figure is the sum over the table's standard cells, and the area is
+counted by the own checks' rule (taps and fill apart), which gave release
+2.1's 16,988 um2 exactly. The SRAM clock gates cut the model's own power by
+19.9 mW, against the analysis's 19.2 mW for gates enabled exactly on ``ce``,
+and the cells drew 5.5 mW less, against about 5.0 mW expected from the
+flip-flop group gates (runs/flop_clock_gates.rst). No lever was split from
+the others in this run.
+
+The placement view of dev30b's final database, halved, is
+runs/tss_final_dev30b.png (``make picture BACKEND_VARIANT=dev30b``).
+
 What was not run
 ----------------
 
-The routed-database ECO rounds, the views, a whole sign-off, the own checks
-and ``make handoff`` were not run on either layout, so this record gives no
-sign-off power, cell area or timing for release 3.0. The spare flip-flops of
-mac_clk and ring_clk were still placed by release 2.0's spare script.
+The routed-database ECO rounds, the views, a whole sign-off (gatesim,
+equivalence, DRC, LVS, IR, crossings among what was left out), the own
+checks and ``make handoff`` were not run on either layout, so no figure here
+is a release figure. dev30b used ``repair_timing -recover_power``, which the
+flow has since replaced (commits a6411c7 and 46df903), and the spare
+flip-flops of mac_clk and ring_clk were still placed by release 2.0's spare
+script.

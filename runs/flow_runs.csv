@@ -33,3 +33,5 @@ r30d,clock tree (release 3.0 placement),40.7,0,,,17.1,,,16879,121687,"9df8934 at
 r30n,clock tree (release 3.0 placement),41.0,0,,,17.4,,,17011,123085,"r30d without the scan re-order: 12,158 hold buffers (1,240.7 um2), 11,377 on scan inputs against r30d's 9,919"
 flop_clock_gates,detailed placement,10.4,0,483.7,4070.7,2.2,,,14897,103622,"make synth floorplan place FLOW_VARIANT=base THREADS=4 at 266ae6d with 82 new flip-flop clock gates; 418ed1b's RTL placed the same way: +25.6 ps setup, +2.9 ps hold at FF, 15010 um2, 105382 cells; every new enable at least +318.5 ps at SS (runs/flop_clock_gates.rst)"
 flop_clock_gates,global placement (CI),-374.5,-86727.9,513.1,4146.5,,,,,,"make flow-ci-place THREADS=4 at 266ae6d; 418ed1b's RTL with CI's settings: -316.2 ps, -61828.4 ps; worst new enable +50.0 ps from the unbuffered core reset net; make flow-check passes"
+dev30a,global route,,,,,48.0,0,,16820,,"347d125 RTL (SRAM clock gates), tree stage of e271e6a at 8 threads: setup +40.2 ps and hold +48.0/+19.2 ps (SS/FF) after the tree repair on placement parasitics; 10,395 hold buffers (1,060.9 um2), 9,387 on scan inputs; SRAM gate enables +241.6 ps or more; global route 26.10% used, no overflow; area at the tree stage"
+dev30b,final (partial sign-off before the ECO),-8.3,-53.8,,,-1.1,0,0,15941,,"266ae6d RTL (82 flip-flop group gates), tree stage of 9df8934 and hold by class with recover_power (14e1a68) at 8 threads: 917 hold buffers (93.6 um2); detailed route 0 violations; signoff --only placement,power,parasitics,slack,clocks,electrical,goals: setup -8.3 ps func SS (20 endpoints), hold -1.1 ps FF (2), 12 slew pins over; standard cells 19.25 mW, SRAM model 8.62 mW, 87.86 mW at TT with sign-off's 60 mW (estimate); no ECO rounds"

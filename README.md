@@ -108,15 +108,26 @@ Closed for release 3.0 so far:
 - The specification's Memories section and release 3.0 section, and design
   review rows D1 to D8.
 
+- Development run dev30b, routed (0 violations) and finished without the
+  ECO rounds, then judged by `signoff run --only
+  placement,power,parasitics,slack,clocks,electrical,goals`: the standard
+  cells draw 19.25 mW at TT on the workload (bar 22.2 mW; release 2.1 24.74),
+  the SRAM model 8.62 mW (28.50), 87.86 mW in all with sign-off's 5 mW per
+  SRAM (bar 101.9 mW; an estimate), 15,941 um2 of standard cells (bar
+  16,140) and 93.6 um2 of hold buffers (bar 615), all from sign-off's power
+  table and the own checks' area rule (runs/dev30.rst).
+
 Open for release 3.0:
-- No 3.0 layout has been routed through the ECO rounds or signed off, so
-  standard-cell power, `power_mw`, `cell_area_um2` and the hold-buffer area
-  have no sign-off figure yet, and every requirement target is still to be
-  shown on a 3.0 layout (runs/dev30.rst ends at the tree and global route).
-- The power recovery by a slower Vt (flow/scripts/eco_procs.tcl,
-  `tss_recover_vt`), which replaced `repair_timing -recover_power` after
-  dev30b showed that step eating the setup margin and leaving 677 slew misses,
-  has run only on release 2.1's tree.
+- No 3.0 layout has been through the routed-database ECO rounds, a whole
+  sign-off, the own checks or `make handoff`, so no figure above is a
+  release figure. dev30b's routed database before the ECO missed setup at SS
+  by 8.3 ps (20 endpoints), hold at FF by 1.1 ps (2 endpoints) and the slew
+  limit at 12 pins, which is what the ECO rounds are for (release 2.0 read
+  -9.7 ps there).
+- The power recovery by a slower Vt at the tree stage
+  (flow/scripts/eco_procs.tcl), which replaced `repair_timing -recover_power`
+  after dev30b showed that step eating the setup margin and leaving 677 slew
+  misses, has run only on release 2.1's tree.
 - The mac_clk and ring_clk spare flip-flops are still placed by release 2.0's
   spare script; the own check measures the nearest free spare flip-flop to
   each register of the domain, which release 2.1 already meets (14.4 and 15.2
