@@ -81,6 +81,13 @@ that routed database before any ECO. Its lines::
             fail setup/func/SS: -0.008335 ns (at least 0), u_picker.port[0].picker.next_xid[2]$_DFF_P_/QN to u_ctx_store.bank[0].ram.ram/addr_in[4]; 20 of 33301 endpoints miss, by 0.05375 ns in all
             fail hold/func/FF: -0.001132 ns (at least 0), u_cpl_queue.cpl_data[17]$_DFFE_PP_/QN to cpl_taken_status[0]$_DFF_P_/D; 2 of 33226 endpoints miss, by 0.001989 ns in all
     PASS  power        5 of 5 items passed, 626 s
+    PASS  clocks       22 of 22 items passed, 1377 s
+    ERROR goals        3 of 5 items passed, 0 s
+            error bench_decisions_per_cycle: this run measured no figure bench_decisions_per_cycle; ...
+    figures: die_area_um2=59885 core_area_um2=58811 cell_area_um2=15941 power_mw=87.864 period_ns=1.25 setup_slack_ns=-0.008335 hold_slack_ns=-0.001132
+
+The goals error is the bench's two figures, which this partial run did not
+measure. The goals on ``power_mw`` and ``cell_area_um2`` and the outline passed.
 
 These misses are of the kind that the routed-database ECO rounds mend:
 release 2.0's routed database read -9.7 ps of setup before its ECO
