@@ -35,3 +35,8 @@ flop_clock_gates,detailed placement,10.4,0,483.7,4070.7,2.2,,,14897,103622,"make
 flop_clock_gates,global placement (CI),-374.5,-86727.9,513.1,4146.5,,,,,,"make flow-ci-place THREADS=4 at 266ae6d; 418ed1b's RTL with CI's settings: -316.2 ps, -61828.4 ps; worst new enable +50.0 ps from the unbuffered core reset net; make flow-check passes"
 dev30a,global route,,,,,48.0,0,,16820,,"347d125 RTL (SRAM clock gates), tree stage of e271e6a at 8 threads: setup +40.2 ps and hold +48.0/+19.2 ps (SS/FF) after the tree repair on placement parasitics; 10,395 hold buffers (1,060.9 um2), 9,387 on scan inputs; SRAM gate enables +241.6 ps or more; global route 26.10% used, no overflow; area at the tree stage"
 dev30b,final (partial sign-off before the ECO),-8.3,-53.8,,,-1.1,0,0,15941,,"266ae6d RTL (82 flip-flop group gates), tree stage of 9df8934 and hold by class with recover_power (14e1a68) at 8 threads: 917 hold buffers (93.6 um2); detailed route 0 violations; signoff --only placement,power,parasitics,slack,clocks,electrical,goals: setup -8.3 ps func SS (20 endpoints), hold -1.1 ps FF (2), 12 slew pins over; standard cells 19.25 mW, SRAM model 8.62 mW, 87.86 mW at TT with sign-off's 60 mW (estimate); no ECO rounds"
+repair_r1,clock tree,28.3,,,,5.9,,,16063,113442,"release 2.1's placement, first repair changes (scan-link hold margin 10 ps, Vt swaps for hold, recover_power stopped after 2,903 cells); 2,876 hold buffers (293.4 um2); runs/repair_recovery.rst"
+repair_r2,clock tree,0.7,,,,8.3,,,15796,111873,"3.0 placement with main's re-order at 4117de3; repair_timing -recover_power over all endpoints left 587 nets over the slew limit and 0.7 ps on a set_max_delay crossing; 854 hold buffers; runs/repair_recovery.rst"
+repair_r2b,clock tree,36.7,,,,8.1,,,15903,112106,"3.0 placement, this branch's tree repair with the Vt recovery; 1,029 hold buffers (104.9 um2); SLVT 2.5%; runs/repair_recovery.rst"
+repair_r2b,global route,29.3,,,,3.3,0,,15927,112228,"850 endpoints repaired under the 40 ps setup margin, 3 hold buffers; 18 min 25 s at 4 threads"
+repair_r3,clock tree,38.9,,,,15.6,,,16913,122036,"as repair_r2b with the scan-link margin at 20 ps and no Vt swaps (main's repair): 11,017 hold buffers (1,124.4 um2)"
