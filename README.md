@@ -128,10 +128,13 @@ Open for release 3.0:
   (flow/scripts/eco_procs.tcl), which replaced `repair_timing -recover_power`
   after dev30b showed that step eating the setup margin and leaving 677 slew
   misses, has run only on release 2.1's tree.
-- The mac_clk and ring_clk spare flip-flops are still placed by release 2.0's
-  spare script; the own check measures the nearest free spare flip-flop to
-  each register of the domain, which release 2.1 already meets (14.4 and 15.2
-  um), while the plan's figure of about 270 um is the farthest cluster.
+- The mac_clk and ring_clk spare flip-flops stay on release 2.0's spare
+  grid. The own check holds the nearest free spare flip-flop to each register
+  of the domain to 40 um of an ungated leaf net of that domain, which the
+  grid meets (release 2.1: 14.4 and 15.2 um); the plan's figure of about 270
+  um is the farthest cluster, which no placement of the grid can bring under
+  40 um. Clusters of the domains' own were tried and left out
+  (runs/repair_recovery.rst).
 - The metal-only ECO scripts still default to release 2.0's layout and chain
   table, and `metal_eco.tcl` does not write the new inversion column of the
   chain table when it adds a flip-flop.
