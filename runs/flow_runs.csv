@@ -28,6 +28,13 @@ release11,final (sign-off),21.1,0,,,7.6,0,0,16766,120165,"run 8: make release-1.
 release20,final (ECO; sign-off stopped),15.1,,,,,,,,122106,"run 1: make signoff of 90c9145 from a fresh clone, THREADS=12; layout and views in 4 h 14 min; 97 spare clusters; after the tree setup +40.8 ps and hold +39.3/+17.6 ps; routed -8.3 ps setup and -0.7 ps hold before the ECO (22 cells, 52 nets), +15.1 ps in the ECO's own timing; router 0 violations; own checks by hand pass; sign-off stopped at the end of the session"
 release20,final (two ECO rounds; sign-off),16.6,0,,,8.1,0,0,16988,122205,"run 2: make signoff of 34f7857 (56fd200 from the ECO on) from a fresh clone, THREADS=12; tree stage split 2 clock nets; routed -9.7 ps setup, ECO round 1 (81 cells, 1 net split) and round 2 (8 scan-input delay cells); router 0 violations; layout at 4 h 20 min; SIGNOFF PASS with --record (28 passed) at 87c8042; own checks and make handoff pass; SIGNOFF PASS with --release (29 passed)"
 release21,final (metal-only ECO; sign-off),16.4,0,,,8.1,0,0,16988,122205,"runs 1 and 2: make signoff of 1e78764 from a fresh clone, THREADS=12, over two sessions (4 h 53 min of stages); release 2.0 rebuilt byte-identical and its digest matched; ECO in 15 spares, 41 nets, 0 cells changed, router 0 violations; SIGNOFF PASS with --record (29 passed), own checks and make handoff pass; SIGNOFF PASS with --release (30 passed)"
+dev21,clock tree (release 2.1 placement),,,,,,,,,,"cae7723 at 4 threads: clock split repeated at 80 ps climbed to clknet_0_core_clk; a scan_out port buffer shared with FIFO logic was moved by the scan re-order (-517.2 ps setup at SS); both fixed (runs/cts_gates_scan.rst)"
+r30d,clock tree (release 3.0 placement),40.7,0,,,17.1,,,16879,121687,"9df8934 at 4 threads: gated SRAM branches (pins -9.1 to +12.7 ps from a 312.7 ps register mean at SS, ENA setup +226.5 ps worst), scan chains re-ordered, pull-in held to 80 ps; 10,669 hold buffers (1,088.9 um2); slack from the 4_2_cts_repair log, area and cells from 4_cts.odb without taps and macros"
+r30n,clock tree (release 3.0 placement),41.0,0,,,17.4,,,17011,123085,"r30d without the scan re-order: 12,158 hold buffers (1,240.7 um2), 11,377 on scan inputs against r30d's 9,919"
+flop_clock_gates,detailed placement,10.4,0,483.7,4070.7,2.2,,,14897,103622,"make synth floorplan place FLOW_VARIANT=base THREADS=4 at 266ae6d with 82 new flip-flop clock gates; 418ed1b's RTL placed the same way: +25.6 ps setup, +2.9 ps hold at FF, 15010 um2, 105382 cells; every new enable at least +318.5 ps at SS (runs/flop_clock_gates.rst)"
+flop_clock_gates,global placement (CI),-374.5,-86727.9,513.1,4146.5,,,,,,"make flow-ci-place THREADS=4 at 266ae6d; 418ed1b's RTL with CI's settings: -316.2 ps, -61828.4 ps; worst new enable +50.0 ps from the unbuffered core reset net; make flow-check passes"
+dev30a,global route,,,,,48.0,0,,16820,,"347d125 RTL (SRAM clock gates), tree stage of e271e6a at 8 threads: setup +40.2 ps and hold +48.0/+19.2 ps (SS/FF) after the tree repair on placement parasitics; 10,395 hold buffers (1,060.9 um2), 9,387 on scan inputs; SRAM gate enables +241.6 ps or more; global route 26.10% used, no overflow; area at the tree stage"
+dev30b,final (partial sign-off before the ECO),-8.3,-53.8,,,-1.1,0,0,15941,,"266ae6d RTL (82 flip-flop group gates), tree stage of 9df8934 and hold by class with recover_power (14e1a68) at 8 threads: 917 hold buffers (93.6 um2); detailed route 0 violations; signoff --only placement,power,parasitics,slack,clocks,electrical,goals: setup -8.3 ps func SS (20 endpoints), hold -1.1 ps FF (2), 12 slew pins over; standard cells 19.25 mW, SRAM model 8.62 mW, 87.86 mW at TT with sign-off's 60 mW (estimate); no ECO rounds"
 repair_r1,clock tree,28.3,,,,5.9,,,16063,113442,"release 2.1's placement, first repair changes (scan-link hold margin 10 ps, Vt swaps for hold, recover_power stopped after 2,903 cells); 2,876 hold buffers (293.4 um2); runs/repair_recovery.rst"
 repair_r2,clock tree,0.7,,,,8.3,,,15796,111873,"3.0 placement with main's re-order at 4117de3; repair_timing -recover_power over all endpoints left 587 nets over the slew limit and 0.7 ps on a set_max_delay crossing; 854 hold buffers; runs/repair_recovery.rst"
 repair_r2b,clock tree,36.7,,,,8.1,,,15903,112106,"3.0 placement, tree repair with the first Vt recovery, which also swapped the clock network's cells; 1,029 hold buffers (104.9 um2); SLVT 2.5%; runs/repair_recovery.rst"
