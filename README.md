@@ -124,6 +124,13 @@ Open for release 3.0:
   by 8.3 ps (20 endpoints), hold at FF by 1.1 ps (2 endpoints) and the slew
   limit at 12 pins, which is what the ECO rounds are for (release 2.0 read
   -9.7 ps there).
+- On trial tree databases of the 3.0 placement (runs/repair_recovery.rst,
+  runs r3 and r2c, placement parasitics) the own clock-tree check fails:
+  core_clk insertion 406 ps against 350 and skew 86 ps against 80 at SS, the
+  same with and without the hold and power changes. dev30b (built before the
+  power recovery moved tree cells) passed sign-off's clocks check, but the own
+  check was not run on it. The power recovery now leaves clock-network cells
+  at their Vt; its first version, in dev30b's successors only, moved them.
 - The power recovery by a slower Vt at the tree stage
   (flow/scripts/eco_procs.tcl), which replaced `repair_timing -recover_power`
   after dev30b showed that step eating the setup margin and leaving 677 slew
