@@ -586,9 +586,8 @@ specification, Minimum reset length.
   had no completion as lost. The registers return to their reset values and
   must be written again. ``cmd_ready`` rises after the 256-cycle context
   sweep. A frame descriptor that the MAC has not taken at the reset stays
-  offered. If the MAC takes it only after the old frames have all returned
-  their R_RDYs, the link partner can receive one frame more than
-  ``initial_credit`` (Symi-TSS interface, Cut frames).
+  offered. The port stays disabled until that frame has returned its R_RDY
+  as well (Symi-TSS interface, Cut frames).
 * ``mac_rst_n`` resets the MAC side of both ports and may be asserted alone.
   Exchanges that lost frames complete with status 4, and both ports restart
   with their initial credit.
