@@ -114,7 +114,7 @@ by ``BUFx4_ASAP7_75t_L`` and all outputs see 5 fF.
      - Input delay
      - Output delay
      - Edge
-   * - ``axi_*``, ``axi_rst_n``
+   * - ``axi_*``
      - ``core_clk``
      - 625 ps
      - 625 ps
@@ -145,8 +145,9 @@ by ``BUFx4_ASAP7_75t_L`` and all outputs see 5 fF.
      - 5 ns
      -
 
-``core_rst_n``, ``mac_rst_n`` and ``ring_rst_n`` are asynchronous inputs that
-end on a synchronizer inside the block and have no external budget.
+``core_rst_n``, ``axi_rst_n``, ``mac_rst_n`` and ``ring_rst_n`` are
+asynchronous inputs that end on a synchronizer inside the block and have no
+external budget.
 ``ring_node_id`` is a static strap, timed as a ring input.
 
 Constraints
