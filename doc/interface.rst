@@ -509,7 +509,7 @@ the frame bit set.
    * - 8
      - response data, sent as 0
    * - 9
-     - response status in bits 1:0, sent as 0
+     - response status in bits 1:0 (bits 15:2 are 0), sent as 0
 
 The node whose ``ring_node_id`` equals the header's node field writes words 8
 and 9. Other nodes forward the packet unchanged.
@@ -565,7 +565,8 @@ status 3.
      - RO
      - 0
      - bit 0 context sweep done, bit 1 port 0 enabled, bit 2 port 1 enabled,
-       bit 3 ``host_error`` (from release 2.1). ``host_error`` is set one
+       bit 3 ``host_error`` (from release 2.1), bits 15:4 read 0.
+       ``host_error`` is set one
        cycle after a completion with status 3 is taken at the completion
        port, in the cycle in which ``errors`` counts it. It stays set over
        later completions and every reset but the core reset, which clears it
