@@ -791,7 +791,8 @@ bank, chunk or register, or states that the order is free.
    * - register file
      - two ring packets
      - served one at a time in ring order; a header within an open packet
-       ends the old packet without response
+       ends the old packet without response, and a write in the old packet
+       takes effect or not (order free)
    * - completions
      - completions of different exchanges
      - any order (order free)
