@@ -673,9 +673,7 @@ modes).
        Registers and ``host_error`` are unchanged.
    * - ``axi_rst_n``
      - ``axi_arvalid`` and ``axi_rready`` low, so an AR not yet taken is
-       withdrawn. No new AR. The block sees the reset through its
-       synchronizer, so an AR may still be raised in the first two cycles
-       of the reset.
+       withdrawn. No new AR.
      - No read is outstanding. Each read that was outstanding at the reset,
        the withdrawn AR included, ended as a host read error, and its
        exchange completes with status 3 after its decided frames. The
@@ -685,10 +683,12 @@ modes).
        ``host_error`` is not cleared, and the first of these status 3
        completions taken at the port sets it.
 
-Each domain leaves reset on the third rising edge of its clock that samples
-its raw reset high, or the fourth when the synchronizer resolves late, and a
-port takes a transfer from that edge on. In the testbench, an access offered
-in the first cycle after a reset ends is taken at that edge at the earliest.
+A domain enters reset within four rising edges of its clock after its raw
+reset falls, and a transfer before then is taken as usual. It leaves reset on
+the third rising edge of its clock that samples its raw reset high, or the
+fourth when the synchronizer resolves late, and a port takes a transfer from
+that edge on. In the testbench, an access offered in the first cycle after a
+reset ends is taken at that edge at the earliest.
 
 
 Requests that meet
