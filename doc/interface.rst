@@ -566,10 +566,9 @@ status 3.
      - 0
      - bit 0 context sweep done, bit 1 port 0 enabled, bit 2 port 1 enabled,
        bit 3 ``host_error`` (from release 2.1), bits 15:4 read 0.
-       ``host_error`` is set one
-       cycle after a completion with status 3 is taken at the completion
-       port, in the cycle in which ``errors`` counts it. It stays set over
-       later completions and every reset but the core reset, which clears it
+       ``host_error`` is set by a completion with status 3, in the cycle in
+       which ``errors`` counts it. It stays set over later completions and
+       every reset but the core reset, which clears it
    * - base + 0
      - ``quantum_unit``
      - RW
@@ -629,9 +628,11 @@ flushed, and, after a core reset, when every frame that the MAC took before or
 during the reset has returned its R_RDY (see Cut frames). The credit is
 reloaded from ``initial_credit`` when a port becomes enabled.
 
-``frames_lo`` and ``frames_hi`` are read by two accesses, so the pair is not
-read atomically. Software reads ``frames_hi``, ``frames_lo`` and
-``frames_hi`` again, and repeats when the two high halves differ.
+``completions`` and ``errors`` count a completion one cycle after it is taken
+at the completion port. ``frames_lo`` and ``frames_hi`` are read by two
+accesses, so the pair is not read atomically. Software reads ``frames_hi``,
+``frames_lo`` and ``frames_hi`` again, and repeats when the two high halves
+differ.
 
 
 Resets at the ports
