@@ -446,9 +446,10 @@ Cut frames
 
 A core reset flushes the MAC FIFOs. A frame whose descriptor is offered or
 has been taken when the core reset arrives is completed by the MAC side. A
-descriptor still offered stays valid until it is taken, and the frame's beats
-that have not yet left are filler with undefined data, up to the descriptor's
-beat count. The last beat carries ``macN_data_last`` and ``macN_data_abort``
+descriptor still offered stays valid until it is taken. A beat already offered
+at the core reset stays offered unchanged, and the frame's beats that have not
+yet been offered are filler with undefined data, up to the descriptor's beat
+count. The last beat carries ``macN_data_last`` and ``macN_data_abort``
 together, and no other beat carries ``macN_data_abort``. Such a frame counts as
 sent and gets its R_RDY like any other, and the block drops that R_RDY, so it
 returns no credit.
