@@ -922,8 +922,8 @@ Each port decides at 400 MHz. With 16-byte frames a port receives 6.4 GB/s,
 below the MAC's 16 bytes x 450 MHz = 7.2 GB/s. With short frames the picker
 therefore sets the rate, and the bench must see one decision in each core
 cycle. With
-long frames the MAC sets the rate. A pass costs its port the slot, and the
-rate holds only while the exchanges in turn are eligible.
+long frames the MAC sets the rate. The rate holds only while the exchanges in
+turn are eligible (see Known limits).
 
 Bytes in flight
 ---------------
@@ -978,9 +978,11 @@ Known limits
 ------------
 
 An exchange shorter than a chunk still takes a whole chunk. With many of them
-a port is limited to 16 exchanges per AXI round trip. Exchanges at their
-open-sequence limit pass and cost decision slots. The bench prints both rates,
-with no bound.
+a port is limited to 16 exchanges per AXI round trip. A visit that ends inside
+a chunk gives back the rest of it (Staging and release), so one-frame visits of
+short frames each wait for a fresh AXI read. An active head at its
+open-sequence limit, or a head whose next frame is not staged, passes and costs
+its slot. The bench prints both rates, with no bound.
 
 Pins
 ----
