@@ -114,7 +114,7 @@ by ``BUFx4_ASAP7_75t_L`` and all outputs see 5 fF.
      - Input delay
      - Output delay
      - Edge
-   * - ``axi_*``, ``axi_rst_n``
+   * - ``axi_*``
      - ``core_clk``
      - 625 ps
      - 625 ps
@@ -145,8 +145,9 @@ by ``BUFx4_ASAP7_75t_L`` and all outputs see 5 fF.
      - 5 ns
      -
 
-``core_rst_n``, ``mac_rst_n`` and ``ring_rst_n`` are asynchronous inputs that
-end on a synchronizer inside the block and have no external budget.
+``core_rst_n``, ``axi_rst_n``, ``mac_rst_n`` and ``ring_rst_n`` are
+asynchronous inputs that end on a synchronizer inside the block and have no
+external budget.
 ``ring_node_id`` is a static strap, timed as a ring input.
 
 Constraints
@@ -586,9 +587,8 @@ specification, Minimum reset length.
   had no completion as lost. The registers return to their reset values and
   must be written again. ``cmd_ready`` rises after the 256-cycle context
   sweep. A frame descriptor that the MAC has not taken at the reset stays
-  offered. If the MAC takes it only after the old frames have all returned
-  their R_RDYs, the link partner can receive one frame more than
-  ``initial_credit`` (Symi-TSS interface, Cut frames).
+  offered. The port stays disabled until that frame has returned its R_RDY
+  as well (Symi-TSS interface, Cut frames).
 * ``mac_rst_n`` resets the MAC side of both ports and may be asserted alone.
   Exchanges that lost frames complete with status 4, and both ports restart
   with their initial credit.

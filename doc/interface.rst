@@ -446,9 +446,10 @@ Cut frames
 
 A core reset flushes the MAC FIFOs. A frame whose descriptor is offered or
 has been taken when the core reset arrives is completed by the MAC side. A
-descriptor still offered stays valid until it is taken, and the frame's beats
-that have not yet left are filler with undefined data, up to the descriptor's
-beat count. The last beat carries ``macN_data_last`` and ``macN_data_abort``
+descriptor still offered stays valid until it is taken. A beat already offered
+at the core reset stays offered unchanged, and the frame's beats that have not
+yet been offered are filler with undefined data, up to the descriptor's beat
+count. The last beat carries ``macN_data_last`` and ``macN_data_abort``
 together, and no other beat carries ``macN_data_abort``. Such a frame counts as
 sent and gets its R_RDY like any other, and the block drops that R_RDY, so it
 returns no credit.
@@ -509,7 +510,7 @@ the frame bit set.
    * - 8
      - response data, sent as 0
    * - 9
-     - response status in bits 1:0, sent as 0
+     - response status in bits 1:0 (bits 15:2 are 0), sent as 0
 
 The node whose ``ring_node_id`` equals the header's node field writes words 8
 and 9. Other nodes forward the packet unchanged.
@@ -565,10 +566,10 @@ status 3.
      - RO
      - 0
      - bit 0 context sweep done, bit 1 port 0 enabled, bit 2 port 1 enabled,
-       bit 3 ``host_error`` (from release 2.1). ``host_error`` is set one
-       cycle after a completion with status 3 is taken at the completion
-       port, in the cycle in which ``errors`` counts it. It stays set over
-       later completions and every reset but the core reset, which clears it
+       bit 3 ``host_error`` (from release 2.1), bits 15:4 read 0.
+       ``host_error`` is set by a completion with status 3, in the cycle in
+       which ``errors`` counts it. It stays set over later completions and
+       every reset but the core reset, which clears it
    * - base + 0
      - ``quantum_unit``
      - RW
@@ -628,9 +629,11 @@ flushed, and, after a core reset, when every frame that the MAC took before or
 during the reset has returned its R_RDY (see Cut frames). The credit is
 reloaded from ``initial_credit`` when a port becomes enabled.
 
-``frames_lo`` and ``frames_hi`` are read by two accesses, so the pair is not
-read atomically. Software reads ``frames_hi``, ``frames_lo`` and
-``frames_hi`` again, and repeats when the two high halves differ.
+``completions`` and ``errors`` count a completion one cycle after it is taken
+at the completion port. ``frames_lo`` and ``frames_hi`` are read by two
+accesses, so the pair is not read atomically. Software reads ``frames_hi``,
+``frames_lo`` and ``frames_hi`` again, and repeats when the two high halves
+differ.
 
 
 Resets at the ports
@@ -672,9 +675,7 @@ modes).
        Registers and ``host_error`` are unchanged.
    * - ``axi_rst_n``
      - ``axi_arvalid`` and ``axi_rready`` low, so an AR not yet taken is
-       withdrawn. No new AR. The block sees the reset through its
-       synchronizer, so an AR may still be raised in the first two cycles
-       of the reset.
+       withdrawn. No new AR.
      - No read is outstanding. Each read that was outstanding at the reset,
        the withdrawn AR included, ended as a host read error, and its
        exchange completes with status 3 after its decided frames. The
@@ -684,10 +685,12 @@ modes).
        ``host_error`` is not cleared, and the first of these status 3
        completions taken at the port sets it.
 
-Each domain leaves reset on the third rising edge of its clock that samples
-its raw reset high, or the fourth when the synchronizer resolves late, and a
-port takes a transfer from that edge on. In the testbench, an access offered
-in the first cycle after a reset ends is taken at that edge at the earliest.
+A domain enters reset within four rising edges of its clock after its raw
+reset falls, and a transfer before then is taken as usual. It leaves reset on
+the third rising edge of its clock that samples its raw reset high, or the
+fourth when the synchronizer resolves late, and a port takes a transfer from
+that edge on. In the testbench, an access offered in the first cycle after a
+reset ends is taken at that edge at the earliest.
 
 
 Requests that meet
@@ -790,7 +793,8 @@ bank, chunk or register, or states that the order is free.
    * - register file
      - two ring packets
      - served one at a time in ring order; a header within an open packet
-       ends the old packet without response
+       ends the old packet without response, and a write in the old packet
+       takes effect or not (order free)
    * - completions
      - completions of different exchanges
      - any order (order free)
