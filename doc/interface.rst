@@ -749,8 +749,9 @@ bank, chunk or register, or states that the order is free.
      - discarded; the chunk's ID is not reused before the last beat
    * - AXI read address
      - both ports' walkers with a read each when the AR register empties
-     - taken in turn, so a port's read never waits for more than one read of
-       the other port
+     - taken in turn: after every read that enters the AR register, contested
+       or not, the other port's walker goes first, so a port's read never
+       waits for more than one read of the other port
    * - payload bank
      - frame issue reads and an AXI write
      - reads first; the write waits in the R skid buffer, and ``axi_rready``

@@ -418,6 +418,20 @@ class ReviewCaseTests(ModelChecks):
         self.assertEqual(fetches, expected)
         self.assertEqual([request.chunk for request in model.read_log][:2], [16, 17])
 
+    def test_reads_taken_in_turn(self):
+        # The first port's read waits alone in the AR register, then both walkers wait at every
+        # free slot, whatever the slot's cycle.
+        for first in (0, 1):
+            for spacing in (48, 50):
+                timing = Timing(ar_ready=lambda cycle, spacing=spacing: cycle > 2000 and cycle % spacing == 0)
+                model = TssModel(timing=timing)
+                model.submit(Command(0x10, first, 15, 0x10_0000, 65536))
+                model.submit(Command(0x11, 1 - first, 15, 0x30_0000, 65536), cycle=200)
+                model.run(until_cycle=3500)
+                ports = [request.chunk // 16 for request in model.read_log]
+                self.assertGreater(len(ports), 20)
+                self.assertEqual(ports, [(first + n) % 2 for n in range(len(ports))])
+
     def test_r5_read_error(self):
         case, model = run_case("model_r5_read_error.json")
         self.check_run(case, model, {0x600: STATUS_READ_ERROR})

@@ -284,6 +284,7 @@ class TssModel:
         self.close_queues = [deque() for _ in range(PORTS)]
         self.issue_queues = [deque() for _ in range(PORTS)]
         self.walkers = [None] * PORTS
+        self.ar_turn = 0
         self.chunks = [Chunk(index // CHUNKS_PER_PORT, index) for index in range(CHUNKS)]
         self.buffer = [[bytes(BEAT_BYTES)] * 256 for _ in range(4)]
         self.completion_queue = deque()
@@ -400,7 +401,7 @@ class TssModel:
         self._decide((self.cycle - self.slot_base) & 1)
         for port in range(PORTS):
             self.registers.credit[port] = self.credit[port]
-        for port in ((0, 1) if self.cycle & 2 else (1, 0)):
+        for port in (self.ar_turn, 1 - self.ar_turn):
             self._walk(port)
         self._intake()
         self._completion_output()
@@ -721,6 +722,7 @@ class TssModel:
         first_beat = host - host % AXI_BEAT_BYTES
         last_beat = (host + length - 1) - (host + length - 1) % AXI_BEAT_BYTES
         self.ar_pending = ReadRequest(chunk.index, first_beat, (last_beat - first_beat) // AXI_BEAT_BYTES, xid, self.cycle)
+        self.ar_turn = 1 - port
 
     # AXI
 

@@ -194,7 +194,7 @@ module prefetch
     );
   end
 
-  // AR arbitration, alternating on conflict
+  // AR arbitration, the other port first after every load
   logic ar_turn_q;
   logic ar_select;
 
@@ -209,8 +209,8 @@ module prefetch
   always_ff @(posedge clk) begin
     if (!core_rst_n_sync) begin
       ar_turn_q <= 1'b0;
-    end else if (ar_load_ready && &ar_req_valid) begin
-      ar_turn_q <= !ar_turn_q;
+    end else if (ar_load_valid && ar_load_ready) begin
+      ar_turn_q <= !ar_select;
     end
   end
 
