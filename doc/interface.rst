@@ -791,7 +791,9 @@ bank, chunk or register, or states that the order is free.
    * - register file
      - two ring packets
      - served one at a time in ring order; a header within an open packet
-       ends the old packet without response
+       ends the old packet without response, a write in the old packet takes
+       effect or not (order free), and the new packet is answered as if it had
+       come alone
    * - completions
      - completions of different exchanges
      - any order (order free)

@@ -968,11 +968,28 @@ what keeps it in range. The 11 bits are also why quantum_unit is limited to
 Register ring
 -------------
 
-A matching node starts the register access when word 1 (the write data) has
-arrived and must have the result by the time word 8 passes, 7 ``ring_clk``
-cycles (70 ns) later. The request crossing into ``core_clk`` takes at most 3
-core cycles, the access 2, and the response crossing back at most 3 ring
-cycles, about 36 ns in all, which leaves about 34 ns to spare.
+A matching node raises its request at the ``ring_clk`` edge after word 1 (the
+write data) arrives, and it must have the answer when word 8 arrives, 7
+``ring_clk`` cycles (70 ns) after word 1. The request's crossing into
+``core_clk`` takes at most 3 core cycles and the access 2, 6.25 ns in all, so
+the answer is raised before the next ``ring_clk`` edge. The node's
+synchronizer passes it on at the second edge and the node takes it at the
+third. The answer is therefore in hand 4 cycles (40 ns) after word 1, with 30
+ns to spare.
+
+The node raises a new request only after the old one has fallen and the
+register file has dropped its answer in turn. The fall takes as long as the
+rise, so a handshake lasts 6 ``ring_clk`` cycles from its request. When a
+header cuts a packet at word 3, one cycle after that packet's request rose,
+the new packet's request waits until its own word 5, and its answer comes
+through the synchronizer just as its word 8 arrives. The node sends such an
+answer straight out in words 8 and 9. A cut at a later word waits less, and
+one at word 1 or 2 comes before any request, so a request rises by its
+packet's word 5 wherever cuts fall and every packet is answered in time. These
+figures assume the 800 MHz ``core_clk``, with which the register file's answer
+rises and falls at least 3.75 ns before the ``ring_clk`` edge that samples it.
+With a much slower ``core_clk`` (in shift every clock runs at 100 MHz), an
+access can miss word 8 and answer busy, but never with wrong data.
 
 Known limits
 ------------

@@ -180,16 +180,23 @@ module ring_node (
   end
 
   // output word
-  logic       answered;
-  logic [1:0] final_status;
+  logic        answered;
+  logic [15:0] reply_data;
+  logic [1:0]  reply_status;
+  logic [1:0]  final_status;
+
+  // An answer seen in the cycle of word 8 goes straight out. It comes that late when a header
+  // cut a packet just after its request rose, because the new request must wait until the old
+  // handshake is back to idle.
+  assign answered = (answer_ready || take_answer) && !core_in_reset;
+  assign reply_data = answer_ready ? answer_data : reg_rsp_data;
+  assign reply_status = answer_ready ? answer_status : reg_rsp_status;
 
   // Data and status are decided together at word 8, so that a core reset seen between
   // words 8 and 9 cannot pair the answer's data with a busy status.
-  assign answered = answer_ready && !core_in_reset;
-
   always_ff @(posedge clk) begin
     if (ours && (word == WORD_RESPONSE_DATA)) begin
-      final_status <= answered ? answer_status : STATUS_BUSY;
+      final_status <= answered ? reply_status : STATUS_BUSY;
     end
   end
 
@@ -200,7 +207,7 @@ module ring_node (
     end else begin
       ring_out_frame <= ring_in_frame;
       if (ours && (word == WORD_RESPONSE_DATA)) begin
-        ring_out_data <= answered ? answer_data : 16'd0;
+        ring_out_data <= answered ? reply_data : 16'd0;
       end else if (ours && (word == WORD_RESPONSE_STATUS)) begin
         ring_out_data <= {14'd0, final_status};
       end else begin
