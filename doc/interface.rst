@@ -752,8 +752,9 @@ bank, chunk or register, or states that the order is free.
      - discarded; the chunk's ID is not reused before the last beat
    * - AXI read address
      - both ports' walkers with a read each when the AR register empties
-     - taken in turn, so a port's read never waits for more than one read of
-       the other port
+     - taken in turn: after every read that enters the AR register, contested
+       or not, the other port's walker goes first, so a port's read never
+       waits for more than one read of the other port
    * - payload bank
      - frame issue reads and an AXI write
      - reads first; the write waits in the R skid buffer, and ``axi_rready``
@@ -793,8 +794,9 @@ bank, chunk or register, or states that the order is free.
    * - register file
      - two ring packets
      - served one at a time in ring order; a header within an open packet
-       ends the old packet without response, and a write in the old packet
-       takes effect or not (order free)
+       ends the old packet without response, a write in the old packet takes
+       effect or not (order free), and the new packet is answered as if it had
+       come alone
    * - completions
      - completions of different exchanges
      - any order (order free)
