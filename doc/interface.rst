@@ -374,7 +374,11 @@ has SEQ_ID 0 and bytes above 0. A sequence opens only with a frame, so the
 bytes field tells the two apart.
 
 A completion with status 0, 3 or 4 is posted only after every frame decided
-for the exchange has returned its R_RDY or been lost to ``mac_rst_n``.
+for the exchange has returned its R_RDY or been lost to ``mac_rst_n``, and
+after the block has read the payload of each of those frames from its buffer
+(or dropped it, for a lost frame). An R_RDY may come back as soon as the MAC
+takes the descriptor, before the beats have been read, and the completion then
+waits for the reads.
 Completions of different exchanges, refusals included, come in any order.
 
 
@@ -660,9 +664,10 @@ modes).
    * - ``mac_rst_n``
      - ``macN_desc_valid``, ``macN_data_valid`` low on both ports;
        ``macN_rrdy`` ignored.
-     - The ports are enabled again after the flush, with credit from
-       ``initial_credit``. Frames decided before the reset are never sent,
-       including those that had not yet reached the FIFOs. Exchanges that
+     - Each port is enabled again, with credit from ``initial_credit``,
+       after the flush and once the block has dropped the payload of every
+       lost frame of the port. Frames decided before the reset are never
+       sent, including those that had not yet reached the FIFOs. Exchanges that
        lost frames complete with status 4. Registers and ``host_error`` are
        unchanged.
    * - ``ring_rst_n``
@@ -709,8 +714,9 @@ bank, chunk or register, or states that the order is free.
    * - exchange
      - a descriptor for an OX_ID[10:0] whose exchange is ending
      - refused with status 1 while a frame of the old exchange has not
-       returned its R_RDY; refused or live (order free) from that R_RDY up to
-       the cycle in which the old completion is taken; live after that
+       returned its R_RDY or its payload has not been read from the buffer
+       (see Completion); refused or live (order free) from then up to the
+       cycle in which the old completion is taken; live after that
    * - exchange
      - an R_RDY that closes a sequence while the picker reads or holds the
        exchange

@@ -76,7 +76,9 @@ it doubles the front end's states.
      - a state from which some posted exchange can no longer complete
 
 The model leaves out the byte-level payload, chunk staging and AXI (a frame is
-staged or not, chosen freely at each decision), the register ring and changes
+staged or not, chosen freely at each decision), frame issue's payload reads (a
+close-queue entry may retire as soon as its R_RDY is back, where the RTL also
+waits for the frame's last beat to be read), the register ring and changes
 of registers after reset, refusals of bad descriptors, and the sweep after a
 core reset (intake waits for the end of the reset only). The MAC and the
 crossing are message queues, so their cycle timing is not modelled. Exchanges

@@ -616,15 +616,22 @@ that was already in the crossing arrive after the reload and raise the credit
 above the initial credit.
 
 In ``core_clk`` a close queue of 32 entries keeps the xid of each decided frame
-and whether it was the last of its sequence. Each returned credit retires one
-entry in frame order, and an entry marked last closes its sequence through
-context_update. An entry can outlive its credit, since the credit comes back
-at once and context_update may be slow to retire the entry, so a decision
-needs a free close-queue entry as well as credit. When an exchange with error
-leaves the list in mid-visit, its suspended sequence has no last frame. It is
-closed only after the entries of all frames decided on that port before the
-removal have been retired, which has the effect of a marker queued behind the
-exchange's frames, and the completion cannot overtake them.
+and whether it was the last of its sequence. Entries retire in frame order. An
+entry retires once its credit has returned and frame issue has read the last
+beat of its frame from the payload buffer (or dropped it after a MAC reset),
+and an entry marked last closes its sequence through context_update. The credit
+can come back first, because a frame counts as sent when the MAC takes its
+descriptor and the link partner may answer while the beats are still in the
+block. Waiting for the read means that an exchange completes, and its xid can
+be given to a new exchange, only after frame issue has looked up every beat of
+its frames and freed their chunks, so the new exchange neither finds nor is
+staged from the old chunks. An entry can outlive its credit, since the credit
+comes back at once and context_update may be slow to retire the entry, so a
+decision needs a free close-queue entry as well as credit. When an exchange
+with error leaves the list in mid-visit, its suspended sequence has no last
+frame. It is closed only after the entries of all frames decided on that port
+before the removal have been retired, which has the effect of a marker queued
+behind the exchange's frames, and the completion cannot overtake them.
 
 A sequence close lowers the exchange's open-sequence count. When the count
 reaches zero on a draining exchange, context_update writes the context idle and
@@ -803,17 +810,19 @@ Each reset alone
    * - ``mac_rst_n``
      - Both MAC FIFOs and both R_RDY counters are flushed on both sides, and
        the frame counts in flight are cleared. The core ignores R_RDY until the
-       flush has ended and then loads each port's credit from
-       ``initial_credit``. Each exchange with a frame decided on either port
-       and not yet returned gets error (link reset). The close queue retires
-       all its entries without R_RDYs, and entries marked last still close
-       their sequences. The exchange decides nothing more and completes with
-       status 4 after its last sequence closes. An R_RDY still in the crossing
-       when the reset arrives is lost, so its exchange also ends with status
-       4, although its frames arrived. Decisions still queued in frame issue
-       are lost as well. Their payload is read from the buffer and dropped,
-       which frees their chunks, and nothing enters the FIFOs until the flush
-       has ended. Frame issue takes no decision while the flush lasts.
+       flush has ended. Each exchange with a frame decided on either port
+       and not yet returned gets error (link reset), decides nothing more and
+       completes with status 4 after its last sequence closes. An R_RDY still
+       in the crossing when the reset arrives is lost, so its exchange also
+       ends with status 4, although its frames arrived. Decisions still queued
+       in frame issue are lost as well. Their payload is read from the buffer
+       and dropped, which frees their chunks, and nothing enters the FIFOs
+       until the flush has ended. Frame issue takes no decision while the
+       flush lasts. The close queue retires the entries of the lost frames
+       without R_RDYs, each once frame issue has dropped or read its payload,
+       and entries marked last still close their sequences. Each port's credit
+       is loaded from ``initial_credit`` when the flush has ended and its close
+       queue has retired these entries.
    * - ``ring_rst_n``
      - Only the ring node is reset. The registers keep their values. An access
        in progress gets no response, and a write in progress either takes

@@ -502,6 +502,65 @@ class ReviewCaseTests(ModelChecks):
             if record.desc.oxid == first.oxid:
                 self.assertEqual(bytes(record.payload), model.memory.read(first.address + record.desc.ro, record.desc.length))
 
+    def run_until_completed(self, model, oxid):
+        while not any(completion.oxid == oxid for _, completion in model.completions):
+            model.run(until_cycle=model.cycle + 1)
+        return model.cycle
+
+    def check_payload(self, model, port, command):
+        frames = [record for record in model.frames[port] if record.desc.oxid == command.oxid]
+        self.assertEqual(sum(record.desc.length for record in frames), command.length)
+        for record in frames:
+            self.assertEqual(bytes(record.payload), model.memory.read(command.address + record.desc.ro, record.desc.length),
+                             f"{command.oxid:#x}: payload at RO {record.desc.ro:#x}")
+
+    def test_same_oxid_while_the_old_payload_waits(self):
+        # Each R_RDY comes back one mac cycle after its descriptor is taken, while the MAC
+        # holds the payload, so every frame of the first exchange returns before its beats
+        # have been read from the buffer. Its completion must wait for those reads.
+        rise = 2000
+        timing = Timing(rrdy_from_descriptor=True, rrdy_delay=lambda port, number: 1,
+                        data_ready=lambda port, cycle: cycle >= rise)
+        model = TssModel(timing=timing)
+        first = Command(0x0123, 0, 15, 0x3_0000_0000, 8192)
+        model.submit(first)
+        done = self.run_until_completed(model, first.oxid)
+        again = Command(0x2123, 0, 15, 0x3_1000_0000, 5000)
+        model.submit(again, model.cycle)
+        model.run()
+        statuses = [(completion.oxid, completion.status) for _, completion in model.completions]
+        self.assertEqual(statuses, [(first.oxid, STATUS_DONE), (again.oxid, STATUS_DONE)])
+        records = [record for record in model.decided[0] if record.desc.oxid == first.oxid]
+        self.assertLess(max(record.rrdy_ps for record in records), rise * model.timing.mac_period_ps)
+        self.assertGreaterEqual(done, max(record.read_cycle for record in records))
+        self.check_payload(model, 0, first)
+        self.check_payload(model, 0, again)
+
+    def test_same_oxid_after_a_mac_reset_with_the_payload_held(self):
+        # The MAC takes every descriptor and holds the payload. A mac reset loses the frames,
+        # frame issue drops their payload, and the exchange ends with status 4.
+        held = [True]
+        timing = Timing(axi_latency_cycles=40, rrdy_delay=lambda port, number: 2,
+                        data_ready=lambda port, cycle: not held[0])
+        model = TssModel(timing=timing)
+        model.configure(0, initial_credit=32)
+        model.reload_credit()
+        first = Command(0x0456, 0, 15, 0x4_0000_0000, 65536)
+        model.submit(first)
+        while len(model.frames[0]) < 2:
+            model.run(until_cycle=model.cycle + 1)
+        model.run(until_cycle=model.cycle + 1000)
+        model.schedule_reset("mac", model.cycle)
+        model.run(until_cycle=model.cycle + 80)
+        held[0] = False
+        self.run_until_completed(model, first.oxid)
+        again = Command(0x1456, 0, 15, 0x4_1000_0000, 6000)
+        model.submit(again, model.cycle)
+        model.run()
+        statuses = [(completion.oxid, completion.status) for _, completion in model.completions]
+        self.assertEqual(statuses, [(first.oxid, STATUS_LINK_RESET), (again.oxid, STATUS_DONE)])
+        self.check_payload(model, 0, again)
+
 
 class AddressRangeTests(ModelChecks):
     def test_exchanges_at_the_top_of_the_address_space(self):

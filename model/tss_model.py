@@ -81,6 +81,8 @@ class Timing:
     desc_ready: object = None
     data_ready: object = None
     cpl_ready: object = None
+    # the link partner returns R_RDY counted from the descriptor instead of the last beat
+    rrdy_from_descriptor: bool = False
 
     def arready(self, cycle):
         return True if self.ar_ready is None else self.ar_ready(cycle)
@@ -111,6 +113,7 @@ class FrameRecord:
     accepted_ps: int = None
     finished_ps: int = None
     rrdy_ps: int = None
+    read_cycle: int = None
     aborted: bool = False
     lost: bool = False
     beats_seen: int = 0
@@ -282,6 +285,7 @@ class TssModel:
         self.enabled = [False] * PORTS
         self.old_frames_wait = [False] * PORTS
         self.close_queues = [deque() for _ in range(PORTS)]
+        self.credits_to_close = [0] * PORTS
         self.issue_queues = [deque() for _ in range(PORTS)]
         self.walkers = [None] * PORTS
         self.chunks = [Chunk(index // CHUNKS_PER_PORT, index) for index in range(CHUNKS)]
@@ -446,14 +450,24 @@ class TssModel:
             if not self.enabled[port]:
                 continue
             self.credit[port] += returned
-            for _ in range(returned):
-                self._close_one(port)
+            self.credits_to_close[port] += returned
+            self._retire_closes(port)
+
+    def _retire_closes(self, port):
+        # An entry retires once its credit is back and frame issue has read or dropped its
+        # payload, so the exchange completes, and its xid is free, only after its last lookup.
+        queue = self.close_queues[port]
+        while self.credits_to_close[port] and queue and queue[0][2].read_cycle is not None:
+            self.credits_to_close[port] -= 1
+            self._close_one(port)
+        if self.credits_to_close[port] > len(queue):
+            raise AssertionError(f"port {port}: R_RDY without a frame in flight")
 
     def _close_one(self, port, lost=False):
         queue = self.close_queues[port]
         if not queue:
             raise AssertionError(f"port {port}: R_RDY without a frame in flight")
-        xid, last = queue.popleft()
+        xid, last, _ = queue.popleft()
         if not last and not lost:
             return
         context = self.store.read(xid)
@@ -612,7 +626,7 @@ class TssModel:
         self.decisions[port] += 1
         self.decision_cycles[port].append(self.cycle)
         registers.frames = (registers.frames + 1) & 0xFFFFFFFF
-        self.close_queues[port].append([xid, bool(last)])
+        self.close_queues[port].append([xid, bool(last), record])
         self.issue_queues[port].append([record, 0, False])
 
     def _close_suspended(self, port, xid, context):
@@ -815,6 +829,8 @@ class TssModel:
         job[1] += 1
         if last:
             queue.popleft()
+            record.read_cycle = self.cycle
+            self._retire_closes(port)
 
     def _read_beat(self, xid, port, ro):
         context = self.store.contexts[xid]
@@ -844,6 +860,7 @@ class TssModel:
                         if chunk.off + chunk.length <= ro + BEAT_BYTES:
                             self._free(chunk)
             record.lost = True
+            record.read_cycle = self.cycle
         self.issue_queues[port].clear()
 
     # mac_clk edge
@@ -873,6 +890,8 @@ class TssModel:
             mac.in_flight += 1
             mac.waiting.append(record)
             self.frames[port].append(record)
+            if self.timing.rrdy_from_descriptor:
+                self._schedule_rrdy(port, record)
 
         # payload beats, or filler for a frame cut by a core reset
         if not mac.waiting or not self.timing.mac_data_ready(port, self.mac_cycle):
@@ -896,10 +915,15 @@ class TssModel:
             del current.payload[current.desc.length:]
             current.finished_ps = self.now
             mac.waiting.popleft()
-            due = max(self.mac_cycle + self.timing.rrdy_mac_cycles(port, mac.accepted_count), mac.last_rrdy_cycle + 1)
-            mac.last_rrdy_cycle = due
-            mac.accepted_count += 1
-            mac.rrdy_due.append((due, current))
+            if not self.timing.rrdy_from_descriptor:
+                self._schedule_rrdy(port, current)
+
+    def _schedule_rrdy(self, port, record):
+        mac = self.mac[port]
+        due = max(self.mac_cycle + self.timing.rrdy_mac_cycles(port, mac.accepted_count), mac.last_rrdy_cycle + 1)
+        mac.last_rrdy_cycle = due
+        mac.accepted_count += 1
+        mac.rrdy_due.append((due, record))
 
     # resets
 
@@ -944,6 +968,8 @@ class TssModel:
             self.enabled[port] = False
             self.registers.port_enabled[port] = False
             self._discard_issue_queue(port)
+            self._retire_closes(port)
+            self.credits_to_close[port] = 0
             while self.close_queues[port]:
                 self._close_one(port, lost=True)
         for port_frames in self.frames:

@@ -3,8 +3,9 @@
 // through synchronizers and turns into rrdy_inc. The mac side also counts frames in
 // flight, and a core reset turns them into old frames whose R_RDYs are dropped; the
 // port stays disabled until none is left, then reloads its credit. In core_clk a close
-// queue keeps every decided frame, and each returned credit retires the oldest one. A
-// mac reset reports every queued frame as lost, then the port reloads its credit.
+// queue keeps every decided frame, and each returned credit retires the oldest one once
+// frame issue has read its payload. A mac reset reports every queued frame as lost, then
+// the port reloads its credit.
 module credit_return
   import tss_pkg::*;
 (
@@ -29,6 +30,7 @@ module credit_return
   input  logic             dec_valid,
   input  logic [XID_W-1:0] dec_xid,
   input  logic             dec_last,
+  input  logic             frame_read,
 
   // picker
   output logic [1:0]       rrdy_inc,
@@ -175,6 +177,8 @@ module credit_return
   logic           head_last;
   logic           pop;
   logic           pop_credit;
+  logic [5:0]     frames_read;
+  logic           head_read;
 
   for (genvar r = 0; r < QUEUE; r++) begin : close_rows
     logic row_clk;
@@ -197,18 +201,24 @@ module credit_return
   assign head_last = rows[head][XID_W];
   assign lost_mode = mac_in_reset || (lost != '0);
 
+  // An entry retires only after frame issue has read or dropped its frame's payload. The
+  // exchange's completion, and so a new exchange of its xid, then comes after every lookup
+  // of its beats and every chunk free, also when the R_RDY overtakes the payload or a mac
+  // reset loses the frame.
+  assign head_read = frames_read != '0;
+
   // Every retired entry gives a close record, also one that closes no sequence, because
   // context_update counts the records to release an exchange that left with error.
   // Entries whose R_RDY already returned sit at the head and still close normally after a
   // mac reset; only the entries behind them are lost.
   // An R_RDY in rrdy_inc in the first cycle of a mac reset belongs to the head, so the
   // head waits a cycle for it to reach pending instead of being retired as lost.
-  assign lose_head = lost_mode && (pending == '0) && (rrdy_inc == '0);
-  assign close_valid = (count != '0) && (lose_head || (pending != '0));
+  assign lose_head = lost_mode && (pending == '0) && (rrdy_inc == '0) && head_read;
+  assign close_valid = (count != '0) && (lose_head || ((pending != '0) && head_read));
   assign close_xid = rows[head][XID_W-1:0];
   assign close_last = head_last;
   assign close_error = lost_mode && (pending == '0);
-  assign pop_credit = (pending != '0) && (count != '0) && close_ready;
+  assign pop_credit = (pending != '0) && (count != '0) && head_read && close_ready;
   assign pop = pop_credit || (lose_head && (count != '0) && close_ready);
   assign count_next = count + 6'(dec_valid) - 6'(pop);
   assign pending_sum = 7'(pending) + 7'(rrdy_inc) - 7'(pop_credit);
@@ -221,6 +231,7 @@ module credit_return
       count <= '0;
       lost <= '0;
       pending <= '0;
+      frames_read <= '0;
     end else begin
       if (dec_valid) begin
         tail <= tail + 1'b1;
@@ -239,6 +250,9 @@ module credit_return
 
       // a credit with no frame queued for it is dropped
       pending <= pending_next;
+
+      // frames read, in decision order, not yet retired
+      frames_read <= frames_read + 6'(frame_read) - 6'(pop);
     end
   end
 
@@ -283,7 +297,7 @@ module credit_return
     if (core_rst_n) begin
       assert (!(dec_valid && (count == 6'(QUEUE)) && !pop))
         else $error("credit_return: close queue overflow");
-      assert ((count <= 6'(QUEUE)) && (pending <= count) && (lost <= count))
+      assert ((count <= 6'(QUEUE)) && (pending <= count) && (lost <= count) && (frames_read <= count))
         else $error("credit_return: close queue count out of range");
     end
   end

@@ -30,9 +30,10 @@ module frame_issue
   input  logic [CHUNKS_PER_PORT-1:0][9:0]       chunk_len,
   input  logic [CHUNKS_PER_PORT-1:0][4:0]       chunk_word,
 
-  // chunk release
+  // chunk release, and the end of each frame's payload reads
   output logic                                free_valid,
   output logic [CHUNK_W-1:0]                  free_chunk,
+  output logic                                frame_read,
 
   // payload buffer reads
   output logic                                pb_rd_valid,
@@ -414,6 +415,9 @@ module frame_issue
   assign keep = ret2_valid && !ret2_discard && !core_flush;
   assign free_valid = ret2_valid && ret2_free;
   assign free_chunk = {PORT_BIT, ret2_chunk};
+
+  // last beat of a frame read or dropped
+  assign frame_read = ret2_valid && ret2_frame_last;
 
   // beat stage in front of the payload FIFO
   logic [128:0]  stage_rows [STAGE_DEPTH];

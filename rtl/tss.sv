@@ -505,6 +505,7 @@ module tss #(
     logic desc_accept_old;
     logic desc_old_waiting;
     logic close_room;
+    logic frame_read;
 
     frame_issue #(
       .PORT       (p),
@@ -526,6 +527,7 @@ module tss #(
       .chunk_word       (chunk_word[p*CHUNKS_PER_PORT +: CHUNKS_PER_PORT]),
       .free_valid       (free_valid[p]),
       .free_chunk       (free_chunk[p]),
+      .frame_read       (frame_read),
       .pb_rd_valid      (pb_rd_valid[p]),
       .pb_rd_chunk      (pb_rd_chunk[p]),
       .pb_rd_word       (pb_rd_word[p]),
@@ -564,6 +566,7 @@ module tss #(
       .dec_valid       (dec_valid[p]),
       .dec_xid         (dec_frame[p].xid),
       .dec_last        (dec_frame[p].desc.last),
+      .frame_read      (frame_read),
       .rrdy_inc        (rrdy_inc[p]),
       .port_enable     (port_enable[p]),
       .credit_reload   (credit_reload[p]),
