@@ -556,14 +556,17 @@ payload lies in earlier chunks that were filled without error. The exchange
 completes with status 3 after its last sequence closes.
 
 When the walker finds the error bit set in one of the picker's registers, it
-sends an error release from the exchange's final RO. That is the register's RO,
-or the end of the port's last decision when that frame was the exchange's and
-the register has not yet taken it. Chunks at or beyond the final RO leave the
-exchange as at a visit end. The chunk that holds the final RO is not cut,
-because the release can come long after the exchange's last decision, when frame
-issue may already have read past that point. It keeps its length and is freed
-when frame issue reads the beat that holds the last decided byte, or at once if
-that beat has already been read.
+sends an error release from the exchange's final RO. That is the register's RO.
+It covers every frame decided for the exchange, because each register copy
+takes a decision at the edge that ends the slot, before the walker samples it,
+and a copy with the error bit decides nothing more. An exchange that has
+decided no frame is released from RO 0, also when an earlier exchange of its
+xid has just ended or a core reset came in between. Chunks at or beyond the
+final RO leave the exchange as at a visit end. The chunk that holds the final
+RO is not cut, because the release can come long after the exchange's last
+decision, when frame issue may already have read past that point. It keeps its
+length and is freed when frame issue reads the beat that holds the last decided
+byte, or at once if that beat has already been read.
 
 The AR holding register, the R input stage and the per-ID tracker of
 outstanding reads are reset by ``axi_rst_n`` alone. A core reset therefore

@@ -561,6 +561,35 @@ class ReviewCaseTests(ModelChecks):
         self.assertEqual(statuses, [(first.oxid, STATUS_LINK_RESET), (again.oxid, STATUS_DONE)])
         self.check_payload(model, 0, again)
 
+    def test_error_release_of_a_reused_oxid_without_a_decision(self):
+        # The first exchange of the OX_ID ends normally at RO 4,096. The second one, with the
+        # same xid, fails at its first beat and decides nothing, so its release starts at RO 0
+        # and the port keeps all 16 chunks for the next exchange.
+        second_address = 0x5_1000_0000
+        taking = [True]
+        timing = Timing(axi_latency_cycles=40, rrdy_delay=lambda port, number: 2,
+                        read_response=lambda address: 2 if address == second_address else 0,
+                        desc_ready=lambda port, cycle: taking[0])
+        model = TssModel(timing=timing)
+        first = Command(0x0789, 0, 15, 0x5_0000_0000, 4096)
+        model.submit(first)
+        self.run_until_completed(model, first.oxid)
+        second = Command(0x2789, 0, 15, second_address, 8192)
+        model.submit(second, model.cycle)
+        self.run_until_completed(model, second.oxid)
+        taking[0] = False
+        third = Command(0x0790, 0, 15, 0x5_2000_0000, 65536)
+        model.submit(third, model.cycle)
+        model.run(until_cycle=model.cycle + 4000)
+        reads = [request for request in model.read_log if request.xid == third.oxid & 0x7FF]
+        self.assertEqual(len(reads), 16)
+        taking[0] = True
+        model.run()
+        statuses = [(completion.oxid, completion.status) for _, completion in model.completions]
+        self.assertEqual(statuses, [(first.oxid, STATUS_DONE), (second.oxid, STATUS_READ_ERROR),
+                                    (third.oxid, STATUS_DONE)])
+        self.check_payload(model, 0, third)
+
 
 class AddressRangeTests(ModelChecks):
     def test_exchanges_at_the_top_of_the_address_space(self):

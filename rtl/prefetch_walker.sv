@@ -85,8 +85,6 @@ module prefetch_walker
 
   // decision bookkeeping
   logic [20:0] dec_end;
-  logic [10:0] last_dec_xid_q;
-  logic [20:0] last_dec_end_q;
   logic [1:0]  recent_valid_q;
   logic [1:0][10:0] recent_xid_q;
 
@@ -104,25 +102,11 @@ module prefetch_walker
     recent_xid_q <= {recent_xid_q[0], dec_frame.xid};
   end
 
-  logic last_dec_clk;
-
-  clock_gate u_last_dec_gate (
-    .clk         (clk),
-    .enable      (dec_valid),
-    .test_enable (scan_en),
-    .gated_clk   (last_dec_clk)
-  );
-
-  always_ff @(posedge last_dec_clk) begin
-    last_dec_xid_q <= dec_frame.xid;
-    last_dec_end_q <= dec_end;
-  end
-
   // Releases. A visit end goes out at once. An exchange seen with the error bit in one of the
   // picker's registers makes no more decisions, so its chunks from its final RO on are released
-  // too. That RO is the register's, or the end of the port's last decision when that frame was
-  // the exchange's and the register has not caught up yet. One error release waits in a
-  // pending register while visit ends go first.
+  // too. That RO is the register's own: every copy takes a decision at the edge that ends the
+  // slot, and a copy with the error bit decides nothing, so the sample covers every frame of
+  // the exchange. One error release waits in a pending register while visit ends go first.
   logic        visit_end;
   logic [2:0]  error_seen;
   logic [2:0][20:0] error_ro;
@@ -163,9 +147,6 @@ module prefetch_walker
     for (int i = 0; i < 3; i++) begin
       error_seen[i] = held_error_q[i];
       error_ro[i] = held_error_ro_q[i];
-      if (held_error_xid_q[i] == last_dec_xid_q && last_dec_end_q > error_ro[i]) begin
-        error_ro[i] = last_dec_end_q;
-      end
       if (sent_error_q && held_error_xid_q[i] == sent_error_xid_q && error_ro[i] == sent_error_ro_q) begin
         error_seen[i] = 1'b0;
       end
@@ -730,6 +711,8 @@ module prefetch_walker
   // checks
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      assert (!(error_found && dec_valid && dec_frame.xid == error_xid))
+        else $error("port %0d error release for xid 0x%03h sampled before its last decision", PORT, error_xid);
       if (commit) begin
         assert (length_q != 10'd0 && length_q <= 10'd512)
           else $error("port %0d chunk length %0d", PORT, length_q);
