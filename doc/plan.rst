@@ -566,7 +566,10 @@ final RO leave the exchange as at a visit end. The chunk that holds the final
 RO is not cut, because the release can come long after the exchange's last
 decision, when frame issue may already have read past that point. It keeps its
 length and is freed when frame issue reads the beat that holds the last decided
-byte, or at once if that beat has already been read.
+byte, or at once if that beat has already been read. The release also drops the
+exchange's read error reports that have not yet reached context_update, since
+the exchange already has error and a late report could mark a new exchange of
+the same xid.
 
 The AR holding register, the R input stage and the per-ID tracker of
 outstanding reads are reset by ``axi_rst_n`` alone. A core reset therefore

@@ -109,6 +109,8 @@ module chunk_table (
   // an exchange gets one report per error and no late duplicate can reach a reused xid.
   logic [31:0] report_same;
   logic [31:0] report_ready;
+  logic [31:0] report_cleared;
+  logic        report_dropped;
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
@@ -116,7 +118,7 @@ module chunk_table (
     end
   end
 
-  assign report_ready = report_q & ~report_same;
+  assign report_ready = report_q & ~report_same & ~report_cleared;
 
   always_comb begin
     report_index = 5'd0;
@@ -130,12 +132,16 @@ module chunk_table (
   assign error_load = (!error_out_valid_q || rd_error_ready) && |report_ready;
   assign report_take = error_load ? (32'd1 << report_index) : 32'd0;
 
+  // an error release also drops the report waiting here for its xid
+  assign report_dropped = (release_valid[0] && release_error[0] && release_xid[0] == error_out_xid_q)
+                        || (release_valid[1] && release_error[1] && release_xid[1] == error_out_xid_q);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       error_out_valid_q <= 1'b0;
     end else if (error_load) begin
       error_out_valid_q <= 1'b1;
-    end else if (rd_error_ready) begin
+    end else if (rd_error_ready || report_dropped) begin
       error_out_valid_q <= 1'b0;
     end
   end
@@ -194,9 +200,11 @@ module chunk_table (
     assign xid_hit = xid_q == release_xid[PORT];
     assign match = release_valid[PORT] && state_q[i] == CHUNK_VALID && xid_hit;
 
-    // An error release means the exchange's error is known, so its other reports still waiting
-    // are dropped. They could otherwise reach context update after the exchange has completed.
+    // An error release means the exchange's error is known, so its other reports still waiting,
+    // here or in the output register, are dropped. They could otherwise reach context update
+    // after the exchange has completed and mark a new exchange of the same xid.
     assign report_clear = release_valid[PORT] && release_error[PORT] && xid_hit;
+    assign report_cleared[i] = report_clear;
     assign distance = {1'b0, release_ro[PORT]} - {2'b00, off_q};
     assign off_at_or_beyond = distance[21] || distance == 22'd0;
     assign holds_ro = distance[20:10] == 11'd0 && distance[9:0] < len_q;
@@ -270,7 +278,7 @@ module chunk_table (
 
         if ((beat_here && beat_error_new) || cut_error) begin
           error_q[i] <= 1'b1;
-          report_q[i] <= !report_same[i];
+          report_q[i] <= !report_same[i] && !report_clear;
         end else if (report_take[i] || report_same[i] || report_clear) begin
           report_q[i] <= 1'b0;
         end
