@@ -556,14 +556,20 @@ payload lies in earlier chunks that were filled without error. The exchange
 completes with status 3 after its last sequence closes.
 
 When the walker finds the error bit set in one of the picker's registers, it
-sends an error release from the exchange's final RO. That is the register's RO,
-or the end of the port's last decision when that frame was the exchange's and
-the register has not yet taken it. Chunks at or beyond the final RO leave the
-exchange as at a visit end. The chunk that holds the final RO is not cut,
-because the release can come long after the exchange's last decision, when frame
-issue may already have read past that point. It keeps its length and is freed
-when frame issue reads the beat that holds the last decided byte, or at once if
-that beat has already been read.
+sends an error release from the exchange's final RO. That is the register's RO.
+It covers every frame decided for the exchange, because each register copy
+takes a decision at the edge that ends the slot, before the walker samples it,
+and a copy with the error bit decides nothing more. An exchange that has
+decided no frame is released from RO 0, also when an earlier exchange of its
+xid has just ended or a core reset came in between. Chunks at or beyond the
+final RO leave the exchange as at a visit end. The chunk that holds the final
+RO is not cut, because the release can come long after the exchange's last
+decision, when frame issue may already have read past that point. It keeps its
+length and is freed when frame issue reads the beat that holds the last decided
+byte, or at once if that beat has already been read. The release also drops the
+exchange's read error reports that have not yet reached context_update, since
+the exchange already has error and a late report could mark a new exchange of
+the same xid.
 
 The AR holding register, the R input stage and the per-ID tracker of
 outstanding reads are reset by ``axi_rst_n`` alone. A core reset therefore
@@ -616,15 +622,22 @@ that was already in the crossing arrive after the reload and raise the credit
 above the initial credit.
 
 In ``core_clk`` a close queue of 32 entries keeps the xid of each decided frame
-and whether it was the last of its sequence. Each returned credit retires one
-entry in frame order, and an entry marked last closes its sequence through
-context_update. An entry can outlive its credit, since the credit comes back
-at once and context_update may be slow to retire the entry, so a decision
-needs a free close-queue entry as well as credit. When an exchange with error
-leaves the list in mid-visit, its suspended sequence has no last frame. It is
-closed only after the entries of all frames decided on that port before the
-removal have been retired, which has the effect of a marker queued behind the
-exchange's frames, and the completion cannot overtake them.
+and whether it was the last of its sequence. Entries retire in frame order. An
+entry retires once its credit has returned and frame issue has read the last
+beat of its frame from the payload buffer (or dropped it after a MAC reset),
+and an entry marked last closes its sequence through context_update. The credit
+can come back first, because a frame counts as sent when the MAC takes its
+descriptor and the link partner may answer while the beats are still in the
+block. Waiting for the read means that an exchange completes, and its xid can
+be given to a new exchange, only after frame issue has looked up every beat of
+its frames and freed their chunks, so the new exchange neither finds nor is
+staged from the old chunks. An entry can outlive its credit, since the credit
+comes back at once and context_update may be slow to retire the entry, so a
+decision needs a free close-queue entry as well as credit. When an exchange
+with error leaves the list in mid-visit, its suspended sequence has no last
+frame. It is closed only after the entries of all frames decided on that port
+before the removal have been retired, which has the effect of a marker queued
+behind the exchange's frames, and the completion cannot overtake them.
 
 A sequence close lowers the exchange's open-sequence count. When the count
 reaches zero on a draining exchange, context_update writes the context idle and
@@ -803,17 +816,19 @@ Each reset alone
    * - ``mac_rst_n``
      - Both MAC FIFOs and both R_RDY counters are flushed on both sides, and
        the frame counts in flight are cleared. The core ignores R_RDY until the
-       flush has ended and then loads each port's credit from
-       ``initial_credit``. Each exchange with a frame decided on either port
-       and not yet returned gets error (link reset). The close queue retires
-       all its entries without R_RDYs, and entries marked last still close
-       their sequences. The exchange decides nothing more and completes with
-       status 4 after its last sequence closes. An R_RDY still in the crossing
-       when the reset arrives is lost, so its exchange also ends with status
-       4, although its frames arrived. Decisions still queued in frame issue
-       are lost as well. Their payload is read from the buffer and dropped,
-       which frees their chunks, and nothing enters the FIFOs until the flush
-       has ended. Frame issue takes no decision while the flush lasts.
+       flush has ended. Each exchange with a frame decided on either port
+       and not yet returned gets error (link reset), decides nothing more and
+       completes with status 4 after its last sequence closes. An R_RDY still
+       in the crossing when the reset arrives is lost, so its exchange also
+       ends with status 4, although its frames arrived. Decisions still queued
+       in frame issue are lost as well. Their payload is read from the buffer
+       and dropped, which frees their chunks, and nothing enters the FIFOs
+       until the flush has ended. Frame issue takes no decision while the
+       flush lasts. The close queue retires the entries of the lost frames
+       without R_RDYs, each once frame issue has dropped or read its payload,
+       and entries marked last still close their sequences. Each port's credit
+       is loaded from ``initial_credit`` when the flush has ended and its close
+       queue has retired these entries.
    * - ``ring_rst_n``
      - Only the ring node is reset. The registers keep their values. An access
        in progress gets no response, and a write in progress either takes
