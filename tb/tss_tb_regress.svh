@@ -150,7 +150,8 @@
   // Posts the new descriptor in the cycle in which the old exchange's
   // completion is taken, so that it is offered in the cycle after.
   task automatic post_at_completion(logic [15:0] old_oxid, logic [15:0] new_oxid, int port, int weight, int length,
-                                    real timeout_ns, output longint unsigned base, output longint taken_gap);
+                                    int offset, real timeout_ns, output longint unsigned base,
+                                    output longint taken_gap);
     realtime start;
     longint completion_cycle;
     start = $realtime;
@@ -166,7 +167,7 @@
         return;
       end
     end
-    base = post(new_oxid, port, weight, length);
+    base = post(new_oxid, port, weight, length, offset);
     completion_cycle = fep.cycle;
     while (fep.queued() > 0 && $realtime - start < timeout_ns + 2000.0)
       wait_core(1);
@@ -242,11 +243,12 @@
     start = $realtime;
     old_oxid = free_oxid();
     new_oxid = other_high ? {old_oxid[15:11] ^ 5'h15, old_oxid[10:0]} : old_oxid;
-    void'(post(old_oxid, 0, 15, 65536));
+    void'(post(old_oxid, 0, 15, 65536, 64 * $urandom_range(15)));
     wait_descriptors(0, 2, 20000.0);
     #(real'(wait_ns));
     fork
-      post_at_completion(old_oxid, new_oxid, new_port, new_weight, new_length, 20000.0, new_base, gap);
+      post_at_completion(old_oxid, new_oxid, new_port, new_weight, new_length, 64 * $urandom_range(15), 20000.0,
+                         new_base, gap);
       begin
         pulse_resets(0, 1, 0, 0, RESET_MIN_NS);
         #20.0;
@@ -296,13 +298,14 @@
     start = $realtime;
     old_oxid = free_oxid();
     new_oxid = other_high ? {old_oxid[15:11] ^ 5'h0a, old_oxid[10:0]} : old_oxid;
-    base = post(old_oxid, port, 15, length);
+    base = post(old_oxid, port, 15, length, read_error ? 0 : 64 * $urandom_range(15));
     // a late error beat in the chunk at RO 6,144, after three frames are decided
     if (read_error)
       error_regions.push_back('{first: base + 6144, last: base + 6175, response: 2'b10, delay: 1500});
     wait_exchange(old_oxid, 1000.0, old_exchange);
     fork
-      post_at_completion(old_oxid, new_oxid, new_port, 1, new_length, 20000.0, new_base, gap);
+      post_at_completion(old_oxid, new_oxid, new_port, 1, new_length, 64 * $urandom_range(15), 20000.0, new_base,
+                         gap);
       begin
         // data_ready rises after the reuse, or after 10 us if the old
         // exchange waits for its beats to leave
@@ -543,7 +546,7 @@
       base = post(oxid, port, 15, 8192);
       gap = -1;
     end else begin
-      post_at_completion(oxid, oxid, port, 15, 8192, 20000.0, base, gap);
+      post_at_completion(oxid, oxid, port, 15, 8192, 0, 20000.0, base, gap);
     end
     // the first R beat of the new exchange answers SLVERR
     error_regions.push_back('{first: base, last: base + 31, response: 2'b10, delay: 0});
