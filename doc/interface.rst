@@ -476,8 +476,8 @@ exchange with status 3, after the frames already decided have been sent and
 their sequences have closed.
 
 A chunk whose bytes the exchange no longer needs from that read, because a
-visit ended before them or the exchange stopped with an error, is released
-while its read is still running. The
+visit ended before them, the exchange stopped with an error or the port's
+staging restarted, is released while its read is still running. The
 beats of that read are discarded, and a response other than OKAY on them is
 ignored, because the exchange may already have completed and its OX_ID may
 have been reused. The bytes are read again when the exchange needs them, and
@@ -771,6 +771,15 @@ bank, chunk or register, or states that the order is free.
      - a ring write that raises it while a visit is suspended
      - when the visit resumes with less deficit than one new frame, the frame
        is still sent as the last of its sequence, and the deficit becomes 0
+   * - ``max_frame``, ``quantum_unit``, ``seq_frame_limit``
+     - an accepted ring write of one of them, in any state of the port
+     - the port's staging restarts (Symi-TSS specification, Staging and
+       release). The port decides no frame until the payload of the frames
+       decided before the write has been read. The bytes that it had
+       fetched for frames not yet decided are read again from host memory as
+       the exchanges need them. Every exchange is still sent in full and
+       completed. The 30.8 ns bound of MAC ports does not hold while the
+       restart lasts
    * - counters
      - a ring read and an increment in the same cycle
      - the value before or after the increment (order free)

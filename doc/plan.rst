@@ -236,7 +236,8 @@ exchange H, and the outcome is one of the following.
      - Outcome
    * - port not enabled, credit 0 with no credit returning in this cycle,
        frame issue or the close queue unable to take a decision (``fi_ready``
-       low), or the next exchange's context still pending
+       low), the next exchange's context still pending, or the port's
+       staging restarting (see Staging and release)
      - no decision; H stays head
    * - H has error set
      - H leaves the list and drains; the slot is used without a frame
@@ -422,15 +423,17 @@ Walker
 Each port has a walker that runs ahead of the picker through its port's list
 in list order. For exchange X it computes the bytes of the next visit::
 
-   V = min(remaining, seq_frame_limit x max_frame, 16 x deficit + (quantum if X is active, else 0))
+   V = min(remaining, seq_frame_limit x max_frame, max(max_frame, 16 x deficit + (quantum if X is active, else 0)))
 
 It stages chunks from ``S = max(RO, end of X's last staged chunk)`` up to
 ``RO + V``, rounded up to the next 512-byte host boundary but not past the
 exchange's last byte, and then moves on to X's link. A visit never sends more
 than one sequence, so the walker stages no more than ``seq_frame_limit`` frames of
 ``max_frame`` bytes. Chunks staged past that would be dropped at the visit's end
-while their reads still hold the port's chunks and IDs. It stops while its port
-holds 16 chunks. For an exchange that the picker holds, the walker takes RO,
+while their reads still hold the port's chunks and IDs. V is never less than
+one frame, because a visit that resumes after a raise of max_frame with less
+deficit than one frame still sends that frame (see Scheduling). It stops while
+its port holds 16 chunks. For an exchange that the picker holds, the walker takes RO,
 deficit, state, remaining bytes and link from the picker's registers, and it
 waits while the read of that exchange is pending there. A context that is not
 active or in visit on the walker's port, or that has error set, sends the
@@ -449,6 +452,7 @@ head:
 
 * the picker's head register empties or takes another exchange,
 * the port decides the last frame of a sequence,
+* the port's staging restarts (see Staging and release),
 * the pause has lasted 64 core cycles.
 
 The pause saves context bank reads on the shared lane. In a lap the walker
@@ -545,6 +549,41 @@ For example, with ``seq_frame_limit`` 20 and 16-byte frames, a visit that
 starts at RO 0 ends at RO 320. The first chunk is cut to 320 bytes and freed
 after its last decided beat is read, later chunks of the exchange are freed at
 once, and the exchange's next visit is fetched again from RO 320.
+
+While the limits stay the same, the walker stages each exchange's whole next
+visit before it moves on, so a head that it has passed can be decided once its
+reads have landed, and the decisions and the visit end give chunks back. A
+write that raises ``max_frame``, ``quantum_unit`` or ``seq_frame_limit`` breaks
+this, because the next frame or visit of an exchange can then be longer than
+what was staged for it. The exchange sends what is staged and passes. Its
+chunks that hold bytes of the frame that is not staged stay, since frame issue
+frees a chunk only when it reads the chunk's last beat. Once such chunks make
+up the port's 16, no head can be staged again.
+
+For example, with ``max_frame`` 1,024 and ``seq_frame_limit`` 1, an exchange
+whose host address lies 448 bytes past a 512-byte boundary has its first
+one-frame visit staged in chunks of 64, 512 and 512 bytes, up to RO 1,088.
+With ``max_frame`` raised to 2,048 its first frame ends 960 bytes past that,
+and six such exchanges fill the port's 16 chunks without a frame staged.
+
+Every accepted write of ``max_frame``, ``quantum_unit`` or
+``seq_frame_limit`` therefore restarts the port's staging, whether it raises
+the value or not:
+
+1. From the second cycle after the write, the port decides nothing. No frame
+   is sent, no head passes and no errored head leaves the list.
+2. When frame issue has read every beat of the frames decided before the
+   write, every chunk of the port is released. A filled chunk becomes free, and one still
+   being filled becomes dropping.
+3. The walker starts a new lap at the head, and the next fetch of each
+   exchange starts at its RO. The port decides again from the second cycle
+   after the release.
+
+After the restart the port holds no valid chunk, and the walker stages each next
+visit in full under the new limits. How long the port waits depends on the MAC
+taking the decided payload. A lower value would not need the restart, since it
+only shortens frames and visits, but one rule for every write is simpler to
+check. Writes of ``open_limit`` and ``initial_credit`` do not restart it.
 
 Errors and resets
 -----------------
