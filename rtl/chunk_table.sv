@@ -4,7 +4,8 @@
 // reads are steered to the payload buffer by their ID, a chunk is filled when its last beat has
 // been written, and frame issue frees it. A release (visit end or exchange error) drops the
 // exchange's chunks at or beyond a relative offset, and the chunk holding that offset is cut
-// there (visit end) or freed once its decided bytes have been read (exchange error).
+// there (visit end) or freed once its decided bytes have been read (exchange error). A staging
+// restart drops every chunk of its port.
 module chunk_table (
   input  logic                clk,
   input  logic                rst_n,
@@ -26,6 +27,7 @@ module chunk_table (
   input  logic [1:0][10:0]    release_xid,
   input  logic [1:0][20:0]    release_ro,
   input  logic [1:0]          release_error,
+  input  logic [1:0]          release_all,
 
   // frees from frame issue
   input  logic [1:0]          free_valid,
@@ -200,7 +202,7 @@ module chunk_table (
     assign distance = {1'b0, release_ro[PORT]} - {2'b00, off_q};
     assign off_at_or_beyond = distance[21] || distance == 22'd0;
     assign holds_ro = distance[20:10] == 11'd0 && distance[9:0] < len_q;
-    assign drop = match && off_at_or_beyond;
+    assign drop = (match && off_at_or_beyond) || (release_all[PORT] && state_q[i] == CHUNK_VALID);
     assign trunc = match && !off_at_or_beyond && holds_ro;
     assign trunc_len = distance[9:0];
 

@@ -30,10 +30,12 @@ module prefetch
   input  logic [1:0][11:0]    cfg_quantum_unit,
   input  logic [1:0][11:0]    cfg_max_frame,
   input  logic [1:0][8:0]     cfg_seq_limit,
+  input  logic [1:0]          limit_written,
 
-  // decisions from the picker
+  // decisions from the picker, held while a port restarts its staging
   input  logic [1:0]          dec_valid,
   input  frame_t [1:0]        dec_frame,
+  output logic [1:0]          staging_hold,
 
   // chunk table
   output logic [31:0]         chunk_valid,
@@ -145,6 +147,7 @@ module prefetch
   logic [1:0][10:0]     release_xid;
   logic [1:0][20:0]     release_ro;
   logic [1:0]           release_error;
+  logic [1:0]           release_all;
   logic [31:0]          chunk_tail;
   logic [31:0]          chunk_free;
 
@@ -158,8 +161,11 @@ module prefetch
       .cfg_quantum_unit (cfg_quantum_unit[p]),
       .cfg_max_frame    (cfg_max_frame[p]),
       .cfg_seq_limit    (cfg_seq_limit[p]),
+      .limit_written    (limit_written[p]),
       .dec_valid        (dec_valid[p]),
       .dec_frame        (dec_frame[p]),
+      .pb_rd_grant      (pb_rd_grant[p]),
+      .staging_hold     (staging_hold[p]),
       .held_valid       (held_valid[p]),
       .held_pending     (held_pending[p]),
       .held_xid         (held_xid[p]),
@@ -179,6 +185,7 @@ module prefetch
       .release_xid      (release_xid[p]),
       .release_ro       (release_ro[p]),
       .release_error    (release_error[p]),
+      .release_all      (release_all[p]),
       .ar_req_valid     (ar_req_valid[p]),
       .ar_req_open      (ar_req_open[p]),
       .ar_req_grant     (ar_req_grant[p]),
@@ -248,6 +255,7 @@ module prefetch
     .release_xid      (release_xid),
     .release_ro       (release_ro),
     .release_error    (release_error),
+    .release_all      (release_all),
     .free_valid       (free_valid),
     .free_chunk       (free_chunk),
     .read_grant       (pb_rd_grant),

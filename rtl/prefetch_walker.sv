@@ -2,7 +2,8 @@
 // The walker follows its port's active list from the head and stages each exchange's next visit
 // in 512-byte host blocks, one AXI read per chunk, until the port holds 16 chunks. An exchange's
 // context is taken from the picker's registers when held, else read from the context store. The
-// walker also turns visit ends and errored exchanges into chunk releases for the chunk table.
+// walker also turns visit ends and errored exchanges into chunk releases for the chunk table, and
+// after a write of a staging limit it releases all of the port's chunks and starts over.
 module prefetch_walker
   import tss_pkg::*;
 #(
@@ -14,10 +15,13 @@ module prefetch_walker
   input  logic [11:0]       cfg_quantum_unit,
   input  logic [11:0]       cfg_max_frame,
   input  logic [8:0]        cfg_seq_limit,
+  input  logic              limit_written,
 
-  // decisions of this port
+  // decisions of this port, and frame issue's payload reads
   input  logic              dec_valid,
   input  frame_t            dec_frame,
+  input  logic              pb_rd_grant,
+  output logic              staging_hold,
 
   // picker registers of this port: head, next, tail
   input  logic [2:0]        held_valid,
@@ -45,6 +49,7 @@ module prefetch_walker
   output logic [10:0]       release_xid,
   output logic [20:0]       release_ro,
   output logic              release_error,
+  output logic              release_all,
 
   // read request, allocated when granted
   output logic              ar_req_valid,
@@ -266,6 +271,40 @@ module prefetch_walker
   assign release_ro = release_ro_q;
   assign release_error = release_error_q;
 
+  // Staging restart after a write of max_frame, quantum_unit or seq_frame_limit. A larger value
+  // can make an exchange's next frame or visit longer than the chunks staged for it, and such
+  // chunks can hold the port's share for good. The port stops deciding until frame issue has read
+  // every decided beat, then all its chunks are released and the walk starts again at the head.
+  // Frame issue frees a chunk two cycles after the read of its last beat, so the release waits
+  // two quiet cycles, and decisions stay held one cycle longer, until the picker's staging flags
+  // have seen the empty table.
+  logic       restart_q;
+  logic [9:0] unread_beats_q;
+  logic [1:0] quiet_q;
+  logic       released_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      restart_q <= 1'b0;
+      unread_beats_q <= 10'd0;
+      quiet_q <= 2'b00;
+      released_q <= 1'b0;
+    end else begin
+      if (limit_written) begin
+        restart_q <= 1'b1;
+      end else if (release_all) begin
+        restart_q <= 1'b0;
+      end
+      unread_beats_q <= unread_beats_q + (dec_valid ? {3'd0, dec_frame.desc.length_m1[10:4]} + 10'd1 : 10'd0)
+                      - {9'd0, pb_rd_grant};
+      quiet_q <= restart_q ? {quiet_q[0], unread_beats_q == 10'd0 && !dec_valid} : 2'b00;
+      released_q <= release_all;
+    end
+  end
+
+  assign release_all = restart_q && quiet_q[1];
+  assign staging_hold = restart_q || released_q;
+
   // context source
   logic [2:0] held_hit;
   logic       pending_hit;
@@ -404,7 +443,7 @@ module prefetch_walker
   logic request_stale;
 
   assign request_stale = !tail_found_q && dec_seen_q;
-  assign ar_req_valid = state_q == WALK_REQUEST && pick_valid_q && !abort && !request_stale;
+  assign ar_req_valid = state_q == WALK_REQUEST && pick_valid_q && !abort && !request_stale && !restart_q;
   assign ar_req_open = state_q == WALK_REQUEST && pick_valid_q;
   assign commit = ar_req_valid && ar_req_grant;
 
@@ -560,6 +599,11 @@ module prefetch_walker
           state_q <= WALK_HEAD;
         end
       endcase
+
+      if (release_all) begin
+        lap_started_q <= 1'b0;
+        state_q <= WALK_HEAD;
+      end
     end
   end
 
@@ -640,8 +684,13 @@ module prefetch_walker
     .gated_clk   (sum_clk)
   );
 
+  // at least one frame, for a visit resumed after a max_frame raise with less deficit
+  logic [16:0] visit_sum;
+
+  assign visit_sum = {2'd0, ctx_q.deficit, 4'd0} + (ctx_q.state == STATE_ACTIVE ? {1'b0, quantum_q} : 17'd0);
+
   always_ff @(posedge sum_clk) begin
-    visit_bytes_q <= {2'd0, ctx_q.deficit, 4'd0} + (ctx_q.state == STATE_ACTIVE ? {1'b0, quantum_q} : 17'd0);
+    visit_bytes_q <= visit_sum > {5'd0, cfg_max_frame} ? visit_sum : {5'd0, cfg_max_frame};
     tail_end_q <= {1'b0, tail_off} + {11'd0, tail_len};
   end
 
@@ -738,6 +787,10 @@ module prefetch_walker
         assert (chunk_end_q <= exchange_end_q)
           else $error("port %0d chunk passes the exchange's last byte", PORT);
       end
+      assert (!(pb_rd_grant && unread_beats_q == 10'd0))
+        else $error("port %0d payload read with no decided beat left", PORT);
+      assert (unread_beats_q <= 10'd640)
+        else $error("port %0d more decided beats than frame issue can queue", PORT);
     end
   end
 

@@ -25,6 +25,7 @@ module register_file
   output logic [PORTS-1:0][1:0]  cfg_open_limit,
   output logic [PORTS-1:0][8:0]  cfg_seq_frame_limit,
   output logic [PORTS-1:0][5:0]  cfg_initial_credit,
+  output logic [PORTS-1:0]       limit_written,
 
   // status and counter events
   input  logic                   sweep_done,
@@ -149,6 +150,21 @@ module register_file
       reg_rsp_valid <= 1'b1;
     end else if (!request_seen) begin
       reg_rsp_valid <= 1'b0;
+    end
+  end
+
+  // A write of quantum_unit, max_frame or seq_frame_limit restarts the port's staging.
+  logic limit_write;
+
+  assign limit_write = write_ok && (offset == 4'd0 || offset == 4'd1 || offset == 4'd3);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      limit_written <= '0;
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        limit_written[p] <= limit_write && (port == 1'(p));
+      end
     end
   end
 

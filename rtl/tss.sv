@@ -111,6 +111,7 @@ module tss #(
   logic [PORTS-1:0][1:0]  cfg_open_limit;
   logic [PORTS-1:0][8:0]  cfg_seq_frame_limit;
   logic [PORTS-1:0][5:0]  cfg_initial_credit;
+  logic [PORTS-1:0]       limit_written;
   logic [PORTS-1:0][5:0]  credit;
   logic                   core_reset_flag;
 
@@ -127,6 +128,7 @@ module tss #(
   logic [PORTS-1:0] dec_valid;
   frame_t [PORTS-1:0] dec_frame;
   logic [PORTS-1:0] fi_ready;
+  logic [PORTS-1:0] staging_hold;
 
   // credit
   logic [PORTS-1:0][1:0] rrdy_inc;
@@ -306,7 +308,7 @@ module tss #(
     .credit_reload       (credit_reload),
     .dec_valid           (dec_valid),
     .dec_frame           (dec_frame),
-    .fi_ready            (fi_ready),
+    .fi_ready            (fi_ready & ~staging_hold),
     .chunk_valid         (chunk_valid),
     .chunk_filled        (chunk_filled),
     .chunk_error         (chunk_error),
@@ -415,8 +417,10 @@ module tss #(
     .cfg_quantum_unit (cfg_quantum_unit),
     .cfg_max_frame    (cfg_max_frame),
     .cfg_seq_limit    (cfg_seq_frame_limit),
+    .limit_written    (limit_written),
     .dec_valid        (dec_valid),
     .dec_frame        (dec_frame),
+    .staging_hold     (staging_hold),
     .chunk_valid      (chunk_valid),
     .chunk_filled     (chunk_filled),
     .chunk_error      (chunk_error),
@@ -613,6 +617,7 @@ module tss #(
     .cfg_open_limit      (cfg_open_limit),
     .cfg_seq_frame_limit (cfg_seq_frame_limit),
     .cfg_initial_credit  (cfg_initial_credit),
+    .limit_written       (limit_written),
     .sweep_done          (sweep_done),
     .port_enable         (port_enable),
     .credit              (credit),
