@@ -68,11 +68,13 @@ class RegisterFile:
         self.port_enabled = [False] * PORTS
         self.credit = [0] * PORTS
         self.host_error = False
+        self.limit_written = [False] * PORTS
 
     def reset(self):
         for registers in self.ports:
             registers.reset()
         self.host_error = False
+        self.limit_written = [False] * PORTS
 
     def completion_taken(self, status):
         if status == STATUS_READ_ERROR:
@@ -114,6 +116,8 @@ class RegisterFile:
         registers = self.ports[port]
         if not registers.accepts(name, value):
             return getattr(registers, name), RING_STATUS_BAD
+        if name in ("quantum_unit", "max_frame", "seq_frame_limit"):
+            self.limit_written[port] = True
         setattr(registers, name, value)
         return value, RING_STATUS_OK
 

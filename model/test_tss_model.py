@@ -8,7 +8,7 @@ from collections import defaultdict
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from formats import (  # noqa: E402
-    CONTEXT_LAYOUT, DEFICIT_LIMIT, STATUS_DONE, STATUS_LINK_RESET, STATUS_READ_ERROR,
+    CONTEXT_LAYOUT, DEFICIT_LIMIT, STATE_IN_VISIT, STATUS_DONE, STATUS_LINK_RESET, STATUS_READ_ERROR,
     STATUS_REFUSED_BAD, STATUS_REFUSED_LIVE, Command, Completion, Context, FieldRangeError,
     FrameDescriptor, axi_beat_locations, context_bank, context_row, naive_context_bank,
     payload_location, ring_packet, ring_response,
@@ -527,6 +527,117 @@ class AddressRangeTests(ModelChecks):
             ends = [request.address + (request.arlen + 1) * 32 for request in model.read_log if request.xid == xid]
             self.assertEqual(max(ends), top, f"xid {xid:#x}: last beat at 2^40 - 32")
             self.assertTrue(all(request.address >= top - (1 << 20) for request in model.read_log if request.xid == xid))
+
+
+class LimitWriteTests(unittest.TestCase):
+    """Limit writes in mid-traffic: every exchange must still be staged, sent and completed."""
+
+    def check_frames(self, model, port, commands, lengths):
+        by_oxid = {command.oxid: command for command in commands}
+        ends = defaultdict(int)
+        for record in model.frames[port]:
+            desc = record.desc
+            command = by_oxid[desc.oxid]
+            self.assertEqual(desc.ro, ends[desc.oxid], f"{desc.oxid:#x}: frame out of place")
+            self.assertIn(desc.length, set(lengths) | {command.length - desc.ro})
+            self.assertLessEqual(desc.length, command.length - desc.ro)
+            self.assertEqual(bytes(record.payload), model.memory.read(command.address + desc.ro, desc.length),
+                             f"{desc.oxid:#x}: payload at RO {desc.ro:#x}")
+            ends[desc.oxid] += desc.length
+        for command in commands:
+            self.assertEqual(ends[command.oxid], command.length, f"{command.oxid:#x}: bytes sent")
+        statuses = {completion.oxid: completion.status for _, completion in model.completions if completion.port == port}
+        self.assertEqual(statuses, {command.oxid: STATUS_DONE for command in commands})
+        self.assertFalse(any(chunk.busy for chunk in model.chunks))
+
+    def test_max_frame_raised_with_every_chunk_staged(self):
+        # One-frame visits of 1,024 bytes are staged in chunks of 64, 512 and 448 bytes until port 1
+        # holds 16 chunks, and the first R_RDY is held. Raised to 2,048, no head's frame is staged.
+        timing = Timing(axi_latency_cycles=20, rrdy_delay=lambda port, number: 8000 if number == 0 else 2)
+        model = TssModel(timing=timing)
+        model.configure(1, max_frame=1024, quantum_unit=2048, seq_frame_limit=1, initial_credit=1)
+        model.reload_credit()
+        commands = [Command(0x0300 + n, 1, 1, 0x30_0000_01C0 + n * 0x10_0000, 65536) for n in range(6)]
+        for command in commands:
+            model.submit(command)
+        model.run(until_cycle=6400)
+        self.assertEqual((len(model.decided[1]), model.credit[1]), (1, 0))
+        self.assertTrue(all(chunk.valid and chunk.filled for chunk in model.chunks[16:]))
+        self.assertEqual(model.write_register(0x21, 2048), (2048, 1))
+        model.run()
+        self.check_frames(model, 1, commands, [1024, 2048])
+        self.assertTrue(all(record.desc.length == 2048 for record in model.decided[1][1:-1]))
+
+    def test_max_frame_raised_over_a_suspended_visit(self):
+        # The read of the chunk that holds RO 1,600 comes 4,000 cycles late, so the exchange's first
+        # visit passes after 25 frames of 64 bytes with 28 units left. Its next frame is then 2,048
+        # bytes, more than 16 x deficit.
+        slow = 0x40_0000_01C0 + 1600
+        timing = Timing(read_delay=lambda address, length: 4000 if address <= slow < address + length else 0)
+        model = TssModel(timing=timing)
+        model.configure(0, max_frame=64)
+        first = Command(0x0401, 0, 1, 0x40_0000_01C0, 8192)
+        other = Command(0x0402, 0, 2, 0x41_0000_0000, 3000)
+        model.submit(first)
+        model.submit(other)
+        while not any(record.desc.oxid == first.oxid and record.desc.ro == 1536 for record in model.frames[0]):
+            model.run(until_cycle=model.cycle + 10)
+        context = model.store.contexts[first.xid]
+        self.assertEqual((context.state, context.ro, context.deficit), (STATE_IN_VISIT, 1600, 28))
+        self.assertEqual(model.write_register(0x11, 2048), (2048, 1))
+        model.run()
+        self.check_frames(model, 0, [first, other], [64, 2048])
+        resumed = next(record.desc for record in model.frames[0] if record.desc.oxid == first.oxid and record.desc.ro == 1600)
+        self.assertEqual((resumed.seq_id, resumed.seq_cnt, resumed.last), (1, 25, 1))
+        self.assertIn(resumed.length, (64, 2048))
+
+    def test_quantum_or_sequence_limit_raised_over_one_chunk_visits(self):
+        # Sixteen exchanges each have a one-frame visit staged in one chunk [0, 512) while the first
+        # R_RDY is held. After the raise each visit sends its 384-byte frame and passes, and the
+        # chunk, holding bytes 384 to 511 of a frame not yet staged, is never freed.
+        for name, start in (("quantum_unit", {"quantum_unit": 512}), ("seq_frame_limit", {"seq_frame_limit": 1})):
+            with self.subTest(limit=name):
+                timing = Timing(axi_latency_cycles=20, rrdy_delay=lambda port, number: 6000 if number == 0 else 2)
+                model = TssModel(timing=timing)
+                model.configure(0, max_frame=384, initial_credit=1, **start)
+                model.reload_credit()
+                commands = [Command(0x0600 + n, 0, 1, 0x60_0000_0000 + n * 0x10_0000, 16384) for n in range(20)]
+                for command in commands:
+                    model.submit(command)
+                model.run(until_cycle=3000)
+                self.assertEqual(len(model.decided[0]), 1)
+                self.assertEqual(sorted(chunk.length for chunk in model.chunks[:16] if chunk.valid), [512] * 16)
+                address = PORT_BASES[0] + ("quantum_unit", "max_frame", "open_limit", "seq_frame_limit").index(name)
+                self.assertEqual(model.write_register(address, RESET_VALUES[name]), (RESET_VALUES[name], 1))
+                model.run()
+                self.check_frames(model, 0, commands, [384])
+
+    def test_each_limit_raised_and_lowered_in_mid_traffic(self):
+        # More exchanges than a port has chunks, with the three limits of the staging bound raised
+        # and lowered while visits run, pass and wait on credit.
+        timing = Timing(axi_latency_cycles=60, rrdy_delay=lambda port, number: 40 if number % 7 == 0 else 4)
+        model = TssModel(timing=timing)
+        for port in range(2):
+            model.configure(port, max_frame=512, quantum_unit=512, seq_frame_limit=1, open_limit=1, initial_credit=4)
+        model.reload_credit()
+        commands = [Command(0x0500 + n, n % 2, 1 + n % 3, 0x50_0000_01C0 + n * 0x10_0000, 6000 + 1000 * (n % 5))
+                    for n in range(40)]
+        for command in commands:
+            model.submit(command)
+        writes = [("seq_frame_limit", 256), ("quantum_unit", 2048), ("max_frame", 2048), ("max_frame", 256),
+                  ("quantum_unit", 1024), ("seq_frame_limit", 3), ("max_frame", 1008), ("quantum_unit", 2048),
+                  ("seq_frame_limit", 200), ("max_frame", 2048)]
+        lengths = {512}
+        for name, value in writes:
+            for port in range(2):
+                model.run(until_cycle=model.cycle + 350)
+                address = PORT_BASES[port] + ("quantum_unit", "max_frame", "open_limit", "seq_frame_limit").index(name)
+                self.assertEqual(model.write_register(address, value), (value, 1))
+            if name == "max_frame":
+                lengths.add(value)
+        model.run()
+        for port in range(2):
+            self.check_frames(model, port, [command for command in commands if command.port == port], lengths)
 
 
 class RateTests(unittest.TestCase):

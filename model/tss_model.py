@@ -75,12 +75,16 @@ class Timing:
     # mac_clk edges start off the core_clk grid, as two unrelated clocks would
     mac_phase_ps: int = 317
     axi_latency_cycles: int = 80
+    read_delay: object = None
     ar_ready: object = None
     read_response: object = None
     rrdy_delay: object = None
     desc_ready: object = None
     data_ready: object = None
     cpl_ready: object = None
+
+    def latency(self, address, length):
+        return self.axi_latency_cycles + (0 if self.read_delay is None else self.read_delay(address, length))
 
     def arready(self, cycle):
         return True if self.ar_ready is None else self.ar_ready(cycle)
@@ -284,6 +288,7 @@ class TssModel:
         self.close_queues = [deque() for _ in range(PORTS)]
         self.issue_queues = [deque() for _ in range(PORTS)]
         self.walkers = [None] * PORTS
+        self.restarting = [False] * PORTS
         self.chunks = [Chunk(index // CHUNKS_PER_PORT, index) for index in range(CHUNKS)]
         self.buffer = [[bytes(BEAT_BYTES)] * 256 for _ in range(4)]
         self.completion_queue = deque()
@@ -397,6 +402,7 @@ class TssModel:
         self._axi_address()
         for port in range(PORTS):
             self._frame_issue(port)
+            self._restart_staging(port)
         self._decide((self.cycle - self.slot_base) & 1)
         for port in range(PORTS):
             self.registers.credit[port] = self.credit[port]
@@ -536,7 +542,7 @@ class TssModel:
 
     def _decide(self, port):
         members = self.lists[port]
-        if not self.enabled[port] or self.credit[port] == 0 or not members:
+        if not self.enabled[port] or self.credit[port] == 0 or not members or self.restarting[port]:
             return
         if len(self.issue_queues[port]) >= FRAME_ISSUE_QUEUE:
             return
@@ -680,6 +686,24 @@ class TssModel:
                 if chunk.read_end >= ro:
                     self._free(chunk)
 
+    def _restart_staging(self, port):
+        # After a write of a limit the staged chunks can fall short of an exchange's next frame or
+        # visit. The port decides nothing until every decided beat has been read, then gives back
+        # all its chunks.
+        if self.registers.limit_written[port]:
+            self.registers.limit_written[port] = False
+            self.restarting[port] = True
+        if not self.restarting[port] or self.issue_queues[port]:
+            return
+        for chunk in self.chunks[port * CHUNKS_PER_PORT:(port + 1) * CHUNKS_PER_PORT]:
+            if chunk.valid and not chunk.release_on_fill:
+                if chunk.filling:
+                    chunk.release_on_fill = True
+                else:
+                    self._free(chunk)
+        self.walkers[port] = None
+        self.restarting[port] = False
+
     # prefetch walker
 
     def _walk(self, port):
@@ -696,7 +720,8 @@ class TssModel:
             return
         registers = self.registers.ports[port]
         quantum = context.weight * registers.quantum_unit if context.state == STATE_ACTIVE else 0
-        visit = min(context.remaining, context.deficit * BEAT_BYTES + quantum)
+        visit = min(context.remaining, registers.seq_frame_limit * registers.max_frame,
+                    max(registers.max_frame, context.deficit * BEAT_BYTES + quantum))
         base = context.address
         end = min(align_up(base + context.ro + visit, CHUNK_BYTES) - base, context.ro + context.remaining)
         start = context.ro
@@ -739,7 +764,7 @@ class TssModel:
         if not self.axi_bursts:
             return
         request = self.axi_bursts[0]
-        if request.accepted_cycle + self.timing.axi_latency_cycles > self.cycle:
+        if request.accepted_cycle + self.timing.latency(request.address, (request.arlen + 1) * AXI_BEAT_BYTES) > self.cycle:
             return
         address = request.address + request.beat * AXI_BEAT_BYTES
         response = self.timing.rresp(address)
