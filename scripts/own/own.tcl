@@ -68,6 +68,9 @@ proc own_parasitics {name database corner} {
     }
     if {!$routed} {
         source [file join [own_platform] setRC.tcl]
+        # Clock wires at M5's resistance, as the tree was built (cts_prepare.tcl). The platform's
+        # clock-wire figure put release 3.0's tree 53 ps later at its last sink.
+        set_wire_rc -clock -resistance 1.93005E-02 -capacitance 1.71593E-01
         estimate_parasitics -placement
         return estimated
     }
