@@ -42,3 +42,4 @@ repair_r2b,global route,29.3,,,,3.3,0,,15927,112228,"850 endpoints repaired unde
 repair_r3,clock tree,38.9,,,,15.6,,,16913,122036,"as repair_r2b with the scan-link margin at 20 ps and no Vt swaps (main's repair): 11,017 hold buffers (1,124.4 um2)"
 repair_r2c,clock tree,36.1,,,,7.8,,,15875,111834,"3.0 placement, this branch's tree repair (Vt recovery without the clock network); 757 hold buffers (77.2 um2); SLVT 6.5%; own clock_tree check fails as on repair_r3 (core_clk insertion 406 ps, skew 86 ps at SS, estimated); runs/repair_recovery.rst"
 repair_r2c,global route,23.5,,,,6.2,0,,15902,111972,"770 endpoints repaired under the 40 ps setup margin, no hold violation at margin 0; 18 min 4 s at 4 threads"
+clock,final,,,,,,,0,15971,,"release 3.0 flow on the RTL of 48b27af, no ECO round; 300 skew-trim buffers, 790 hold buffers (80.6 um2) at the tree; router 0 violations; own clock_tree check PASS on our own extraction (core_clk insertion 336 ps, skew 60 ps at SS); timing not read; runs/clock_tree_estimate.rst"
