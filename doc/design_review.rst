@@ -14,7 +14,11 @@ plan of release 2.1, a metal-only ECO on the release 2.0 layout, was reviewed
 the same way against the landed RTL, scripts and run records and found C1 to
 C6. The plan of release 3.0, a respin from RTL that recovers power and area,
 was reviewed against the landed RTL, scripts, Liberty views and run records
-and found D1 to D8. Every fix below is part of Symi-TSS specification and
+and found D1 to D8. The mends of five faults seen at the ports of the
+release 3.0 RTL changed the rules of completion, error release, staging, the
+AXI read turn and the register ring, and were reviewed the same way against
+the landed RTL, reference model and specification, which found F1 to F3.
+Every fix below is part of Symi-TSS specification and
 Symi-TSS interface. A covering run marked open has not been made yet.
 
 .. list-table::
@@ -548,6 +552,49 @@ Symi-TSS interface. A covering run marked open has not been made yet.
        goal reported as an estimate, with its SRAM and cell parts apart.
      - The sign-off goals and the own cell power figure in the release
        record: release 3.0 run (open).
+   * - F1
+     - minor
+     - Port 0 streams a 1 MiB exchange at 100 ns of AXI latency while the
+       ring writes ``max_frame`` with its own value about every 120 ns. Each
+       write restarts the port's staging, and the next restart comes before
+       the first frame is staged again (about 200 ns after the release), so
+       port 0 sends no frame in 20 us (167 writes, 645 AXI reads). With a
+       write every 250 ns it sends 38 frames against about 72. Port 1,
+       streaming beside it, falls from 16.00 to 14.68 bytes per ``mac_clk``
+       cycle. The reference model, with a write every 80 to 140 cycles, makes
+       no decision in 20,000 cycles.
+     - The interface states the condition: every exchange is sent and
+       completed once such writes stop, and the port decides nothing while
+       they come closer than the restart takes. Known limits gives the
+       re-reads' cost to the other port. A restart on raises alone would
+       still starve the port under alternating writes, so the rule stays one
+       for every write.
+     - A review case on the RTL of ca6f1e9 in a copy of the bench (not part
+       of ``tb/``); every exchange completed with status 0 once the writes
+       stopped.
+   * - F2
+     - minor
+     - An exchange that loses a frame to ``mac_rst_n`` completes with status
+       4, but the OX_ID reuse row read "refused while a frame has not
+       returned its R_RDY or its payload has not been read", which never ends
+       for a lost frame.
+     - The row names the lost frame and the dropped payload, as Completion
+       does.
+     - ``test=regress`` step ``xid_reuse``, case A (reuse after a status 4
+       completion).
+   * - F3
+     - minor
+     - A read is released by a staging restart while it runs, and its one
+       error beat is ignored, as the interface says. Once the error region
+       is gone the refetch returns OKAY and the exchange completes with
+       status 0, but the locked bench marks every error beat in an
+       exchange's range as a certain host error and reports "completion
+       status 0 after a host read error".
+     - None in the design. The bench's error regions stay in place for the
+       rest of a run, as in every run now, so a refetch meets the error
+       again and the exchange completes with status 3.
+     - A review case with a persistent error on a read dropped by a restart:
+       status 3 after 6,144 bytes.
 
 Budgets recomputed without a fault
 ==================================

@@ -716,10 +716,11 @@ bank, chunk or register, or states that the order is free.
      - the first becomes live, the second is refused with status 1
    * - exchange
      - a descriptor for an OX_ID[10:0] whose exchange is ending
-     - refused with status 1 while a frame of the old exchange has not
-       returned its R_RDY or its payload has not been read from the buffer
-       (see Completion); refused or live (order free) from then up to the
-       cycle in which the old completion is taken; live after that
+     - refused with status 1 while a frame of the old exchange has neither
+       returned its R_RDY nor been lost to ``mac_rst_n``, or its payload has
+       been neither read from the buffer nor dropped (see Completion); refused
+       or live (order free) from then up to the cycle in which the old
+       completion is taken; live after that
    * - exchange
      - an R_RDY that closes a sequence while the picker reads or holds the
        exchange
@@ -788,8 +789,10 @@ bank, chunk or register, or states that the order is free.
        decided before the write has been read. The bytes that it had
        fetched for frames not yet decided are read again from host memory as
        the exchanges need them. Every exchange is still sent in full and
-       completed. The 30.8 ns bound of MAC ports does not hold while the
-       restart lasts
+       completed once such writes stop. While they follow each other closer
+       than the restart takes (about 200 ns at 100 ns of AXI latency), the
+       port decides nothing. The 30.8 ns bound of MAC ports does not hold
+       while a restart lasts
    * - counters
      - a ring read and an increment in the same cycle
      - the value before or after the increment (order free)

@@ -573,7 +573,7 @@ the value or not:
 1. From the second cycle after the write, the port decides nothing. No frame
    is sent, no head passes and no errored head leaves the list.
 2. When frame issue has read every beat of the frames decided before the
-   write, every chunk of the port is released. A filled chunk becomes free, and one still
+   port stopped deciding, every chunk of the port is released. A filled chunk becomes free, and one still
    being filled becomes dropping.
 3. The walker starts a new lap at the head, and the next fetch of each
    exchange starts at its RO. The port decides again from the second cycle
@@ -1054,6 +1054,14 @@ a chunk gives back the rest of it (Staging and release), so one-frame visits of
 short frames each wait for a fresh AXI read. An active head at its
 open-sequence limit, or a head whose next frame is not staged, passes and costs
 its slot. The bench prints both rates, with no bound.
+
+A staging restart re-reads what the port had fetched for undecided frames, up
+to 8 KB, through the AXI port that both walkers share. The restart takes about
+200 ns at 100 ns of AXI latency, from the release to the first frame staged
+again, so limit writes that follow each other faster than that hold the port's
+decisions until they stop, and the re-reads slow the other port (Symi-TSS
+design review, F1). Software is expected to change these limits rarely,
+between bursts of traffic.
 
 Pins
 ----
