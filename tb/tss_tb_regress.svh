@@ -358,45 +358,73 @@
   // 2: limit writes while exchanges wait
 
   // Case A: every head's next one-frame visit is staged at max_frame 1,024
-  // and port 1 waits at credit 0 when a limit is written.
-  task automatic limit_write_staged(int number, logic [7:0] register, int value, int length);
+  // and the port waits at credit 0 when a limit is written. The restart
+  // releases all 16 chunks, so with the credit still at 0 the walker must
+  // stage exactly 16 chunks again. A chunk left over from before the write
+  // would show as a missing read here and as a chunk found twice later.
+  task automatic limit_write_staged(int number, int port, logic [7:0] register, int value, int length);
     logic [15:0] oxids[6];
     realtime start;
+    realtime quiet;
     longint frames_start;
     longint reads_start;
     longint frames_before;
     longint reads_before;
+    longint reads;
+    int restaged;
 
     start_step($sformatf("limit_raise A%0d", number));
-    set_port(1, 2048, 1024, 3, 1, 1);
+    set_port(port, 2048, 1024, 3, 1, 1);
     reload_credit();
     axi_knobs(20, 0, 100, 0, 0);
     hold_rrdy(1);
     start = $realtime;
-    frames_start = mac1.descriptors;
+    frames_start = (port == 0) ? mac0.descriptors : mac1.descriptors;
     reads_start = axi.reads;
     for (int i = 0; i < 6; i++) begin
       oxids[i] = free_oxid();
-      void'(post(oxids[i], 1, 1, length, 448));
+      void'(post(oxids[i], port, 1, length, 448));
     end
     #8000.0;
-    frames_before = mac1.descriptors;
+    frames_before = (port == 0) ? mac0.descriptors : mac1.descriptors;
     reads_before = axi.reads;
-    reg_write(port_base(1) + register, 16'(value));
+    regress_ar_ports.delete();
+    regress_ar_watch = 1;
+    reg_write(port_base(port) + register, 16'(value));
     case (register)
-      REG_MAX_FRAME: max_frame[1] = value;
-      REG_QUANTUM_UNIT: quantum_unit[1] = value;
-      default: seq_frame_limit[1] = value;
+      REG_MAX_FRAME: max_frame[port] = value;
+      REG_QUANTUM_UNIT: quantum_unit[port] = value;
+      default: seq_frame_limit[port] = value;
     endcase
+
+    // restaging at credit 0
+    reads = axi.reads;
+    quiet = $realtime;
+    while ($realtime - quiet < 1000.0 && $realtime - start < 30000.0) begin
+      wait_core(16);
+      if (axi.reads != reads) begin
+        reads = axi.reads;
+        quiet = $realtime;
+      end
+    end
+    regress_ar_watch = 0;
+    restaged = 0;
+    foreach (regress_ar_ports[i])
+      if (regress_ar_ports[i] == port)
+        restaged++;
+    if (restaged != 16)
+      bench_error($sformatf("limit_raise A%0d: port %0d staged %0d chunks after the staging restart with its credit at 0, expected 16",
+                            number, port, restaged));
+
     hold_rrdy(0);
     wait_done(20000.0, 150000.0, $sformatf("limit_raise A%0d", number));
     for (int i = 0; i < 6; i++)
       expect_status(oxids[i], start, STATUS_DONE, $sformatf("limit_raise A%0d", number));
-    $display("regress limit_raise A%0d: write of %0d to port 1 register 0x%02h with %0d frame(s) out and %0d AXI reads; %0d frames and %0d reads after it",
-             number, value, port_base(1) + register, frames_before - frames_start, reads_before - reads_start,
-             mac1.descriptors - frames_before, axi.reads - reads_before);
+    $display("regress limit_raise A%0d: write of %0d to port %0d register 0x%02h with %0d frame(s) out and %0d AXI reads; %0d chunks staged again at credit 0; %0d frames and %0d reads after it",
+             number, value, port, port_base(port) + register, frames_before - frames_start, reads_before - reads_start,
+             restaged, ((port == 0) ? mac0.descriptors : mac1.descriptors) - frames_before, axi.reads - reads_before);
     regress_restore();
-    set_port(1, 2048, 2048, 3, 256, 8);
+    set_port(port, 2048, 2048, 3, 256, 8);
     reload_credit();
   endtask
 
@@ -504,9 +532,10 @@
   endtask
 
   task automatic regress_limit_raise();
-    limit_write_staged(1, REG_MAX_FRAME, 2048, 65536);
-    limit_write_staged(2, REG_SEQ_FRAME_LIMIT, 4, 16384);
-    limit_write_staged(3, REG_QUANTUM_UNIT, 1024, 16384);
+    limit_write_staged(1, 1, REG_MAX_FRAME, 2048, 65536);
+    limit_write_staged(2, 1, REG_SEQ_FRAME_LIMIT, 4, 16384);
+    limit_write_staged(3, 1, REG_QUANTUM_UNIT, 1024, 16384);
+    limit_write_staged(4, 0, REG_MAX_FRAME, 2048, 8192);
     limit_raise_suspended(1, 0, 2048);
     limit_raise_suspended(2, 1, 1024);
     check_port_counters(0);
@@ -514,7 +543,7 @@
   endtask
 
   // ------------------------------------------------------------------
-  // 3: error release of an exchange that decided nothing
+  // 3: error release of an exchange that decided nothing, and a held report
 
   task automatic error_before_decision(int number, int port, bit core_reset);
     logic [15:0] oxid;
@@ -590,10 +619,73 @@
     regress_restore();
   endtask
 
+  // Report held: refusals held by cpl_ready fill the completion queue and a
+  // one-frame exchange's last close waits behind them, so a read-error report
+  // stays in the block while its exchange ends a visit. With a quantum of 768
+  // bytes and 512-byte frames the first visit's staging reads one block past
+  // its frame, and that block's first beat answers SLVERR once. Read again
+  // after the visit it is clean, but the exchange still owes status 3.
+  task automatic error_report_waiting(int number, int port);
+    logic [15:0] oxid;
+    logic [15:0] blocker;
+    longint unsigned base;
+    longint error_beats;
+    realtime start;
+    realtime waited;
+    Exchange exchange;
+    int frames_waiting;
+
+    start_step($sformatf("error_release %0d", number));
+    set_port(port, 768, 512, 3, 256, 8);
+    set_port(1 - port, 2048, 2048, 3, 256, 8);
+    axi_knobs(40, 0, 100, 0, 0);
+    start = $realtime;
+
+    // completion queue filled by refusals of weight 0
+    fep.cpl_hold = 1;
+    for (int i = 0; i < 5; i++)
+      void'(post(free_oxid(), port, 0, 512));
+    while (fep.queued() > 0 && $realtime - start < 2000.0)
+      wait_core(1);
+    wait_core(20);
+    blocker = free_oxid();
+    void'(post(blocker, 1 - port, 1, 64));
+    wait_descriptors(1 - port, 1, 2000.0);
+    #300.0;
+
+    oxid = free_oxid();
+    base = post(oxid, port, 1, 8192);
+    error_regions.push_back('{first: base, last: base + 511, response: 2'b00, delay: 400});
+    error_regions.push_back('{first: base + 512, last: base + 543, response: 2'b10, delay: 0});
+    error_beats = axi.error_beats;
+    waited = $realtime;
+    while (axi.error_beats == error_beats && $realtime - waited < 5000.0)
+      wait_core(1);
+    error_regions.delete();
+    if (axi.error_beats == error_beats)
+      bench_error($sformatf("error_release %0d: no error beat for OX_ID 0x%04h", number, oxid));
+
+    // the completion port opens 200 ns after the first visit's frame
+    wait_exchange(oxid, 100.0, exchange);
+    wait_descriptors(port, 1, 5000.0);
+    #200.0;
+    frames_waiting = (exchange == null) ? 0 : exchange.frames_seen;
+    fep.cpl_hold = 0;
+    wait_done(20000.0, 40000.0, $sformatf("error_release %0d", number));
+    expect_status(oxid, start, STATUS_READ_ERROR, $sformatf("error_release %0d", number));
+    expect_status(blocker, start, STATUS_DONE, $sformatf("error_release %0d, other port", number));
+    $display("regress error_release %0d: port %0d, OX_ID 0x%04h with its read-error report held, %0d frame(s) sent by then, status %0d with %0d bytes",
+             number, port, oxid, frames_waiting, completion_status(oxid, start), completion_bytes(oxid, start));
+    regress_restore();
+    set_port(port, 2048, 2048, 3, 256, 8);
+  endtask
+
   task automatic regress_error_release();
     error_before_decision(1, 0, 0);
     error_before_decision(2, 1, 0);
     error_before_decision(3, 0, 1);
+    error_report_waiting(4, 0);
+    error_report_waiting(5, 1);
     check_port_counters(0);
     check_port_counters(1);
   endtask
