@@ -126,9 +126,27 @@ signoff/tss.toml --only lock,design,bench,coverage,mutants`` (``build/signoff/fu
 Coverage 99.278% of lines and 98.846% of branches. Mutants 90% (27 of 30) and control
 85% (17 of 20, one more proved equivalent). Survivors 4, 18 and 28 stand as before. The
 control survivors 104 (a staging restart that leaves ``g_chunk[13]``) and 110 (every
-release of walker 0 dropping a waiting read-error report) sit in the mended logic, and 106
+release of walker 0 dropping a waiting read-error report) sat in the mended logic, and 106
 (``trunc && !release_error`` stuck at 1 on ``g_chunk[30]``) is release 2.1's control
 survivor under a new number.
+
+Two cases were then added to the regress steps. Every case A of step 2 had run on port 1,
+and chunk 13 is a port-0 chunk, so case A4 runs on port 0 with all 16 of its chunks held
+at the write, and each case A now requires that the walker stage exactly 16 chunks again
+while the credit is 0. With mutant 104 only 15 are staged, and the chunk left over is
+found twice later (a wrong payload byte at RO 0). No case had held a read-error report in
+the output register while its exchange ended a visit, so cases 4 and 5 of step 3 fill
+the completion queue with refusals under ``cpl_ready`` low, let a visit read one block past
+its frame, answer that block's first beat with SLVERR once, and require status 3. With
+mutant 110 the exchange completes with status 0. ``signoff run --only mutants`` on the
+extended bench: 27 of 30 (4, 18 and 28 survive) and control 19 of 20, with 104 and 110
+caught by ``test=regress,seed=13`` and 106 surviving. Mutant 106 frees a chunk a second
+time two cycles after its read, which nothing at the ports can see. The RTL assertion
+"freed twice or never allocated" fires on it in four runs, but the mutant check runs
+without assertions. The regress run now takes 5.3 s and 320,756 cycles at seed 13. On the
+RTL of 48b27af every step still fails, and the new restage check also fails cases A2 and
+A3 there ("staged 0 chunks after the staging restart"). Cases 4 and 5 of step 3 pass on
+48b27af, since that RTL never dropped a waiting report.
 
 The design check takes twelve bench runs at most, and the bench now has thirteen, since
 the regress run joined the twelve earlier runs, which stay as they are. The row stands in
