@@ -532,8 +532,8 @@ Known misses and weaknesses so far
 
 * No sign-off figure of 3.0 exists yet (development runs in
   ``runs/dev30.rst`` end at the tree and global route).
-* Mutant survivors 4, 18 and 28, and control survivors 104 and 110 in the
-  mended chunk table and 106 (release 2.1's control survivor).
+* Mutant survivors 4, 18 and 28, and control survivor 106 (release 2.1's
+  control survivor, which only an RTL assertion sees).
 * The sign-off design check takes twelve bench runs, and the bench has
   thirteen. The row stands in ``signoff/pending`` as a fault of the tool, and
   the own check ``bench_runs`` runs all thirteen in its place.
