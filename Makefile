@@ -9,7 +9,6 @@ include $(sort $(wildcard mk/*.mk))
 
 help:
 	@echo "make sim | model | model-test | synth | size | place | ci | signoff | views | handoff | own-checks"
-	@echo "make metal-eco | metal-picture (metal-only ECO on a final database)"
 
 # what CI runs on every landing
 ci:

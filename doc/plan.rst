@@ -1701,9 +1701,9 @@ lands on the D input of ``reg_rsp_data[3]``, which adds two x1 stages to the
 ring read path. A write to ``status`` is never accepted, so its answer also
 carries the OR, as in the patched RTL.
 
-The ECO is a gate-level patch of spare types in ``eco/metal/host_error.v``,
-written from the patched RTL, with a table of the design pins that its ports
-join (``eco/metal/host_error.tsv``). ``flow/scripts/metal_eco.tcl`` finds the
+The ECO is a gate-level patch of spare types (``host_error.v``), written from
+the patched RTL, with a table of the design pins that its ports join
+(``host_error.tsv``). Its script (``metal_eco.tcl``) finds the
 free spares, nets and pins by query, maps each patch cell to the nearest free
 spare of its type and edits only connections. Spare gates are ``dont_touch``,
 and OpenROAD refuses to change a pin of such a cell, so each chosen spare is
@@ -1711,7 +1711,10 @@ released for its edit and protected again. The script fails when any cell was
 added, removed, resized or moved. The changed nets lose their wires, and an
 incremental global route and a detailed route without antenna repair follow,
 because the router's diodes would be new cells. A timing fix after the change
-may use spares only.
+may use spares only. The ECO's files, with release 2.1's RTL, model and bench
+patches, are kept in ``eco/release21`` under the paths that they have at
+commit 1e78764, where ``make metal-eco`` and ``make signoff`` run them. The
+build and CI of later commits do not read them.
 
 The flag's ``CLK`` goes on the nearest ungated ``core_clk`` leaf net
 (``clknet_leaf_48_core_clk_regs``, whose nearest sink is 0.6 um away). The
@@ -1901,8 +1904,7 @@ The release run is one ``make signoff`` of the 3.0 commit from a fresh clone
 with an empty build folder, started early in a session, and the ``--release``
 run after it. No rebuild of release 2.0 or 2.1 is needed. Releases 2.0 and
 2.1 are built from their own commits with their own commands (Symi-TSS
-releases). The metal-only ECO scripts stay for the next metal-only ECO on
-3.0. The lock's pending list has the one row ``*``, so the project may list
+releases). The lock's pending list has the one row ``*``, so the project may list
 any miss, and it keeps its misses in ``signoff/pending`` alone.
 
 

@@ -1,13 +1,11 @@
 # PNG of the spares that a metal-only ECO used and their routed wires, over the cells around them:
 # openroad -python -exit scripts/metal_picture.py DB USED_SPARES.tsv OUT.png
-import os
+import struct
 import sys
+import zlib
 
 import numpy
 import odb
-
-sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from png_image import write_png  # noqa: E402
 
 SCALE = 6  # pixels per um
 MARGIN_UM = 12
@@ -103,7 +101,14 @@ for name in used:
     image[y0:y1, x0:x1] = USED_SPARE
 
 # PNG, north up
-write_png(image, output)
+rows = numpy.flipud(image)
+raw = b"".join(b"\x00" + row.tobytes() for row in rows)
+chunks = []
+for kind, data in ((b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)),
+                   (b"IDAT", zlib.compress(raw, 9)), (b"IEND", b"")):
+    chunks.append(struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF))
+with open(output, "wb") as out:
+    out.write(b"\x89PNG\r\n\x1a\n" + b"".join(chunks))
 print(f"metal_picture: {len(used)} used spares, {len(nets)} nets, {len(shapes)} wire shapes, "
       f"window x {left / dbu:.1f} to {(left + width / SCALE * dbu) / dbu:.1f} um, "
       f"y {bottom / dbu:.1f} to {(bottom + height / SCALE * dbu) / dbu:.1f} um, {width} x {height} px, {output}")

@@ -32,7 +32,18 @@ metal-eco:
 	cp $(METAL_SOURCE)/6_final.sdc $(METAL_RESULTS)/6_0_metal_start.sdc
 	$(METAL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/metal_eco.tcl RUN_LOG_NAME_STEM=6_0_metal
 	test -s $(METAL_RESULTS)/5_1_grt.odb
-	scripts/route_retry.sh $(METAL_RESULTS) $(METAL_LOGS) 6_0_metal_access $(METAL_ORFS) SKIP_ANTENNA_REPAIR_POST_DRT=1
+	# A pin without access point (DRT-1231) stops the route: its net loses its wire, and the
+	# route runs again, at most three times.
+	for round in 1 2 3 4; do \
+		$(METAL_ORFS) do-5_2_route SKIP_ANTENNA_REPAIR_POST_DRT=1 && break; \
+		sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(METAL_LOGS)/5_2_route.log \
+			> $(METAL_RESULTS)/5_2_route_no_access.txt; \
+		test -s $(METAL_RESULTS)/5_2_route_no_access.txt || exit 1; \
+		cp $(METAL_LOGS)/5_2_route.log $(METAL_LOGS)/5_2_route_try$$round.log; \
+		$(METAL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_metal_access$$round \
+			TSS_ECO_NO_ACCESS=$(METAL_RESULTS)/5_2_route_no_access.txt || exit 1; \
+	done
+	test $(METAL_RESULTS)/5_2_route.odb -nt $(METAL_RESULTS)/5_1_grt.odb
 	cp $(METAL_RESULTS)/5_2_route.odb $(METAL_RESULTS)/5_route.odb
 	cp $(METAL_RESULTS)/5_1_grt.sdc $(METAL_RESULTS)/5_route.sdc
 	$(METAL_ORFS) do-finish

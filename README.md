@@ -223,7 +223,6 @@ OpenSTA, KLayout, Python 3.11, and rumur for the Murphi models (outside CI).
 | `make size` | flip-flops and cells by unit from the flat and the unit-kept synthesis |
 | `make handoff` | stand-alone SDCs checked in a bare OpenSTA against the sign-off run, early and late Liberty models per corner characterized over 1 to 20 fF and `BUFx2` to `BUFx8` drivers and checked against the flat block (fails on a functional port more than 2 ps optimistic at any grid point), the measured skew table |
 | `make signoff` | release 3.0 from a clean checkout, built from its RTL: synthesis, placement, tree, routing and finish (variant `release30_route`), two routed-database ECO rounds (`release30_eco1`, then the final layout `release30`) and its views, then `signoff run signoff/tss.toml`, the own checks and `make handoff` on `release30`, and fails if any fails (`THREADS` for placement and sign-off, `BACKEND_THREADS` for the later stages, 8 each by default). A layout stage whose inputs have the same content as when it last passed is skipped, so a stopped run goes on from the stage where it stopped, and build/stages.log gives each stage's start, end and time |
-| `make metal-eco`, `make metal-picture` | release 2.1's metal-only ECO flow, kept for the next one: a patch of spare types (eco/metal/host_error.v) mapped onto the nearest free spares of a final database (`METAL_FROM`, release 2.0's `release_eco2` by default), the incremental global route and the detailed route without antenna repair or filler step, the final report and the GDS, and the picture of the used spares and their wires |
 | `make base-identity` | the digest of a final database (`IDENTITY_DB`, release 2.0's `release_eco2` by default; every instance with its master, place, orientation and status, fill and taps included, every connection, pin and wire) against a recorded digest (`IDENTITY_RECORD`, release 2.0's runs/release20/layout_digest.txt by default); fails on any difference and names the parts that differ |
 
 ## CI
