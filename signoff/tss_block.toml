@@ -33,8 +33,8 @@ reason = "test-mode input of the interface; the block has no test-mode logic (ev
 # Clock-domain crossings (functional mode)
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_port[*].u_credit.old_clear", "g_port[*].u_credit.rrdy_gray", "g_port[*].u_issue.beat_fifo.rd_gray", "g_port[*].u_issue.beat_fifo.wr_gray", "g_port[*].u_issue.desc_fifo.rd_gray", "g_port[*].u_issue.desc_fifo.wr_gray", "u_registers.reg_rsp_valid", "u_ring.reg_req_valid"]
-reason = "Gray pointers of the dual-clock FIFOs and the R_RDY count, the old-frame clear, and the request and answer valid bits of the register ring, each into a two-stage synchronizer"
+from = ["g_port[*].u_credit.old_clear", "g_port[*].u_credit.rrdy_gray", "g_port[*].u_credit.rrdy_count[3]", "g_port[*].u_issue.beat_fifo.rd_gray", "g_port[*].u_issue.beat_fifo.wr_gray", "g_port[*].u_issue.desc_fifo.rd_gray", "g_port[*].u_issue.desc_fifo.wr_gray", "u_registers.reg_rsp_valid", "u_ring.reg_req_valid"]
+reason = "Gray pointers of the dual-clock FIFOs and the R_RDY count, the old-frame clear, and the request and answer valid bits of the register ring, each into a two-stage synchronizer. The top bit of a Gray count equals the binary count's, so synthesis may merge rrdy_gray[3] into rrdy_count[3] and the synchronizer then takes that register"
 
 [[crossing]]
 scheme = "reset"
