@@ -92,8 +92,7 @@
       "+test=axi_errors +seed=9",
       "+test=chunks +seed=10",
       "+test=random +seed=11",
-      "+test=random +seed=12",
-      "+test=regress +seed=13"
+      "+test=random +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

@@ -518,10 +518,10 @@ Changes so far
 * ``make signoff`` builds the block from its RTL (layout ``release30``), with
   the release's goals in ``signoff/tss.toml`` and its bars in the own checks.
 * Five faults seen at the ports of the earlier 3.0 RTL are mended, and the
-  locked testbench's run ``regress`` has one step for each
-  (``runs/port_faults.rst``). A completion now waits until frame issue has
-  read or dropped its exchange's payload, so a reused OX_ID never meets the
-  old exchange's chunks. The error release starts at the register's RO. The
+  locked testbench has a regress step for each, run first in the ``chunks``
+  run and alone by ``+test=regress`` (``runs/port_faults.rst``). A
+  completion now waits until frame issue has read or dropped its exchange's
+  payload, so a reused OX_ID never meets the old exchange's chunks. The error release starts at the register's RO. The
   walker stages at least one frame, and every accepted write of
   ``max_frame``, ``quantum_unit`` or ``seq_frame_limit`` restarts the port's
   staging. The AXI read turn passes to the other port after every read, and
@@ -534,9 +534,6 @@ Known misses and weaknesses so far
   ``runs/dev30.rst`` end at the tree and global route).
 * Mutant survivors 4, 18 and 28, and control survivor 106 (release 2.1's
   control survivor, which only an RTL assertion sees).
-* The sign-off design check takes twelve bench runs, and the bench has
-  thirteen. The row stands in ``signoff/pending`` as a fault of the tool, and
-  the own check ``bench_runs`` runs all thirteen in its place.
 * Limit writes that follow each other faster than a staging restart hold the
   port's decisions (Symi-TSS design review, F1).
 

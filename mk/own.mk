@@ -31,7 +31,7 @@ OWN_SRAM_GATES ?= 12
 OWN_SPARE_LEAF_UM ?= 40
 
 OWN_CHECKS := own-scan-shift own-reset-x own-clock-tree own-hold-buffers own-vt-mix own-utilization own-clock-slew \
-	own-spare own-cell-power own-bench-runs
+	own-spare own-cell-power
 OWN_ENV = THREADS=$(OWN_THREADS) OWN_DB=$(OWN_DB)
 
 .PHONY: own-checks $(OWN_CHECKS)
@@ -43,12 +43,8 @@ own-checks:
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \
 	cat $(addprefix build/own/,scan_shift/summary.txt reset_x/summary.txt clock_tree.txt hold_buffers.txt \
-		vt_mix.txt utilization.txt clock_slew.txt spare_check.txt cell_power.txt bench_runs.txt) > build/own/summary.txt 2>/dev/null; \
+		vt_mix.txt utilization.txt clock_slew.txt spare_check.txt cell_power.txt) > build/own/summary.txt 2>/dev/null; \
 	exit $$status
-
-# every bench run, in place of the sign-off design check's count of them
-own-bench-runs:
-	scripts/own/bench_runs.sh
 
 own-scan-shift:
 	scripts/own/scan_shift.sh $(OWN_SCAN_DESIGN) $(OWN_SCAN_REPORT)

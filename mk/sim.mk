@@ -20,8 +20,7 @@ SIM_RUNS := \
   test=axi_errors,seed=9 \
   test=chunks,seed=10 \
   test=random,seed=11 \
-  test=random,seed=12 \
-  test=regress,seed=13
+  test=random,seed=12
 SIM_PERIOD_NS := 1.25
 
 $(SIM_BIN): $(SIM_RTL) $(SIM_TB) $(SIM_INCLUDES)

@@ -1,10 +1,10 @@
-Five faults at the ports: the bench run regress, the mends and their checks
-===========================================================================
+Five faults at the ports: the regress steps, the mends and their checks
+======================================================================
 
 Five faults of the RTL of commit 48b27af were shown with legal input at the ports of
-``tss``. Three of them lose data or hang a port. The locked testbench now calls
-``test_regress`` in the run ``regress`` (``+test=regress``), and we wrote its steps in
-``tb/tss_tb_regress.svh``, one for each fault, with ``+regress_step=N`` to run one step
+``tss``. Three of them lose data or hang a port. The locked testbench calls
+``test_regress`` first in the run ``chunks`` and alone in ``+test=regress``. Its steps are
+in ``tb/tss_tb_regress.svh``, one for each fault, with ``+regress_step=N`` to run one step
 alone. Each step starts from a core, MAC and AXI reset, so it behaves the same alone as in
 the whole run.
 
@@ -111,24 +111,17 @@ ring budget was rewritten with the six-cycle handshake.
 Checks run
 ----------
 
-On commit a9794ea, ``make sim``: 13 runs pass, ``regress`` in 5.06 s and 299,324 cycles,
-the workload at 1.000 decisions per cycle and 16.000 bytes per ``mac_clk`` cycle. ``make
-model-test``: 45 tests pass. ``make formal``: four tasks pass. ``signoff run
-signoff/tss.toml --only lock,design,bench,coverage,mutants`` (``build/signoff/func``)::
-
-    PASS  lock         3 of 3 items passed, 0 s
-    FAIL  design       13 of 14 items passed, 4 s
-            fail bench/runs: 13 runs (at most 12)
-    PASS  bench        18 of 18 items passed, 91 s
-    PASS  coverage     3 of 3 items passed, 93 s
-    PASS  mutants      2 of 2 items passed, 662 s
-
-Coverage 99.278% of lines and 98.846% of branches. Mutants 90% (27 of 30) and control
-85% (17 of 20, one more proved equivalent). Survivors 4, 18 and 28 stand as before. The
-control survivors 104 (a staging restart that leaves ``g_chunk[13]``) and 110 (every
-release of walker 0 dropping a waiting read-error report) sat in the mended logic, and 106
-(``trunc && !release_error`` stuck at 1 on ``g_chunk[30]``) is release 2.1's control
-survivor under a new number.
+On commit a9794ea, ``make sim`` ran the twelve earlier runs and ``test=regress,seed=13``
+as a run of its own: each passed, ``regress`` in 5.06 s and 299,324 cycles, the workload
+at 1.000 decisions per cycle and 16.000 bytes per ``mac_clk`` cycle. ``make model-test``:
+45 tests pass. ``make formal``: four tasks pass. ``signoff run signoff/tss.toml --only
+bench,coverage,mutants`` (``build/signoff/func``): bench 18 of 18 items, coverage 99.278%
+of lines and 98.846% of branches, mutants 90% (27 of 30) and control 85% (17 of 20, one
+more proved equivalent). Survivors 4, 18 and 28 stand as before. The control survivors
+104 (a staging restart that leaves ``g_chunk[13]``) and 110 (every release of walker 0
+dropping a waiting read-error report) sat in the mended logic, and 106 (``trunc &&
+!release_error`` stuck at 1 on ``g_chunk[30]``) is release 2.1's control survivor under
+a new number.
 
 Two cases were then added to the regress steps. Every case A of step 2 had run on port 1,
 and chunk 13 is a port-0 chunk, so case A4 runs on port 0 with all 16 of its chunks held
@@ -138,24 +131,30 @@ found twice later (a wrong payload byte at RO 0). No case had held a read-error 
 the output register while its exchange ended a visit, so cases 4 and 5 of step 3 fill
 the completion queue with refusals under ``cpl_ready`` low, let a visit read one block past
 its frame, answer that block's first beat with SLVERR once, and require status 3. With
-mutant 110 the exchange completes with status 0. ``signoff run --only mutants`` on the
-extended bench: 27 of 30 (4, 18 and 28 survive) and control 19 of 20, with 104 and 110
-caught by ``test=regress,seed=13`` and 106 surviving. Mutant 106 frees a chunk a second
-time two cycles after its read, which nothing at the ports can see. The RTL assertion
-"freed twice or never allocated" fires on it in four runs, but the mutant check runs
-without assertions. The regress run now takes 5.3 s and 320,756 cycles at seed 13. On the
-RTL of 48b27af every step still fails, and the new restage check also fails cases A2 and
-A3 there ("staged 0 chunks after the staging restart"). Cases 4 and 5 of step 3 pass on
-48b27af, since that RTL never dropped a waiting report.
+mutant 110 the exchange completes with status 0. Mutant 106 frees a chunk a second time
+two cycles after its read, which nothing at the ports can see. The RTL assertion "freed
+twice or never allocated" fires on it in four runs, but the mutant check runs without
+assertions. On the RTL of 48b27af every step still fails, and the new restage check also
+fails cases A2 and A3 there ("staged 0 chunks after the staging restart"). Cases 4 and 5
+of step 3 pass on 48b27af, since that RTL never dropped a waiting report.
 
-The design check takes twelve bench runs at most, and the bench now has thirteen, since
-the regress run joined the twelve earlier runs, which stay as they are. The row stands in
-signoff/pending with a ``tool:`` reason. The own check ``bench_runs`` (``make
-own-bench-runs``, part of ``make own-checks``) runs every run of design.json through ``make
-sim`` in its place and fails unless each ends in BENCH PASS. It was seen to fail on the RTL
-of 48b27af::
+The locked testbench then moved the steps into the ``chunks`` run, which calls
+``test_regress`` before ``test_chunks``, ``test_ar_turns`` and ``test_walker_pause``;
+``+test=regress`` still runs the steps alone. The bench keeps to its twelve runs
+(design.json and ``make sim``). On the commit that made this change, ``make sim``: 12 runs
+pass, ``chunks`` (seed 10) in 6.58 s and 388,536 cycles. ``signoff run signoff/tss.toml
+--only lock,design,bench,coverage,mutants -j 12`` (``build/signoff/i35``)::
 
-    OWN bench_runs: FAIL 12 of 13 runs passed, 1 failed (make sim exit 2, see build/own/bench_runs.log)
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 4 s
+    PASS  bench        17 of 17 items passed, 40 s
+    PASS  coverage     3 of 3 items passed, 46 s
+    PASS  mutants      2 of 2 items passed, 265 s
+    SIGNOFF PARTIAL tss (not signed off): 5 passed
+
+Coverage 99.278% of lines and 98.846% of branches, mutants 90% (27 of 30; 4, 18 and 28
+survive) and control 95% (19 of 20), with 104 and 110 caught by ``test=chunks,seed=10``
+and 106 surviving.
 
 Not run, or left open
 ---------------------

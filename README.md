@@ -210,14 +210,14 @@ OpenSTA, KLayout, Python 3.11, and rumur for the Murphi models (outside CI).
 | command | what it does |
 |---|---|
 | `make ci` | what CI runs on every landing (lock, design, bench, coverage and mutants through `signoff` on the RTL, the SRAM clock enable proofs, the reference model tests, CI's placement through global placement with its checks, and `signoff run --early` on that database) |
-| `make sim` | the thirteen testbench runs on the RTL |
+| `make sim` | the twelve testbench runs on the RTL |
 | `make model` | the Murphi models (needs rumur and installs nothing) |
 | `make model-test` | the Python reference model's tests |
 | `make formal`, `make formal-bad` | the SBY proofs that every context and payload bank access comes with its clock enable, and the same proofs on the bad enables of formal/bad, each of which must fail |
 | `make synth`, `make floorplan`, `make place` | the flow through placement (variant `base` unless `FLOW_VARIANT` says otherwise), with the scan stitch and the spare cells after global placement |
 | `make flow-ci-place`, `make flow-check` | CI's placement (variant `ci`, to global placement), and the floorplan, scan, constraint, macro, supply and spare checks on it |
 | `make cts`, `make route`, `make final`, `make eco`, `make views` | clock tree, routing, fill and GDS, the routed-database ECO over the kept wires, and the hand-off views, on the variant that `BACKEND_VARIANT` names, started from the placement of `BACKEND_FROM` |
-| `make own-checks` | the project's own checks on the layout that `OWN_VARIANT` names (`release30` by default): scan shift with SRAM accesses, four-state reset, clock tree figures with the twelve SRAM clock gates, hold buffers, Vt mix, utilization, clock transition with the SRAM clock gates, spare cells, standard-cell power from the sign-off run in `OWN_SIGNOFF`, and every bench run of design.json through `make sim`. Release 3.0's bars are make variables: `OWN_CELL_POWER_MW=22.2` (power at TT on the workload, less the SRAMs' share), `OWN_HOLD_AREA_UM2=615` (beside the 10% share), `OWN_SRAM_GATES=12`, and `OWN_SPARE_LEAF_UM=40` (the `mac_clk` and `ring_clk` spare flip-flops to an ungated leaf net of their domain, after the tree) |
+| `make own-checks` | the project's own checks on the layout that `OWN_VARIANT` names (`release30` by default): scan shift with SRAM accesses, four-state reset, clock tree figures with the twelve SRAM clock gates, hold buffers, Vt mix, utilization, clock transition with the SRAM clock gates, spare cells, and standard-cell power from the sign-off run in `OWN_SIGNOFF`. Release 3.0's bars are make variables: `OWN_CELL_POWER_MW=22.2` (power at TT on the workload, less the SRAMs' share), `OWN_HOLD_AREA_UM2=615` (beside the 10% share), `OWN_SRAM_GATES=12`, and `OWN_SPARE_LEAF_UM=40` (the `mac_clk` and `ring_clk` spare flip-flops to an ungated leaf net of their domain, after the tree) |
 | `make own-spare` | the spare check alone (`OWN_DB`, and `OWN_SPARE_STAGE=global` before detailed placement) |
 | `make analysis` | power by group at TT on the workload, SRAM accesses, clock gating by unit, hold repair by endpoint class and cell area by class of a signed-off layout (`ANALYSIS_LAYOUT`, `release30` by default), and the expected saving of each release 3.0 lever, into runs/analysis_NAME |
 | `make size` | flip-flops and cells by unit from the flat and the unit-kept synthesis |
