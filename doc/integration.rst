@@ -12,11 +12,11 @@ Release 3.0 is a respin from RTL that recovers power and area and leaves the
 ports, clocks, resets and registers as they are (Symi-TSS specification,
 Release 3.0 power and area recovery). Two of its changes reach the chip. Each
 SRAM is clocked through a clock gate inside the block, which ``scan_en`` opens
-in ``shift``, so the SRAM clock-pin arrivals under Clocks and the power under
-Power and IR drop will change. The scan chains are re-ordered after the clock
-tree, so the chain table under Scan will change in order and possibly in
-length and inversion. Its figures, and every other figure below, stay those of
-the release that each one names until the release 3.0 layout is measured.
+in ``shift``, and the scan chains are re-ordered after the clock tree. The
+clock arrivals under Clocks, the power and IR drop under Power and IR drop,
+and the chain table under Scan are those of release 3.0's layout
+``release30``. Every other figure names the run it comes from, and was not
+measured again on ``release30``.
 
 
 Views
@@ -244,13 +244,15 @@ offset, so its SRAM clock pins arrive with its registers (Skew schedule). In
 
 The top's ``core_clk`` tree must be balanced to the whole range of the
 block's sinks, registers and SRAM clock pins alike. The own clock-tree check
-measured the ranges below on run release_r10, on extracted parasitics. Each
-figure is a sink's late clock arrival in the ``func`` SDC, with its 5% late
-derate, from the clock port through the ``BUFx4_ASAP7_75t_L`` driver that the
-SDC puts on every input. The Liberty model leaves that driver out (Timing
-models). The check covers ``core_clk`` and ``mac_clk`` only, so
-``ring_clk`` was measured the same way in a separate OpenROAD session on the same database
-and SPEF.
+measured the ranges below on release 3.0's layout ``release30``, on
+extracted parasitics. Each figure is a sink's late clock arrival in the
+``func`` SDC, with its 5% late derate, from the clock port through the
+``BUFx4_ASAP7_75t_L`` driver that the SDC puts on every input. The Liberty
+model leaves that driver out (Timing models). Each SRAM is clocked through
+its own clock gate in the block, and its clock pin is the sink. The check
+covers ``core_clk`` and ``mac_clk`` only. The ``ring_clk`` row is release
+1.0's (run release_r10, measured in a separate OpenROAD session) and was not
+measured again.
 
 .. list-table::
    :header-rows: 1
@@ -260,18 +262,18 @@ and SPEF.
      - SS min / max
      - FF min / max
    * - ``core_clk`` registers
-     - 14,760
-     - 276.4 / 320.8 ps
-     - 171.6 / 204.3 ps
+     - 14,753
+     - 286.0 / 337.3 ps
+     - 181.2 / 217.4 ps
    * - ``core_clk`` SRAM clock pins (estimate)
      - 12
-     - 275.3 / 302.4 ps
-     - 175.6 / 197.9 ps
+     - 282.4 / 313.6 ps
+     - 177.9 / 200.0 ps
    * - ``mac_clk`` registers
      - 804
-     - 103.9 / 118.5 ps
-     - 63.2 / 78.7 ps
-   * - ``ring_clk`` registers
+     - 101.2 / 118.0 ps
+     - 62.3 / 80.1 ps
+   * - ``ring_clk`` registers (release_r10)
      - 106
      - 94.9 / 97.5 ps
      - 59.9 / 62.6 ps
@@ -625,7 +627,8 @@ testbench's sustained workload at TT (0.7 V), with the cells' activity from
 gate-level simulation. The SRAM model states a clock energy of 2.69 pJ per
 cycle and 0.13 mW of leakage, and sign-off adds 5 mW at 800 MHz to each of the
 12 SRAMs on top of that. All the figures of this section rest on that SRAM
-power, so they are estimates. On run release_r10 the sign-off power check gave:
+power, so they are estimates. On release 3.0's layout ``release30`` the
+sign-off power check gave:
 
 .. list-table::
    :header-rows: 1
@@ -633,19 +636,21 @@ power, so they are estimates. On run release_r10 the sign-off power check gave:
    * - Part
      - Power
    * - whole block
-     - 113.2 mW
+     - 87.5 mW
    * - 12 SRAMs
-     - 88.5 mW (60.0 mW from 5 mW each, 28.5 mW from the SRAM model)
+     - 68.6 mW (60.0 mW from 5 mW each, 8.6 mW from the SRAM model, whose
+       clock is gated in the block)
    * - standard cells
-     - 24.8 mW (clock tree 8.8 mW, flip-flops 9.8 mW, logic 6.1 mW)
+     - 18.9 mW (clock tree and clock gates 6.8 mW, flip-flops 6.5 mW,
+       logic 5.5 mW)
    * - leakage, included above
-     - 1.86 mW, of which 1.55 mW is the SRAM model's
+     - 1.77 mW, of which 1.55 mW is the SRAM model's
 
 The block's limit is a static IR drop of 3% per rail, measured from its M9
 pins. That figure covers the block alone. The chip's grid adds the drop
 from the bumps to those pins, so the drop seen at the block's cells inside the
 chip is the sum of the two, and the chip must budget its grid for that sum.
-The sign-off IR check of run release_r10 measured the block's part as below,
+The sign-off IR check of ``release30`` measured the block's part as below,
 with the power above.
 
 .. list-table::
@@ -655,13 +660,13 @@ with the power above.
      - Static drop from the M9 pins
      - Worst at
    * - ``VDD``
-     - 10.0 mV (1.42%)
+     - 7.4 mV (1.05%)
      - context SRAM of bank 5, (190.7, 256.0) um
    * - ``VSS``
-     - 11.6 mV (1.66%)
+     - 8.6 mV (1.22%)
      - the same SRAM
 
-Both rails are worst at the same place, so a cell there sees 21.6 mV (3.1%)
+Both rails are worst at the same place, so a cell there sees 15.9 mV (2.3%)
 less supply than the chip delivers at the block's pins.
 
 
@@ -672,11 +677,11 @@ Every flip-flop is a scan flip-flop. The 24 chains are stitched by location,
 and each stays in one clock domain, so no lockup latches are needed. Chain N
 runs from ``scan_in[N]`` to ``scan_out[N]``. The flip-flops have only a QN
 output, so a chain of odd length shifts out the complement of what went in.
-The own scan-shift check of run release_r10 shifted through every chain of the
-final netlist without a mismatch. Release 2.1 puts its host error flag, a
-spare flip-flop, into chain 4 in metal between two neighbouring flip-flops on
-one ``core_clk`` leaf net, so that chain is one flip-flop longer and no longer
-inverts.
+The own scan-shift check of release 3.0's layout ``release30`` shifted through
+every chain of the final netlist without a mismatch and counted no SRAM
+access in shift. The chains are re-ordered after the clock tree, a leaf's
+flip-flops together, so their order differs from release 2.1's. The table is
+the chain table of ``release30``.
 
 .. list-table::
    :header-rows: 1
@@ -685,15 +690,11 @@ inverts.
      - Clock
      - Flip-flops per chain
      - ``scan_out``
-   * - 0, 7, 14
+   * - 0, 2, 4, 6, 8, 10, 12, 14, 16, 18
      - ``core_clk``
      - 702
      - as shifted in
-   * - 4
-     - ``core_clk``
-     - 704 (703 before release 2.1)
-     - as shifted in (inverted before release 2.1)
-   * - 1 to 3, 5, 6, 8 to 13, 15 to 20
+   * - 1, 3, 5, 7, 9, 11, 13, 15, 17, 19, 20
      - ``core_clk``
      - 703
      - inverted
@@ -711,8 +712,8 @@ every register is clocked while it is 1. In ``shift`` all three clocks run at
 100 MHz from their ports, and capture uses the functional constraints.
 ``scan_mode`` reaches no cell. The resets need no test control, because they
 are synchronous and their synchronizers are scanned like any other register,
-so the RTL leaves the port unread and the final netlist of release_r10 connects
-nothing to it. It can be tied as Symi-TSS interface gives it (1 in test), and
+so the RTL leaves the port unread and the final netlist of ``release30``
+connects nothing to it. It can be tied as Symi-TSS interface gives it (1 in test), and
 its value has no effect.
 
 From release 1.1 the SRAMs are held while ``scan_en`` is 1, and the own

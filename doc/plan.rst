@@ -1843,13 +1843,19 @@ Levers
        every cycle in which its enable is low, up to 2.15 mW, so the saving
        follows from the enables' activity in the workload.
 
-       measured saving: see the release 3.0 run record
+       Measured on release 3.0's layout release30 against release 2.1's
+       (runs/analysis_r30 and runs/analysis_r21, TT, workload): the SRAM
+       model draws 8.61 mW, from 28.50 mW, and the gates with their branch
+       buffers sit in the clock cells below. Gates enabled on ``ce`` alone
+       would take a further 4.5 mW of the model's estimate.
    * - scan-link order after the tree
      - The links of each chain are re-ordered after the tree, from later to
        earlier clock arrival (Scan), so that scan inputs need fewer hold
        buffers.
 
-       measured saving: see the release 3.0 run record
+       Measured with the hold repair by class below: scan inputs take 215
+       hold buffers (21.5 um2) on release30, from 11,321 (1,154.2 um2) on
+       release21, and 8,404 of the 15,663 links capture after their launch.
    * - hold at the SRAM inputs
      - The analysis decides, with a written reason, between a scheduled late
        offset on launch registers that have setup room, a single slower cell
@@ -1857,12 +1863,14 @@ Levers
        routes cleanly), and a smaller margin where the sign-off's hold already
        has room.
 
-       measured saving: see the release 3.0 run record
+       Measured: 75 hold buffers (7.7 um2) at the SRAM inputs on release30,
+       from 189 (19.3 um2) on release21.
    * - functional hold on short paths
      - A launch cell is sized or given a slower Vt where that costs less than
        a hold buffer.
 
-       measured saving: see the release 3.0 run record
+       Measured: 431 hold buffers (44.0 um2) on functional inputs on
+       release30, from 545 (55.6 um2) on release21.
    * - ``recover_power`` and slower Vt
      - ``repair_timing -recover_power`` runs on paths with slack after the
        tree and after the routed-database ECO, with a setup margin kept for
@@ -1870,14 +1878,19 @@ Levers
        buffers that the analysis shows to be unneeded are not inserted. Each
        run records what it took.
 
-       measured saving: see the release 3.0 run record
+       Measured: standard-cell leakage 0.219 mW at TT, from 0.295 mW, and
+       SLVT 4.6% of cells, from 9.4%. Repair buffers take 693.7 um2, from
+       601.5 um2 on release21.
    * - clock gates on flip-flop groups
      - A unit whose registers hold their value in most cycles but sit on an
        ungated leaf net gets a gate behind the ``clock_gate`` wrapper, where
        the analysis shows an enable activity low enough to save power after
        the gate's own.
 
-       measured saving: see the release 3.0 run record
+       Measured: the flip-flops draw 6.55 mW and the clock tree's buffers
+       and inverters 6.73 mW at TT on release30, from 9.82 and 8.65 mW on
+       release21 (5.2 mW together, against the 5.0 mW expected), with 273
+       clock gates in all.
    * - base flow findings of releases 2.0 and 2.1
      - The tree stage's split leaves no driver with far loads, so the
        routed-database ECO splits no net again. The ``mac_clk`` and
@@ -1886,7 +1899,10 @@ Levers
        lies within 25 um of a free spare of each type, as in release 2.0. The
        retry after DRT-1231 is kept in one place.
 
-       measured saving: see the release 3.0 run record
+       Measured on release30: the ECO rounds split no clock net, the
+       ``mac_clk`` and ``ring_clk`` spare flip-flops lie within 7.9 and
+       10.3 um of an ungated leaf net of their domain, and every standard
+       cell within 23.8 um of a free spare of each type (own spare check).
 
 Layout and release run
 ----------------------

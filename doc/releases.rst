@@ -5,8 +5,8 @@ Symi-TSS releases
 Symi-TSS is handed to chip integration as releases of the hard block ``tss``.
 A release is named by its commit, because the repository carries no tags, and
 it is built and signed off from that commit with its own command, in a fresh
-clone with an empty build folder. Releases 1.0, 1.1, 2.0 and 2.1 are signed
-off, and release 3.0 is in development.
+clone with an empty build folder. Releases 1.0, 1.1, 2.0, 2.1 and 3.0 are
+signed off.
 Release 2.0, a respin from RTL with release 1.1's changes in the RTL and spare
 cells in the layout, is signed off on layout release_eco2 at commit 87c8042.
 
@@ -493,21 +493,21 @@ Known misses and weaknesses
   threads on this machine; ``runs/release21/stages.txt`` gives each stage's
   time and where run 1 stopped.
 
-Release 3.0 (in development)
-============================
+Release 3.0
+===========
 
-Release 3.0 is a respin from RTL that folds release 2.1's host error flag
-into the RTL and recovers power and area (Symi-TSS specification, Release
-3.0 power and area recovery). It is not released: no 3.0 layout has been
-routed through the ECO rounds or signed off, and its release run has not
-started.
+Release 3.0 is a respin from RTL on layout release30 that folds release
+2.1's host error flag into the RTL and recovers power and area (Symi-TSS
+specification, Release 3.0 power and area recovery), with the mends of five
+faults seen at the ports.
 
-Changes so far
---------------
+Changes
+-------
 
 * The flag, its reference model change and its bench step are in the RTL,
-  the model and the testbench, and the patch copy of 2.1 has left main. The
-  testbench is release 2.1's, locked.
+  the model and the testbench, and the patch copy of 2.1 has left main.
+  Release 2.1's ECO files stay in ``eco/release21``, outside the build and
+  CI; they run at commit 1e78764.
 * Every SRAM is clocked through its own clock gate, with an enable that
   covers every access (asserted in the wrapper, proved by ``make formal``).
 * 82 clock gates on flip-flop groups that hold most cycles.
@@ -520,22 +520,42 @@ Changes so far
 * Five faults seen at the ports of the earlier 3.0 RTL are mended, and the
   locked testbench has a regress step for each, run first in the ``chunks``
   run and alone by ``+test=regress`` (``runs/port_faults.rst``). A
-  completion now waits until frame issue has read or dropped its exchange's
-  payload, so a reused OX_ID never meets the old exchange's chunks. The error release starts at the register's RO. The
-  walker stages at least one frame, and every accepted write of
-  ``max_frame``, ``quantum_unit`` or ``seq_frame_limit`` restarts the port's
-  staging. The AXI read turn passes to the other port after every read, and
-  the ring node answers a packet that cut another at word 3.
+  completion waits until frame issue has read or dropped its exchange's
+  payload, so a reused OX_ID never meets the old exchange's chunks. The
+  error release starts at the register's RO. The walker stages at least one
+  frame, and every accepted write of ``max_frame``, ``quantum_unit`` or
+  ``seq_frame_limit`` restarts the port's staging. The AXI read turn passes
+  to the other port after every read, and the ring node answers a packet
+  that cut another at word 3.
 
-Known misses and weaknesses so far
-----------------------------------
+Results
+-------
 
-* No sign-off figure of 3.0 exists yet (development runs in
-  ``runs/dev30.rst`` end at the tree and global route).
+Release 3.0's layout release30 was built by one ``make signoff THREADS=12
+BACKEND_THREADS=12 SIGNOFF_ARGS=--record`` in a fresh clone, whose sign-off
+ran again at commit 5cb9f87 on the same layout (``runs/release30.rst``).
+``signoff run signoff/tss.toml --record`` ended in SIGNOFF PASS with 28
+checks passed, every own check passed and ``make handoff`` passed.
+``signoff run signoff/tss.toml --release`` on the same layout ended in
+SIGNOFF PASS with 29 checks passed (``runs/release30/signoff_release.txt``).
+Setup at SS +17.9 ps in ``func`` and +197.9 ps in ``shift``,
+hold at FF +8.1 ps; the workload draws 87.53 mW at TT (goal 101.9), of which
+the standard cells 18.92 mW (bar 22.2, release 2.1 24.74); the standard
+cells take 15,793 um2 (goal 16,140, release 2.1 16,988) and the hold buffers
+75.6 um2 (bar 615, release 2.1 1,229.9). ``signoff/pending`` is empty.
+
+Known misses and weaknesses
+---------------------------
+
 * Mutant survivors 4, 18 and 28, and control survivor 106 (release 2.1's
   control survivor, which only an RTL assertion sees).
 * Limit writes that follow each other faster than a staging restart hold the
   port's decisions (Symi-TSS design review, F1).
+* The SRAM part of the power goal rests on the model's clock energy, which
+  the in-block clock gates remove in idle cycles; a real macro that gates
+  its own clock on ``ce`` would not show that saving.
+* The ``ring_clk`` tree's insertion and the shift power were not measured
+  again on release30.
 
 Results of releases 1.0 and 1.1
 ===============================

@@ -43,3 +43,7 @@ repair_r3,clock tree,38.9,,,,15.6,,,16913,122036,"as repair_r2b with the scan-li
 repair_r2c,clock tree,36.1,,,,7.8,,,15875,111834,"3.0 placement, this branch's tree repair (Vt recovery without the clock network); 757 hold buffers (77.2 um2); SLVT 6.5%; own clock_tree check fails as on repair_r3 (core_clk insertion 406 ps, skew 86 ps at SS, estimated); runs/repair_recovery.rst"
 repair_r2c,global route,23.5,,,,6.2,0,,15902,111972,"770 endpoints repaired under the 40 ps setup margin, no hold violation at margin 0; 18 min 4 s at 4 threads"
 clock,final,,,,,,,0,15971,,"release 3.0 flow on the RTL of 48b27af, no ECO round; 300 skew-trim buffers, 790 hold buffers (80.6 um2) at the tree; router 0 violations; own clock_tree check PASS on our own extraction (core_clk insertion 336 ps, skew 60 ps at SS); timing not read; runs/clock_tree_estimate.rst"
+release30_route,clock tree,39.7,,,,9.5,,,,,"release run of 3.0 (layout stages at a9794ea), the flow's timing on placement parasitics; 522 skew-trim buffers, 709 hold buffers (72.4 um2); runs/release30.rst"
+release30_route,detailed route,-7.6,,,,-3.2,0,0,15788,108888,"global route 0 overflow; router 0 violations in 26 min 28 s at 12 threads; the flow's timing on its own extraction"
+release30_eco1,routed-database ECO,15.1,,,,8.1,,0,,,"ECO round 1: 46 cells added, resized or moved, 93 nets changed; router 0 violations, 0 antenna violations"
+release30,routed-database ECO,17.9,,,,8.1,,0,15793,108931,"ECO round 2 (final layout): 1 cell; sign-off at 5cb9f87 SIGNOFF PASS (28 passed with --record): setup +17.9 ps SS func, +197.9 ps shift, hold +8.1 ps FF, power 87.53 mW, 15,793 um2; runs/release30.rst"

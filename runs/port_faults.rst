@@ -1,5 +1,5 @@
 Five faults at the ports: the regress steps, the mends and their checks
-======================================================================
+=======================================================================
 
 Five faults of the RTL of commit 48b27af were shown with legal input at the ports of
 ``tss``. Three of them lose data or hang a port. The locked testbench calls
@@ -8,33 +8,33 @@ in ``tb/tss_tb_regress.svh``, one for each fault, with ``+regress_step=N`` to ru
 alone. Each step starts from a core, MAC and AXI reset, so it behaves the same alone as in
 the whole run.
 
-=====  ================  ===================================================================
-Step   Name              Stimulus and check
-=====  ================  ===================================================================
-1      ``xid_reuse``     A: 64 KB exchange with the MAC holding its data, ``mac_rst_n``, the
-                         OX_ID reused in the cycle after the status 4 completion is taken
-                         (same or other high bits, either port, 1 to 12,000 bytes, random
-                         64-byte host offsets). B: R_RDY one cycle after each descriptor is
-                         taken, the old exchange ending with status 0 (4 KB, 12 KB) or 3.
-                         The new exchange must carry its own host bytes, read over AXI,
-                         and complete with status 0.
-2      ``limit_raise``   A: port 1 with ``initial_credit`` 1, six exchanges staged in
-                         three chunks each, then ``max_frame`` 2,048, ``seq_frame_limit``
-                         4 or ``quantum_unit`` 1,024 written: every exchange must complete.
-                         B: a visit suspended with less deficit than one frame, then
-                         ``max_frame`` raised (64 to 2,048 on port 0, to 1,024 on port 1):
-                         the frame at RO 1,600 must be the old or new size and last of its
-                         sequence, then the rest of the exchange and status 0.
-3      ``error_release`` The OX_ID of a finished 4 KB exchange reused on the same port
-                         for an exchange whose first read answers an error, on port 0,
-                         port 1 and after a core reset: status 3, then a 64 KB exchange
-                         must get 16 AXI reads.
-4      ``ar_turn``       ``axi_arready`` held low while both walkers queue reads (port 0 or
-                         1 first, the second 0 to 600 ns later), then high one cycle in
-                         50: 28 ARs must alternate from the first port.
-5      ``ring_cut``      A read or write packet cut by a new header at each word 1 to 9:
-                         the new packet must answer status 1 with the register's value.
-=====  ================  ===================================================================
+=====  ==================  ===================================================================
+Step   Name                Stimulus and check
+=====  ==================  ===================================================================
+1      ``xid_reuse``       A: 64 KB exchange with the MAC holding its data, ``mac_rst_n``, the
+                           OX_ID reused in the cycle after the status 4 completion is taken
+                           (same or other high bits, either port, 1 to 12,000 bytes, random
+                           64-byte host offsets). B: R_RDY one cycle after each descriptor is
+                           taken, the old exchange ending with status 0 (4 KB, 12 KB) or 3.
+                           The new exchange must carry its own host bytes, read over AXI,
+                           and complete with status 0.
+2      ``limit_raise``     A: port 1 with ``initial_credit`` 1, six exchanges staged in
+                           three chunks each, then ``max_frame`` 2,048, ``seq_frame_limit``
+                           4 or ``quantum_unit`` 1,024 written: every exchange must complete.
+                           B: a visit suspended with less deficit than one frame, then
+                           ``max_frame`` raised (64 to 2,048 on port 0, to 1,024 on port 1):
+                           the frame at RO 1,600 must be the old or new size and last of its
+                           sequence, then the rest of the exchange and status 0.
+3      ``error_release``   The OX_ID of a finished 4 KB exchange reused on the same port
+                           for an exchange whose first read answers an error, on port 0,
+                           port 1 and after a core reset: status 3, then a 64 KB exchange
+                           must get 16 AXI reads.
+4      ``ar_turn``         ``axi_arready`` held low while both walkers queue reads (port 0 or
+                           1 first, the second 0 to 600 ns later), then high one cycle in
+                           50: 28 ARs must alternate from the first port.
+5      ``ring_cut``        A read or write packet cut by a new header at each word 1 to 9:
+                           the new packet must answer status 1 with the register's value.
+=====  ==================  ===================================================================
 
 Before and after
 ----------------

@@ -1,20 +1,20 @@
 name,figure,value
-tss,bench_cycles,49573
+tss,bench_cycles,49637
 tss,bench_decisions_per_cycle,1
 tss,bench_payload_bytes_per_mac_cycle,16
-tss,cell_area_um2,16988
+tss,cell_area_um2,15792.8
 tss,core_area_um2,58811.3
 tss,die_area_um2,59885.3
-tss,excepted_endpoints,2556
+tss,excepted_endpoints,2632
 tss,exceptions,20
-tss,hold_slack_ns,0.008071
+tss,hold_slack_ns,0.00811
 tss,max_delays_ns,6.25
 tss,period_ns,1.25
-tss,power_mw,113.237
-tss,setup_slack_ns,0.016596
-tss,synth_cells,107536
-tss,timed_endpoints,67402
-tss,wire_length_um,1.04666e+06
+tss,power_mw,87.5273
+tss,setup_slack_ns,0.017855
+tss,synth_cells,104712
+tss,timed_endpoints,67542
+tss,wire_length_um,1.07016e+06
 tss21,bench_cycles,49573
 tss21,bench_decisions_per_cycle,1
 tss21,bench_payload_bytes_per_mac_cycle,16

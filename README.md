@@ -8,13 +8,11 @@ each port's next frame, by deficit round-robin under BB_Credit. The MACs run on
 `mac_clk` (450 MHz), the register ring on `ring_clk` (100 MHz), and the modes
 are `func` and `shift`.
 
-![Layout of release 2.0 (layout release_eco2): six SRAMs along the north edge and six along the south edge, logic in the band between](runs/tss_final_r20.png)
+![Layout of release 3.0 (layout release30): six SRAMs along the north edge and six along the south edge, logic in the band between](runs/tss_final_release30.png)
 
-*Release 2.0 (layout release_eco2), final database of release20 run 2
-(`make signoff` of 56fd200 from a fresh clone), placement view, halved.
-Release 2.1 (layout release21) keeps every cell and its place; its used
-spares and new wires are in runs/tss_metal_release21.png, from the final
-database of release21 run 2.*
+*Release 3.0 (layout release30), final database of its release run
+(runs/release30.rst), placement view, halved (`make picture
+BACKEND_VARIANT=release30`).*
 
 The documents are in doc/ (start at doc/index.rst), with each release's
 notes, known misses and figures in Symi-TSS releases. Run records are in
@@ -23,34 +21,36 @@ signoff/.
 
 ## Targets and results
 
-Release 3.0 has no signed-off layout yet (see Closed and open), so the
-figures are release 2.1's, on layout release21 of its release run
-(runs/release21.rst, run 2), from `signoff run signoff/tss21.toml --record`,
-the own checks and `make handoff` of `make signoff` at commit 1e78764.
-runs/release21.rst sets each against release 2.0's (release_eco2, release20
-run 2); the last column gives release 2.0's figure where it differs.
+The figures are release 3.0's, on layout release30 of its release run
+(runs/release30.rst): `signoff run signoff/tss.toml --record` of `make
+signoff` at commit 5cb9f87 (build/signoff/tss/report.json,
+runs/release30/signoff_record.txt), the own checks
+(runs/release30/own_checks.txt) and `make handoff` of the same run. The
+layout stages ran at commit a9794ea in the same clone, and no input of
+theirs changed up to 5cb9f87. The last column gives release 2.1's figure
+(layout release21, runs/release21.rst), which is no longer current.
 
-| target (Symi-TSS requirements, Targets) | limit | release 2.1 (release21, release run 2) | release 2.0, where it differs |
+| target (Symi-TSS requirements, Targets) | limit | release 3.0 (release30) | release 2.1 |
 |---|---|---|---|
-| setup at SS with 5% OCV, func and shift | 0 ps | +16.4 ps func (the context SRAM `ce_in` path), +64.8 ps shift (the register ring read path through the new address decode) | +16.6 ps, +171.4 ps |
-| hold at SS, TT and FF, func and shift | 0 ps | +36.5 ps SS, +21.8 ps TT, +8.07 ps FF (scan links between flip-flops); the flag's two scan links +57.2 and +33.3 ps at FF (the ECO stage's own timing report) | |
-| core_clk insertion delay, every sink, extracted (own check) | 350 ps | 319 ps at SS, 206 ps at FF (14,773 sinks, the flag's flip-flop among them), mac_clk 117 ps at SS | 14,772 sinks |
-| skew among unscheduled sinks, extracted (own check) | 80 ps | 62 ps at SS and 40 ps at FF (core_clk), mac_clk 13 ps at SS | 41 ps at FF |
+| setup at SS with 5% OCV, func and shift | 0 ps | +17.9 ps func (context store `shared_data_xid[1]` to `entry_data[241]`), +197.9 ps shift (the register ring read path) | +16.4 ps, +64.8 ps |
+| hold at SS, TT and FF, func and shift | 0 ps | +23.7 ps SS, +16.5 ps TT, +8.1 ps FF (scan links between flip-flops) | +36.5, +21.8, +8.07 ps |
+| core_clk insertion delay, every sink, extracted (own check) | 350 ps | 337 ps at SS, 217 ps at FF (14,765 sinks, the 12 SRAM clock pins among them), mac_clk 118 ps at SS | 319 ps, 206 ps |
+| skew among unscheduled sinks, extracted (own check) | 80 ps | 55 ps at SS and 40 ps at FF (core_clk), mac_clk 17 ps at SS | 62 ps, 40 ps |
 | scheduled offsets within 15 ps of target | 15 ps | none scheduled (doc/skew_schedule.rst) | |
-| clock transition at every tree pin, both modes, SS and FF (own check and sign-off) | 125 ps | 104.9 ps at SS (core_clk root buffer input), 94.6 ps at FF | |
-| hold-buffer area at FF (own check) | 10% of cell area | 7.24% (12,063 buffers) | |
-| SLVT share of cells (own check) | 35% | 9.4% | |
-| outline and starting utilization (own check, sign-off goal) | 1.5:1, 54%, 59,890 um2 | 200.178 x 299.16 um die (59,885 um2), 54.13% at the floorplan | |
-| no cell added, removed, resized or moved (sign-off goals of release 2.1, `frozen`) | 0 | 0, 0, 0, 0; base layers, pins, outline and clock tree unchanged but the flag's flip-flop; 42 nets rerouted | |
-| static IR drop per rail (an estimate, 5 mW per SRAM added to its model's own power) | 3% | 1.66% worst rail (11.6 mV, VSS), 1.43% VDD | |
-| slew at SS (sign-off electrical) | 0.32 ns | 0 pins over, worst 0.3007 ns | |
-| DRC and routing | clean | 0 markers in the judged rules on the 126 of 630 windows that sign-off samples (52,440 more in 15 rules that stock blocks break too, not judged), router 0 violations | 52,592 not judged |
-| line and branch coverage | 90% | 99.26% lines, 98.82% branches | 98.81% branches |
+| clock transition at every tree pin, both modes, SS and FF (own check and sign-off) | 125 ps | 97.4 ps at SS (core_clk root buffer input), 62.7 ps at FF; SRAM clock gates 59.6 ps | 104.9 ps, 94.6 ps |
+| hold-buffer area at FF (own check) | 10% of cell area | 0.48% (745 buffers, 75.6 um2; release 3.0 bar 615 um2) | 7.24% (12,063 buffers) |
+| SLVT share of cells (own check) | 35% | 4.6% | 9.4% |
+| outline and starting utilization (own check, sign-off goal) | 1.5:1, 54%, 59,890 um2 | 200.178 x 299.16 um die (59,885 um2), 53.72% at the floorplan | 54.13% |
+| static IR drop per rail (an estimate, 5 mW per SRAM added to its model's own power) | 3% | 1.22% worst rail (8.56 mV, VSS), 1.05% VDD | 1.66% |
+| slew at SS (sign-off electrical) | 0.32 ns | 0 pins over, worst 0.2988 ns | 0.3007 ns |
+| DRC and routing | clean | 0 markers in the judged rules on the 126 of 630 windows that sign-off samples (51,718 more in 16 rules that stock blocks break too, not judged), router 0 violations | 52,440 not judged |
+| line and branch coverage | 90% | 99.28% lines, 98.85% branches | 99.26%, 98.82% |
 | mutants caught | 85% | 90.0% (27 of 30), control 95% (19 of 20) | |
 | decisions per core cycle, payload bytes per mac cycle (bench) | 1, 16 | 1.000, 16.000 | |
-| power, workload at TT (an estimate, as above) | | 113.2 mW (88.5 mW in the SRAMs, 24.7 mW in the cells, 1.84 mW leakage) | |
-| SRAM accesses while `scan_en` is high (own scan shift check) | 0 | 0 (24 chains, 15,671 flip-flops, chain 4 704 long) | 15,670 flip-flops |
-| spare cells (own spare check) | every cell within 25 um of each type | 97 clusters, 1,358 cells, 15 in use; farthest cell from a free spare of a type 33.4 um, reported and not judged after a metal-only ECO | 23.9 um, none in use |
+| power, workload at TT (an estimate, as above; release 3.0 goal 101.9 mW) | | 87.53 mW (68.61 mW in the SRAMs, 18.92 mW in the cells against the bar of 22.2, 1.77 mW leakage) | 113.2 mW (24.7 mW in the cells) |
+| standard-cell area (release 3.0 goal 16,140 um2) | | 15,793 um2 | 16,988 um2 |
+| SRAM accesses while `scan_en` is high (own scan shift check) | 0 | 0 (24 chains, 15,663 flip-flops, longest 703) | |
+| spare cells (own spare check) | every cell within 25 um of each type | 97 clusters, 1,358 cells; farthest cell from a spare of a type 23.8 um; mac_clk and ring_clk spare flip-flops within 7.9 and 10.3 um of an ungated leaf net of their domain (bar 40 um) | 33.4 um after its metal-only ECO |
 
 ## Releases
 
@@ -63,140 +63,81 @@ built and signed off from its own commit with its own command.
 | 1.1 | a00742b | release11, runs 7 and 8 (runs/release11.rst) | SIGNOFF PASS, 29 checks with `--record`, 30 with `--release`, every own check and `make handoff` pass | functional ECO on release 1.0's database: host addresses past 2^40 refused, SRAMs held in shift, early and late timing models | `git checkout a00742b`, then `make release-1.1 THREADS=12 BACKEND_THREADS=12` |
 | 2.0 | 87c8042 | release_eco2, release20 run 2 (runs/release20.rst) | SIGNOFF PASS, 28 checks with `--record`, 29 with `--release`, every own check and `make handoff` pass | base respin from RTL with release 1.1's changes, 97 spare clusters for metal-only ECOs, models over a load range, CI to global placement | `make signoff THREADS=12 BACKEND_THREADS=12 SIGNOFF_ARGS=--record`, then `signoff run signoff/tss.toml --release` |
 | 2.1 | 1e78764 | release21, release run of two parts (runs/release21.rst) | SIGNOFF PASS, 29 checks with `--record`, 30 with `--release`, every own check and `make handoff` pass | metal-only ECO on release 2.0's layout: `status` bit 3 `host_error` in 15 spare cells, only wires and vias changed | `make signoff THREADS=12 BACKEND_THREADS=12 SIGNOFF_ARGS=--record`, then `signoff run signoff/tss21.toml --release` |
-| 3.0 | not released | none yet; development runs dev30a and dev30b (runs/dev30.rst) | not signed off | respin from RTL with 2.1's flag in the RTL: SRAM clock gates, clock gates on flip-flop groups, scan links re-ordered after the tree, hold repair by class, power recovery by a slower Vt | `make signoff THREADS=12 BACKEND_THREADS=12 SIGNOFF_ARGS=--record`, then `signoff run signoff/tss.toml --release` |
+| 3.0 | 5cb9f87 | release30, release run of two parts in one clone (runs/release30.rst) | SIGNOFF PASS, 28 checks with `--record`, 29 with `--release`, every own check and `make handoff` pass | respin from RTL with 2.1's flag in the RTL: SRAM clock gates, clock gates on flip-flop groups, scan links re-ordered after the tree, hold repair by class, power recovery by a slower Vt; five port faults mended | `make signoff THREADS=12 BACKEND_THREADS=12 SIGNOFF_ARGS=--record`, then `signoff run signoff/tss.toml --release` |
 
 ## Closed and open
 
-Release 3.0, the power and area recovery respin, is in development and not
-signed off. Its release run (one `make signoff` of the 3.0 commit from a
-fresh clone, then `signoff run signoff/tss.toml --release`) has not started.
-Its targets stand in Symi-TSS specification, Release 3.0 power and area
-recovery, and as goals in signoff/tss.toml and bars of the own checks.
+Release 3.0, the power and area recovery respin with the port-fault mends,
+is signed off on layout release30: SIGNOFF PASS with 28 checks passed with
+`--record` at commit 5cb9f87 (runs/release30/signoff_record.txt),
+and with 29 checks passed with `--release` (runs/release30/signoff_release.txt).
+Every own check passes (runs/release30/own_checks.txt)
+and `make handoff` passes (runs/release30/handoff.txt). signoff/pending is
+empty.
 
-Closed for release 3.0 so far:
+Closed for release 3.0:
+- Every target of Symi-TSS requirements, Targets, at SS, TT and FF in `func`
+  and `shift` (table above), and release 3.0's goals and bars: power 87.53
+  mW (goal 101.9), standard cells 18.92 mW (bar 22.2), cell area 15,793 um2
+  (goal 16,140), hold buffers 75.6 um2 (bar 615), the twelve SRAM clock
+  gates found by the clock checks, and the `mac_clk` and `ring_clk` spare
+  flip-flops within 40 um of an ungated leaf net of their domain.
+- The levers measured against release 2.1 (runs/release30.rst, The levers,
+  measured; runs/analysis_r30 beside runs/analysis_r21): the SRAM model
+  8.61 mW from 28.50, the flip-flops 6.55 mW from 9.82, the clock tree 6.73
+  mW from 8.65, hold buffers 745 (75.6 um2) from 12,063 (1,229.9 um2).
 - Release 2.1's host error flag, reference model change and bench step are
-  in rtl/, model/ and tb/ (tb/ equals the locked 2.1 testbench), and the
-  patch copy of 2.1 has left main. On the 3.0 RTL with every gate below,
-  CI's `signoff run --only lock,design,bench,coverage,mutants` passes:
-  99.27% lines, 98.83% branches, mutants 86.7% (26 of 30) and control 95%
-  (19 of 20), and the 37 model tests pass.
-- The analysis of release 2.1's layout (runs/analysis_r21.rst, `make
-  analysis`): the cells draw 24.74 mW, of which the tree 8.65 and the
-  flip-flops 9.82; 8,189 flip-flops sit on ungated leaves; 94% of the 12,063
-  hold buffers are single `HB4xp67` cells on scan links, lost against the
-  20 ps repair margin rather than the skew.
+  in rtl/, model/ and tb/, and release 2.1's ECO files (the patches, the
+  patched-copy scripts, signoff/tss21.toml and the metal-only ECO flow) stay
+  in eco/release21 at their 1e78764 paths, outside the build and CI; `make
+  metal-eco` and release 2.1's command run at commit 1e78764.
 - SRAM clock gates (design review D1, D2): each macro is clocked through a
   `clock_gate` in `sram_256x128`, whose assertion that an access comes with
   the enable holds in all twelve runs; `make formal` proves the same
   implication on `context_store` and `payload_buffer` from reset and from any
   state, and three bad enables fail both (runs/sram_clock_gate_enable.rst).
-  The tree stage places each gate beside its macro with a branch buffer
-  after it (runs/cts_gates_scan.rst).
-- 82 clock gates on flip-flop groups that hold most cycles, 3,246 flip-flops,
-  expected to save about 5.0 mW at the workload's enable duties, an estimate
-  from the measured duties (runs/flop_clock_gates.rst).
-- Scan links re-ordered after the tree, a leaf's flip-flops together and from
-  later to earlier arrival, with the chain table the scan shift check reads;
-  hold repair by class, with scan links at a 10 ps margin after a slower Vt
-  on the launch flip-flop. On development run dev30b's tree: 917 hold buffers
-  (93.5 um2) against release 2.1's 12,031 at the same stage (runs/dev30.rst).
-- Release 3.0's goals (`power_mw` at most 101.9, `cell_area_um2` at most
-  16,140) in signoff/tss.toml, and own checks for standard-cell power (22.2
-  mW), hold-buffer area (615 um2), the twelve SRAM clock gates and the mac and
-  ring spare flip-flops, each seen to fail on release 2.1 or a doctored input
-  (runs/own_checks_r30.rst). `make signoff` builds 3.0 from its RTL.
+- 82 clock gates on flip-flop groups (runs/flop_clock_gates.rst); scan links
+  re-ordered after the tree with the chain table that the scan shift check
+  reads; hold repair by class (runs/cts_gates_scan.rst, runs/dev30.rst).
+- The own clock-tree check's placement estimate uses the tree's M5 clock-wire
+  RC (runs/clock_tree_estimate.rst); on release30 it reads the extracted
+  figures above.
+- Five faults seen at the ports, each mended where it occurs
+  (runs/port_faults.rst): a reused OX_ID meeting the old exchange's chunks
+  (a completion now waits until frame issue has read or dropped the
+  exchange's payload, on status 0, 3 and 4), hangs after a limit write (the
+  walker stages at least one frame, and every accepted write of `max_frame`,
+  `quantum_unit` or `seq_frame_limit` restarts the port's staging, in the
+  specification, the reference model and the RTL), the stale error-release
+  end (the walker's last-decision registers are gone), the AR turn (passed
+  after every read) and the ring cut at word 3. Each regress step of the
+  locked testbench fails on the RTL of 48b27af and passes now; the steps run
+  first in the `chunks` run, and the bench keeps its twelve runs. Design
+  review F1 to F3 cover the mends.
 - The specification's Memories section and release 3.0 section, and design
   review rows D1 to D8.
 
-- Development run dev30b, routed (0 violations) and finished without the
-  ECO rounds, then judged by `signoff run --only
-  placement,power,parasitics,slack,clocks,electrical,goals`: the standard
-  cells draw 19.25 mW at TT on the workload (bar 22.2 mW; release 2.1 24.74),
-  the SRAM model 8.62 mW (28.50), 87.86 mW in all with sign-off's 5 mW per
-  SRAM (bar 101.9 mW; an estimate), 15,941 um2 of standard cells (bar
-  16,140) and 93.6 um2 of hold buffers (bar 615), all from sign-off's power
-  table and the own checks' area rule (runs/dev30.rst).
-
-Open for release 3.0:
-- No 3.0 layout has been through the routed-database ECO rounds, a whole
-  sign-off, the own checks or `make handoff`, so no figure above is a
-  release figure. dev30b's routed database before the ECO missed setup at SS
-  by 8.3 ps (20 endpoints), hold at FF by 1.1 ps (2 endpoints) and the slew
-  limit at 12 pins, which is what the ECO rounds are for (release 2.0 read
-  -9.7 ps there).
-- On trial tree databases of the 3.0 placement (runs/repair_recovery.rst,
-  runs r3 and r2c, placement parasitics) the own clock-tree check fails:
-  core_clk insertion 406 ps against 350 and skew 86 ps against 80 at SS, the
-  same with and without the hold and power changes. dev30b (built before the
-  power recovery moved tree cells) passed sign-off's clocks check, but the own
-  check was not run on it. The power recovery now leaves clock-network cells
-  at their Vt; its first version, in dev30b's successors only, moved them.
-- The power recovery by a slower Vt at the tree stage
-  (flow/scripts/eco_procs.tcl), which replaced `repair_timing -recover_power`
-  after dev30b showed that step eating the setup margin and leaving 677 slew
-  misses, has run only on release 2.1's tree.
-- The mac_clk and ring_clk spare flip-flops stay on release 2.0's spare
-  grid. The own check holds the nearest free spare flip-flop to each register
-  of the domain to 40 um of an ungated leaf net of that domain, which the
-  grid meets (release 2.1: 14.4 and 15.2 um); the plan's figure of about 270
-  um is the farthest cluster, which no placement of the grid can bring under
-  40 um. Clusters of the domains' own were tried and left out
-  (runs/repair_recovery.rst).
-- The metal-only ECO scripts still default to release 2.0's layout and chain
-  table, and `metal_eco.tcl` does not write the new inversion column of the
-  chain table when it adds a flip-flop.
-- Mutant survivors 3 (new: `u_ctx_update.g_left[3].close_q` stuck at 0, a
-  left-head entry that only `reset_min` fills, with no sequence open), 4, 18
-  and 28, and control survivor 105 (release 2.1's 3, 18, 27 and 106,
-  renumbered by the edited text). The bench is locked, so they stay listed.
+Open for release 3.0, as weaknesses:
+- Mutant survivors 4, 18 and 28 (`rtl/payload_buffer.sv` line 48,
+  `rtl/axi_read_master.sv` line 169, `rtl/chunk_table.sv` line 283) and
+  control survivor 106 (a chunk freed a second time, which only the RTL
+  assertion "freed twice or never allocated" sees; the mutant check runs
+  without assertions). The bench is locked, so they stay listed.
+- Limit writes that follow each other faster than a staging restart (about
+  200 ns) hold the port's decisions; the interface states the condition
+  (design review F1).
+- The SRAM part of the power figure rests on the model's clock energy, which
+  the in-block clock gates remove in idle cycles, so the 87.53 mW is an
+  estimate; the standard-cell bar is the judged recovery.
+- The `ring_clk` tree's insertion and the shift power were not measured
+  again on release30 (Symi-TSS integration gives release 1.0's).
 - `make formal-bad` timed out at 300 s in 2 of 6 runs on the queued-write
   case under load; it is a manual check.
+- The DRC deck runs on the 126 of 630 windows that sign-off samples.
 
-Release 2.1 is signed off: commit 1e78764 on layout release21, from one
-`make signoff THREADS=12 BACKEND_THREADS=12 SIGNOFF_ARGS=--record` of a fresh
-clone that ran over two sessions in the same build folder (runs/release21.rst,
-runs 1 and 2), then `signoff run signoff/tss21.toml --release`. SIGNOFF PASS
-with 29 checks passed with `--record` and 30 with `--release`
-(runs/release21/signoff_record.txt, runs/release21/signoff_release.txt),
-every own check passes (runs/release21/own_checks.txt), and `make handoff`
-passes (runs/release21/handoff.txt).
-
-Closed for release 2.1:
-- Specification: the register and reset tables of Symi-TSS interface, the
-  release 2.1 section of Symi-TSS specification, design review rows C1 to C6.
-- The RTL, bench and model change as patches in eco/, applied to a copy
-  (runs/release21_bench.rst): the `host_error` step fails on the 2.0 RTL and
-  passes on the copy; coverage 99.26% lines and 98.82% branches, mutants
-  90% and control 95%, with 2.0's survivors and no new one.
-- Base identity: the release run rebuilt release 2.0's layout byte for byte
-  (every database through `release_eco2` equal to release20 run 2's), and
-  `make base-identity` read it as the recorded digest
-  (runs/release20/layout_digest.txt); the step fails on a copy with one cell
-  moved by one site (runs/release21_identity.rst). This is also the proof
-  that release 2.0 rebuilds with `make signoff`.
-- The metal-only ECO (`make metal-eco`, flow/scripts/metal_eco.tcl on the
-  gate-level patch eco/metal/host_error.v): 15 spares, no cell added,
-  removed, resized or moved, both new scan links holding at FF (+57.2 and
-  +33.3 ps), 0 route and 0 antenna violations; its layout digest is in
-  runs/release21/layout_digest.txt and its picture in
-  runs/tss_metal_release21.png. The own checks read its used-spare list and
-  chain table (runs/release21_own_checks.rst).
-- `make signoff` in stages keyed by their inputs' content: the run stopped
-  at the end of a session in ECO round 2 went on in the next one from that
-  stage (runs/release21/stages.txt).
-
-Open for release 2.1, as weaknesses:
-- After the ECO the free spares' reach is 33.4 um (limit of the grid as
-  placed 25 um), since the ECO took the only `AOI22` of two clusters; the
-  spare check reports it without failing.
-- The address decode took 107 ps of the ring read path's shift margin, more
-  than the 70 to 100 ps that the plan allowed, because its gates sit in two
-  clusters 28 um apart.
-- Mutants 3, 18 and 27 and control mutant 106 survive, as in release 2.0.
-
-Releases 1.0, 1.1 and 2.0 are signed off; their changes and known misses
-are in Symi-TSS releases. Release 2.0 is commit 87c8042 on layout
-release_eco2 (release20 run 2), built with its own command from that commit.
+Releases 1.0, 1.1, 2.0 and 2.1 are signed off; their changes, known misses
+and figures are in Symi-TSS releases. Each is built with its own command from
+its own commit (table above).
 
 ## Tools
 
