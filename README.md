@@ -176,19 +176,20 @@ through global placement without the timing-driven and resize repairs), the
 placed-design checks on it (floorplan, scan, constraints, macros, supply and
 spares) and the early sign-off, and prints each step's time against an aim of
 20 minutes. The times below are from a `.ci/run` of a fresh clone of commit
-deae8f7 with an empty HOME, which ran beside an eight-thread detailed route of
-development run dev30b, so they are longer than on an idle machine.
+2928b71 with an empty HOME, on an otherwise idle machine.
 
 | step | time |
 |---|---|
-| function checks on the RTL (beside the rest) | 551 s |
-| SRAM clock enable proofs | 7 s |
+| function checks on the RTL (beside the rest) | 399 s |
+| SRAM clock enable proofs | 2 s |
 | model tests | 16 s |
-| placement to global placement (synthesis 330 s, floorplan 106 s, global placement 210 s) | 658 s |
-| placed-design checks and spare check | 137 s |
-| early sign-off (beside the checks) | 157 s |
-| whole run | 831 s (13 min 51 s) |
+| placement to global placement (synthesis 210 s, floorplan 55 s, global placement 88 s) | 361 s |
+| placed-design checks and spare check | 69 s |
+| early sign-off (beside the checks) | 80 s |
+| whole run | 457 s (7 min 37 s) |
 
-All six steps passed, within the aim. The longest step is CI's placement,
-most of it the flow's own Yosys synthesis of the full design, which must end
-before the placed checks and the early sign-off can start.
+All six steps passed, within the aim. The longest step is the function
+checks, most of it the mutant runs; CI's placement, most of it the flow's own
+Yosys synthesis of the full design, runs beside them. In CI the lock check
+has no locked copy beside the clone and reads N/A; the release run compared
+the lock (3 of 3 items passed).
